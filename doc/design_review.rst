@@ -1,0 +1,150 @@
+eyre-phu design review
+======================
+
+The plan of eyre-phu, now the specification, was reviewed against the requirements before design
+work began. The review worked concrete cases through the plan, recomputed its budgets and reported
+only faults that it could show with a failing case. The plan was fixed for each of them, and no
+requirement was eased. A second review of the fixed plan found DR-13 to DR-17, which were fixed the
+same way.
+
+The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
+the fix. Results of those runs are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - With 2 entries for each (slice, port) resume queue and a credit loop of 4 to 5 cycles, a pair
+       passes only 0.4 to 0.5 resumes a cycle. One cycle of ``rsm_ready`` low, or one lost port
+       arbitration, leaves a backlog that never drains. The window fills and the rate falls below two
+       handoffs a cycle.
+     - high
+     - 4 entries for each of the 8 reachable pairs (0.8 a cycle). Every link's queue is sized from
+       its credit loop (the specification, section Link queues).
+     - ``+test=backpressure`` with ``rsm_ready`` stalls and partner traffic, rate back at 2.0 after
+       the stall. ``+test=workload``
+   * - DR-2
+     - The shader holds back ``rec_credit`` for 10 cycles. The endpoint's 4-entry record queue fills
+       while three records are still on their way, and stopping the suspend in cycle 4 would break
+       the fixed slot bank cycle.
+     - high
+     - The slice counts credits for its record queue in the endpoint, and the interval port grants a
+       suspend only with one. The record queue has 6 entries (1.2 a cycle).
+     - ``+test=backpressure`` with shader credits held back, no lane lost or duplicated
+   * - DR-3
+     - After a reset in traffic, slot 0x000 is given to a new lane and the shader's old commit for
+       0x000 resumes it. Credit counters reset to full, plus the credits the shader still returns,
+       overflow the shader's record buffer.
+     - high
+     - An epoch bit in each record and commit, and commits of the old epoch dropped. Record credit
+       counters are zero in reset and ignore pulses until loaded.
+     - ``+test=reset``: stale commit dropped, access in the first cycle after reset, reset at its
+       minimum length from a random state
+   * - DR-4
+     - A duplicate commit for slot 0x041 that arrives after the slot has been given out again
+       resumes the new lane early and frees the slot a second time.
+     - medium
+     - The slot is checked at the commit grant, and a commit to a slot that is not awaiting one is
+       dropped and counted. DR-14 refines the check.
+     - ``+test=errors``: duplicate commit, commit to a slot never given out, commit racing a new
+       allocation
+   * - DR-5
+     - The tag and arrival port are not protected. One upset in a port bit sends the lane to a resume
+       queue that does not exist, so the lane never resumes and its warp hangs.
+     - medium
+     - An 18 + 6 bit SEC-DED codeword over the tag and the port, 504 of the 512 word bits in use. A
+       decoded port outside the slice's half resumes on the home port with ``rsm_error`` set.
+     - ``+test=errors``: single and double flips in each of the five codewords through ECC_INJECT
+   * - DR-6
+     - The oldest ready pick and the 466-bit data mux in one cycle take about 635 ps, and with 70 to
+       85 ps of uncertainty and OCV they exceed 714 ps, more so at 80 entries.
+     - medium
+     - Pick, clear and one-hot grant in commit cycle 9, data mux in cycle 10. The commit path takes
+       12 cycles of its 14.
+     - slice timing at SS after placement, at 64 entries and at the chosen size. ``+test=latency``
+       (at most 14 cycles) with the one-cycle pick and clear assertion
+   * - DR-7
+     - The short crossings (top to slices 0 and 2, slices 1 and 3 to the endpoint) keep about 400 ps
+       of unshared clock on each side at SS. At FF, 23 ps of OCV and 8 ps of hold uncertainty exceed
+       their 28 ps data path, so about 2,800 boundary bits fail hold at 120 ps of skew.
+     - medium
+     - Boundary registers of adjacent levels clocked within 30 ps at both corners, hold budgeted on
+       every crossing, and a hold buffer budget in the specification.
+     - flat timing, hold at SS and FF across all levels. The hold buffer script
+   * - DR-8
+     - A 12.5 um channel between the macros of a bank offers 607 vertical tracks for about 1,060
+       wires, and the 74 um band beside the macro stack needs 94% of M4, so bank data has no route
+       out.
+     - high
+     - A 20 um channel in each bank, 18 um escape gaps between bank rows, and the interval bank by
+       the commit input.
+     - slice global route at the first placement, without overflow, with its congestion map
+   * - DR-9
+     - ``scan_en`` timed in ``func`` has 781 um to its farthest pin and about 164,000 loads. The tree
+       needs over 500 ps against about 265 ps left after the input delay, and the scan enable pin of
+       every flop would be timed as a port input.
+     - high
+     - ``scan_en`` held at 0 by case analysis in ``func`` and timed as data at 5 ns in ``shift``.
+     - early sign-off in both modes at every level. The scan shift simulation of every chain
+   * - DR-10
+     - The plan counted about 580 input pins a macro. The macros have 264 and 74, 8,744 in all, so
+       the hold estimate for SRAM inputs was wrong.
+     - low
+     - Recounted. The shared write data is fixed for hold before its fan-out, which leaves about
+       2,600 nets.
+     - hold buffer script from the first clock tree
+   * - DR-11
+     - 8 chains of 4,500 flops hold 36,000, and a slice has about 44,000 flops at 80 window entries.
+     - low
+     - 10 chains in each slice, 4 in the endpoint and 6 in the top, 50 in all.
+     - floorplan and scan check script (chain count and length)
+   * - DR-12
+     - Configuration was treated as static. A write in traffic could be captured partly old and
+       partly new.
+     - low
+     - Configuration signals are ordinary timed paths, and a write takes effect at a given edge (the
+       interface document, section Configuration).
+     - ``+test=workload`` with configuration writes during the sustained traffic
+   * - DR-13
+     - A miss had no defined commit. If the shader sends none, the lane never resumes. If it sends a
+       distance of +inf, a lane whose ``t_max`` is +inf accepts it as a hit and takes its hit kind.
+     - high
+     - The ``no_hit`` flag in the commit, and exactly one commit for every lane record, hit or miss.
+     - ``+test=workload`` with hits and misses, misses sent with a distance of +inf
+   * - DR-14
+     - The busy bit clears only when the read data is registered. A duplicate commit granted between
+       the first commit's grant and that cycle passes the check, and it later frees the slot after
+       the slot has been given to a new lane.
+     - medium
+     - An awaiting-commit bit, set when the slot is allocated and cleared at its first commit grant,
+       is checked instead. A duplicate that arrives after the slot is reused cannot be told apart
+       from the new lane's commit. This is stated in the interface document, section Commit.
+     - ``+test=errors`` with duplicates sent back to back and a few cycles apart
+   * - DR-15
+     - After a reset the shader still holds old records and loads its full buffer depth as record
+       credits. The credits of the old records then return on top of that count, and the record
+       port overruns the shader's buffer.
+     - high
+     - The shader loads the full depth only after it has emptied its buffer and sent every old
+       credit pulse and every commit for the old records (the interface document, section
+       Configuration).
+     - ``+test=reset`` with records held by the shader across the reset
+   * - DR-16
+     - After two resets the one-bit epoch is back at its value before the first, and a commit held
+       from before the first reset is accepted by a new lane.
+     - high
+     - Commits other than configuration packets are dropped and counted until the record credits of
+       their record port have been loaded. The shader sends its old commits before the load.
+     - ``+test=reset`` with two resets and commits held from before the first
+   * - DR-17
+     - With slice 0 disabled, port 0 can only use slice 1, and home traffic from port 1 wins every
+       tie there. Steady traffic on port 1 starves port 0.
+     - medium
+     - When port p's home slice is disabled, ports p and p xor 1 take turns at slice p xor 1.
+     - ``+test=workload`` with slice 0 disabled, on random seeds
