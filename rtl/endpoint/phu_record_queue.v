@@ -1,0 +1,58 @@
+// Record queue: six records of one slice, one clock gate per entry
+module phu_record_queue (
+  input  wire         clk,
+  input  wire         reset_n,
+  input  wire         scan_en,
+  input  wire         push,
+  input  wire [379:0] push_data,
+  input  wire         pop,
+  output wire         not_empty,
+  output wire [379:0] head_data
+);
+
+  reg  [2:0]    write_pointer;
+  reg  [2:0]    read_pointer;
+  reg  [2:0]    count;
+  wire [2279:0] entries;
+
+  // entries
+  genvar i;
+  generate
+    for (i = 0; i < 6; i = i + 1) begin : g_entry
+      wire        entry_clk;
+      reg [379:0] data;
+
+      phu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_pointer == i),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        data <= push_data;
+
+      assign entries[380*i +: 380] = data;
+    end
+  endgenerate
+
+  assign not_empty = count != 3'd0;
+  // the pointer runs from 0 to 5, so bit 2 picks entries 4 and 5
+  assign head_data = read_pointer[2] ? entries[1520 + 380*read_pointer[0] +: 380] : entries[380*read_pointer[1:0] +: 380];
+
+  // pointers
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 3'd0;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+      if (pop)
+        read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+      count <= count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+endmodule

@@ -1,0 +1,71 @@
+// Suspend port: a port register and a skid register behind a registered ready.
+// The steering reads only the port register, so the path into the slice has no queue mux.
+module phu_suspend_port (
+  input  wire         clk,
+  input  wire         reset_n,
+  input  wire         scan_en,
+  input  wire         port_open,
+
+  // suspend port
+  input  wire         sus_valid,
+  output reg          sus_ready,
+  input  wire [463:0] sus_data,
+
+  // to the steering
+  output reg          held_valid,
+  output reg  [463:0] held_data,
+  input  wire         sent
+);
+
+  reg          skid_valid;
+  reg  [463:0] skid_data;
+  wire         accept;
+  wire         held_free;
+  wire         held_load;
+  wire         skid_load;
+  wire         skid_valid_next;
+  wire         held_clk;
+  wire         skid_clk;
+
+  assign accept = sus_valid && sus_ready;
+  assign held_free = !held_valid || sent;
+  assign held_load = held_free && (skid_valid || accept);
+  assign skid_load = !held_free && accept;
+  assign skid_valid_next = skid_load || (skid_valid && !held_free);
+
+  // control
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      sus_ready <= 1'b0;
+    end else begin
+      held_valid <= held_load || (held_valid && !sent);
+      skid_valid <= skid_valid_next;
+      sus_ready <= !skid_valid_next && port_open;
+    end
+  end
+
+  // port register
+  phu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always @(posedge held_clk)
+    held_data <= skid_valid ? skid_data : sus_data;
+
+  // skid register
+  phu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge skid_clk)
+    skid_data <= sus_data;
+
+endmodule
