@@ -4,7 +4,7 @@
 // checked commit reads and corrects the word, merges the accepted hit and enters the resume
 // window, which returns the lane on its arrival port. Every port is registered in the slice.
 module phu_slice #(
-  parameter RESUME_WINDOW = 64
+  parameter RESUME_WINDOW = 50
 ) (
   input  wire         clk,
   input  wire         rst_n,
