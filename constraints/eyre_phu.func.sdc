@@ -1,0 +1,41 @@
+# eyre_phu in mode func (ps, fF)
+
+set period 714
+source [file join [file dirname [info script]] phu_clock.sdc]
+
+# scan_en is held at 0 in mission mode. Its fan-out reaches every scan flop
+# and clock gate of all levels, which no 714 ps cycle can distribute, so it is
+# timed as data in mode shift only.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [get_ports -filter "direction == output" {sus* rsm* scan_out*}]
+set_load 5 [get_ports -filter "direction == output" {rec* cmt*}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# traversal unit, abutted on the west edge
+set west_inputs [get_ports -filter "direction == input" {sus* rsm*}]
+set west_outputs [get_ports -filter "direction == output" {sus* rsm*}]
+set_input_delay {*}$outside -max 286 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 286 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# shader, across the core on the east edge
+set east_inputs [get_ports -filter "direction == input" {rec* cmt*}]
+set east_outputs [get_ports -filter "direction == output" {rec* cmt*}]
+set_input_delay {*}$outside -max 357 $east_inputs
+set_input_delay {*}$outside -min 0 $east_inputs
+set_output_delay {*}$outside -max 357 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# reset and scan at mid-south
+set south_inputs [get_ports {rst_n scan_en scan_in*}]
+set south_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 357 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 357 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs

@@ -1,0 +1,53 @@
+# phu_endpoint in mode func (ps, fF); budgets from the partition budget document
+
+set period 714
+source [file join [file dirname [info script]] phu_clock.sdc]
+
+# scan_en is held at 0 in mission mode. It fans out to every scan flop and
+# clock gate of the endpoint, which no 714 ps cycle can distribute, so it is
+# timed as data in mode shift only.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# records from the slices, west edge
+set record_inputs [get_ports {rec*_slice_valid rec*_slice_data*}]
+set_input_delay {*}$outside -max 380 $record_inputs
+set_input_delay {*}$outside -min -15 $record_inputs
+set_output_delay {*}$outside -max 493 [get_ports rec*_slice_credit]
+set_output_delay {*}$outside -min -15 [get_ports rec*_slice_credit]
+
+# commits to the slices, west edge
+set commit_outputs [get_ports {cmt*_slice_valid cmt*_slice_data*}]
+set_output_delay {*}$outside -max 493 $commit_outputs
+set_output_delay {*}$outside -min -15 $commit_outputs
+set_input_delay {*}$outside -max 380 [get_ports cmt*_slice_credit]
+set_input_delay {*}$outside -min -15 [get_ports cmt*_slice_credit]
+
+# shader record and commit ports through the top, east edge
+set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
+set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
+set_input_delay {*}$outside -max 430 $shader_inputs
+set_input_delay {*}$outside -min -15 $shader_inputs
+set_output_delay {*}$outside -max 430 $shader_outputs
+set_output_delay {*}$outside -min -15 $shader_outputs
+
+# configuration to the slices and the top's steering, status from the slices
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set config_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$outside -max 380 $config_inputs
+set_input_delay {*}$outside -min -15 $config_inputs
+set_output_delay {*}$outside -max 493 $config_outputs
+set_output_delay {*}$outside -min -15 $config_outputs
+
+# reset and scan from the top
+set test_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 380 $test_inputs
+set_input_delay {*}$outside -min -15 $test_inputs
+set_output_delay {*}$outside -max 493 [get_ports scan_out*]
+set_output_delay {*}$outside -min -15 [get_ports scan_out*]

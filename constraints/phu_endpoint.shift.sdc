@@ -1,0 +1,19 @@
+# phu_endpoint in mode shift (ps, fF); budgets from the partition budget document
+
+set period 5000
+source [file join [file dirname [info script]] phu_clock.sdc]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# tester through the top, 45% of the period on every port
+set inputs [get_ports -filter "direction == input" {rec* cmt* cfg_* rst_n scan_en scan_in*}]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 2250 $inputs
+set_input_delay {*}$outside -min -15 $inputs
+set_output_delay {*}$outside -max 2250 $outputs
+set_output_delay {*}$outside -min -15 $outputs

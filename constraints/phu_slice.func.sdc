@@ -1,0 +1,66 @@
+# phu_slice in mode func (ps, fF); budgets from the partition budget document
+
+set period 714
+source [file join [file dirname [info script]] phu_clock.sdc]
+
+# The SRAM macros have a typical Liberty view only, so we derate their delays
+# by 10% instead of 5% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# scan_en is held at 0 in mission mode. It fans out to every scan flop and
+# clock gate of the slice, which no 714 ps cycle can distribute, so it is
+# timed as data in mode shift only.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# suspend from the top's steering, west edge
+set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
+set_input_delay {*}$outside -max 430 $suspend_inputs
+set_input_delay {*}$outside -min -15 $suspend_inputs
+set_output_delay {*}$outside -max 493 [get_ports sus_credit]
+set_output_delay {*}$outside -min -15 [get_ports sus_credit]
+
+# resume to the top's resume queues, west edge
+set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
+set_output_delay {*}$outside -max 493 $resume_outputs
+set_output_delay {*}$outside -min -15 $resume_outputs
+set_input_delay {*}$outside -max 380 [get_ports rsm_credit*]
+set_input_delay {*}$outside -min -15 [get_ports rsm_credit*]
+
+# records to the endpoint, east edge
+set record_outputs [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$outside -max 493 $record_outputs
+set_output_delay {*}$outside -min -15 $record_outputs
+set_input_delay {*}$outside -max 380 [get_ports rec_credit]
+set_input_delay {*}$outside -min -15 [get_ports rec_credit]
+
+# commits from the endpoint, east edge
+set commit_inputs [get_ports {cmt_valid cmt_data*}]
+set_input_delay {*}$outside -max 380 $commit_inputs
+set_input_delay {*}$outside -min -15 $commit_inputs
+set_output_delay {*}$outside -max 493 [get_ports cmt_credit]
+set_output_delay {*}$outside -min -15 [get_ports cmt_credit]
+
+# configuration from and status to the endpoint
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set config_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$outside -max 380 $config_inputs
+set_input_delay {*}$outside -min -15 $config_inputs
+set_output_delay {*}$outside -max 493 $config_outputs
+set_output_delay {*}$outside -min -15 $config_outputs
+
+# reset and scan from the top
+set test_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 380 $test_inputs
+set_input_delay {*}$outside -min -15 $test_inputs
+set_output_delay {*}$outside -max 493 [get_ports scan_out*]
+set_output_delay {*}$outside -min -15 [get_ports scan_out*]

@@ -1,0 +1,62 @@
+# eyre-phu endpoint partition as implemented
+include = "signoff/phu_endpoint.limits.toml"
+design = "designs/phu_endpoint.json"
+
+[files]
+synth = "build/phu_endpoint/synth.v"
+def = "build/phu_endpoint/final.def"
+gds = "build/phu_endpoint/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phu_endpoint.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phu_endpoint.shift.sdc"]
+
+# The slices around the endpoint in the bench hold these SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# Partition budgets, against the endpoint's mean clock arrival, as derived in
+# the partition budget document. The slice links come first, since the
+# shader ports share their prefixes.
+[[timing.port]]
+name = ["rec*_slice_*", "cmt*_slice_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.380]
+output_ns = [-0.015, 0.493]
+
+[[timing.port]]
+name = ["rec*", "cmt*"]
+modes = ["func"]
+input_ns = [-0.015, 0.430]
+output_ns = [-0.015, 0.430]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.015, 0.380]
+output_ns = [-0.015, 0.493]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.015, 2.25]
+output_ns = [-0.015, 2.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"

@@ -1,0 +1,55 @@
+# eyre-phu slice partition as implemented
+include = "signoff/phu_slice.limits.toml"
+design = "designs/phu_slice.json"
+
+[files]
+synth = "build/phu_slice/synth.v"
+def = "build/phu_slice/final.def"
+gds = "build/phu_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# Partition budgets, against the slice's mean clock arrival, as derived in the
+# partition budget document. Suspend data comes from the top's steering and
+# may arrive later than the other inputs.
+[[timing.port]]
+name = ["sus_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.430]
+output_ns = [-0.015, 0.493]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.015, 0.380]
+output_ns = [-0.015, 0.493]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.015, 2.25]
+output_ns = [-0.015, 2.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
