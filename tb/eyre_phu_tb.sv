@@ -1,0 +1,1580 @@
+// Self-checking top-level testbench of eyre-phu
+`timescale 1ns/1ps
+
+module eyre_phu_tb;
+  import phu_ref_model_pkg::*;
+
+  localparam longint FP_INFINITY = 64'h7F800000;
+  localparam longint WATCHDOG_EDGES = 40000;
+  localparam int     INTERVAL_CLASSES = 13;
+
+  // Clock and reset
+  real  period_ns;
+  logic clk;
+  logic rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ports
+  logic [3:0]   sus_valid;
+  wire  [3:0]   sus_ready;
+  logic [463:0] sus_data [4];
+  wire  [3:0]   rsm_valid;
+  logic [3:0]   rsm_ready;
+  wire  [463:0] rsm_data [4];
+  wire  [3:0]   rsm_error;
+  wire  [3:0]   rec_valid;
+  wire  [383:0] rec_data [4];
+  logic [3:0]   rec_credit;
+  logic [3:0]   cmt_valid;
+  wire  [3:0]   cmt_ready;
+  logic [63:0]  cmt_data [4];
+  wire  [49:0]  scan_out;
+
+  eyre_phu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .scan_in     (50'd0),
+    .scan_out    (scan_out),
+    .sus0_valid  (sus_valid[0]),
+    .sus0_ready  (sus_ready[0]),
+    .sus0_data   (sus_data[0]),
+    .sus1_valid  (sus_valid[1]),
+    .sus1_ready  (sus_ready[1]),
+    .sus1_data   (sus_data[1]),
+    .sus2_valid  (sus_valid[2]),
+    .sus2_ready  (sus_ready[2]),
+    .sus2_data   (sus_data[2]),
+    .sus3_valid  (sus_valid[3]),
+    .sus3_ready  (sus_ready[3]),
+    .sus3_data   (sus_data[3]),
+    .rsm0_valid  (rsm_valid[0]),
+    .rsm0_ready  (rsm_ready[0]),
+    .rsm0_data   (rsm_data[0]),
+    .rsm0_error  (rsm_error[0]),
+    .rsm1_valid  (rsm_valid[1]),
+    .rsm1_ready  (rsm_ready[1]),
+    .rsm1_data   (rsm_data[1]),
+    .rsm1_error  (rsm_error[1]),
+    .rsm2_valid  (rsm_valid[2]),
+    .rsm2_ready  (rsm_ready[2]),
+    .rsm2_data   (rsm_data[2]),
+    .rsm2_error  (rsm_error[2]),
+    .rsm3_valid  (rsm_valid[3]),
+    .rsm3_ready  (rsm_ready[3]),
+    .rsm3_data   (rsm_data[3]),
+    .rsm3_error  (rsm_error[3]),
+    .rec0_valid  (rec_valid[0]),
+    .rec0_data   (rec_data[0]),
+    .rec0_credit (rec_credit[0]),
+    .rec1_valid  (rec_valid[1]),
+    .rec1_data   (rec_data[1]),
+    .rec1_credit (rec_credit[1]),
+    .rec2_valid  (rec_valid[2]),
+    .rec2_data   (rec_data[2]),
+    .rec2_credit (rec_credit[2]),
+    .rec3_valid  (rec_valid[3]),
+    .rec3_data   (rec_data[3]),
+    .rec3_credit (rec_credit[3]),
+    .cmt0_valid  (cmt_valid[0]),
+    .cmt0_ready  (cmt_ready[0]),
+    .cmt0_data   (cmt_data[0]),
+    .cmt1_valid  (cmt_valid[1]),
+    .cmt1_ready  (cmt_ready[1]),
+    .cmt1_data   (cmt_data[1]),
+    .cmt2_valid  (cmt_valid[2]),
+    .cmt2_ready  (cmt_ready[2]),
+    .cmt2_data   (cmt_data[2]),
+    .cmt3_valid  (cmt_valid[3]),
+    .cmt3_ready  (cmt_ready[3]),
+    .cmt3_data   (cmt_data[3])
+  );
+
+  // Run state
+  phu_ref_model model;
+  phu_random    random;
+  string        test_name;
+  int           seed;
+  bit           keep_going;
+  bit           trace;
+  int           error_count;
+  string        first_error;
+
+  longint edge_count;
+  bit     started;
+  bit     in_reset;
+  longint reset_low_edge;
+  longint reset_high_edge;
+  bit     check_first_access;
+
+  // Traversal side: 0 idle, 1 every cycle, 2 random, 3 from the queue
+  int           suspend_mode [4];
+  int           suspend_percent [4];
+  logic [463:0] suspend_queue [4][$];
+  logic [463:0] suspend_offer [4];
+  bit           suspend_offer_valid [4];
+  logic [15:0]  next_tag;
+  longint       suspend_edge_of_tag [logic [15:0]];
+  bit           expect_stopped [4];
+
+  // Resume side: 0 stalled, 1 every cycle, 2 random
+  int           resume_mode [4];
+  int           resume_percent [4];
+  resume_t      expected_resumes [$];
+  int           last_resume_sequence [4][4][4];
+  logic [463:0] last_resume_data [4];
+  bit           last_resume_error [4];
+  bit           last_resume_pending [4];
+
+  // Shader side
+  logic [383:0] shader_buffer [4][$];
+  int           shader_percent [4];
+  int           shader_credits [4];
+  bit           shader_loaded [4];
+  int           shader_depth [4];
+  int           spurious_pulses [4];
+  bit           auto_commit;
+  bit           random_commit_port;
+  logic [383:0] held_records [4][$];
+  logic [63:0]  commit_queue [4][$];
+  int           commit_percent [4];
+  longint       commits_taken [4];
+
+  // Register reads: one outstanding per commit port
+  bit           read_outstanding [4];
+  logic [9:0]   read_address [4];
+  longint       read_early_commit [4];
+
+  // Figures
+  longint       total_suspends [4];
+  longint       total_records [4];
+  longint       total_resumes [4];
+  bit           measure_latency;
+  int           max_record_latency;
+  int           max_resume_latency;
+  int           resume_latency_samples;
+  int           record_latency_samples;
+  logic [463:0] last_resumed_data;
+  longint       resumes_matched;
+
+  // Checks
+  function automatic void check_fail(string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = text;
+    if (keep_going) begin
+      $display("[%0d] ERROR %s", edge_count, text);
+    end else begin
+      $display("[%0d] BENCH FAIL %s", edge_count, text);
+      $error("%s", text);
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    $display("run ended after %0d cycles", edge_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed, first: %s", error_count, first_error);
+    end
+    $finish;
+  endfunction
+
+  // FP32 values by their place in the ordering
+  function automatic logic [31:0] fp_from_ordinal(longint ordinal);
+    longint magnitude;
+    if (ordinal > FP_INFINITY)
+      ordinal = FP_INFINITY;
+    if (ordinal < -FP_INFINITY)
+      ordinal = -FP_INFINITY;
+    if (ordinal >= 0)
+      return {1'b0, ordinal[30:0]};
+    magnitude = -ordinal;
+    return {1'b1, magnitude[30:0]};
+  endfunction
+
+  function automatic longint ordinal_of(logic [31:0] value);
+    longint magnitude;
+    magnitude = longint'(value[30:0]);
+    return value[31] ? -magnitude : magnitude;
+  endfunction
+
+  // Lane state generation
+  function automatic logic [447:0] make_state();
+    logic [463:0] bits;
+    longint       t_min;
+    longint       t_max;
+    int           kind;
+    bits = random.wide464();
+    kind = random.below(INTERVAL_CLASSES);
+    case (kind)
+      0, 1, 2, 3, 4, 5: begin
+        t_min = random.below(32'h42000000);
+        t_max = t_min + random.below(1 << 24);
+      end
+      6: begin
+        t_min = -longint'(random.below(32'h40000000));
+        t_max = random.below(32'h40000000);
+      end
+      7: begin
+        t_min = random.below(32'h42000000);
+        t_max = t_min;
+      end
+      8: begin
+        t_max = random.below(32'h42000000);
+        t_min = t_max + 1 + random.below(1000);
+      end
+      9: begin
+        t_min = random.below(32'h42000000);
+        t_max = FP_INFINITY;
+      end
+      10: begin
+        t_min = -FP_INFINITY;
+        t_max = random.below(32'h42000000);
+      end
+      11: begin
+        t_min = random.below(32'h00800000);
+        t_max = t_min + random.below(256);
+      end
+      default: begin
+        t_min = -longint'(random.below(32'h42000000));
+        t_max = t_min + random.below(1 << 20);
+      end
+    endcase
+    bits[31:0] = fp_from_ordinal(t_min);
+    bits[63:32] = fp_from_ordinal(t_max);
+    if (kind == 12 && random.percent(50)) begin
+      bits[31:0] = {random.below(2) == 1, 31'd0};
+      bits[63:32] = random.percent(50) ? {random.below(2) == 1, 31'd0} : fp_from_ordinal(random.below(32'h40000000));
+    end
+    return bits[447:0];
+  endfunction
+
+  function automatic logic [463:0] make_lane();
+    logic [463:0] lane;
+    lane[447:0] = make_state();
+    lane[463:448] = next_tag;
+    next_tag = next_tag + 16'd1;
+    return lane;
+  endfunction
+
+  // Distance for a record's interval, over the outcome classes
+  function automatic logic [31:0] make_distance(logic [31:0] t_min_bits, logic [31:0] t_max_bits);
+    longint t_min;
+    longint t_max;
+    int     kind;
+    t_min = ordinal_of(t_min_bits);
+    t_max = ordinal_of(t_max_bits);
+    kind = random.below(100);
+    if (kind < 40) begin
+      if (t_max >= t_min)
+        return fp_from_ordinal(t_min + random.below(int'(t_max - t_min > 64'h7FFFFFF0 ? 64'h7FFFFFF0 : t_max - t_min + 1)));
+      return fp_from_ordinal(t_max + random.below(int'(t_min - t_max + 1)));
+    end
+    if (kind < 50)
+      return t_min_bits;
+    if (kind < 60)
+      return t_max_bits;
+    if (kind < 66)
+      return fp_from_ordinal(t_min - 1);
+    if (kind < 72)
+      return fp_from_ordinal(t_max + 1);
+    if (kind < 76)
+      return fp_from_ordinal(t_min - 1 - random.below(32'h10000000));
+    if (kind < 80)
+      return fp_from_ordinal(t_max + 1 + random.below(32'h10000000));
+    if (kind < 84)
+      return {random.below(2) == 1, 8'hFF, 1'b1, 22'(random.next32())};
+    if (kind < 86)
+      return {random.below(2) == 1, 8'hFF, 22'(random.next32()), 1'b1};
+    if (kind < 90)
+      return 32'h7F800000;
+    if (kind < 93)
+      return 32'hFF800000;
+    if (t_min_bits[30:0] == 31'd0)
+      return {~t_min_bits[31], 31'd0};
+    if (t_max_bits[30:0] == 31'd0)
+      return {~t_max_bits[31], 31'd0};
+    return {random.below(2) == 1, 31'd0};
+  endfunction
+
+  // Commit and configuration packets
+  function automatic logic [63:0] lane_commit(logic [9:0] slot, logic [31:0] distance, logic [7:0] hit_kind,
+                                              bit epoch, bit no_hit);
+    logic [63:0] packet;
+    packet = {random.next32(), random.next32()};
+    packet[9:0] = slot;
+    packet[41:10] = distance;
+    packet[49:42] = hit_kind;
+    packet[50] = 1'b0;
+    packet[51] = epoch;
+    packet[52] = no_hit;
+    return packet;
+  endfunction
+
+  function automatic logic [63:0] config_packet(logic [9:0] address, logic [31:0] data, bit read);
+    logic [63:0] packet;
+    packet = {random.next32(), random.next32()};
+    packet[9:0] = address;
+    packet[41:10] = read ? 32'(random.next32()) : data;
+    packet[50] = 1'b1;
+    packet[53] = read;
+    return packet;
+  endfunction
+
+  function automatic logic [63:0] answer_record(logic [383:0] record);
+    logic [31:0] distance;
+    bit          no_hit;
+    distance = make_distance(record[59:28], record[91:60]);
+    no_hit = random.percent(12);
+    return lane_commit(record[9:0], distance, 8'(random.next32()), record[10], no_hit);
+  endfunction
+
+  function automatic int commit_port_for(int record_port);
+    return random_commit_port ? random.below(4) : record_port;
+  endfunction
+
+  // Status
+  function automatic int outstanding_work();
+    int count;
+    count = model.in_flight.size() + expected_resumes.size();
+    for (int p = 0; p < 4; p++) begin
+      count += shader_buffer[p].size() + commit_queue[p].size() + suspend_queue[p].size();
+      count += read_outstanding[p];
+    end
+    return count;
+  endfunction
+
+  // Per-edge monitor and drivers
+  always @(posedge clk) begin
+    edge_count++;
+    if (edge_count > WATCHDOG_EDGES) begin
+      check_fail("watchdog: the run did not finish");
+      finish_bench();
+    end
+
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_low_edge = edge_count;
+      end
+    end else if (in_reset) begin
+      in_reset = 1'b0;
+      reset_high_edge = edge_count;
+    end
+
+    if (in_reset && edge_count == reset_low_edge + 3)
+      begin_reset();
+
+    if (started)
+      monitor_edge();
+
+    drive_edge();
+  end
+
+  // rst_n passes the top's reset register and the partition's before it acts, so the ports are
+  // checked closed from the fourth edge that samples it low to the second edge after it rises.
+  function automatic bit in_closed_window();
+    if (in_reset)
+      return edge_count >= reset_low_edge + 3;
+    return edge_count <= reset_high_edge + 2;
+  endfunction
+
+  function automatic void begin_reset();
+    started = 1'b1;
+    model.reset_unit(edge_count);
+    expected_resumes.delete();
+    for (int p = 0; p < 4; p++) begin
+      shader_loaded[p] = 1'b0;
+      shader_credits[p] = 0;
+      read_outstanding[p] = 1'b0;
+      last_resume_pending[p] = 1'b0;
+    end
+    suspend_edge_of_tag.delete();
+  endfunction
+
+  function automatic void monitor_edge();
+    string text;
+    bit    closed;
+    closed = in_closed_window();
+    model.tick(edge_count);
+
+    for (int p = 0; p < 4; p++) begin
+      if (model.credits_loaded[p] && !shader_loaded[p]) begin
+        shader_loaded[p] = 1'b1;
+        shader_credits[p] = shader_depth[p];
+      end
+    end
+
+    // Closed ports around reset
+    if (closed) begin
+      for (int p = 0; p < 4; p++) begin
+        if (sus_ready[p] !== 1'b0 || cmt_ready[p] !== 1'b0 || rec_valid[p] !== 1'b0 || rsm_valid[p] !== 1'b0)
+          check_fail($sformatf("port %0d not closed at edge %0d of reset (sus_ready %b cmt_ready %b rec_valid %b rsm_valid %b)",
+                               p, edge_count, sus_ready[p], cmt_ready[p], rec_valid[p], rsm_valid[p]));
+      end
+      return;
+    end
+
+    // First edge that the ports accept after reset
+    if (check_first_access && !in_reset && edge_count == reset_high_edge + 3) begin
+      for (int p = 0; p < 4; p++) begin
+        if (sus_valid[p] && sus_ready[p] !== 1'b1)
+          check_fail($sformatf("suspend port %0d did not accept at the third edge after reset", p));
+        if (cmt_valid[p] && cmt_ready[p] !== 1'b1)
+          check_fail($sformatf("commit port %0d did not accept at the third edge after reset", p));
+      end
+    end
+
+    // Suspends
+    for (int p = 0; p < 4; p++) begin
+      if (sus_ready[p] === 1'bx)
+        check_fail($sformatf("sus%0d_ready unknown", p));
+      if (expect_stopped[p] && sus_ready[p] === 1'b1)
+        check_fail($sformatf("suspend port %0d accepts with both its slices disabled", p));
+      if (sus_valid[p] && sus_ready[p] === 1'b1) begin
+        if (trace)
+          $display("[%0d] suspend port %0d tag %h", edge_count, p, sus_data[p][463:448]);
+        model.suspend(p, sus_data[p], edge_count, text);
+        if (text != "")
+          check_fail(text);
+        suspend_edge_of_tag[sus_data[p][463:448]] = edge_count;
+        total_suspends[p]++;
+        if (suspend_mode[p] == 3)
+          void'(suspend_queue[p].pop_front());
+        suspend_offer_valid[p] = 1'b0;
+      end
+    end
+
+    // Records and read replies
+    for (int p = 0; p < 4; p++) begin
+      if (rec_valid[p] === 1'bx)
+        check_fail($sformatf("rec%0d_valid unknown", p));
+      if (rec_valid[p] === 1'b1) begin
+        if (trace)
+          $display("[%0d] record port %0d slot %h epoch %0d status %0d tag %h", edge_count, p, rec_data[p][9:0],
+                   rec_data[p][10], rec_data[p][11], rec_data[p][27:12]);
+        if (!shader_loaded[p] || shader_credits[p] <= 0)
+          check_fail($sformatf("record port %0d sent without a credit", p));
+        shader_credits[p]--;
+        if (rec_data[p][11]) begin
+          if (!read_outstanding[p]) begin
+            check_fail($sformatf("read reply on port %0d without a read", p));
+          end else begin
+            model.reply(p, rec_data[p], read_address[p], text);
+            if (text != "")
+              check_fail(text);
+            if (read_early_commit[p] >= 0 && read_early_commit[p] < edge_count - 1)
+              check_fail($sformatf("commit port %0d accepted a commit at edge %0d before its read reply", p, read_early_commit[p]));
+            read_outstanding[p] = 1'b0;
+          end
+        end else begin
+          if (measure_latency && suspend_edge_of_tag.exists(rec_data[p][27:12])) begin
+            int latency;
+            latency = int'(edge_count - suspend_edge_of_tag[rec_data[p][27:12]]);
+            record_latency_samples++;
+            if (latency > max_record_latency)
+              max_record_latency = latency;
+          end
+          model.record(p, rec_data[p], edge_count, text);
+          if (text != "")
+            check_fail(text);
+          total_records[p]++;
+        end
+        shader_buffer[p].push_back(rec_data[p]);
+      end
+    end
+
+    // Resumes
+    for (int p = 0; p < 4; p++) begin
+      if (rsm_valid[p] === 1'bx)
+        check_fail($sformatf("rsm%0d_valid unknown", p));
+      if (last_resume_pending[p] && !in_reset) begin
+        if (rsm_valid[p] !== 1'b1 || rsm_data[p] !== last_resume_data[p] || rsm_error[p] !== last_resume_error[p])
+          check_fail($sformatf("resume port %0d changed its offer before it was taken", p));
+      end
+      last_resume_pending[p] = 1'b0;
+      if (rsm_valid[p] === 1'b1) begin
+        if (rsm_ready[p]) begin
+          if (trace)
+            $display("[%0d] resume port %0d tag %h error %0d", edge_count, p, rsm_data[p][463:448], rsm_error[p]);
+          match_resume(p);
+        end else begin
+          last_resume_pending[p] = 1'b1;
+          last_resume_data[p] = rsm_data[p];
+          last_resume_error[p] = rsm_error[p];
+        end
+      end
+    end
+
+    // Commits
+    for (int p = 0; p < 4; p++) begin
+      if (cmt_ready[p] === 1'bx)
+        check_fail($sformatf("cmt%0d_ready unknown", p));
+      if (cmt_valid[p] && cmt_ready[p] === 1'b1) begin
+        commit_result_t result;
+        if (read_outstanding[p] && read_early_commit[p] < 0)
+          read_early_commit[p] = edge_count;
+        result = model.commit(p, cmt_data[p], edge_count);
+        if (trace)
+          $display("[%0d] commit port %0d data %h kind %s", edge_count, p, cmt_data[p], result.kind.name());
+        void'(commit_queue[p].pop_front());
+        commits_taken[p]++;
+        case (result.kind)
+          CONFIG_READ: begin
+            read_outstanding[p] = 1'b1;
+            read_address[p] = result.address;
+            read_early_commit[p] = -1;
+          end
+          COMMIT_RESUME:
+            expected_resumes.push_back(result.resume);
+          default: ;
+        endcase
+      end
+    end
+  endfunction
+
+  function automatic void match_resume(int p);
+    int      found;
+    resume_t expected;
+    found = -1;
+    for (int i = 0; i < expected_resumes.size(); i++) begin
+      if (expected_resumes[i].port == p && expected_resumes[i].data === rsm_data[p]) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      for (int i = 0; i < expected_resumes.size(); i++) begin
+        if (expected_resumes[i].original_tag == rsm_data[p][463:448] || expected_resumes[i].data[463:448] == rsm_data[p][463:448]) begin
+          check_fail($sformatf("resume on port %0d for tag %h does not match: expected port %0d data %h error %0d, got data %h error %0d",
+                               p, rsm_data[p][463:448], expected_resumes[i].port, expected_resumes[i].data,
+                               expected_resumes[i].error, rsm_data[p], rsm_error[p]));
+          expected_resumes.delete(i);
+          return;
+        end
+      end
+      check_fail($sformatf("unexpected resume on port %0d, tag %h", p, rsm_data[p][463:448]));
+      return;
+    end
+    expected = expected_resumes[found];
+    expected_resumes.delete(found);
+    if (rsm_error[p] !== expected.error)
+      check_fail($sformatf("resume of tag %h on port %0d has rsm_error %b, expected %b", rsm_data[p][463:448], p,
+                           rsm_error[p], expected.error));
+    if (expected.commit_sequence <= last_resume_sequence[expected.slice][p][expected.commit_port])
+      check_fail($sformatf("slice %0d resumed tag %h on port %0d ahead of an earlier commit from commit port %0d",
+                           expected.slice, rsm_data[p][463:448], p, expected.commit_port));
+    last_resume_sequence[expected.slice][p][expected.commit_port] = expected.commit_sequence;
+    if (measure_latency) begin
+      int latency;
+      latency = int'(edge_count - expected.commit_edge);
+      resume_latency_samples++;
+      if (latency > max_resume_latency)
+        max_resume_latency = latency;
+    end
+    last_resumed_data = rsm_data[p];
+    resumes_matched++;
+    total_resumes[p]++;
+  endfunction
+
+  task automatic drive_edge();
+    // Suspend ports
+    for (int p = 0; p < 4; p++) begin
+      bit offer;
+      offer = 1'b0;
+      case (suspend_mode[p])
+        1: begin
+          if (!suspend_offer_valid[p]) begin
+            suspend_offer[p] = make_lane();
+            suspend_offer_valid[p] = 1'b1;
+          end
+          offer = 1'b1;
+        end
+        2: begin
+          if (random.percent(suspend_percent[p])) begin
+            if (!suspend_offer_valid[p] || random.percent(20)) begin
+              suspend_offer[p] = make_lane();
+              suspend_offer_valid[p] = 1'b1;
+            end
+            offer = 1'b1;
+          end
+        end
+        3: begin
+          if (suspend_queue[p].size() > 0) begin
+            suspend_offer[p] = suspend_queue[p][0];
+            offer = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+      sus_valid[p] <= offer;
+      sus_data[p] <= offer ? suspend_offer[p] : random.wide464();
+    end
+
+    // Resume ports
+    for (int p = 0; p < 4; p++) begin
+      case (resume_mode[p])
+        0: rsm_ready[p] <= 1'b0;
+        1: rsm_ready[p] <= 1'b1;
+        default: rsm_ready[p] <= random.percent(resume_percent[p]);
+      endcase
+    end
+
+    // Shader record buffers and credit pulses
+    for (int p = 0; p < 4; p++) begin
+      bit pulse;
+      pulse = 1'b0;
+      if (spurious_pulses[p] > 0) begin
+        spurious_pulses[p]--;
+        pulse = 1'b1;
+      end else if (shader_buffer[p].size() > 0 && random.percent(shader_percent[p])) begin
+        logic [383:0] item;
+        item = shader_buffer[p].pop_front();
+        pulse = 1'b1;
+        if (shader_loaded[p])
+          shader_credits[p]++;
+        if (!item[11]) begin
+          if (auto_commit)
+            commit_queue[commit_port_for(p)].push_back(answer_record(item));
+          else
+            held_records[p].push_back(item);
+        end
+      end
+      rec_credit[p] <= pulse;
+    end
+
+    // Commit ports
+    for (int p = 0; p < 4; p++) begin
+      bit offer;
+      offer = commit_queue[p].size() > 0 && random.percent(commit_percent[p]);
+      cmt_valid[p] <= offer;
+      cmt_data[p] <= offer ? commit_queue[p][0] : {random.next32(), random.next32()};
+    end
+  endtask
+
+  // Sequence tasks, all stepping on the falling edge
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int low_edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_edges) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Returns at the falling edge before the first edge that the ports accept
+  task automatic wait_ports_open();
+    while (in_reset || edge_count < reset_high_edge + 2)
+      @(negedge clk);
+  endtask
+
+  // Queues a packet and waits until the port has taken it
+  task automatic send_packet(int port, logic [63:0] packet);
+    longint position;
+    int     waited;
+    position = commits_taken[port] + commit_queue[port].size();
+    commit_queue[port].push_back(packet);
+    waited = 0;
+    while (commits_taken[port] <= position) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        check_fail($sformatf("commit port %0d never took a configuration packet", port));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic config_write(int port, logic [9:0] address, logic [31:0] data);
+    send_packet(port, config_packet(address, data, 1'b0));
+  endtask
+
+  // Reads a register and waits for its reply, which the monitor checks against the model
+  task automatic config_read(int port, logic [9:0] address);
+    int waited;
+    send_packet(port, config_packet(address, 32'd0, 1'b1));
+    waited = 0;
+    while (read_outstanding[port]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        check_fail($sformatf("no reply to the read of %h on port %0d", address, port));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // The shader empties its buffer before it loads the count
+  task automatic load_credits(int port, int depth, int config_port, bit hold = 1'b0);
+    int waited;
+    waited = 0;
+    while (shader_buffer[port].size() > 0 || spurious_pulses[port] > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        check_fail($sformatf("shader buffer %0d never emptied", port));
+        finish_bench();
+      end
+    end
+    if (hold)
+      shader_percent[port] = 0;
+    wait_edges(2);
+    shader_depth[port] = depth;
+    config_write(config_port, REG_RECORD_CREDITS + 10'(port), 32'(depth));
+  endtask
+
+  task automatic load_all_credits(int depth);
+    fork
+      load_credits(0, depth, 0);
+      load_credits(1, depth, 1);
+      load_credits(2, depth, 2);
+      load_credits(3, depth, 3);
+    join
+    wait_edges(CONFIG_DELAY + 2);
+  endtask
+
+  task automatic set_slice_enable(int port, logic [3:0] value);
+    config_write(port, REG_SLICE_ENABLE, {28'd0, value});
+    wait_edges(CONFIG_DELAY + 2);
+  endtask
+
+  task automatic set_traffic(int suspend, int resume, int shader);
+    for (int p = 0; p < 4; p++) begin
+      suspend_mode[p] = suspend;
+      resume_mode[p] = resume;
+      shader_percent[p] = shader;
+    end
+  endtask
+
+  task automatic set_random_traffic(int suspend_chance, int resume_chance, int shader_chance, int commit_chance);
+    for (int p = 0; p < 4; p++) begin
+      suspend_mode[p] = 2;
+      suspend_percent[p] = suspend_chance;
+      resume_mode[p] = 2;
+      resume_percent[p] = resume_chance;
+      shader_percent[p] = shader_chance;
+      commit_percent[p] = commit_chance;
+    end
+  endtask
+
+  // Stops new suspends and lets every lane leave
+  task automatic drain(int limit);
+    int waited;
+    for (int p = 0; p < 4; p++) begin
+      suspend_mode[p] = 3;
+      resume_mode[p] = 1;
+      shader_percent[p] = 100;
+      commit_percent[p] = 100;
+    end
+    waited = 0;
+    while (outstanding_work() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        check_fail($sformatf("traffic did not drain: %0d suspends without a record, %0d resumes missing, %0d records held",
+                             model.in_flight.size(), expected_resumes.size(),
+                             shader_buffer[0].size() + shader_buffer[1].size() + shader_buffer[2].size() + shader_buffer[3].size()));
+        finish_bench();
+      end
+    end
+    wait_edges(20);
+    if (model.awaiting_count() != 0 && auto_commit)
+      check_fail($sformatf("%0d slots still await a commit after the drain", model.awaiting_count()));
+  endtask
+
+  task automatic start_unit(int reset_edges, int depth);
+    apply_reset(reset_edges);
+    wait_ports_open();
+    if (depth > 0)
+      load_all_credits(depth);
+  endtask
+
+  function automatic longint all_resumes();
+    return total_resumes[0] + total_resumes[1] + total_resumes[2] + total_resumes[3];
+  endfunction
+
+  // Handoffs a cycle over a window, counted at the resume ports
+  task automatic measure_rate(int window, output real rate);
+    longint first_resumes;
+    first_resumes = all_resumes();
+    wait_edges(window);
+    rate = real'(all_resumes() - first_resumes) / real'(window);
+  endtask
+
+  // One directed lane: suspend, wait for its record, send the commit, wait for the resume
+  task automatic directed_lane(int suspend_port, logic [447:0] state, int commit_port,
+                               logic [31:0] distance, logic [7:0] hit_kind, bit no_hit,
+                               output logic [463:0] resumed, output logic [383:0] record);
+    logic [463:0] lane;
+    longint       matched;
+    int           waited;
+    int           record_port;
+    lane = {next_tag, state};
+    next_tag++;
+    suspend_mode[suspend_port] = 3;
+    suspend_queue[suspend_port].push_back(lane);
+    waited = 0;
+    record_port = -1;
+    while (record_port < 0) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        foreach (held_records[p][i]) begin
+          if (held_records[p][i][27:12] == lane[463:448]) begin
+            record = held_records[p][i];
+            held_records[p].delete(i);
+            record_port = p;
+            break;
+          end
+        end
+      end
+      waited++;
+      if (waited > 500) begin
+        check_fail($sformatf("no record for directed lane %h", lane[463:448]));
+        finish_bench();
+      end
+    end
+    matched = resumes_matched;
+    commit_queue[commit_port].push_back(lane_commit(record[9:0], distance, hit_kind, record[10], no_hit));
+    waited = 0;
+    while (resumes_matched == matched || last_resumed_data[463:448] != lane[463:448]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        check_fail($sformatf("no resume for directed lane %h", lane[463:448]));
+        finish_bench();
+      end
+    end
+    resumed = last_resumed_data;
+  endtask
+
+  // Tests
+  // Waits until every suspend has its record and every record queue is empty
+  task automatic wait_records(int limit);
+    int waited;
+    waited = 0;
+    while (model.in_flight.size() > 0 || suspend_queue[0].size() + suspend_queue[1].size() +
+           suspend_queue[2].size() + suspend_queue[3].size() > 0 ||
+           shader_buffer[0].size() + shader_buffer[1].size() + shader_buffer[2].size() + shader_buffer[3].size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        check_fail($sformatf("records missing: %0d suspends have no record", model.in_flight.size()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_resumes(int limit);
+    int waited;
+    waited = 0;
+    while (expected_resumes.size() > 0 || commit_queue[0].size() + commit_queue[1].size() +
+           commit_queue[2].size() + commit_queue[3].size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        check_fail($sformatf("resumes missing: %0d expected", expected_resumes.size()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Reads every status counter, which must match the model
+  task automatic read_slice_counters(int slice);
+    config_read(slice, REG_DROP_COUNT + 10'(slice));
+    config_read(slice, REG_ECC_CORRECTED + 10'(slice));
+    config_read(slice, REG_ECC_UNCORRECTABLE + 10'(slice));
+    if (slice == 0)
+      config_read(slice, REG_STALE_COMMITS);
+  endtask
+
+  task automatic read_counters();
+    fork
+      read_slice_counters(0);
+      read_slice_counters(1);
+      read_slice_counters(2);
+      read_slice_counters(3);
+    join
+  endtask
+
+  // Answers every held record, on its own commit port or a random one
+  task automatic answer_held();
+    for (int p = 0; p < 4; p++) begin
+      while (held_records[p].size() > 0)
+        commit_queue[commit_port_for(p)].push_back(answer_record(held_records[p].pop_front()));
+    end
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    real rate;
+    start_unit(5, 32);
+    set_traffic(1, 1, 100);
+    wait_edges(300);
+    measure_rate(1600, rate);
+    $display("FIGURE handoffs_per_cycle %0.3f", rate);
+    if (rate < 1.99)
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle, two expected", rate));
+
+    // Configuration packets in traffic
+    config_read(0, REG_SLICE_ENABLE);
+    config_write(1, REG_SLICE_ENABLE, 32'h6);
+    wait_edges(150);
+    config_read(2, REG_SLICE_ENABLE);
+    config_write(3, REG_ECC_INJECT, {10'd0, 1'b1, 7'd3, 7'd2, 3'd1, 4'h0});
+    config_write(0, 10'h3F5, random.next32());
+    config_read(1, 10'h3F5);
+    config_read(3, REG_DROP_COUNT + 10'd2);
+    config_read(0, REG_STALE_COMMITS);
+    config_read(2, REG_ECC_CORRECTED + 10'd1);
+    config_read(1, REG_RECORD_CREDITS + 10'd1);
+    config_write(2, REG_SLICE_ENABLE, 32'hF);
+    wait_edges(100);
+    config_read(0, REG_SLICE_ENABLE);
+    drain(2000);
+  endtask
+
+  // Uncontended latency and the miss bypass
+  task automatic test_latency();
+    logic [463:0] resumed;
+    logic [383:0] record;
+    logic [447:0] state;
+    logic [447:0] expected;
+    start_unit(4, 8);
+    auto_commit = 1'b0;
+    measure_latency = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      state = make_state();
+      state[31:0] = 32'h3F800000;
+      state[63:32] = 32'h40000000;
+      wait_edges(20);
+      directed_lane(p, state, p, 32'h3FC00000, 8'h5A, 1'b0, resumed, record);
+      expected = state;
+      expected[63:32] = 32'h3FC00000;
+      expected[71:64] = 8'h5A;
+      if (resumed[447:0] !== expected)
+        check_fail($sformatf("hit on port %0d did not set t_max and hit_kind", p));
+    end
+    measure_latency = 1'b0;
+    if (record_latency_samples != 4 || resume_latency_samples != 4)
+      check_fail("latency samples missing");
+    $display("FIGURE suspend_to_record_cycles %0d", max_record_latency);
+    $display("FIGURE commit_to_resume_cycles %0d", max_resume_latency);
+    if (max_record_latency > 9)
+      check_fail($sformatf("suspend to record took %0d cycles, limit 9", max_record_latency));
+    if (max_resume_latency > 14)
+      check_fail($sformatf("commit to resume took %0d cycles, limit 14", max_resume_latency));
+
+    // Miss with no_hit and an infinite distance, once where +inf lies in the interval
+    for (int i = 0; i < 2; i++) begin
+      state = make_state();
+      state[31:0] = 32'h00000000;
+      state[63:32] = (i == 0) ? 32'h7F800000 : 32'h42C80000;
+      state[71:64] = 8'h33;
+      wait_edges(5);
+      directed_lane(i * 2, state, 1, 32'h7F800000, 8'hC4, 1'b1, resumed, record);
+      if (resumed[447:0] !== state)
+        check_fail("a miss with no_hit changed the lane state");
+    end
+    auto_commit = 1'b1;
+    drain(500);
+  endtask
+
+  // Resume stalls, partner traffic and withheld shader credits
+  task automatic test_backpressure();
+    real rate;
+    int  partners;
+    start_unit(6, 16);
+    set_traffic(1, 1, 100);
+    wait_edges(200);
+
+    // Port 1 idle, so port 0 overflows into slice 1 while its resumes stall
+    partners = model.partner_records;
+    suspend_mode[1] = 0;
+    wait_edges(40);
+    resume_mode[0] = 0;
+    wait_edges(80);
+    resume_mode[0] = 1;
+    suspend_mode[1] = 1;
+    if (model.partner_records == partners)
+      check_fail("no lane of port 0 went to slice 1 during the resume stall");
+    wait_edges(250);
+    measure_rate(600, rate);
+    $display("rate after the resume stall %0.3f", rate);
+    if (rate < 1.98)
+      check_fail($sformatf("rate %0.3f after the resume stall, two expected", rate));
+
+    resume_mode[1] = 0;
+    resume_mode[3] = 0;
+    wait_edges(40);
+    resume_mode[1] = 1;
+    resume_mode[3] = 1;
+    shader_percent[1] = 0;
+    shader_percent[2] = 0;
+    wait_edges(40);
+    shader_percent[1] = 100;
+    shader_percent[2] = 100;
+    wait_edges(250);
+    measure_rate(400, rate);
+    $display("rate after the credit stall %0.3f", rate);
+    if (rate < 1.98)
+      check_fail($sformatf("rate %0.3f after the credit stall, two expected", rate));
+
+    random_commit_port = 1'b1;
+    set_random_traffic(100, 60, 50, 80);
+    wait_edges(400);
+    drain(3000);
+  endtask
+
+  // One lane per selected port with the given injection armed in its slice
+  task automatic ecc_lanes(logic [3:0] ports, bit [3:0] double_error);
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        suspend_mode[p] = 3;
+        suspend_queue[p].push_back(make_lane());
+      end
+    end
+    wait_records(300);
+    for (int p = 0; p < 4; p++) begin
+      while (held_records[p].size() > 0) begin
+        logic [383:0] record;
+        record = held_records[p].pop_front();
+        if (double_error[p])
+          commit_queue[p].push_back(lane_commit(record[9:0], record[59:28], 8'h11, record[10], 1'b1));
+        else
+          commit_queue[p].push_back(answer_record(record));
+      end
+    end
+    wait_resumes(300);
+  endtask
+
+  task automatic arm_injection(logic [3:0] mask, int word, int first, int second, bit both);
+    config_write(0, REG_ECC_INJECT, {10'd0, both, 7'(second), 7'(first), 3'(word), mask});
+  endtask
+
+  // ECC injection, duplicate, never-used, old-epoch and early commits, counter saturation
+  task automatic test_errors();
+    logic [383:0] record;
+    logic [383:0] other;
+    logic [463:0] resumed;
+    logic [63:0]  packet;
+    int           first;
+    int           second;
+    bit [3:0]     doubles;
+    bit           epoch;
+
+    // Commits before the credit load, the first at the first edge that the ports accept
+    check_first_access = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 6; i++)
+        commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'(random.next32()),
+                                              random.below(2) == 1, random.below(2) == 1));
+    end
+    start_unit(4, 0);
+    check_first_access = 1'b0;
+    wait_edges(20);
+    load_all_credits(8);
+    read_counters();
+    auto_commit = 1'b0;
+
+    // Single and double errors in every codeword of every slice
+    for (int round = 0; round < 6; round++) begin
+      doubles = 4'h0;
+      for (int s = 0; s < 4; s++) begin
+        int word;
+        int kind;
+        word = (round * 4 + s) % 5;
+        kind = (round * 4 + s) / 5 % 4;
+        if (word < 4) begin
+          first = (kind == 1) ? 112 + random.below(8) : random.below(112);
+          second = (kind == 3) ? 112 + random.below(8) : random.below(112);
+          if (second == first)
+            second = (first + 1) % 112;
+        end else begin
+          first = (kind == 1) ? 16 + random.below(2) : random.below(16);
+          second = (kind == 2) ? 18 + random.below(6) : 16 + random.below(2);
+          if (kind == 3) begin
+            first = 16;
+            second = 17;
+          end
+        end
+        doubles[s] = kind >= 2;
+        if (round != 5 || s % 2 == 0)
+          arm_injection(4'(1 << s), word, first, second, doubles[s]);
+        else
+          doubles[s] = 1'b0;
+      end
+      wait_edges(CONFIG_DELAY + 4);
+      ecc_lanes(4'hF, doubles);
+      ecc_lanes(4'hF, 4'h0);
+    end
+
+    // Errors on lanes held in their partner slice
+    set_slice_enable(0, 4'h5);
+    arm_injection(4'h1, 4, 16, 17, 1'b1);
+    arm_injection(4'h4, 4, 16, 5, 1'b1);
+    wait_edges(CONFIG_DELAY + 4);
+    ecc_lanes(4'hA, 4'h5);
+    arm_injection(4'h5, 4, 16, 0, 1'b0);
+    wait_edges(CONFIG_DELAY + 4);
+    ecc_lanes(4'hA, 4'h0);
+    arm_injection(4'h5, 0, 40, 0, 1'b0);
+    wait_edges(CONFIG_DELAY + 4);
+    ecc_lanes(4'hA, 4'h0);
+    set_slice_enable(0, 4'hF);
+    wait_edges(20);
+    read_counters();
+
+    // Duplicate commit, back to back on one port and at once on two ports
+    directed_lane(1, make_state(), 1, 32'h3F800000, 8'h01, 1'b0, resumed, record);
+    suspend_queue[1].push_back(make_lane());
+    wait_records(200);
+    record = held_records[1].pop_front();
+    packet = answer_record(record);
+    commit_queue[1].push_back(packet);
+    commit_queue[1].push_back(packet);
+    wait_resumes(200);
+    suspend_queue[2].push_back(make_lane());
+    wait_records(200);
+    record = held_records[2].pop_front();
+    packet = answer_record(record);
+    commit_queue[2].push_back(packet);
+    commit_queue[3].push_back(packet);
+    wait_resumes(200);
+
+    // Duplicate that arrives after a suspend took another free slot
+    begin
+      int tries;
+      tries = 0;
+      suspend_queue[0].push_back(make_lane());
+      wait_records(200);
+      record = held_records[0].pop_front();
+      packet = answer_record(record);
+      commit_queue[0].push_back(packet);
+      wait_resumes(200);
+      forever begin
+        suspend_queue[0].push_back(make_lane());
+        wait_records(200);
+        other = held_records[0].pop_front();
+        if (other[9:0] != record[9:0])
+          break;
+        tries++;
+        if (tries > 4) begin
+          check_fail("the slice kept giving out the same slot");
+          break;
+        end
+        commit_queue[0].push_back(answer_record(other));
+        wait_resumes(200);
+      end
+      commit_queue[2].push_back(packet);
+      wait_edges(40);
+      if (expected_resumes.size() != 0)
+        check_fail("duplicate commit was taken as a lane commit");
+      commit_queue[0].push_back(answer_record(other));
+      wait_resumes(200);
+    end
+
+    // Commits to slots that were never given out
+    epoch = model.epoch;
+    for (int s = 0; s < 4; s++) begin
+      commit_queue[s].push_back(lane_commit({2'(s), 8'hFF}, 32'h3F800000, 8'h00, epoch, 1'b0));
+      commit_queue[(s + 1) % 4].push_back(lane_commit({2'(s), 8'hC0 + 8'(random.below(63))}, 32'h3F800000, 8'h00, epoch, 1'b1));
+    end
+    wait_resumes(200);
+
+    // Old-epoch commits to slots that await a commit
+    for (int p = 0; p < 4; p++)
+      suspend_queue[p].push_back(make_lane());
+    wait_records(200);
+    for (int p = 0; p < 4; p++) begin
+      foreach (held_records[p][i]) begin
+        packet = answer_record(held_records[p][i]);
+        packet[51] = ~packet[51];
+        commit_queue[p].push_back(packet);
+        commit_queue[(p + 2) % 4].push_back(packet);
+      end
+    end
+    wait_resumes(200);
+    wait_edges(30);
+    if (expected_resumes.size() != 0)
+      check_fail("old-epoch commit was taken");
+    answer_held();
+    wait_resumes(200);
+    wait_edges(20);
+    read_counters();
+
+    // Saturating counters
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 66; i++) begin
+        commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~epoch, 1'b0));
+        commit_queue[p].push_back(lane_commit({2'd3, 2'd3, 6'(i)}, random.next32(), 8'h00, epoch, 1'b1));
+      end
+    end
+    wait_resumes(2000);
+    wait_edges(30);
+    read_counters();
+    auto_commit = 1'b1;
+    drain(500);
+  endtask
+
+  // Resets at the minimum length in traffic, stale commits and credit reloads
+  task automatic test_reset();
+    logic [383:0] old_records [$];
+    longint       first_records [4];
+    int           depth [4];
+
+    // Power-up reset with credit pulses inside it and an access at the first open edge
+    check_first_access = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      suspend_mode[p] = 1;
+      spurious_pulses[p] = 12;
+      commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, random.below(2) == 1, 1'b0));
+    end
+    start_unit(4, 0);
+    wait_edges(10);
+
+    // The loaded count is exact: no record beyond it while the shader returns nothing
+    for (int p = 0; p < 4; p++)
+      shader_percent[p] = 0;
+    for (int p = 0; p < 4; p++)
+      load_credits(p, 6, p);
+    wait_edges(60);
+    for (int p = 0; p < 4; p++) begin
+      if (total_records[p] != 6)
+        check_fail($sformatf("record port %0d sent %0d records on a loaded count of 6", p, total_records[p]));
+      shader_percent[p] = 100;
+    end
+    read_counters();
+
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      // Random traffic, then a reset at a random point with records outstanding
+      set_random_traffic(80, 80, 60, 90);
+      random_commit_port = 1'b1;
+      wait_edges(100 + random.below(150));
+      auto_commit = 1'b0;
+      wait_edges(20 + random.below(20));
+      for (int p = 0; p < 4; p++) begin
+        suspend_mode[p] = 1;
+        commit_percent[p] = 100;
+      end
+      apply_reset(4);
+      // Offered at the first open edge; of the old epoch, so they are dropped on either side of the reload
+      for (int p = 0; p < 4; p++) begin
+        while (held_records[p].size() > 0)
+          old_records.push_back(held_records[p].pop_front());
+        spurious_pulses[p] = 4;
+        commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+      end
+      auto_commit = 1'b1;
+      wait_ports_open();
+
+      if (cycle == 2) begin
+        // Second reset in a row: an old commit between the resets, more after the second
+        wait_edges(8);
+        if (old_records.size() > 0)
+          commit_queue[0].push_back(answer_record(old_records.pop_front()));
+        wait_edges(6);
+        apply_reset(4);
+        for (int p = 0; p < 4; p++) begin
+          spurious_pulses[p] = 3;
+          commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+        end
+        wait_ports_open();
+        wait_edges(20);
+        // New lanes hold slots before the load while the old commits, now of the current epoch, arrive
+        while (old_records.size() > 0)
+          commit_queue[random.below(4)].push_back(answer_record(old_records.pop_front()));
+        wait_resumes(300);
+      end
+
+      // The shader empties its buffers before it reloads the counts, and returns nothing for a while
+      for (int p = 0; p < 4; p++) begin
+        shader_percent[p] = 100;
+        suspend_mode[p] = 1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        first_records[p] = total_records[p];
+        depth[p] = 4 + random.below(20);
+        load_credits(p, depth[p], random.below(4), 1'b1);
+      end
+      wait_edges(60);
+      for (int p = 0; p < 4; p++) begin
+        if (total_records[p] - first_records[p] != depth[p])
+          check_fail($sformatf("record port %0d sent %0d records after a reload of %0d", p,
+                               total_records[p] - first_records[p], depth[p]));
+        shader_percent[p] = 100;
+      end
+      set_random_traffic(80, 80, 60, 90);
+      wait_edges(40);
+
+      // Old-epoch commits after the reload, with the slots given to new lanes
+      while (old_records.size() > 0)
+        commit_queue[random.below(4)].push_back(answer_record(old_records.pop_front()));
+      wait_edges(40);
+      read_counters();
+    end
+    drain(3000);
+  endtask
+
+  // Steering between home and partner slices
+  task automatic test_steering();
+    longint port0;
+    longint port1;
+    int     partners;
+    start_unit(5, 16);
+
+    // Slice 0 disabled: ports 0 and 1 take turns at slice 1
+    set_slice_enable(0, 4'hE);
+    suspend_mode[0] = 1;
+    suspend_mode[1] = 1;
+    wait_edges(100);
+    port0 = total_suspends[0];
+    port1 = total_suspends[1];
+    wait_edges(300);
+    port0 = total_suspends[0] - port0;
+    port1 = total_suspends[1] - port1;
+    $display("slice 0 disabled: port 0 took %0d suspends, port 1 took %0d", port0, port1);
+    if (3 * port0 < port0 + port1 || 3 * port1 < port0 + port1)
+      check_fail($sformatf("ports 0 and 1 did not share slice 1: %0d and %0d suspends", port0, port1));
+
+    // Both slices of a half disabled: their ports stop, the other half goes on
+    suspend_mode[2] = 1;
+    suspend_mode[3] = 1;
+    set_slice_enable(1, 4'hC);
+    wait_edges(6);
+    expect_stopped[0] = 1'b1;
+    expect_stopped[1] = 1'b1;
+    wait_edges(100);
+    config_read(2, REG_SLICE_ENABLE);
+    set_slice_enable(3, 4'h0);
+    wait_edges(6);
+    for (int p = 0; p < 4; p++)
+      expect_stopped[p] = 1'b1;
+    wait_edges(60);
+    config_read(1, REG_SLICE_ENABLE);
+    for (int p = 0; p < 4; p++)
+      expect_stopped[p] = 1'b0;
+    set_slice_enable(2, 4'hF);
+    wait_edges(100);
+
+    // Home slice full: the port goes to its partner
+    set_traffic(0, 1, 100);
+    wait_resumes(300);
+    partners = model.partner_records;
+    shader_percent[2] = 0;
+    suspend_mode[2] = 1;
+    wait_edges(80);
+    if (model.partner_records == partners)
+      check_fail("port 2 did not use slice 3 while slice 2 was full");
+    shader_percent[2] = 100;
+
+    // Enables written in traffic
+    set_random_traffic(90, 90, 90, 90);
+    random_commit_port = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      set_slice_enable(random.below(4), 4'(random.below(16)));
+      wait_edges(40 + random.below(40));
+      config_read(random.below(4), REG_SLICE_ENABLE);
+    end
+    set_slice_enable(0, 4'hF);
+    drain(3000);
+  endtask
+
+  // FP32 interval check corners, each with the outcome typed in
+  task automatic test_interval();
+    logic [31:0] case_min [$];
+    logic [31:0] case_max [$];
+    logic [31:0] case_distance [$];
+    bit          case_no_hit [$];
+    bit          case_accept [$];
+    int          case_of_tag [logic [15:0]];
+    int          sent;
+    start_unit(5, 16);
+
+    `define INTERVAL_CASE(low, high, distance, no_hit, accept) \
+      begin case_min.push_back(low); case_max.push_back(high); case_distance.push_back(distance); \
+      case_no_hit.push_back(no_hit); case_accept.push_back(accept); end
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h3FC00000, 0, 1)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h3F800000, 0, 1)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h40000000, 0, 1)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h3F7FFFFF, 0, 0)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h40000001, 0, 0)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'hBFC00000, 0, 0)
+    `INTERVAL_CASE(32'h00000000, 32'h3F800000, 32'h80000000, 0, 1)
+    `INTERVAL_CASE(32'h80000000, 32'h3F800000, 32'h00000000, 0, 1)
+    `INTERVAL_CASE(32'hBF800000, 32'h80000000, 32'h00000000, 0, 1)
+    `INTERVAL_CASE(32'hBF800000, 32'h00000000, 32'h80000000, 0, 1)
+    `INTERVAL_CASE(32'h00000000, 32'h00000000, 32'h80000000, 0, 1)
+    `INTERVAL_CASE(32'h80000000, 32'h80000000, 32'h00000000, 0, 1)
+    `INTERVAL_CASE(32'h00000000, 32'h3F800000, 32'h80000001, 0, 0)
+    `INTERVAL_CASE(32'hFF800000, 32'h7F800000, 32'h7FC00000, 0, 0)
+    `INTERVAL_CASE(32'hFF800000, 32'h7F800000, 32'hFFC00001, 0, 0)
+    `INTERVAL_CASE(32'hFF800000, 32'h7F800000, 32'h7F800001, 0, 0)
+    `INTERVAL_CASE(32'h3F800000, 32'h7F800000, 32'h7F800000, 0, 1)
+    `INTERVAL_CASE(32'hFF800000, 32'h00000000, 32'hFF800000, 0, 1)
+    `INTERVAL_CASE(32'h3F800000, 32'h7F7FFFFF, 32'h7F800000, 0, 0)
+    `INTERVAL_CASE(32'h40000000, 32'h3F800000, 32'h3FC00000, 0, 0)
+    `INTERVAL_CASE(32'h40000000, 32'h3F800000, 32'h40000000, 0, 0)
+    `INTERVAL_CASE(32'h3F800000, 32'h40000000, 32'h3FC00000, 1, 0)
+    `INTERVAL_CASE(32'h00000000, 32'h7F800000, 32'h7F800000, 1, 0)
+    `INTERVAL_CASE(32'h00000005, 32'h0000000A, 32'h00000007, 0, 1)
+    `INTERVAL_CASE(32'h00000005, 32'h0000000A, 32'h00000004, 0, 0)
+    `INTERVAL_CASE(32'h8000000A, 32'h80000005, 32'h80000007, 0, 1)
+    `INTERVAL_CASE(32'h8000000A, 32'h80000005, 32'h80000004, 0, 0)
+    `INTERVAL_CASE(32'h80000001, 32'h00000001, 32'h00000000, 0, 1)
+    `INTERVAL_CASE(32'hC0400000, 32'hBF800000, 32'hC0000000, 0, 1)
+    `INTERVAL_CASE(32'hC0400000, 32'hBF800000, 32'hBF000000, 0, 0)
+    `INTERVAL_CASE(32'hC0400000, 32'hBF800000, 32'hC0600000, 0, 0)
+    `INTERVAL_CASE(32'h00000000, 32'h7FC00000, 32'h3F800000, 0, 0)
+    `INTERVAL_CASE(32'h7FC00000, 32'h7F800000, 32'h3F800000, 0, 0)
+    `INTERVAL_CASE(32'h3F800000, 32'h3F800000, 32'h3F800000, 0, 1)
+    `INTERVAL_CASE(32'h7F7FFFFF, 32'h7F800000, 32'h7F7FFFFF, 0, 1)
+    `undef INTERVAL_CASE
+
+    auto_commit = 1'b0;
+    for (int i = 0; i < case_min.size(); i++) begin
+      logic [463:0] lane;
+      if (interval_accepts(case_min[i], case_max[i], case_distance[i], case_no_hit[i]) != case_accept[i])
+        check_fail($sformatf("model disagrees with interval case %0d", i));
+      lane = make_lane();
+      lane[31:0] = case_min[i];
+      lane[63:32] = case_max[i];
+      case_of_tag[lane[463:448]] = i;
+      suspend_mode[i % 4] = 3;
+      suspend_queue[i % 4].push_back(lane);
+    end
+    sent = 0;
+    while (sent < case_min.size()) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        while (held_records[p].size() > 0) begin
+          logic [383:0] record;
+          int           i;
+          record = held_records[p].pop_front();
+          i = case_of_tag[record[27:12]];
+          commit_queue[(p + sent) % 4].push_back(lane_commit(record[9:0], case_distance[i], 8'(i + 1), record[10],
+                                                             case_no_hit[i]));
+          sent++;
+        end
+      end
+    end
+    wait_resumes(500);
+    auto_commit = 1'b1;
+
+    // Random intervals, commits for one slice from several ports
+    random_commit_port = 1'b1;
+    set_random_traffic(100, 90, 90, 90);
+    wait_edges(600);
+    drain(2000);
+  endtask
+
+  // Random traffic with changing rates, enables and reads
+  task automatic test_random();
+    start_unit(4 + random.below(4), 4 + random.below(28));
+    for (int phase = 0; phase < 8; phase++) begin
+      random_commit_port = random.below(2) == 1;
+      set_random_traffic(30 + random.below(71), 30 + random.below(71), 20 + random.below(81), 30 + random.below(71));
+      if (random.percent(30))
+        config_write(random.below(4), REG_SLICE_ENABLE, 32'(random.below(16)));
+      wait_edges(100 + random.below(60));
+
+      // A resume port stalled for a while, taken up again before the reads
+      if (random.percent(50)) begin
+        int port;
+        port = random.below(4);
+        resume_mode[port] = 0;
+        wait_edges(20 + random.below(60));
+        resume_mode[port] = 2;
+      end
+      config_read(random.below(4), REG_SLICE_ENABLE);
+      if (random.percent(50))
+        config_read(random.below(4), REG_DROP_COUNT + 10'(random.below(4)));
+    end
+    set_slice_enable(0, 4'hF);
+    drain(4000);
+    read_counters();
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    error_count = 0;
+    edge_count = 0;
+    started = 1'b0;
+    in_reset = 1'b0;
+    reset_low_edge = 0;
+    reset_high_edge = 0;
+    check_first_access = 1'b0;
+    next_tag = 16'(random.next32());
+    auto_commit = 1'b1;
+    random_commit_port = 1'b0;
+    measure_latency = 1'b0;
+    max_record_latency = 0;
+    max_resume_latency = 0;
+    record_latency_samples = 0;
+    resume_latency_samples = 0;
+    resumes_matched = 0;
+    for (int p = 0; p < 4; p++) begin
+      suspend_mode[p] = 0;
+      suspend_percent[p] = 100;
+      suspend_offer_valid[p] = 1'b0;
+      resume_mode[p] = 1;
+      resume_percent[p] = 100;
+      shader_percent[p] = 100;
+      shader_credits[p] = 0;
+      shader_loaded[p] = 1'b0;
+      shader_depth[p] = 0;
+      spurious_pulses[p] = 0;
+      commit_percent[p] = 100;
+      commits_taken[p] = 0;
+      read_outstanding[p] = 1'b0;
+      read_early_commit[p] = -1;
+      last_resume_pending[p] = 1'b0;
+      expect_stopped[p] = 1'b0;
+      total_suspends[p] = 0;
+      total_records[p] = 0;
+      total_resumes[p] = 0;
+      for (int s = 0; s < 4; s++)
+        for (int q = 0; q < 4; q++)
+          last_resume_sequence[s][p][q] = -1;
+    end
+    rst_n = 1'b0;
+    sus_valid = 4'h0;
+    rsm_ready = 4'h0;
+    rec_credit = 4'h0;
+    cmt_valid = 4'h0;
+    for (int p = 0; p < 4; p++) begin
+      sus_data[p] = '0;
+      cmt_data[p] = '0;
+    end
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "reset":        test_reset();
+      "steering":     test_steering();
+      "interval":     test_interval();
+      "random":       test_random();
+      default: check_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
