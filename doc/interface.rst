@@ -144,7 +144,8 @@ DROP_COUNT_s, as is a commit to a slot that was never given out. A duplicate tha
 the slot has been given to a new lane is not told apart from the new lane's commit.
 
 The commit is accepted when ``no_hit`` is 0 and ``t_min`` <= distance <= ``t_max`` in FP32
-order, with -0 equal to +0 and a NaN never accepted. An accepted commit sets ``t_max`` to the
+order, with -0 equal to +0 and a NaN in the distance or either end never accepted. The ends
+come from the interval bank, which holds the values written at the suspend. An accepted commit sets ``t_max`` to the
 distance and ``hit_kind`` to the commit's hit kind. A commit that is not accepted, a miss
 included, resumes the lane with its state unchanged. Either way the slot becomes free, and the
 lane resumes on the port where it arrived.
@@ -157,8 +158,10 @@ their relative order is free.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-Latencies count the edges from the one that completes the input transfer to the one after which
-the output shows the lane, with no other traffic and all credits available.
+Latencies count register stages, as the pipeline tables of the specification do. The edge that
+completes the input transfer loads the first stage, and the count runs up to and including the
+edge that loads the output port register. The figures hold with no other traffic and all credits
+available.
 
 ========================== ======= ===========
 path                       cycles  limit
@@ -194,10 +197,17 @@ Configuration
 -------------
 
 A commit with ``config`` = 1 writes the register at address slot 9:0 with data from bits 41:10,
-or, with ``read`` = 1 as well, reads it. A write takes effect in every partition from the fifth
+or, with ``read`` = 1 as well, reads it. A configuration packet ignores the epoch, ``no_hit``,
+``hit_kind`` and the credit-load rule, and a lane commit ignores ``read`` and bits 63:54. Each
+commit port holds configuration packets apart from lane commits, so a packet can take effect
+before a lane commit that the same port accepted earlier. When several ports write one register
+in the same cycle, the lowest port wins. A write takes effect in every partition from the fifth
 edge after the one that accepted the packet. A read reply goes out on record port p of the commit
 port p that carried the read, ahead of that port's lane records, as soon as the port has a credit.
-That commit port accepts nothing more until the reply is sent. Reading a write-only register
+That commit port accepts nothing more until the reply is sent, and the reply takes one of the
+port's record credits, so a read must not be sent before the port's credits are loaded. The value
+is sampled when the reply is loaded into the record port register, so a read sees an earlier write
+from the same port. Reading a write-only register
 returns zero, and an unknown address reads zero and ignores writes.
 
 ========= ===================== ====== ======= ==================================================
@@ -235,7 +245,10 @@ bits    field
 
 A corrected codeword resumes the lane with correct data and counts in ECC_CORRECTED_s. An
 uncorrectable codeword counts in ECC_UNCORRECTABLE_s, and the lane resumes with the data as read
-and ``rsm_error`` set.
+and ``rsm_error`` set. An accepted hit is still merged into such a lane. The counters count
+codewords, so one slot word can add up to five. A new ECC_INJECT write replaces an arm that has not
+been used, a codeword number of 5 to 7 disarms without flipping anything, and a bit number past
+the end of the codeword flips nothing.
 
 Reset
 -----
@@ -246,12 +259,15 @@ returns every internal credit counter to its full value, sets SLICE_ENABLE to 0x
 status counters and the record credit counts, and toggles the epoch. The slot banks' contents are
 not cleared, since a slot is read only after it has been written.
 
-While ``rst_n`` is low, and up to the second edge after the first edge at which it is sampled
-high, ``sus<p>_ready`` and ``cmt<p>_ready`` are 0, ``rec<p>_valid`` and ``rsm<p>_valid`` are 0, and
-``rec<p>_credit`` pulses are ignored. The ports accept transfers from the third edge on.
+The reset takes effect through the registers of its pipeline, so the ports close from the fourth
+edge at which ``rst_n`` is sampled low. From then on, and up to the second edge after the first
+edge at which it is sampled high, ``sus<p>_ready`` and ``cmt<p>_ready`` are 0, ``rec<p>_valid`` and
+``rsm<p>_valid`` are 0, and ``rec<p>_credit`` pulses are ignored. The ports accept transfers from
+the third edge after the release on.
 
-A lane held in the unit when a reset begins is lost. Commits for its records carry the old epoch
-and are dropped.
+A lane held in the unit when a reset begins is lost, and so is a transfer accepted in the first
+three edges of the reset. Commits for records sent before the reset carry the old epoch or arrive
+before the credit load, and are dropped.
 
 Partition ports
 ---------------
@@ -262,38 +278,38 @@ between levels is registered on both sides, and each link's credits are counted 
 phu_slice
 ~~~~~~~~~
 
-===================== ===== ===== ==================================================================
-port                  dir   width use
-===================== ===== ===== ==================================================================
-clk                   in    1
-rst_n                 in    1     reset from the top's reset register
-scan_en               in    1
-scan_in               in    10
-scan_out              out   10
-sus_valid             in    1     one suspend this cycle
-sus_data              in    464   state and tag
-sus_port              in    1     0: arrived on the home port s, 1: on the partner port s xor 1
-sus_credit            out   1     pulse: one suspend queue entry freed (queue of 4)
-rsm_valid             out   1     one resume this cycle
-rsm_data              out   464   state and tag
-rsm_port              out   1     0: for port s, 1: for port s xor 1
-rsm_error             out   1
-rsm_credit            in    2     pulses: bit 0 for the (s, s) queue, bit 1 for the (s, s xor 1) queue (4 each)
-rec_valid             out   1     one record this cycle
-rec_data              out   380   state bits 355:0 (379:24), tag (23:8), slot bits 7:0 (7:0)
-rec_credit            in    1     pulse: one entry of this slice's record queue freed (queue of 6)
-cmt_valid             in    1     one commit this cycle
-cmt_data              in    49    no_hit (48), hit kind (47:40), distance (39:8), slot bits 7:0 (7:0)
-cmt_credit            out   1     pulse: one commit queue entry freed (queue of 4)
-cfg_inject_valid      in    1     pulse: arm ECC injection in this slice
-cfg_inject_word       in    3
-cfg_inject_first      in    7
-cfg_inject_second     in    7
-cfg_inject_double     in    1
-cfg_drop_count        out   8
-cfg_corrected_count   out   8
-cfg_uncorrectable_count out 8
-===================== ===== ===== ==================================================================
+======================= ===== ===== ==================================================================
+port                    dir   width use
+======================= ===== ===== ==================================================================
+clk                     in    1
+rst_n                   in    1     reset from the top's reset register
+scan_en                 in    1
+scan_in                 in    10
+scan_out                out   10
+sus_valid               in    1     one suspend this cycle
+sus_data                in    464   state and tag
+sus_port                in    1     0: arrived on the home port s, 1: on the partner port s xor 1
+sus_credit              out   1     pulse: one suspend queue entry freed (queue of 4)
+rsm_valid               out   1     one resume this cycle
+rsm_data                out   464   state and tag
+rsm_port                out   1     0: for port s, 1: for port s xor 1
+rsm_error               out   1
+rsm_credit              in    2     pulses: bit 0 for the (s, s) queue, bit 1 for the (s, s xor 1) queue (4 each)
+rec_valid               out   1     one record this cycle
+rec_data                out   380   state bits 355:0 (379:24), tag (23:8), slot bits 7:0 (7:0)
+rec_credit              in    1     pulse: one entry of this slice's record queue freed (queue of 6)
+cmt_valid               in    1     one commit this cycle
+cmt_data                in    49    no_hit (48), hit kind (47:40), distance (39:8), slot bits 7:0 (7:0)
+cmt_credit              out   1     pulse: one commit queue entry freed (queue of 4)
+cfg_inject_valid        in    1     pulse: arm ECC injection in this slice
+cfg_inject_word         in    3
+cfg_inject_first        in    7
+cfg_inject_second       in    7
+cfg_inject_double       in    1
+cfg_drop_count          out   8
+cfg_corrected_count     out   8
+cfg_uncorrectable_count out   8
+======================= ===== ===== ==================================================================
 
 phu_endpoint
 ~~~~~~~~~~~~
@@ -313,7 +329,10 @@ rec<s>_slice_credit        out   1     to slice s
 cmt<s>_slice_valid         out   1     to slice s
 cmt<s>_slice_data          out   49    to slice s
 cmt<s>_slice_credit        in    1     from slice s
-rec<p>_valid, rec<p>_data, rec<p>_credit, cmt<p>_valid, cmt<p>_ready, cmt<p>_data  as at the top
+rec<p>_valid, _data        out   ...   as at the top
+rec<p>_credit              in    1     as at the top
+cmt<p>_valid, _data        in    ...   as at the top
+cmt<p>_ready               out   1     as at the top
 cfg_slice_enable           out   4     SLICE_ENABLE, to the top's steering
 cfg_inject_valid           out   4     bit s to slice s
 cfg_inject_word            out   3     to every slice
