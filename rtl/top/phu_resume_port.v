@@ -68,6 +68,7 @@ module phu_resume_port (
       rsm_valid <= 1'b0;
       home_credit <= 1'b0;
       partner_credit <= 1'b0;
+      rsm_error <= 1'b0;
     end else begin
       if (pop_home)
         partner_turn <= 1'b1;
@@ -76,6 +77,8 @@ module phu_resume_port (
       rsm_valid <= load || !port_free;
       home_credit <= pop_home;
       partner_credit <= pop_partner;
+      if (load)
+        rsm_error <= pick_partner ? partner_head[464] : home_head[464];
     end
   end
 
@@ -88,7 +91,6 @@ module phu_resume_port (
   );
 
   always @(posedge port_clk) begin
-    rsm_error <= pick_partner ? partner_head[464] : home_head[464];
     rsm_data <= pick_partner ? partner_head[463:0] : home_head[463:0];
   end
 
