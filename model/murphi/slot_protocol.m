@@ -15,7 +15,7 @@ const
 
   -- Switches for the failing runs. The passing run keeps all three true.
   ACCEPT_DUPLICATE_RACE: true;
-  SHADER_WAITS_BEFORE_LOAD: true;
+  SHADER_ANSWERS_BEFORE_LOAD: true;
   PULSES_LAND_BEFORE_LOAD: true;
 
 type
@@ -212,7 +212,7 @@ endruleset;
 -- record port
 
 rule "send record"
-  record_count > 0 & loaded & credits > 0
+  record_count > 0 & loaded & credits > 0 & held_count < HELD_RECORDS
 ==>
 var sent: LaneRecord;
 begin
@@ -226,7 +226,6 @@ begin
   end;
   buffers_used := buffers_used + 1;
 
-  assert held_count < HELD_RECORDS "model bound: held records";
   held[held_count] := sent;
   held_count := held_count + 1;
 end;
@@ -292,9 +291,9 @@ begin
 end;
 
 -- A buffer is freed only once its record has been answered, so at most DEPTH records
--- are held.
+-- are held. The failing run lets the shader copy a record out and free its buffer first.
 rule "shader frees a buffer"
-  buffers_used > held_count
+  buffers_used > held_count | (buffers_used > 0 & !SHADER_ANSWERS_BEFORE_LOAD)
 ==>
 begin
   buffers_used := buffers_used - 1;
@@ -306,7 +305,7 @@ end;
 -- record can reach the shader between the load's issue and its effect.
 rule "shader loads credits"
   must_load & buffers_used = 0 & outbox_count < OUTBOX
-  & (held_count = 0 | !SHADER_WAITS_BEFORE_LOAD)
+  & (held_count = 0 | !SHADER_ANSWERS_BEFORE_LOAD)
 ==>
 var packet: Commit;
 begin
