@@ -1,0 +1,174 @@
+# eyre-phu: synthesis and layout of the three levels
+#
+#   make synth              every level's netlist
+#   make floorplan          every level's floorplan
+#   make place              every level placed (partitions first)
+#   make place-phu_slice    one level; synth-, floorplan- and place- take any level
+#   make grt-phu_slice      global route of the slice with its congestion map
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+
+LEVELS     := phu_slice phu_endpoint eyre_phu
+PARTITIONS := phu_slice phu_endpoint
+TOP        := eyre_phu
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Slow corner, LVT first: it gives the registers
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+export LIB_FILES := $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
+
+MACROS := fakeram7_64x256 fakeram_256x64
+export MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Registers are DFFHQN only, which have the scan twins SDFH. Registers of
+# RVT and SLVT are kept out, so every register is of the first Vt.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* \
+                         DFFASRHQN* DHL* DLL* ICGx*DC* \
+                         DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# RTL of each level; the top sees the partitions as blocks
+RTL_COMMON           := $(wildcard rtl/common/*.v)
+RTL_phu_slice        := $(RTL_COMMON) $(wildcard rtl/slice/*.v)
+RTL_phu_endpoint     := $(RTL_COMMON) $(wildcard rtl/endpoint/*.v)
+RTL_eyre_phu         := $(RTL_COMMON) $(wildcard rtl/top/*.v) rtl/slice/phu_slice.v rtl/endpoint/phu_endpoint.v
+BLACKBOXES_eyre_phu  := $(PARTITIONS)
+
+# The level's functional constraints; a minimal clock until they exist
+sdc_file = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/minimal.sdc)
+
+# A stage runs again when the content of its inputs changes. The stamp
+# holds their checksums and is rewritten only when these differ, so its
+# date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/lib/load.tcl
+
+# The top reads the partitions' views
+FLOORPLAN_DEPS_eyre_phu := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+PLACE_DEPS_eyre_phu     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_slow.lib)
+
+.PHONY: all synth floorplan place outline clean FORCE
+all: place
+
+synth:     $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place:     $(foreach level,$(LEVELS),place-$(level))
+outline:   $(BUILD)/outline.tcl
+
+# Environment of a level's steps
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1))
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1):     $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1):     $(BUILD)/$(1)/placed.odb
+
+$(BUILD)/$(1)/minimal.sdc:
+	@mkdir -p $$(@D)
+	@printf '%s\n' \
+	  'create_clock -name clk -period 714 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 21 [get_clocks clk]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks clk]' \
+	  'set_input_delay 357 -clock clk [delete_from_list [all_inputs] [get_ports clk]]' \
+	  'set_output_delay 357 -clock clk [all_outputs]' \
+	  'set_case_analysis 0 [get_ports scan_en]' > $$@
+
+# Synthesis
+$(BUILD)/$(1)/synth.md5: $$(RTL_$(1)) $(call sdc_file,$(1)) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
+	@echo "synthesis of $(1)"
+	@$(call level_env,$(1)) VERILOG_FILES="$$(RTL_$(1))" BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) $$(call run_synthesis,$(BUILD)/$(1)/synth.log)
+	@tail -n 12 $(BUILD)/$(1)/synth_results.txt
+
+# Floorplan: outline, macros, pins, taps, grid and the scan flops
+$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v $(BUILD)/outline.tcl $(call sdc_file,$(1)) \
+    $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
+    $$(wildcard flow/lib/partition_grid.tcl) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+    $$(FLOORPLAN_DEPS_$(1)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
+	@echo "floorplan of $(1)"
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/floorplan.log,flow/lib/floorplan.tcl)
+	@grep -h '^figure' $(BUILD)/$(1)/floorplan.log
+
+# Placement: global and detailed, timing-driven, with repair of slew and load
+$(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.def $(call sdc_file,$(1)) \
+    $(FLOW_COMMON) flow/lib/place.tcl flow/$(1)/setup.tcl $$(PLACE_DEPS_$(1)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.md5
+	@echo "placement of $(1)"
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/place.log,flow/lib/place.tcl)
+	@grep -h '^figure' $(BUILD)/$(1)/place.log
+
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Outline of the die and the partitions, from the partitions' cell area
+$(BUILD)/outline.md5: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v) \
+    flow/lib/outline.tcl $(foreach level,$(LEVELS),flow/$(level)/setup.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/outline.tcl: $(BUILD)/outline.md5
+	@echo "outline"
+	@RESULTS_DIR=$(BUILD) $(call run_layout,$(BUILD)/outline.log,flow/lib/outline.tcl)
+	@grep -v '^\[\|^read\|generated-by' $(BUILD)/outline.log
+
+# Views of a partition for the top: abstract and slow-corner timing
+define view_rules
+$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.md5
+	@echo "views of $(1)"
+	@$(call level_env,$(1)) CORNER=slow $$(call run_layout,$(BUILD)/$(1)/views.log,flow/lib/views.tcl)
+
+$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# Global route of the slice, with its congestion map and pictures
+.PHONY: grt-phu_slice
+grt-phu_slice: $(BUILD)/phu_slice/congestion.png
+
+$(BUILD)/phu_slice/grt.md5: $(BUILD)/phu_slice/placed.def $(FLOW_COMMON) flow/lib/global_route.tcl \
+    flow/phu_slice/setup.tcl FORCE
+	$(stamp)
+
+$(BUILD)/phu_slice/global_route.odb: $(BUILD)/phu_slice/grt.md5
+	@echo "global route of phu_slice"
+	@$(call level_env,phu_slice) $(call run_layout,$(BUILD)/phu_slice/global_route.log,flow/lib/global_route.tcl)
+	@grep -h '^figure' $(BUILD)/phu_slice/global_route.log
+
+$(BUILD)/phu_slice/congestion.png: $(BUILD)/phu_slice/global_route.odb flow/lib/picture.tcl
+	@$(call level_env,phu_slice) $(call run_picture,$(BUILD)/phu_slice/picture.log,flow/lib/picture.tcl)
+
+clean:
+	rm -rf $(BUILD)/phu_slice $(BUILD)/phu_endpoint $(BUILD)/eyre_phu $(BUILD)/outline.*

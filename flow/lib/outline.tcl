@@ -1,0 +1,91 @@
+# Outline of the die and the partitions from the synthesized cell area
+set results $::env(RESULTS_DIR)
+set flow [file dirname [file dirname [file normalize [info script]]]]
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# Cell and macro area from the LEF footprints. Registers count as their
+# scan twins, which the floorplan puts in their place.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
+  read_lef $lef
+}
+set db [ord::get_db]
+proc footprint {name} {
+  set master [[ord::get_db] findMaster $name]
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# Core area of each partition at its utilization, cells and macros over the core
+foreach level {phu_slice phu_endpoint} {
+  source $flow/$level/setup.tcl
+  source $results/$level/synth_figures.tcl
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  dict for {name count} $synth_cell_counts {
+    regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} name
+    set area [expr {$count * [footprint $name]}]
+    if {[[$db findMaster $name] isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells $count
+    }
+  }
+  set core($level) [expr {($cell_area + $macro_area) / $utilization}]
+  puts [format "%-13s %7d cells  %9.1f um2 cells  %8.1f um2 macros  %9.1f um2 at %.0f%%" \
+    $level $cells $cell_area $macro_area $core($level) [expr {100 * $utilization}]]
+}
+
+# Two slices side by side between the west region and the endpoint, two
+# rows of slices with the channel between them, and the die
+# aspect_ratio times taller than wide. We solve for the slice height by
+# bisection.
+source $flow/eyre_phu/setup.tcl
+set fixed_width [expr {$west_region + $west_gap + $slice_channel + $endpoint_gap}]
+proc die_error {height} {
+  global core fixed_width slice_channel aspect_ratio
+  set die_height [expr {2 * $height + $slice_channel}]
+  set die_width [expr {$fixed_width + 2 * $core(phu_slice) / $height + $core(phu_endpoint) / $die_height}]
+  expr {$die_height - $aspect_ratio * $die_width}
+}
+set low 50.0
+set high 2000.0
+while {$high - $low > 0.01} {
+  set middle [expr {($low + $high) / 2}]
+  if {[die_error $middle] > 0} {
+    set high $middle
+  } else {
+    set low $middle
+  }
+}
+
+# The sizes snap to the site and track grid. A slice is an odd number of
+# row pairs high, so that its M4 pins stay on track when it is mirrored
+# about the x axis at y = 0.
+set slice_height [expr {1.08 + [snap_up [expr {$low - 1.08}] 2.16]}]
+set slice_width [snap_up [expr {$core(phu_slice) / $slice_height}] 0.432]
+set slice_north_y [snap_up [expr {$slice_height + $slice_channel}] 2.16]
+set die_height [expr {$slice_north_y + $slice_height}]
+set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
+set slice_west_x [snap_up [expr {$west_region + $west_gap}] 0.432]
+set slice_east_x [snap_up [expr {$slice_west_x + $slice_width + $slice_channel}] 0.432]
+set endpoint_x [snap_up [expr {$slice_east_x + $slice_width + $endpoint_gap}] 0.432]
+set die_width [expr {$endpoint_x + $endpoint_width}]
+
+set out [open $results/outline.tcl w]
+foreach name {slice_width slice_height endpoint_width die_width die_height
+              slice_west_x slice_east_x slice_north_y endpoint_x} {
+  puts $out [format "set %s %.3f" $name [set $name]]
+}
+close $out
+
+puts [format "slice         %.3f x %.3f um" $slice_width $slice_height]
+puts [format "endpoint      %.3f x %.3f um" $endpoint_width $die_height]
+puts [format "die           %.3f x %.3f um, %.3f mm2, height %.2f times the width" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_height / $die_width}]]
+puts [format "slices at x %.3f and %.3f, north row at y %.3f; endpoint at x %.3f" \
+  $slice_west_x $slice_east_x $slice_north_y $endpoint_x]

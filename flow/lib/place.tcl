@@ -1,0 +1,28 @@
+# Placement of one level's standard cells at the slow corner
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $results/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan flops are in the netlist now and may be resized
+unset_dont_use SDFHx*_ASAP7_75t_L
+
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Figures
+estimate_parasitics -placement
+puts [format "figure %s placed wns %.1f ps tns %.1f ps, %s" \
+  $level [sta::worst_slack -max] [sta::total_negative_slack -max] [area_figures]]
+report_checks -path_delay max -group_path_count 5 -format end > $results/place_timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/place_timing.rpt
+
+write_db $results/placed.odb
+write_def $results/placed.def
