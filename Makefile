@@ -7,6 +7,7 @@
 #   make grt-phu_slice      global route of the slice with its congestion map
 
 include tools/tools.mk
+include tools/scan.mk
 
 SHELL := /bin/bash
 BUILD := build
@@ -116,7 +117,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
 
 # Placement: global and detailed, timing-driven, with repair of slew and load
 $(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.def $(call sdc_file,$(1)) \
-    $(FLOW_COMMON) flow/lib/place.tcl flow/$(1)/setup.tcl $$(PLACE_DEPS_$(1)) FORCE
+    $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl \
+    $$(wildcard flow/$(1)/place.tcl flow/$(1)/repair.tcl) $$(PLACE_DEPS_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.md5
@@ -172,3 +174,50 @@ $(BUILD)/phu_slice/congestion.png: $(BUILD)/phu_slice/global_route.odb flow/lib/
 
 clean:
 	rm -rf $(BUILD)/phu_slice $(BUILD)/phu_endpoint $(BUILD)/eyre_phu $(BUILD)/outline.*
+
+# Scan: each level's stitched netlist and its shift test. Placement writes
+# the chain report, since it stitches the chains.
+.PHONY: scan scan-broken
+scan: $(foreach level,$(LEVELS),scan-$(level))
+scan-broken: $(BUILD)/phu_endpoint/scan_netlist.v $(BUILD)/phu_endpoint/scan_chains.rpt
+	@SIMULATOR="$(SCAN_SIMULATOR)" tests/cases/scan_broken_chain.sh phu_endpoint
+
+SCAN_PARTITIONS_phu_slice    :=
+SCAN_PARTITIONS_phu_endpoint :=
+SCAN_PARTITIONS_eyre_phu     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/scan_netlist.v)
+
+define scan_rules
+.PHONY: scan-$(1)
+scan-$(1): $(BUILD)/$(1)/scan_shift.txt
+
+$(BUILD)/$(1)/scan_chains.rpt: $(BUILD)/$(1)/placed.odb
+
+$(BUILD)/$(1)/scan_netlist.v: $(BUILD)/$(1)/placed.odb scripts/scan_netlist.tcl
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/scan_netlist.log,scripts/scan_netlist.tcl)
+
+$(BUILD)/$(1)/scan_shift.txt: $(BUILD)/$(1)/scan_netlist.v $(BUILD)/$(1)/scan_chains.rpt $$(SCAN_PARTITIONS_$(1)) \
+    scripts/scan_shift_sim.sh tests/scan_shift_tb.sv tools/scan.mk
+	@echo "scan shift of $(1)"
+	@SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_sim.sh $(1) $(BUILD)/$(1)/scan_netlist.v \
+	  $(BUILD)/$(1)/scan_chains.rpt $(BUILD)/$(1)/scan_shift $$(SCAN_PARTITIONS_$(1)) > $$@.new; \
+	  status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# Floorplan and scan targets of a placed level: LEVEL and DEF from the caller
+.PHONY: check-floorplan
+check-floorplan:
+	@BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	@scripts/ci.sh
+
+# Any layout script on one level's settings, for reports by hand:
+# make script LEVEL=eyre_phu SCRIPT=my_report.tcl
+.PHONY: script
+script:
+	@$(call level_env,$(LEVEL)) $(LAYOUT) $(SCRIPT)

@@ -11,10 +11,23 @@ unset_dont_use SDFHx*_ASAP7_75t_L
 
 set_routing_layers -signal $signal_layers
 
+# Level's own placement settings: regions, blockages, padding
+if {[file exists $flow/$level/place.tcl]} {
+  source $flow/$level/place.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Chains by location, before repair buffers the scan nets
+source $flow/lib/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Level's own repair after placement
+if {[file exists $flow/$level/repair.tcl]} {
+  source $flow/$level/repair.tcl
+}
 check_placement
 
 # Figures
