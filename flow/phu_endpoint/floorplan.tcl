@@ -18,13 +18,22 @@ for {set s 0} {$s < 4} {incr s} {
 place_pin_row [port_names cfg_*] west $pin_layer_horizontal [expr {$die_height - 2}] [expr {$middle + 2 * $band + 2}]
 place_pin_row [port_names rst_n scan_*] west $pin_layer_horizontal [expr {$middle - 2 * $band - 2}] 2
 
-# East edge: the top's record and commit ports, port order north to south
+# East edge: the top's record ports in port order north to south, each in
+# a quarter of the edge, and the four commit ports together in the middle,
+# also in port order. Every commit port meets the four arbiters of the
+# decoder within one cycle, so we keep them next to each other.
 set port_band [expr {$die_height / 4}]
-for {set p 0} {$p < 4} {incr p} {
-  set top [expr {$die_height - $p * $port_band}]
-  place_pin_row [port_names rec${p}_valid rec${p}_data* rec${p}_credit cmt${p}_valid cmt${p}_ready cmt${p}_data*] \
-    east $pin_layer_horizontal [expr {$top - 1}] [expr {$top - $port_band + 1}]
-}
+set commit_band [expr {$port_band / 2}]
+place_pin_row [port_names rec0_valid rec0_data* rec0_credit] east $pin_layer_horizontal \
+  [expr {$die_height - 1}] [expr {$middle + $port_band + 1}]
+place_pin_row [port_names rec1_valid rec1_data* rec1_credit] east $pin_layer_horizontal \
+  [expr {$middle + $port_band - 1}] [expr {$middle + $commit_band + 1}]
+place_pin_row [port_names cmt0_* cmt1_* cmt2_* cmt3_*] east $pin_layer_horizontal \
+  [expr {$middle + $commit_band - 1}] [expr {$middle - $commit_band + 1}]
+place_pin_row [port_names rec2_valid rec2_data* rec2_credit] east $pin_layer_horizontal \
+  [expr {$middle - $commit_band - 1}] [expr {$middle - $port_band + 1}]
+place_pin_row [port_names rec3_valid rec3_data* rec3_credit] east $pin_layer_horizontal \
+  [expr {$middle - $port_band - 1}] 1
 
 # The clock pin sits at the centre on M5, where the partition's tree begins
 place_pin -pin_name clk -layer $pin_layer_vertical \

@@ -67,7 +67,7 @@ module phu_commit_decoder (
       genvar      q;
 
       for (q = 0; q < 4; q = q + 1) begin : g_request
-        assign request[4*s + q] = lane_valid[q] && !stale_drop[q] && lane_data[53*q + 9 -: 2] == s;
+        assign request[4*s + q] = lane_valid[q] && lane_data[53*q + 51] == epoch && credit_loaded[s] && lane_data[53*q + 9 -: 2] == s;
       end
 
       assign winner = round_robin(request[4*s +: 4], last_grant);

@@ -31,6 +31,8 @@ module phu_commit_port (
   reg         write_pointer;
   reg         read_pointer;
   reg  [1:0]  count;
+  wire [1:0]  count_up;
+  wire [1:0]  count_down;
   wire [1:0]  count_next;
   reg         read_pending;
   wire        read_pending_next;
@@ -73,7 +75,9 @@ module phu_commit_port (
 
   assign lane_valid = count != 2'd0;
   assign lane_data = read_pointer ? entry1 : entry0;
-  assign count_next = count + {1'b0, accept_lane} - {1'b0, lane_pop};
+  assign count_up = count + 2'd1;
+  assign count_down = count - 2'd1;
+  assign count_next = (accept_lane == lane_pop) ? count : (accept_lane ? count_up : count_down);
 
   // a read blocks the port until its reply has been sent
   assign read_held = read_pending && !reply_sent;
@@ -81,7 +85,7 @@ module phu_commit_port (
 
   // The next ready is worked out for each kind of transfer and picked by the valid pin last,
   // since the pin arrives late in the cycle.
-  assign count_kept = count - {1'b0, lane_pop};
+  assign count_kept = lane_pop ? count_down : count;
   assign ready_idle = count_kept != 2'd2 && !read_held;
   assign ready_lane = count_kept != 2'd1 && !read_held;
   assign ready_config = ready_idle && !cmt_data[53];

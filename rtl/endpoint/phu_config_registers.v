@@ -1,7 +1,8 @@
 // Configuration registers: decodes configuration packets and holds the unit's settings.
 // A write passes a decode register, the configuration register and an output register, and the
 // receiving partition registers it once more, so it takes effect from the fifth edge after the
-// commit port accepted the packet. The record credit loads take the same number of stages.
+// commit port accepted the packet. The record credit loads take the same number of stages, and
+// the record packers hold the last of them, beside their credit counts.
 // Where several ports write one register in a cycle, the lowest port wins.
 module phu_config_registers (
   input  wire         clk,
@@ -109,26 +110,23 @@ module phu_config_registers (
 
   // configuration registers
   reg  [3:0]  slice_enable;
-  reg  [3:0]  credit_stage;
-  reg  [31:0] credit_stage_data;
   reg  [3:0]  inject_mask;
   reg  [17:0] inject_fields;
+  wire [3:0]  slice_enable_next;
+
+  assign slice_enable_next = !reset_n ? 4'hF : (enable_write ? enable_write_data : slice_enable);
+
+  always @(posedge clk)
+    slice_enable <= slice_enable_next;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      slice_enable <= 4'hF;
-      credit_stage <= 4'd0;
+    if (!reset_n)
       inject_mask <= 4'd0;
-    end else begin
-      if (enable_write)
-        slice_enable <= enable_write_data;
-      credit_stage <= credit_write;
+    else
       inject_mask <= inject_write ? inject_write_data[3:0] : 4'd0;
-    end
   end
 
   always @(posedge clk) begin
-    credit_stage_data <= credit_write_data;
     if (inject_write)
       inject_fields <= inject_write_data[21:4];
   end
@@ -142,12 +140,12 @@ module phu_config_registers (
     end else begin
       cfg_slice_enable <= slice_enable;
       cfg_inject_valid <= inject_mask;
-      credit_load <= credit_stage;
+      credit_load <= credit_write;
     end
   end
 
   always @(posedge clk) begin
-    credit_value <= credit_stage_data;
+    credit_value <= credit_write_data;
     if (inject_mask != 4'd0) begin
       cfg_inject_word <= inject_fields[2:0];
       cfg_inject_first <= inject_fields[9:3];
@@ -164,9 +162,11 @@ module phu_config_registers (
   reg  [7:0]  stale_count;
   wire [2:0]  stale_sum;
   wire [8:0]  stale_total;
+  wire [7:0]  stale_count_next;
 
   assign stale_sum = {2'd0, stale_pulse[0]} + {2'd0, stale_pulse[1]} + {2'd0, stale_pulse[2]} + {2'd0, stale_pulse[3]};
   assign stale_total = {1'b0, stale_count} + {6'd0, stale_sum};
+  assign stale_count_next = !reset_n ? 8'd0 : (stale_total[8] ? 8'hFF : stale_total[7:0]);
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -174,26 +174,32 @@ module phu_config_registers (
       corrected_count <= 32'd0;
       uncorrectable_count <= 32'd0;
       stale_pulse <= 4'd0;
-      stale_count <= 8'd0;
     end else begin
       drop_count <= cfg_drop_count;
       corrected_count <= cfg_corrected_count;
       uncorrectable_count <= cfg_uncorrectable_count;
       stale_pulse <= stale_drop;
-      stale_count <= stale_total[8] ? 8'hFF : stale_total[7:0];
     end
   end
 
-  // register reads
+  always @(posedge clk)
+    stale_count <= stale_count_next;
+
+  // Register reads. Each record port takes its reply value from a register, so that it does not
+  // wait for the read multiplexer, which sits far away by the status inputs. We load that
+  // register with the value that SLICE_ENABLE and STALE_COMMITS hold after the same edge, so a
+  // reply carries their value of the cycle in which it is sent. The slices' counts reach the reply
+  // one cycle after they reach their input registers.
   genvar r;
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_read
-      wire [9:0] address = read_address[10*r +: 10];
+      wire [9:0] address = (config_valid[r] && config_read[r]) ? config_address[10*r +: 10] : read_address[10*r +: 10];
       reg  [7:0] value;
+      reg  [7:0] value_held;
 
       always @* begin
         case (address)
-          SLICE_ENABLE:          value = {4'd0, slice_enable};
+          SLICE_ENABLE:          value = {4'd0, slice_enable_next};
           DROP_COUNT:            value = drop_count[7:0];
           DROP_COUNT + 10'd1:    value = drop_count[15:8];
           DROP_COUNT + 10'd2:    value = drop_count[23:16];
@@ -206,12 +212,15 @@ module phu_config_registers (
           ECC_UNCORRECTABLE + 10'd1: value = uncorrectable_count[15:8];
           ECC_UNCORRECTABLE + 10'd2: value = uncorrectable_count[23:16];
           ECC_UNCORRECTABLE + 10'd3: value = uncorrectable_count[31:24];
-          STALE_COMMITS:         value = stale_count;
+          STALE_COMMITS:         value = stale_count_next;
           default:               value = 8'd0;
         endcase
       end
 
-      assign read_value[32*r +: 32] = {24'd0, value};
+      always @(posedge clk)
+        value_held <= value;
+
+      assign read_value[32*r +: 32] = {24'd0, value_held};
     end
   endgenerate
 

@@ -38,7 +38,12 @@ module phu_record_packer #(
   reg          reply_pending;
   reg          credit_pulse;
   reg  [7:0]   credit_count;
-  wire         has_credit;
+  reg          has_credit;
+  reg          credit_load_held;
+  reg  [7:0]   credit_value_held;
+  wire         credit_add;
+  wire [7:0]   credit_up;
+  wire [7:0]   credit_down;
   wire         send_record;
   wire         send;
   wire [383:0] lane_record;
@@ -57,7 +62,6 @@ module phu_record_packer #(
   );
 
   // send choice
-  assign has_credit = credit_count != 8'd0;
   assign reply_sent = has_credit && reply_pending;
   assign send_record = has_credit && !reply_pending && queue_not_empty;
   assign send = reply_sent || send_record;
@@ -80,19 +84,38 @@ module phu_record_packer #(
     if (read_request)
       read_address <= read_address_in;
 
-  // shader credits
+  // Shader credits. We keep the count's nonzero flag in a register of its own and work out
+  // both steps of the count ahead, since the send choice that picks them comes late.
+  assign credit_add = credit_pulse && credit_loaded;
+  assign credit_up = credit_count + 8'd1;
+  assign credit_down = credit_count - 8'd1;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      credit_load_held <= 1'b0;
+    else
+      credit_load_held <= credit_load;
+    credit_value_held <= credit_value;
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       credit_pulse <= 1'b0;
       credit_count <= 8'd0;
+      has_credit <= 1'b0;
       credit_loaded <= 1'b0;
     end else begin
       credit_pulse <= rec_credit;
-      if (credit_load) begin
-        credit_count <= credit_value;
+      if (credit_load_held) begin
+        credit_count <= credit_value_held;
+        has_credit <= credit_value_held != 8'd0;
         credit_loaded <= 1'b1;
-      end else begin
-        credit_count <= credit_count - {7'd0, send} + {7'd0, credit_pulse && credit_loaded};
+      end else if (send && !credit_add) begin
+        credit_count <= credit_down;
+        has_credit <= credit_down != 8'd0;
+      end else if (credit_add && !send) begin
+        credit_count <= credit_up;
+        has_credit <= credit_up != 8'd0;
       end
     end
   end

@@ -6,13 +6,15 @@ module phu_record_queue (
   input  wire         push,
   input  wire [379:0] push_data,
   input  wire         pop,
-  output wire         not_empty,
+  output reg          not_empty,
   output wire [379:0] head_data
 );
 
   reg  [2:0]    write_pointer;
   reg  [2:0]    read_pointer;
   reg  [2:0]    count;
+  wire [2:0]    count_up;
+  wire [2:0]    count_down;
   wire [2279:0] entries;
 
   // entries
@@ -36,22 +38,31 @@ module phu_record_queue (
     end
   endgenerate
 
-  assign not_empty = count != 3'd0;
   // the pointer runs from 0 to 5, so bit 2 picks entries 4 and 5
   assign head_data = read_pointer[2] ? entries[1520 + 380*read_pointer[0] +: 380] : entries[380*read_pointer[1:0] +: 380];
 
-  // pointers
+  // pointers and count, with the count's nonzero flag in a register of its own
+  assign count_up = count + 3'd1;
+  assign count_down = count - 3'd1;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 3'd0;
+      not_empty <= 1'b0;
     end else begin
       if (push)
         write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
       if (pop)
         read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
-      count <= count + {2'd0, push} - {2'd0, pop};
+      if (push && !pop) begin
+        count <= count_up;
+        not_empty <= count_up != 3'd0;
+      end else if (pop && !push) begin
+        count <= count_down;
+        not_empty <= count_down != 3'd0;
+      end
     end
   end
 
