@@ -133,7 +133,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Outline of the die and the partitions, from the partitions' cell area
-$(BUILD)/outline.md5: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v) \
+$(BUILD)/outline.md5: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v) \
     flow/lib/outline.tcl $(foreach level,$(LEVELS),flow/$(level)/setup.tcl) FORCE
 	$(stamp)
 

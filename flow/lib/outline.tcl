@@ -18,14 +18,18 @@ proc footprint {name} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# Core area of each partition at its utilization, cells and macros over the core
-foreach level {phu_slice phu_endpoint} {
+# Core area of each level at its utilization, cells and macros over the
+# core. The top's own cells fill the west region.
+foreach level {phu_slice phu_endpoint eyre_phu} {
   source $flow/$level/setup.tcl
   source $results/$level/synth_figures.tcl
   set cells 0
   set cell_area 0.0
   set macro_area 0.0
   dict for {name count} $synth_cell_counts {
+    if {$name in {phu_slice phu_endpoint}} {
+      continue
+    }
     regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} name
     set area [expr {$count * [footprint $name]}]
     if {[[$db findMaster $name] isBlock]} {
@@ -40,16 +44,15 @@ foreach level {phu_slice phu_endpoint} {
     $level $cells $cell_area $macro_area $core($level) [expr {100 * $utilization}]]
 }
 
-# Two slices side by side between the west region and the endpoint, two
-# rows of slices with the channel between them, and the die
-# aspect_ratio times taller than wide. We solve for the slice height by
-# bisection.
-source $flow/eyre_phu/setup.tcl
-set fixed_width [expr {$west_region + $west_gap + $slice_channel + $endpoint_gap}]
+# The west region, two slices side by side, and the endpoint, two rows
+# of slices with the channel between them, and the die aspect_ratio
+# times taller than wide. The west region and the endpoint run the full
+# height of the die. We solve for the slice height by bisection.
+set fixed_width [expr {$west_gap + $slice_channel + $endpoint_gap}]
 proc die_error {height} {
   global core fixed_width slice_channel aspect_ratio
   set die_height [expr {2 * $height + $slice_channel}]
-  set die_width [expr {$fixed_width + 2 * $core(phu_slice) / $height + $core(phu_endpoint) / $die_height}]
+  set die_width [expr {$fixed_width + 2 * $core(phu_slice) / $height + ($core(phu_endpoint) + $core(eyre_phu)) / $die_height}]
   expr {$die_height - $aspect_ratio * $die_width}
 }
 set low 50.0
@@ -71,13 +74,14 @@ set slice_width [snap_up [expr {$core(phu_slice) / $slice_height}] 0.432]
 set slice_north_y [snap_up [expr {$slice_height + $slice_channel}] 2.16]
 set die_height [expr {$slice_north_y + $slice_height}]
 set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
+set west_region [snap_up [expr {$core(eyre_phu) / $die_height}] 0.432]
 set slice_west_x [snap_up [expr {$west_region + $west_gap}] 0.432]
 set slice_east_x [snap_up [expr {$slice_west_x + $slice_width + $slice_channel}] 0.432]
 set endpoint_x [snap_up [expr {$slice_east_x + $slice_width + $endpoint_gap}] 0.432]
 set die_width [expr {$endpoint_x + $endpoint_width}]
 
 set out [open $results/outline.tcl w]
-foreach name {slice_width slice_height endpoint_width die_width die_height
+foreach name {slice_width slice_height endpoint_width west_region die_width die_height
               slice_west_x slice_east_x slice_north_y endpoint_x} {
   puts $out [format "set %s %.3f" $name [set $name]]
 }
@@ -85,6 +89,7 @@ close $out
 
 puts [format "slice         %.3f x %.3f um" $slice_width $slice_height]
 puts [format "endpoint      %.3f x %.3f um" $endpoint_width $die_height]
+puts [format "west region   %.3f x %.3f um" $west_region $die_height]
 puts [format "die           %.3f x %.3f um, %.3f mm2, height %.2f times the width" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_height / $die_width}]]
 puts [format "slices at x %.3f and %.3f, north row at y %.3f; endpoint at x %.3f" \

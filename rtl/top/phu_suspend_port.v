@@ -12,11 +12,12 @@ module phu_suspend_port (
   input  wire [463:0] sus_data,
 
   // to the steering
-  output reg          held_valid,
+  output wire         held_valid_next,
   output reg  [463:0] held_data,
   input  wire         sent
 );
 
+  reg          held_valid;
   reg          skid_valid;
   reg  [463:0] skid_data;
   wire         accept;
@@ -33,14 +34,19 @@ module phu_suspend_port (
   assign skid_load = !held_free && accept;
   assign skid_valid_next = skid_load || (skid_valid && !held_free);
 
+  // The steering decides from the next state, so the port register's
+  // valid is given out ahead of the register as well.
+  assign held_valid_next = reset_n && (held_load || (held_valid && !sent));
+
   // control
+  always @(posedge clk)
+    held_valid <= held_valid_next;
+
   always @(posedge clk) begin
     if (!reset_n) begin
-      held_valid <= 1'b0;
       skid_valid <= 1'b0;
       sus_ready <= 1'b0;
     end else begin
-      held_valid <= held_load || (held_valid && !sent);
       skid_valid <= skid_valid_next;
       sus_ready <= !skid_valid_next && port_open;
     end

@@ -2,6 +2,8 @@
 // A slice serves its home port first while the partner's home slice is enabled. When the
 // partner's home slice is disabled, the two ports take turns at the slice instead. A slice is
 // used only while it holds a suspend credit, and the slices return credits as pulses.
+// The grants are worked out a cycle early from the next state of the port registers, credits
+// and turns, and held in registers, so the 464-bit data mux is selected straight from flops.
 module phu_suspend_steering (
   input  wire          clk,
   input  wire          reset_n,
@@ -22,21 +24,23 @@ module phu_suspend_steering (
 
   reg  [3:0]    enable;
   reg  [3:0]    credit_pulse;
-  wire [3:0]    held_valid;
+  reg  [3:0]    grant_home;
+  reg  [3:0]    grant_partner;
+  wire [3:0]    enable_next;
+  wire [3:0]    credit_pulse_next;
+  wire [3:0]    held_valid_next;
   wire [1855:0] held_data;
-  wire [3:0]    room;
-  wire [3:0]    grant_home;
-  wire [3:0]    grant_partner;
+  wire [3:0]    room_next;
+  wire [3:0]    grant_home_next;
+  wire [3:0]    grant_partner_next;
 
   // configuration and credit input registers
+  assign enable_next = reset_n ? cfg_slice_enable : 4'hF;
+  assign credit_pulse_next = reset_n ? slice_credit : 4'd0;
+
   always @(posedge clk) begin
-    if (!reset_n) begin
-      enable <= 4'hF;
-      credit_pulse <= 4'd0;
-    end else begin
-      enable <= cfg_slice_enable;
-      credit_pulse <= slice_credit;
-    end
+    enable <= enable_next;
+    credit_pulse <= credit_pulse_next;
   end
 
   genvar p;
@@ -45,16 +49,16 @@ module phu_suspend_steering (
       localparam integer PARTNER = p ^ 1;
 
       phu_suspend_port u_port (
-        .clk        (clk),
-        .reset_n    (reset_n),
-        .scan_en    (scan_en),
-        .port_open  (cfg_slice_enable[p] || cfg_slice_enable[PARTNER]),
-        .sus_valid  (sus_valid[p]),
-        .sus_ready  (sus_ready[p]),
-        .sus_data   (sus_data[464*p +: 464]),
-        .held_valid (held_valid[p]),
-        .held_data  (held_data[464*p +: 464]),
-        .sent       (grant_home[p] || grant_partner[PARTNER])
+        .clk             (clk),
+        .reset_n         (reset_n),
+        .scan_en         (scan_en),
+        .port_open       (cfg_slice_enable[p] || cfg_slice_enable[PARTNER]),
+        .sus_valid       (sus_valid[p]),
+        .sus_ready       (sus_ready[p]),
+        .sus_data        (sus_data[464*p +: 464]),
+        .held_valid_next (held_valid_next[p]),
+        .held_data       (held_data[464*p +: 464]),
+        .sent            (grant_home[p] || grant_partner[PARTNER])
       );
     end
   endgenerate
@@ -67,33 +71,35 @@ module phu_suspend_steering (
 
       reg  [2:0] credit;
       reg        partner_turn;
+      wire [2:0] credit_next;
+      wire       partner_turn_next;
       wire       home_request;
       wire       partner_request;
 
-      assign room[s] = credit != 3'd0;
-      assign home_request = held_valid[s] && enable[s] && room[s];
-      assign partner_request = held_valid[PARTNER] && enable[s] && room[s] && !(enable[PARTNER] && room[PARTNER]);
+      assign credit_next = reset_n ? credit - {2'd0, slice_valid[s]} + {2'd0, credit_pulse[s]} : 3'd4;
+      assign partner_turn_next = reset_n && (grant_home[s] || (partner_turn && !grant_partner[s]));
+
+      always @(posedge clk) begin
+        credit <= credit_next;
+        partner_turn <= partner_turn_next;
+      end
 
       // home priority, or turns while the partner port has no enabled home
-      assign grant_home[s] = home_request && (enable[PARTNER] || !partner_request || !partner_turn);
-      assign grant_partner[s] = partner_request && !(home_request && (enable[PARTNER] || !partner_turn));
+      assign room_next[s] = credit_next != 3'd0;
+      assign home_request = held_valid_next[s] && enable_next[s] && room_next[s];
+      assign partner_request = held_valid_next[PARTNER] && enable_next[s] && room_next[s] &&
+                               !(enable_next[PARTNER] && room_next[PARTNER]);
+      assign grant_home_next[s] = home_request && (enable_next[PARTNER] || !partner_request || !partner_turn_next);
+      assign grant_partner_next[s] = partner_request && !(home_request && (enable_next[PARTNER] || !partner_turn_next));
+
+      always @(posedge clk) begin
+        grant_home[s] <= grant_home_next[s];
+        grant_partner[s] <= grant_partner_next[s];
+      end
 
       assign slice_valid[s] = grant_home[s] || grant_partner[s];
       assign slice_port[s] = grant_partner[s];
       assign slice_data[464*s +: 464] = grant_partner[s] ? held_data[464*PARTNER +: 464] : held_data[464*s +: 464];
-
-      always @(posedge clk) begin
-        if (!reset_n) begin
-          credit <= 3'd4;
-          partner_turn <= 1'b0;
-        end else begin
-          credit <= credit - {2'd0, slice_valid[s]} + {2'd0, credit_pulse[s]};
-          if (grant_home[s])
-            partner_turn <= 1'b1;
-          else if (grant_partner[s])
-            partner_turn <= 1'b0;
-        end
-      end
     end
   endgenerate
 
