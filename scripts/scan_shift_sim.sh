@@ -81,9 +81,10 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 
 passed=$(grep -c '^PASS chain' "$log")
-grep -E '(^| )(PASS|FAIL) chain|^scan shift' "$log" | sed 's/^.*\(PASS\|FAIL\) chain/\1 chain/'
-if [ "$status" -eq 0 ] && [ "$passed" -eq "$chains" ] && ! grep -q 'FAIL chain' "$log"; then
+quiet=$(grep -c '^PASS quiet' "$log")
+grep -E '(^| )(PASS|FAIL) (chain|quiet)|^scan shift' "$log" | sed 's/^.*\(PASS\|FAIL\) \(chain\|quiet\)/\1 \2/'
+if [ "$status" -eq 0 ] && [ "$passed" -eq "$chains" ] && [ "$quiet" -eq 1 ] && ! grep -q 'FAIL chain' "$log"; then
   echo "PASS scan shift $level: $chains chains, $flops flops, $seconds s"
   exit 0
 fi
-fail "exit status $status, $passed of $chains chains passed, see $log"
+fail "exit status $status, $passed of $chains chains passed, outputs quiet $quiet, see $log"

@@ -20,14 +20,16 @@ module scan_shift_tb;
   localparam int CYCLES = longest_chain() + TAIL;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [SCAN_WIDTH-1:0] scan_in = '0;
   wire  [SCAN_WIDTH-1:0] scan_out;
 
-  // Inputs other than these are left open: in shift every flop takes SI
+  // Inputs other than these are left open: in shift every flop takes SI,
+  // and the scan_en gates at the chains' ends pass the bits unchanged
   `SCAN_LEVEL dut (
     .clk      (clk),
     .rst_n    (1'b1),
-    .scan_en  (1'b1),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
@@ -48,6 +50,7 @@ module scan_shift_tb;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
+  int quiet_errors = 0;
 
   initial begin
     int total;
@@ -96,6 +99,19 @@ module scan_shift_tb;
         $error("FAIL chain %0d: %0d flops, %0d of %0d bits wrong, first after edge %0d",
                CHAIN_PORT[c], CHAIN_LENGTH[c], mismatches[c], compared[c], first_mismatch[c]);
     end
+    // With scan_en low the gates hold every scan output at 0, whatever the
+    // flops take from the open inputs
+    scan_en = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      @(negedge clk);
+      if (scan_out !== '0)
+        quiet_errors++;
+    end
+    if (quiet_errors == 0)
+      $display("PASS quiet: every scan output at 0 with scan_en low");
+    else
+      $error("FAIL quiet: scan outputs %b with scan_en low", scan_out);
+
     $display("scan shift of %0d chains, %0d flops, %0d edges", CHAINS, total, CYCLES);
     $finish;
   end

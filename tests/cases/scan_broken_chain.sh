@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # The scan shift test must fail on a chain that is cut or that skips a flop
 #
-#   SIMULATOR="..." tests/cases/scan_broken_chain.sh [LEVEL [NETLIST CHAIN_REPORT RUN_DIR]]
+#   BUILD=build SIMULATOR="..." tests/cases/scan_broken_chain.sh [LEVEL [NETLIST CHAIN_REPORT RUN_DIR]]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 level=${1:-phu_endpoint}
-netlist=${2:-build/$level/scan_netlist.v}
-report=${3:-build/$level/scan_chains.rpt}
-run=${4:-build/tests/scan_broken_chain_$level}
+build=${BUILD:-build}
+netlist=${2:-$build/$level/scan_netlist.v}
+report=${3:-$build/$level/scan_chains.rpt}
+run=${4:-$build/tests/scan_broken_chain_$level}
 chain=1
 mkdir -p "$run"
 
