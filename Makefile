@@ -23,13 +23,17 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# Slow corner, LVT first: it gives the registers
-slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-export LIB_FILES := $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
+# Libraries of a corner (SS, TT or FF) and Vt; LVT comes first, since the
+# first Vt gives the registers
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+LIB_FILES_slow    := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),SS))
+LIB_FILES_typical := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),TT))
+LIB_FILES_fast    := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),FF))
+export LIB_FILES := $(LIB_FILES_slow)
 
 MACROS := fakeram7_64x256 fakeram_256x64
 export MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -150,8 +154,12 @@ $(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_C
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.md5
 	@echo "views of $(1)"
 	@$(call level_env,$(1)) CORNER=slow $$(call run_layout,$(BUILD)/$(1)/views.log,flow/lib/views.tcl)
+	@$(call level_env,$(1)) CORNER=typical LIB_FILES="$(LIB_FILES_typical)" \
+	  $$(call run_layout,$(BUILD)/$(1)/views_typical.log,flow/lib/views.tcl)
+	@$(call level_env,$(1)) CORNER=fast LIB_FILES="$(LIB_FILES_fast)" \
+	  $$(call run_layout,$(BUILD)/$(1)/views_fast.log,flow/lib/views.tcl)
 
-$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(1).lef
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))

@@ -1,4 +1,6 @@
-# Views of a placed partition for the top: abstract and timing at one corner
+# Views of a placed partition for the top: abstract and timing at one corner.
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow clock-to-output.
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $results/placed.odb
