@@ -116,7 +116,8 @@ the fix. Results of those runs are kept with the run records.
        distance of +inf, a lane whose ``t_max`` is +inf accepts it as a hit and takes its hit kind.
      - high
      - The ``no_hit`` flag in the commit, and exactly one commit for every lane record, hit or miss.
-     - ``+test=workload`` with hits and misses, misses sent with a distance of +inf
+     - ``+test=latency`` and ``+test=interval``: misses sent with ``no_hit`` and a distance of +inf,
+       also when +inf lies inside the interval
    * - DR-14
      - The busy bit clears only when the read data is registered. A duplicate commit granted between
        the first commit's grant and that cycle passes the check, and it later frees the slot after
@@ -147,4 +148,5 @@ the fix. Results of those runs are kept with the run records.
        tie there. Steady traffic on port 1 starves port 0.
      - medium
      - When port p's home slice is disabled, ports p and p xor 1 take turns at slice p xor 1.
-     - ``+test=workload`` with slice 0 disabled, on random seeds
+     - ``+test=steering``: each slice disabled in turn with both ports of its half loaded every
+       cycle

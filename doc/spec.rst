@@ -389,10 +389,13 @@ the core area, is 62% in the slices and 66% in the endpoint.
 
 The top's pins are arranged by the data flow. The suspend and resume ports are on the west edge in
 the traversal unit's lane order, port 0 at the north, with each resume port beside its suspend port.
-That is 933 signal pins a port and 3,732 on the edge. The record and commit ports are on the east
-edge in slice order from north to south, each commit port beside its record port, 452 pins a port
-and 1,808 in all. The clock, reset and scan pins (103) are at mid-south. Ports 0 and 1 are in the
-north half and are served only by slices 0 and 1, and ports 2 and 3 likewise in the south half, so
+That is 933 signal pins a port and 3,732 on the edge. The record ports are on the east
+edge in slice order from north to south, 386 pins a port. The four commit ports (66 pins a port)
+lie together in port order at the middle of that edge, between record ports 1 and 2, because any
+commit port can address any slice. With each commit port beside its record port, the ports sat
+about 450 um apart on the endpoint's strip, and the path from a port's queue count to a slice's
+arbiter and back missed the cycle (run r03). East pins are 1,808 in all. The clock, reset and
+scan pins (103) are at mid-south. Ports 0 and 1 are in the north half and are served only by slices 0 and 1, and ports 2 and 3 likewise in the south half, so
 no suspend or resume crosses between the halves.
 
 A slice has its suspend and resume ports on its west edge, its record and commit ports on its east
@@ -452,19 +455,24 @@ Sizes
 Planned figures are estimates made before synthesis. The measured column is filled in from
 synthesis and placement.
 
-=================================== ==================== ==========
-figure                              planned              measured
-=================================== ==================== ==========
-``RESUME_WINDOW``                   64
-cells in each slice                 60,000
-cells in the endpoint               30,000
-cells in the top's own logic        25,000
-cells in all                        295,000
-flops in each slice                 35,400
-flops in a slice outside the window 3,560
-cell area in all                    78,000 um2
-die, width x height                 381 x 618 um
-slice region, width x height        158 x 303 um
-west top region width               25 um
-endpoint width                      16 um
-=================================== ==================== ==========
+=================================== ==================== ====================
+figure                              planned              measured (synthesis)
+=================================== ==================== ====================
+``RESUME_WINDOW``                   64                   50
+cells in each slice                 60,000               59,178
+cells in the endpoint               30,000               20,777
+cells in the top's own logic        25,000               36,162
+cells in all                        295,000              293,651
+flops in each slice                 35,400               30,557
+flops in a slice outside the window 3,560                about 5,630
+=================================== ==================== ====================
+
+The measured figures come from synthesis at 714 ps at the slow corner (run r01 and the flow's
+synthesis at commit 0d19985). ``RESUME_WINDOW`` is 50 because the unit's total then comes nearest
+295,000 (51 entries would give about 297,200). The planned counts of the endpoint and the top were
+estimates. The top's own logic holds 20,562 registers, 14,880 of them in the eight resume queues,
+so its planned 25,000 cells are corrected to the measured 36,162, and the endpoint's 30,000 to
+20,777. The die and region sizes follow from these counts at 62% utilization in the slices, 66%
+in the endpoint and 50% in the west top region, and are computed by the flow from the synthesized
+cell areas with every register counted at its scan-flop size (section Floorplan gives the plan's
+estimates).
