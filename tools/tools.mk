@@ -9,6 +9,9 @@ PICTURE   := QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_settings -n
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Procedures that wrap the layout program's own commands
+export LAYOUT_HOOKS := $(CURDIR)/tools/hooks/layout.tcl
+
 # Each takes the log file first and the script second, and prints the
 # log's tail when the step fails
 show_tail     = { tail -n 40 $(1); exit 1; }
