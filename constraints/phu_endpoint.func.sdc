@@ -17,16 +17,16 @@ set outside [at_mean_arrival clk]
 
 # records from the slices, west edge
 set record_inputs [get_ports {rec*_slice_valid rec*_slice_data*}]
-set_input_delay {*}$outside -max 380 $record_inputs
+set_input_delay {*}$outside -max 537 $record_inputs
 set_input_delay {*}$outside -min -15 $record_inputs
-set_output_delay {*}$outside -max 493 [get_ports rec*_slice_credit]
+set_output_delay {*}$outside -max 550 [get_ports rec*_slice_credit]
 set_output_delay {*}$outside -min -15 [get_ports rec*_slice_credit]
 
 # commits to the slices, west edge
 set commit_outputs [get_ports {cmt*_slice_valid cmt*_slice_data*}]
-set_output_delay {*}$outside -max 493 $commit_outputs
+set_output_delay {*}$outside -max 553 $commit_outputs
 set_output_delay {*}$outside -min -15 $commit_outputs
-set_input_delay {*}$outside -max 380 [get_ports cmt*_slice_credit]
+set_input_delay {*}$outside -max 530 [get_ports cmt*_slice_credit]
 set_input_delay {*}$outside -min -15 [get_ports cmt*_slice_credit]
 
 # shader record and commit ports through the top, east edge
@@ -40,13 +40,17 @@ set_output_delay {*}$outside -min -15 $shader_outputs
 # configuration to the slices and the top's steering, status from the slices
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$outside -max 380 $config_inputs
+set_input_delay {*}$outside -max 530 $config_inputs
 set_input_delay {*}$outside -min -15 $config_inputs
-set_output_delay {*}$outside -max 493 $config_outputs
+set_output_delay {*}$outside -max 583 $config_outputs
 set_output_delay {*}$outside -min -15 $config_outputs
 
-# reset and scan from the top
-set test_inputs [get_ports {rst_n scan_en scan_in*}]
+# reset from the top's reset register at the die centre
+set_input_delay {*}$outside -max 658 [get_ports rst_n]
+set_input_delay {*}$outside -min -15 [get_ports rst_n]
+
+# scan from the top
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 380 $test_inputs
 set_input_delay {*}$outside -min -15 $test_inputs
 set_output_delay {*}$outside -max 493 [get_ports scan_out*]

@@ -24,42 +24,46 @@ set outside [at_mean_arrival clk]
 
 # suspend from the top's steering, west edge
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
-set_input_delay {*}$outside -max 430 $suspend_inputs
+set_input_delay {*}$outside -max 465 $suspend_inputs
 set_input_delay {*}$outside -min -15 $suspend_inputs
-set_output_delay {*}$outside -max 493 [get_ports sus_credit]
+set_output_delay {*}$outside -max 533 [get_ports sus_credit]
 set_output_delay {*}$outside -min -15 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
-set_output_delay {*}$outside -max 493 $resume_outputs
+set_output_delay {*}$outside -max 553 $resume_outputs
 set_output_delay {*}$outside -min -15 $resume_outputs
-set_input_delay {*}$outside -max 380 [get_ports rsm_credit*]
+set_input_delay {*}$outside -max 420 [get_ports rsm_credit*]
 set_input_delay {*}$outside -min -15 [get_ports rsm_credit*]
 
 # records to the endpoint, east edge
 set record_outputs [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 493 $record_outputs
+set_output_delay {*}$outside -max 583 $record_outputs
 set_output_delay {*}$outside -min -15 $record_outputs
-set_input_delay {*}$outside -max 380 [get_ports rec_credit]
+set_input_delay {*}$outside -max 570 [get_ports rec_credit]
 set_input_delay {*}$outside -min -15 [get_ports rec_credit]
 
 # commits from the endpoint, east edge
 set commit_inputs [get_ports {cmt_valid cmt_data*}]
-set_input_delay {*}$outside -max 380 $commit_inputs
+set_input_delay {*}$outside -max 523 $commit_inputs
 set_input_delay {*}$outside -min -15 $commit_inputs
-set_output_delay {*}$outside -max 493 [get_ports cmt_credit]
+set_output_delay {*}$outside -max 543 [get_ports cmt_credit]
 set_output_delay {*}$outside -min -15 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$outside -max 380 $config_inputs
+set_input_delay {*}$outside -max 570 $config_inputs
 set_input_delay {*}$outside -min -15 $config_inputs
-set_output_delay {*}$outside -max 493 $config_outputs
+set_output_delay {*}$outside -max 533 $config_outputs
 set_output_delay {*}$outside -min -15 $config_outputs
 
-# reset and scan from the top
-set test_inputs [get_ports {rst_n scan_en scan_in*}]
+# reset from the top's reset register at the die centre
+set_input_delay {*}$outside -max 612 [get_ports rst_n]
+set_input_delay {*}$outside -min -15 [get_ports rst_n]
+
+# scan from the top
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 380 $test_inputs
 set_input_delay {*}$outside -min -15 $test_inputs
 set_output_delay {*}$outside -max 493 [get_ports scan_out*]

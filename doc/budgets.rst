@@ -8,55 +8,69 @@ arrival at each level's own registers, as the sign-off command measures them. An
 the latest time after the clock edge at which an input may reach the partition's pin. An output
 budget is the part of the cycle that the outside needs after the pin.
 
-The figures are estimates from the floorplan in the specification and a wire rule. The first
-placement of each level and the flat timing across the levels check them.
+The budgets follow a placement of every level, in which each crossing was measured from both
+sides.
 
 Cost of a crossing
 ------------------
 
-Of the 714 ps, 21 ps go to setup uncertainty, which leaves 693 ps. A crossing then costs the wire
-between the two pins and 30 ps for the difference between the mean clock arrivals of two levels,
-which the clocking section of the specification allows between boundary registers. The top routes
-these wires on M6 and M7 with a repeater about every 100 um. At 11.9 ohm and 0.18 fF per um on M6
-and about 25 ps for each repeater at SS, we take 45 ps for each 100 um.
+Of the 714 ps, 21 ps go to setup uncertainty, which leaves 693 ps. A crossing spends them on four
+parts: the sender's path from its mean clock to its pin, the top's wire between the two pins, 30 ps
+for the difference between the mean clock arrivals of two levels, which the clocking section of
+the specification allows between boundary registers, and the receiver's path from its pin to its
+register with the register's setup time. Then
 
-The longest route of each crossing follows from the floorplan: the west top region at x = 0 to
-25 um, the slices at x = 27 to 185 and 197 to 355 um, the endpoint at x = 365 to 381 um, and
-slice pins spread along 303 um edges.
+* input budget = sender's share + top's wire + 30 ps, and
+* output budget = 693 ps - sender's share = top's wire + 30 ps + receiver's share.
 
-============================ ================================= ========= ======= =======
-crossing                     longest route                     length um wire ps cost ps
-============================ ================================= ========= ======= =======
-suspend, top to slice        west region to slice 1            335       150     180
-resume, slice to top         slice 1 to west region            335       150     180
-records, slice to endpoint   slice 0 east edge to endpoint     330       150     180
-commits, endpoint to slice   endpoint to slice 0 east edge     330       150     180
-configuration and status     endpoint to slice 0 centre edge   280       125     155
-reset and scan               die centre to endpoint            175       80      110
-shader ports                 top port buffer to endpoint       10        40      70
-============================ ================================= ========= ======= =======
+The floorplan sets the wires. The die is 371.1 x 608.0 um. The west top region takes x = 0 to
+30.7 um, the slices x = 32.8 to 184.0 and 196.1 to 347.3 um in rows at y = 0 to 297.0 and 311.0
+to 608.0 um, and the endpoint x = 357.7 to 371.1 um. No repeater stands on a slice, so a wire from
+the west region to slice 1 or 3, or from the endpoint to slice 0 or 2, crosses a whole slice of
+151 um in one piece on M6 and M7. The endpoint's configuration, status and reset pins sit in the
+middle of its west edge, level with the slices' configuration pins, which face the centre
+channel, and with the top's reset register at the die centre.
 
-The credit pulses of each link run beside its data the other way and cost the same.
-
-We budget every partition crossing at the worst cost, 180 ps, because one hardened slice serves
-all four places and the endpoint's slice ports all look alike.
-
-Sender and receiver
--------------------
-
-The sender's share runs from its mean clock to its pin. For a partition's port register it is
-200 ps: about 60 ps from clock to output at SS, up to 36 ps for the port register's distance from
-the level's mean clock (5% of the period), and the output buffer and the few microns to the pin.
-The top's suspend steering launches from its suspend port register and passes the home or partner
-choice and a 2:1 mux over 466 bits, which takes about 130 ps more, so its share is 250 ps.
-
-The receiver keeps the rest of the 693 ps for its pin to register path and setup. Then
-
-* input budget = sender's share + cost of the crossing, and
-* output budget = 693 ps - sender's share.
+A partition's share is measured in its own placement with the load of its constraints, 5 fF. The
+top's wire is measured in the placed top, timed with the partitions' views, from that share to the
+receiving pin, so it includes the slower edge of a sender's output that drives the long wire. All
+figures are at the slow corner with ideal clocks.
 
 Mode func
 ---------
+
+One hardened slice serves all four places and the endpoint's slice ports all look alike, so each
+budget covers the worst place and the worst pin of its group.
+
+================================== ======== ======== ======== ======== ======== ==============
+crossing                           sender   top wire receiver input    output   measured
+                                   share ps ps       share ps budget   budget
+================================== ======== ======== ======== ======== ======== ==============
+suspend, top to slice              top 435           228      465               546, 228
+resume credit, top to slice        top 390           273      420               358, 188
+reset, top to slice                top 582           81       612               572, 70
+reset, top to endpoint             top 628           35       658               626, 31
+records, slice to endpoint         110      397      156      537      583      106, 397, 154
+record credit, endpoint to slice   143      397      123      570      550      104, 333, 54
+commits, endpoint to slice         140      353      170      523      553      137, 389, 163
+commit credit, slice to endpoint   150      350      163      530      543      98, 329, 93
+configuration, endpoint to slices  110      430      123      570      583      96, 372, 64
+status counts, slices to endpoint  160      340      163      530      533      117, 294, 61
+suspend credit, slice to top       160      top 503                    533      115
+resume, slice to top               140      top 523                    553      131, 583
+slice enable, endpoint to top      110      top 553                    583      96
+================================== ======== ======== ======== ======== ======== ==============
+
+The last column gives the placement's worst figures in the order of the parts: the sender's share,
+the top's wire and the receiver's share, or for the top the arrival at the receiving pin or its
+path from the sending pin. Each row adds up to 693 ps with the 30 ps between the levels. Three
+crossings do not fit yet. The suspend
+wires reach the slices up to 546 ps after the clock, behind the fan-out of the steering's grant
+registers to 466 multiplexers, where the slice's suspend queue inputs leave the top 435 ps. The
+commits spend 389 ps in the top against 353 ps, and the resumes 583 ps against 553 ps, on to the
+count of a resume queue. All three meet in the top's own timing, since their
+latest bits go to registers at the receiver's pins, but a budget holds every bit of a group to its
+worst one.
 
 .. list-table:: Budgets of phu_slice
    :header-rows: 1
@@ -65,23 +79,58 @@ Mode func
      - direction
      - partner
      - budget (ps)
-     - left inside (ps)
    * - ``sus_valid``, ``sus_data``, ``sus_port``
      - in
      - top steering
-     - 430
-     - 263
-   * - ``rsm_credit``, ``rec_credit``, ``cmt_valid``, ``cmt_data``, ``cfg_inject_*``, ``rst_n``,
-       ``scan_en``, ``scan_in``
-     - in
-     - top, endpoint
-     - 380
-     - 313
-   * - every output
+     - 465
+   * - ``sus_credit``
      - out
-     - top, endpoint
+     - top steering
+     - 533
+   * - ``rsm_valid``, ``rsm_data``, ``rsm_port``, ``rsm_error``
+     - out
+     - top resume queues
+     - 553
+   * - ``rsm_credit``
+     - in
+     - top resume queues
+     - 420
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - endpoint
+     - 583
+   * - ``rec_credit``
+     - in
+     - endpoint
+     - 570
+   * - ``cmt_valid``, ``cmt_data``
+     - in
+     - endpoint
+     - 523
+   * - ``cmt_credit``
+     - out
+     - endpoint
+     - 543
+   * - ``cfg_inject_*``
+     - in
+     - endpoint
+     - 570
+   * - ``cfg_*_count``
+     - out
+     - endpoint
+     - 533
+   * - ``rst_n``
+     - in
+     - top reset register
+     - 612
+   * - ``scan_en``, ``scan_in``
+     - in
+     - top
+     - 380
+   * - ``scan_out``
+     - out
+     - top
      - 493
-     - 200
 
 .. list-table:: Budgets of phu_endpoint
    :header-rows: 1
@@ -90,33 +139,55 @@ Mode func
      - direction
      - partner
      - budget (ps)
-     - left inside (ps)
-   * - ``rec<s>_slice_valid``, ``rec<s>_slice_data``, ``cmt<s>_slice_credit``, ``cfg_*_count``,
-       ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``rec<s>_slice_valid``, ``rec<s>_slice_data``
      - in
-     - slices, top
-     - 380
-     - 313
+     - slices
+     - 537
+   * - ``rec<s>_slice_credit``
+     - out
+     - slices
+     - 550
+   * - ``cmt<s>_slice_valid``, ``cmt<s>_slice_data``
+     - out
+     - slices
+     - 553
+   * - ``cmt<s>_slice_credit``
+     - in
+     - slices
+     - 530
+   * - ``cfg_*_count``
+     - in
+     - slices
+     - 530
+   * - ``cfg_slice_enable``, ``cfg_inject_*``
+     - out
+     - top steering, slices
+     - 583
+   * - ``rst_n``
+     - in
+     - top reset register
+     - 658
    * - ``rec<p>_credit``, ``cmt<p>_valid``, ``cmt<p>_data``
      - in
      - shader
      - 430
-     - 263
    * - ``rec<p>_valid``, ``rec<p>_data``, ``cmt<p>_ready``
      - out
      - shader
      - 430
-     - 263
-   * - ``cmt<s>_slice_valid``, ``cmt<s>_slice_data``, ``rec<s>_slice_credit``, ``cfg_*``,
-       ``scan_out``
+   * - ``scan_en``, ``scan_in``
+     - in
+     - top
+     - 380
+   * - ``scan_out``
      - out
-     - slices, top
+     - top
      - 493
-     - 200
 
 The endpoint's shader ports reach the top's east ports through one port buffer. The top's budget
 there is 357 ps, and the buffer, the wire and the 30 ps between the levels add 70 ps, so the
-endpoint sees 430 ps both ways.
+endpoint sees 430 ps both ways. The placement needs 231 ps from the endpoint's clock to its record
+pins and 210 ps from its commit pins to its registers, within the 263 ps either way.
 
 The top has no budgets of its own at its partition pins, since it is timed with the partitions'
 Liberty views. Its share of each crossing is what the table leaves to the outside.

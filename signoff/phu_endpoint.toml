@@ -24,20 +24,37 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# Partition budgets, against the endpoint's mean clock arrival, as derived in
-# the partition budget document. The slice links come first, since the
-# shader ports share their prefixes.
+# Partition budgets, against the endpoint's mean clock arrival, as derived
+# in the partition budget document from the first placement of every level.
+# The slice links come first, since the shader ports share their prefixes.
 [[timing.port]]
-name = ["rec*_slice_*", "cmt*_slice_*"]
+name = ["rec*_slice_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.380]
-output_ns = [-0.015, 0.493]
+input_ns = [-0.015, 0.537]
+output_ns = [-0.015, 0.550]
+
+[[timing.port]]
+name = ["cmt*_slice_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.530]
+output_ns = [-0.015, 0.553]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["func"]
 input_ns = [-0.015, 0.430]
 output_ns = [-0.015, 0.430]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.530]
+output_ns = [-0.015, 0.583]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.015, 0.658]
 
 [[timing.port]]
 name = ["*"]

@@ -24,13 +24,41 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition budgets, against the slice's mean clock arrival, as derived in the
-# partition budget document. Suspend data comes from the top's steering and
-# may arrive later than the other inputs.
+# partition budget document from the first placement of every level.
 [[timing.port]]
 name = ["sus_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.430]
-output_ns = [-0.015, 0.493]
+input_ns = [-0.015, 0.465]
+output_ns = [-0.015, 0.533]
+
+[[timing.port]]
+name = ["rsm_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.420]
+output_ns = [-0.015, 0.553]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.570]
+output_ns = [-0.015, 0.583]
+
+[[timing.port]]
+name = ["cmt_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.523]
+output_ns = [-0.015, 0.543]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.570]
+output_ns = [-0.015, 0.533]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.015, 0.612]
 
 [[timing.port]]
 name = ["*"]

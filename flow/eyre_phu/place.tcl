@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_net_routing -layers M6-M7 [get_nets [lsort -unique $crossing_nets]]
+source $::env(LAYOUT_HOOKS)
+route_nets_on_layers M6-M7 [get_nets [lsort -unique $crossing_nets]]
 
 # West region bands. Port p's suspend and resume pins take the p-th quarter
 # of the west edge from the north, so its port register, skid register,

@@ -7,6 +7,65 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Suspend wires to the east slices. A wire from the steering to slice 1 or
+# 3 crosses slice 0 or 2, where no repeater can stand, and repair on the
+# placement's route takes it along the column channel through a chain of
+# small buffers. We drive each one instead from a large buffer in the west
+# region's repeater strip, level with its pin, so that it crosses the west
+# slice in one straight wire on M6, and keep repair off that wire. The same
+# treatment of the endpoint's links to slices 0 and 2 filled the column
+# channel and cost the top more than it gained.
+proc repeat_across {loads x} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach iterm $loads {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+
+    # buffers of the first repair between the driver and the pin
+    set chain {}
+    while {[$net getITermCount] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+      remove_buffers [get_cells $chain]
+    }
+
+    set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set y [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]]
+    set wire [regsub -all {\W} ${load_name}_repeated _]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [get_pins $load_name]] \
+      -load_pins [get_pins $load_name] -location [list $x $y] -net_name $wire
+    set_dont_touch [get_nets $wire]
+    incr count
+  }
+  return $count
+}
+
+proc block_inputs {instance pattern} {
+  set iterms {}
+  foreach iterm [[[ord::get_db_block] findInst $instance] getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[$iterm getMTerm] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+set strip_x [expr {$west_region - $west_strip / 2}]
+set repeaters 0
+foreach slice {u_slice1 u_slice3} {
+  incr repeaters [repeat_across [block_inputs $slice sus_*] $strip_x]
+}
+puts "figure eyre_phu suspend repeaters $repeaters"
+
 estimate_parasitics -placement
 repair_timing -setup -skip_cell_moves
 detailed_placement

@@ -7,16 +7,25 @@ source $platform/openRoad/make_tracks.tcl
 
 # West edge: each slice's record and commit links in a band, slice order
 # north to south, the four bands around the middle where the slices'
-# east pins are; configuration above them, reset and scan below.
+# east pins are. Configuration, status and reset take the middle between
+# the bands of slices 1 and 2: the slices' configuration pins face the
+# centre channel and the top's reset register stands at the die centre.
+# Scan goes below the bands.
 set middle [expr {$die_height / 2}]
-set band [expr {$die_height / 8}]
+set centre_band 24.0
+set band 64.0
 for {set s 0} {$s < 4} {incr s} {
-  set top [expr {$middle + (2 - $s) * $band}]
+  if {$s < 2} {
+    set top [expr {$middle + $centre_band / 2 + (2 - $s) * $band}]
+  } else {
+    set top [expr {$middle - $centre_band / 2 - ($s - 2) * $band}]
+  }
   place_pin_row [port_names rec${s}_slice_* cmt${s}_slice_*] west $pin_layer_horizontal \
     [expr {$top - 1}] [expr {$top - $band + 1}]
 }
-place_pin_row [port_names cfg_*] west $pin_layer_horizontal [expr {$die_height - 2}] [expr {$middle + 2 * $band + 2}]
-place_pin_row [port_names rst_n scan_*] west $pin_layer_horizontal [expr {$middle - 2 * $band - 2}] 2
+place_pin_row [port_names cfg_* rst_n] west $pin_layer_horizontal \
+  [expr {$middle + $centre_band / 2 - 1}] [expr {$middle - $centre_band / 2 + 1}]
+place_pin_row [port_names scan_*] west $pin_layer_horizontal [expr {$middle - $centre_band / 2 - 2 * $band - 2}] 2
 
 # East edge: the top's record ports in port order north to south, each in
 # a quarter of the edge, and the four commit ports together in the middle,

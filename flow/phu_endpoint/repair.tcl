@@ -1,0 +1,7 @@
+# phu_endpoint repair after placement: setup on the slice links
+
+# A record input fans out to the six entries of its slice's record queue,
+# which repair of slew and load alone leaves on a weak buffer.
+estimate_parasitics -placement
+repair_timing -setup -skip_cell_moves
+detailed_placement
