@@ -133,6 +133,7 @@ package phu_ref_model_pkg;
     bit            epoch;
     bit            epoch_known;
     bit [3:0]      credits_loaded;
+    int            credit_loads [4];
     bit [3:0]      slice_enable;
     bit [7:0]      drop_count [4];
     bit [7:0]      corrected_count [4];
@@ -163,6 +164,7 @@ package phu_ref_model_pkg;
       epoch = 1'b0;
       partner_records = 0;
       for (int p = 0; p < 4; p++) begin
+        credit_loads[p] = 0;
         suspend_sequence[p] = 0;
         commit_sequence[p] = 0;
         for (int s = 0; s < 4; s++)
@@ -214,6 +216,7 @@ package phu_ref_model_pkg;
         enable_value.push_back(data[3:0]);
       end else if (address >= REG_RECORD_CREDITS && address < REG_RECORD_CREDITS + 4) begin
         credits_loaded[address - REG_RECORD_CREDITS] = 1'b1;
+        credit_loads[address - REG_RECORD_CREDITS]++;
       end else if (address == REG_ECC_INJECT) begin
         for (int s = 0; s < 4; s++) begin
           if (data[s]) begin
@@ -365,23 +368,29 @@ package phu_ref_model_pkg;
     endfunction
 
     // Data, port and error flag as read back from a slot word with the lane's injected flips
+    // A bit number past the end of the codeword flips nothing, and a double flip of one bit is a
+    // single flip, so the error class follows the number of distinct bits flipped.
     function void read_slot_word(lane_t lane, int slice, output logic [447:0] state,
                                  output logic [15:0] tag, output int resume_port, output bit error);
       logic [1:0] port_code;
-      int         flips [2];
-      int         flip_count;
+      int         flips [$];
+      int         size;
       state = lane.state;
       tag = lane.tag;
       port_code = (lane.port == slice) ? 2'd0 : 2'd1;
       error = 1'b0;
-      if (lane.injected) begin
-        flips[0] = lane.inject_first;
-        flips[1] = lane.inject_second;
-        flip_count = lane.inject_double ? 2 : 1;
-        if (lane.inject_double && lane.inject_first != lane.inject_second) begin
+      if (lane.injected && lane.inject_word <= 4) begin
+        size = (lane.inject_word < 4) ? STATE_CODEWORD_BITS : TAG_CODEWORD_BITS;
+        if (lane.inject_first < size)
+          flips.push_back(lane.inject_first);
+        if (lane.inject_double && lane.inject_second < size && lane.inject_second != lane.inject_first)
+          flips.push_back(lane.inject_second);
+        if (flips.size() == 1) begin
+          corrected_count[slice] = saturate(corrected_count[slice]);
+        end else if (flips.size() == 2) begin
           uncorrectable_count[slice] = saturate(uncorrectable_count[slice]);
           error = 1'b1;
-          for (int i = 0; i < flip_count; i++) begin
+          foreach (flips[i]) begin
             if (lane.inject_word < 4) begin
               if (flips[i] < STATE_GROUP_BITS)
                 state[lane.inject_word * STATE_GROUP_BITS + flips[i]] ^= 1'b1;
@@ -392,8 +401,6 @@ package phu_ref_model_pkg;
                 port_code[flips[i] - 16] ^= 1'b1;
             end
           end
-        end else if (!lane.inject_double) begin
-          corrected_count[slice] = saturate(corrected_count[slice]);
         end
       end
       resume_port = (port_code == 2'd1) ? (slice ^ 1) : slice;

@@ -5,7 +5,6 @@ module eyre_phu_tb;
   import phu_ref_model_pkg::*;
 
   localparam longint FP_INFINITY = 64'h7F800000;
-  localparam longint WATCHDOG_EDGES = 40000;
   localparam int     INTERVAL_CLASSES = 13;
 
   // Clock and reset
@@ -112,6 +111,7 @@ module eyre_phu_tb;
   longint reset_low_edge;
   longint reset_high_edge;
   bit     check_first_access;
+  longint watchdog_edges;
 
   // Traversal side: 0 idle, 1 every cycle, 2 random, 3 from the queue
   int           suspend_mode [4];
@@ -121,6 +121,7 @@ module eyre_phu_tb;
   bit           suspend_offer_valid [4];
   logic [15:0]  next_tag;
   longint       suspend_edge_of_tag [logic [15:0]];
+  int           suspend_port_of_tag [logic [15:0]];
   bit           expect_stopped [4];
 
   // Resume side: 0 stalled, 1 every cycle, 2 random
@@ -138,6 +139,7 @@ module eyre_phu_tb;
   int           shader_credits [4];
   bit           shader_loaded [4];
   int           shader_depth [4];
+  int           seen_credit_loads [4];
   int           spurious_pulses [4];
   bit           auto_commit;
   bit           random_commit_port;
@@ -162,6 +164,10 @@ module eyre_phu_tb;
   int           record_latency_samples;
   logic [463:0] last_resumed_data;
   longint       resumes_matched;
+
+  // Suspend port of each lane record, logged per record port while enabled
+  bit           log_record_ports;
+  int           record_port_log [4][$];
 
   // Checks
   function automatic void check_fail(string text);
@@ -354,7 +360,7 @@ module eyre_phu_tb;
   // Per-edge monitor and drivers
   always @(posedge clk) begin
     edge_count++;
-    if (edge_count > WATCHDOG_EDGES) begin
+    if (edge_count > watchdog_edges) begin
       check_fail("watchdog: the run did not finish");
       finish_bench();
     end
@@ -406,7 +412,9 @@ module eyre_phu_tb;
     model.tick(edge_count);
 
     for (int p = 0; p < 4; p++) begin
-      if (model.credits_loaded[p] && !shader_loaded[p]) begin
+      // A load replaces the count, and the shader loads only with its buffer empty
+      if (model.credit_loads[p] != seen_credit_loads[p]) begin
+        seen_credit_loads[p] = model.credit_loads[p];
         shader_loaded[p] = 1'b1;
         shader_credits[p] = shader_depth[p];
       end
@@ -445,6 +453,7 @@ module eyre_phu_tb;
         if (text != "")
           check_fail(text);
         suspend_edge_of_tag[sus_data[p][463:448]] = edge_count;
+        suspend_port_of_tag[sus_data[p][463:448]] = p;
         total_suspends[p]++;
         if (suspend_mode[p] == 3)
           void'(suspend_queue[p].pop_front());
@@ -482,6 +491,8 @@ module eyre_phu_tb;
             if (latency > max_record_latency)
               max_record_latency = latency;
           end
+          if (log_record_ports && suspend_port_of_tag.exists(rec_data[p][27:12]))
+            record_port_log[p].push_back(suspend_port_of_tag[rec_data[p][27:12]]);
           model.record(p, rec_data[p], edge_count, text);
           if (text != "")
             check_fail(text);
@@ -730,6 +741,43 @@ module eyre_phu_tb;
     wait_edges(2);
     shader_depth[port] = depth;
     config_write(config_port, REG_RECORD_CREDITS + 10'(port), 32'(depth));
+  endtask
+
+  // Loads all four counts in one cycle, count p from commit port p + rotation, with the records held
+  task automatic load_credits_together(int depth [4], int rotation);
+    longint position [4];
+    int     waited;
+    waited = 0;
+    while (shader_buffer[0].size() + shader_buffer[1].size() + shader_buffer[2].size() + shader_buffer[3].size() > 0 ||
+           spurious_pulses[0] + spurious_pulses[1] + spurious_pulses[2] + spurious_pulses[3] > 0 ||
+           commit_queue[0].size() + commit_queue[1].size() + commit_queue[2].size() + commit_queue[3].size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        check_fail("shader buffers never emptied");
+        finish_bench();
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      shader_percent[p] = 0;
+    wait_edges(2);
+    for (int p = 0; p < 4; p++) begin
+      int port;
+      port = (p + rotation) % 4;
+      shader_depth[p] = depth[p];
+      position[port] = commits_taken[port];
+      commit_queue[port].push_back(config_packet(REG_RECORD_CREDITS + 10'(p), 32'(depth[p]), 1'b0));
+    end
+    waited = 0;
+    while (commits_taken[0] <= position[0] || commits_taken[1] <= position[1] ||
+           commits_taken[2] <= position[2] || commits_taken[3] <= position[3]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        check_fail("commit ports never took the credit loads");
+        finish_bench();
+      end
+    end
   endtask
 
   task automatic load_all_credits(int depth);
@@ -1056,8 +1104,8 @@ module eyre_phu_tb;
     wait_resumes(300);
   endtask
 
-  task automatic arm_injection(logic [3:0] mask, int word, int first, int second, bit both);
-    config_write(0, REG_ECC_INJECT, {10'd0, both, 7'(second), 7'(first), 3'(word), mask});
+  task automatic arm_injection(logic [3:0] mask, int word, int first, int second, bit both, int port = 0);
+    config_write(port, REG_ECC_INJECT, {10'd0, both, 7'(second), 7'(first), 3'(word), mask});
   endtask
 
   // ECC injection, duplicate, never-used, old-epoch and early commits, counter saturation
@@ -1245,6 +1293,13 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++)
       shader_percent[p] = 0;
     for (int p = 0; p < 4; p++)
+      load_credits(p, 0, p);
+    wait_edges(40);
+    for (int p = 0; p < 4; p++) begin
+      if (total_records[p] != 0)
+        check_fail($sformatf("record port %0d sent %0d records on a loaded count of 0", p, total_records[p]));
+    end
+    for (int p = 0; p < 4; p++)
       load_credits(p, 6, p);
     wait_edges(60);
     for (int p = 0; p < 4; p++) begin
@@ -1254,7 +1309,7 @@ module eyre_phu_tb;
     end
     read_counters();
 
-    for (int cycle = 0; cycle < 3; cycle++) begin
+    for (int cycle = 0; cycle < 7; cycle++) begin
       // Random traffic, then a reset at a random point with records outstanding
       set_random_traffic(80, 80, 60, 90);
       random_commit_port = 1'b1;
@@ -1300,11 +1355,14 @@ module eyre_phu_tb;
         shader_percent[p] = 100;
         suspend_mode[p] = 1;
       end
+      // All four counts loaded together, each from another commit port. Over the initial load
+      // and these, every commit port loads every count with 6 and with 25.
       for (int p = 0; p < 4; p++) begin
         first_records[p] = total_records[p];
-        depth[p] = 4 + random.below(20);
-        load_credits(p, depth[p], random.below(4), 1'b1);
+        depth[p] = (cycle < 3) ? 6 : 25;
+        commit_percent[p] = 100;
       end
+      load_credits_together(depth, cycle + 1);
       wait_edges(60);
       for (int p = 0; p < 4; p++) begin
         if (total_records[p] - first_records[p] != depth[p])
@@ -1322,6 +1380,53 @@ module eyre_phu_tb;
       read_counters();
     end
     drain(3000);
+  endtask
+
+  // Records of one slice, logged for a number of cycles, alternate between its home and partner port
+  task automatic check_alternation(int disabled, int cycles, int least);
+    int remaining;
+    int count [2];
+    remaining = disabled ^ 1;
+    record_port_log[remaining].delete();
+    log_record_ports = 1'b1;
+    wait_edges(cycles);
+    log_record_ports = 1'b0;
+    count[0] = 0;
+    count[1] = 0;
+    foreach (record_port_log[remaining][i]) begin
+      int port;
+      port = record_port_log[remaining][i];
+      if (port != disabled && port != remaining) begin
+        check_fail($sformatf("slice %0d took a lane of port %0d", remaining, port));
+        return;
+      end
+      count[port == disabled]++;
+      if (i > 0 && port == record_port_log[remaining][i-1]) begin
+        check_fail($sformatf("slice %0d disabled: record %0d of slice %0d is the second in a row from port %0d",
+                             disabled, i, remaining, port));
+        return;
+      end
+    end
+    $display("slice %0d disabled: slice %0d took %0d lanes of port %0d and %0d of port %0d in %0d cycles", disabled,
+             remaining, count[0], remaining, count[1], disabled, cycles);
+    if (count[0] + count[1] < least)
+      check_fail($sformatf("slice %0d took only %0d lanes in %0d cycles", remaining, count[0] + count[1], cycles));
+  endtask
+
+  // Turns at the remaining slice, first with the commits held back so that the slice takes a
+  // suspend whenever it has a credit, then with commits taking every other interval access
+  task automatic check_turns(int disabled);
+    for (int p = 0; p < 4; p++)
+      suspend_mode[p] = (p / 2 == disabled / 2) ? 1 : 0;
+    set_slice_enable(disabled, 4'hF & ~(4'd1 << disabled));
+    wait_edges(30);
+    auto_commit = 1'b0;
+    wait_edges(20);
+    check_alternation(disabled, 100, 60);
+    auto_commit = 1'b1;
+    answer_held();
+    wait_edges(30);
+    check_alternation(disabled, 200, 60);
   endtask
 
   // Steering between home and partner slices
@@ -1344,6 +1449,13 @@ module eyre_phu_tb;
     $display("slice 0 disabled: port 0 took %0d suspends, port 1 took %0d", port0, port1);
     if (3 * port0 < port0 + port1 || 3 * port1 < port0 + port1)
       check_fail($sformatf("ports 0 and 1 did not share slice 1: %0d and %0d suspends", port0, port1));
+
+    // Each slice disabled in turn: the two ports of its half strictly alternate at the other slice
+    for (int disabled = 0; disabled < 4; disabled++)
+      check_turns(disabled);
+    suspend_mode[2] = 0;
+    suspend_mode[3] = 0;
+    set_slice_enable(0, 4'hE);
 
     // Both slices of a half disabled: their ports stop, the other half goes on
     suspend_mode[2] = 1;
@@ -1476,6 +1588,237 @@ module eyre_phu_tb;
     drain(2000);
   endtask
 
+  // Slot and window occupancy
+  function automatic int awaiting_in_slice(int slice);
+    int count;
+    count = 0;
+    for (int i = 0; i < 256; i++)
+      count += model.awaiting[slice * 256 + i];
+    return count;
+  endfunction
+
+  function automatic int checked_in_slice(int slice);
+    int count;
+    count = 0;
+    foreach (expected_resumes[i])
+      count += expected_resumes[i].slice == slice;
+    return count;
+  endfunction
+
+  function automatic longint all_records();
+    return total_records[0] + total_records[1] + total_records[2] + total_records[3];
+  endfunction
+
+  // Waits until no record has left for the given number of cycles
+  task automatic wait_records_quiet(int quiet, int limit);
+    longint last;
+    int     still;
+    int     waited;
+    last = all_records();
+    still = 0;
+    waited = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      waited++;
+      if (all_records() != last) begin
+        last = all_records();
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (waited > limit) begin
+        check_fail("records kept coming");
+        finish_bench();
+      end
+    end
+  endtask
+
+  function automatic void check_slice_full(int slice);
+    if (awaiting_in_slice(slice) != 256)
+      check_fail($sformatf("slice %0d holds %0d lanes when full, 256 expected", slice, awaiting_in_slice(slice)));
+  endfunction
+
+  // Every slot of every slice in use, then each slice's lanes committed in a scrambled order from
+  // all four ports while suspends wait at the same slice
+  task automatic test_fill();
+    start_unit(5, 16);
+    auto_commit = 1'b0;
+    set_traffic(1, 1, 100);
+    wait_records_quiet(60, 3000);
+    for (int s = 0; s < 4; s++)
+      check_slice_full(s);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [383:0] burst [$];
+        longint       first;
+        while (held_records[s].size() > 0)
+          burst.push_back(held_records[s].pop_front());
+        for (int i = burst.size() - 1; i > 0; i--) begin
+          logic [383:0] swap;
+          int           j;
+          j = random.below(i + 1);
+          swap = burst[i];
+          burst[i] = burst[j];
+          burst[j] = swap;
+        end
+        foreach (burst[i])
+          commit_queue[random.below(4)].push_back(answer_record(burst[i]));
+
+        // Commits wait at the slice all through the window, so suspends get every other access
+        wait_edges(20);
+        first = total_records[s];
+        wait_edges(200);
+        $display("slice %0d took %0d suspends in 200 cycles of commits", s, total_records[s] - first);
+        if (total_records[s] - first < 80)
+          check_fail($sformatf("slice %0d took %0d suspends in 200 cycles while commits waited, 100 expected",
+                               s, total_records[s] - first));
+        wait_resumes(3000);
+        wait_records_quiet(60, 3000);
+        check_slice_full(s);
+      end
+    end
+    auto_commit = 1'b1;
+    answer_held();
+    drain(8000);
+  endtask
+
+  // Resume ports of the enabled slices: home ports take resumes at one rate, partner ports at another
+  task automatic set_resume_rates(logic [3:0] enables, int home_percent, int partner_percent);
+    for (int s = 0; s < 4; s++) begin
+      if (enables[s]) begin
+        resume_mode[s] = (home_percent == 0) ? 0 : (home_percent == 100) ? 1 : 2;
+        resume_percent[s] = home_percent;
+        resume_mode[s ^ 1] = (partner_percent == 0) ? 0 : (partner_percent == 100) ? 1 : 2;
+        resume_percent[s ^ 1] = partner_percent;
+      end
+    end
+  endtask
+
+  // One slice of each half enabled, so it holds lanes of both its ports. The resume ports stall
+  // until the window is full, then are released one at a time and in turn at limited rates.
+  task automatic window_round(logic [3:0] enables);
+    set_slice_enable(0, enables);
+    set_traffic(1, 0, 100);
+    wait_edges(300);
+    for (int s = 0; s < 4; s++) begin
+      if (enables[s]) begin
+        $display("slice %0d holds %0d checked lanes with its ports stalled", s, checked_in_slice(s));
+        if (checked_in_slice(s) < 50)
+          check_fail($sformatf("slice %0d stopped at %0d checked lanes with its ports stalled", s, checked_in_slice(s)));
+      end
+    end
+    set_resume_rates(enables, 40, 0);
+    wait_edges(150);
+    set_resume_rates(enables, 0, 40);
+    wait_edges(150);
+    set_resume_rates(enables, 0, 0);
+    wait_edges(100);
+
+    // Old lanes of one port left waiting behind a flowing other port, then both released
+    set_resume_rates(enables, 0, 100);
+    wait_edges(150);
+    set_resume_rates(enables, 100, 100);
+    wait_edges(100);
+    set_resume_rates(enables, 100, 0);
+    wait_edges(150);
+    set_resume_rates(enables, 100, 100);
+    wait_edges(100);
+
+    set_resume_rates(enables, 0, 0);
+    wait_edges(100);
+    set_resume_rates(enables, 25, 100);
+    wait_edges(150);
+    set_resume_rates(enables, 100, 25);
+    wait_edges(150);
+    set_resume_rates(enables, 30, 30);
+    wait_edges(150);
+    drain(6000);
+  endtask
+
+  task automatic test_window();
+    start_unit(5, 16);
+    window_round(4'h5);
+    window_round(4'hA);
+    set_slice_enable(0, 4'hF);
+    read_counters();
+  endtask
+
+  // Arms one injection in every slice and sends one lane into each
+  task automatic ecc_round(int word, int first, int second, bit both);
+    arm_injection(4'hF, word, first, second, both, (word + first + second) % 4);
+    wait_edges(CONFIG_DELAY + 2);
+    for (int p = 0; p < 4; p++)
+      suspend_queue[p].push_back(make_lane());
+    wait_records(300);
+  endtask
+
+  // Every single error of every codeword in every slice, and double errors at random pairs
+  task automatic test_ecc();
+    watchdog_edges = 100000;
+    start_unit(4, 16);
+    for (int p = 0; p < 4; p++)
+      suspend_mode[p] = 3;
+
+    // A write with an empty mask leaves the arms as they were
+    for (int s = 0; s < 4; s++) begin
+      arm_injection(4'(1 << s), s, 7 + 13 * s, 0, 1'b0, s);
+      arm_injection(4'h0, 4, 16, 3, 1'b1, (s + 1) % 4);
+      wait_edges(CONFIG_DELAY + 2);
+      suspend_queue[s].push_back(make_lane());
+      wait_records(300);
+    end
+
+    // A later write replaces an unused arm, and codewords 5 to 7 and bits past the end flip nothing
+    arm_injection(4'hF, 1, 3, 90, 1'b1);
+    ecc_round(2, 40, 0, 1'b0);
+    ecc_round(5, 3, 4, 1'b1);
+    ecc_round(7, 0, 1, 1'b0);
+    ecc_round(4, 24, 2, 1'b0);
+    ecc_round(0, 120, 127, 1'b1);
+    ecc_round(4, 3, 30, 1'b1);
+    ecc_round(3, 119, 120, 1'b1);
+    wait_resumes(500);
+    wait_edges(10);
+    read_counters();
+
+    for (int word = 0; word < 5; word++) begin
+      int size;
+      int pairs;
+      size = (word < 4) ? STATE_CODEWORD_BITS : TAG_CODEWORD_BITS;
+      pairs = (word < 4) ? 40 : 24;
+      for (int position = 0; position < size; position++) begin
+        ecc_round(word, position, 0, 1'b0);
+        if (position % 40 == 39) begin
+          wait_resumes(500);
+          wait_edges(10);
+          read_counters();
+        end
+      end
+      for (int i = 0; i < pairs; i++) begin
+        int first;
+        int second;
+        first = random.below(size);
+        second = random.below(size - 1);
+        if (second >= first)
+          second++;
+        ecc_round(word, first, second, 1'b1);
+      end
+      wait_resumes(500);
+      wait_edges(10);
+      read_counters();
+
+      // The corrected counts saturate in the third codeword, and a reset clears them after it
+      if (word == 2) begin
+        drain(2000);
+        start_unit(4, 16);
+        for (int p = 0; p < 4; p++)
+          suspend_mode[p] = 3;
+      end
+    end
+    drain(2000);
+  endtask
+
   // Random traffic with changing rates, enables and reads
   task automatic test_random();
     start_unit(4 + random.below(4), 4 + random.below(28));
@@ -1519,6 +1862,8 @@ module eyre_phu_tb;
     reset_low_edge = 0;
     reset_high_edge = 0;
     check_first_access = 1'b0;
+    watchdog_edges = 40000;
+    log_record_ports = 1'b0;
     next_tag = 16'(random.next32());
     auto_commit = 1'b1;
     random_commit_port = 1'b0;
@@ -1538,6 +1883,7 @@ module eyre_phu_tb;
       shader_credits[p] = 0;
       shader_loaded[p] = 1'b0;
       shader_depth[p] = 0;
+      seen_credit_loads[p] = 0;
       spurious_pulses[p] = 0;
       commit_percent[p] = 100;
       commits_taken[p] = 0;
@@ -1572,6 +1918,9 @@ module eyre_phu_tb;
       "steering":     test_steering();
       "interval":     test_interval();
       "random":       test_random();
+      "fill":         test_fill();
+      "window":       test_window();
+      "ecc":          test_ecc();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
