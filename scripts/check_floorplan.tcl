@@ -280,6 +280,9 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       lappend boxes $box
       set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       if {[$layer getRoutingLevel] > $top_routing_level} {
         lappend high_pins "$name on [$layer getName]"
       }

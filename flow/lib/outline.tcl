@@ -71,7 +71,9 @@ while {$high - $low > 0.01} {
 # about the x axis at y = 0.
 set slice_height [expr {1.08 + [snap_up [expr {$low - 1.08}] 2.16]}]
 set slice_width [snap_up [expr {$core(phu_slice) / $slice_height}] 0.432]
-set slice_north_y [snap_up [expr {$slice_height + $slice_channel}] 2.16]
+# The north row snaps down to the row-pair grid, so the channel between the
+# rows stays within slice_channel.
+set slice_north_y [expr {2.16 * floor(($slice_height + $slice_channel) / 2.16 + 1e-6)}]
 set die_height [expr {$slice_north_y + $slice_height}]
 set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
 set west_region [snap_up [expr {$core(eyre_phu) / $die_height}] 0.432]
