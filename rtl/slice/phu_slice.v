@@ -200,7 +200,6 @@ module phu_slice #(
     .read_valid          (compare_valid),
     .read_slot           (compare_slot),
     .fetch_valid         (fetch_valid),
-    .fetch_bank          (fetch_slot[7:6]),
     .fetch_accept        (fetch_accept),
     .fetch_distance      (fetch_distance),
     .fetch_hit_kind      (fetch_hit_kind),

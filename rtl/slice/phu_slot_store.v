@@ -28,7 +28,6 @@ module phu_slot_store (
   input  wire [7:0]   read_slot,
 
   input  wire         fetch_valid,
-  input  wire [1:0]   fetch_bank,
   input  wire         fetch_accept,
   input  wire [31:0]  fetch_distance,
   input  wire [7:0]   fetch_hit_kind,
@@ -181,6 +180,45 @@ module phu_slot_store (
     end
   endgenerate
 
+  // Bank select
+  // The bank being read is registered here with the bank's enable, one-hot and in several equal
+  // copies, each of which steers one slice of the word, so that no select bit drives all 504
+  // muxes across the channel. The keep attributes stop synthesis from joining the copies and
+  // from merging the two halves of the mux: banks 0 and 1 meet in the gap between them, banks 2
+  // and 3 likewise, so that each bank's read data leaves the channel at its nearest gap.
+  localparam SELECT_COPIES = 8;
+  localparam SELECT_WIDTH = 63;
+
+  wire         select_clk;
+  wire [503:0] bank_selected;
+
+  phu_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  generate
+    for (c = 0; c < SELECT_COPIES; c = c + 1) begin : g_select
+      (* keep = "true" *) reg  [3:0]              bank_select;
+      (* keep = "true" *) wire [SELECT_WIDTH-1:0] upper_banks;
+      (* keep = "true" *) wire [SELECT_WIDTH-1:0] lower_banks;
+
+      always @(posedge select_clk) begin
+        bank_select <= 4'b0001 << read_slot[7:6];
+      end
+
+      assign upper_banks =
+        (bank_read_data[0][SELECT_WIDTH*c +: SELECT_WIDTH] & {SELECT_WIDTH{bank_select[0]}}) |
+        (bank_read_data[1][SELECT_WIDTH*c +: SELECT_WIDTH] & {SELECT_WIDTH{bank_select[1]}});
+      assign lower_banks =
+        (bank_read_data[2][SELECT_WIDTH*c +: SELECT_WIDTH] & {SELECT_WIDTH{bank_select[2]}}) |
+        (bank_read_data[3][SELECT_WIDTH*c +: SELECT_WIDTH] & {SELECT_WIDTH{bank_select[3]}});
+      assign bank_selected[SELECT_WIDTH*c +: SELECT_WIDTH] = upper_banks | lower_banks;
+    end
+  endgenerate
+
   // Read data register
   wire         read_clk;
   reg          read_data_valid;
@@ -188,9 +226,6 @@ module phu_slot_store (
   reg          read_accept;
   reg  [31:0]  read_distance;
   reg  [7:0]   read_hit_kind;
-  wire [503:0] bank_selected;
-
-  assign bank_selected = bank_read_data[fetch_bank][503:0];
 
   phu_clock_gate u_read_gate (
     .clk         (clk),
