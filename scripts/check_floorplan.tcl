@@ -451,7 +451,8 @@ proc scan_sinks {net depth} {
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
       }
-    } elseif {[regexp {^(BUF|INV|HB|CKINV|DLL)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|DLL|AND2)} [$master getName]]} {
+      # the AND2 is the scan_en gate at a chain's ends
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {
           lappend found {*}[scan_sinks [$out getNet] [expr {$depth + 1}]]
