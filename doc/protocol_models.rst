@@ -161,25 +161,25 @@ Testbench cases
 
 Each counterexample is a directed test for the top testbench.
 
-=== ========================================================================================
-id  case and expected outcome
-=== ========================================================================================
-M1  A duplicate commit for slot S is held back until S is given to a new lane. The duplicate
+=== ============================================================================================== ================
+id  case and expected outcome                                                                      run
+=== ============================================================================================== ================
+M1  A duplicate commit for slot S is held back until S is given to a new lane. The duplicate       ``+test=errors``
     resumes the new lane, and the new lane's own commit is dropped and counted in DROP_COUNT.
-M2  A record from before the first of two resets is answered after both, with the shader's
+M2  A record from before the first of two resets is answered after both, with the shader's         ``+test=reset``
     commit sent before its credit load. The commit's epoch matches again, and it must still be
     dropped and counted in STALE_COMMITS.
-M3  After a reset the shader sends its last credit pulse in the cycle before, and in the cycle of,
+M3  After a reset the shader sends its last credit pulse in the cycle before, and in the cycle of, ``+test=reset``
     its credit load. Exactly the loaded depth of records is sent before the next pulse.
-M4  A duplicate commit follows its original on the same commit port with no suspend waiting, so
+M4  A duplicate commit follows its original on the same commit port with no suspend waiting, so    ``+test=errors``
     it reaches the interval port one cycle after the first grant. It is dropped and counted, and
     the lane resumes once.
-M5  With every slot busy, a suspend waits at the interval port while the commit for one slot is
+M5  With every slot busy, a suspend waits at the interval port while the commit for one slot is    ``+test=fill``
     granted. The suspend takes that slot only after it is freed, and both lanes resume with
     their own data.
-M6  A duplicate resumes a lane whose record is still in the record queue. The record is sent,
+M6  A duplicate resumes a lane whose record is still in the record queue. The record is sent,      ``+test=errors``
     and its commit, taken for the slot's next lane, is accepted or dropped as in M1.
-=== ========================================================================================
+=== ============================================================================================== ================
 
 What the models leave out
 -------------------------

@@ -37,6 +37,7 @@ package phu_ref_model_pkg;
     bit [6:0]     inject_first;
     bit [6:0]     inject_second;
     bit           inject_double;
+    int           robbed_slot;
   } lane_t;
 
   typedef struct {
@@ -55,6 +56,16 @@ package phu_ref_model_pkg;
     logic [9:0]   address;
     resume_t      resume;
   } commit_result_t;
+
+  // A commit to a slot that awaits no recorded lane, while lanes without a record may hold it
+  typedef struct {
+    logic [9:0]   slot;
+    logic [63:0]  data;
+    int           port;
+    int           commit_order;
+    longint       accepted_edge;
+    bit           counted;
+  } loose_commit_t;
 
   typedef struct {
     longint       effect_edge;
@@ -154,6 +165,9 @@ package phu_ref_model_pkg;
     int            last_record_sequence [4][4];
     int            commit_sequence [4];
     int            partner_records;
+    loose_commit_t loose_commits [$];
+    int            robbed_lanes;
+    int            robbed_records;
 
     config_write_t pending_writes [$];
     longint        enable_edge [$];
@@ -163,6 +177,8 @@ package phu_ref_model_pkg;
       epoch_known = 1'b0;
       epoch = 1'b0;
       partner_records = 0;
+      robbed_lanes = 0;
+      robbed_records = 0;
       for (int p = 0; p < 4; p++) begin
         credit_loads[p] = 0;
         suspend_sequence[p] = 0;
@@ -189,6 +205,7 @@ package phu_ref_model_pkg;
       foreach (awaiting[i])
         awaiting[i] = 1'b0;
       in_flight.delete();
+      loose_commits.delete();
       pending_writes.delete();
       enable_edge.delete();
       enable_value.delete();
@@ -283,6 +300,7 @@ package phu_ref_model_pkg;
       lane.inject_first = 7'd0;
       lane.inject_second = 7'd0;
       lane.inject_double = 1'b0;
+      lane.robbed_slot = -1;
       suspend_sequence[port]++;
       in_flight[lane.tag] = lane;
     endfunction
@@ -323,6 +341,11 @@ package phu_ref_model_pkg;
         error_text = $sformatf("slice %0d sent the record of tag %h out of order for port %0d", port, tag, lane.port);
         return;
       end
+      if (lane.robbed_slot >= 0 && slot != 10'(lane.robbed_slot)) begin
+        error_text = $sformatf("record of tag %h carries slot %h, a commit to slot %h resumed it before its record",
+                               tag, slot, 10'(lane.robbed_slot));
+        return;
+      end
       if (awaiting[slot]) begin
         error_text = $sformatf("slot %h given to tag %h while still awaiting the commit of tag %h",
                                slot, tag, slot_lane[slot].tag);
@@ -343,8 +366,14 @@ package phu_ref_model_pkg;
         lane.inject_double = arm_double[port];
         arm_valid[port] = 1'b0;
       end
-      awaiting[slot] = 1'b1;
-      slot_lane[slot] = lane;
+      // A lane resumed before its record no longer awaits a commit, so its own commit is dropped
+      // or taken by the slot's next lane.
+      if (lane.robbed_slot >= 0) begin
+        robbed_records++;
+      end else begin
+        awaiting[slot] = 1'b1;
+        slot_lane[slot] = lane;
+      end
       in_flight.delete(tag);
     endfunction
 
@@ -438,7 +467,19 @@ package phu_ref_model_pkg;
         result.kind = COMMIT_STALE;
         return result;
       end
+      // Lanes of this slice without a record may hold the slot, and the outcome is settled by the resume
       if (!awaiting[slot]) begin
+        if (!slice_quiet(slice)) begin
+          loose_commit_t loose;
+          loose.slot = slot;
+          loose.data = data;
+          loose.port = port;
+          loose.commit_order = commit_sequence[port];
+          loose.accepted_edge = now;
+          loose.counted = drop_count[slice] != 8'hFF;
+          loose_commits.push_back(loose);
+          commit_sequence[port]++;
+        end
         drop_count[slice] = saturate(drop_count[slice]);
         result.kind = COMMIT_DROP;
         return result;
@@ -461,6 +502,73 @@ package phu_ref_model_pkg;
       result.resume.original_tag = lane.tag;
       commit_sequence[port]++;
       return result;
+    endfunction
+
+    // Resume with a commit's outcome merged into a lane
+    function void merge_commit(lane_t lane, logic [63:0] data, int slice, output logic [463:0] merged,
+                               output int resume_port, output bit error);
+      logic [447:0] state;
+      logic [15:0]  tag;
+      read_slot_word(lane, slice, state, tag, resume_port, error);
+      if (interval_accepts(lane.state[31:0], lane.state[63:32], data[41:10], data[52])) begin
+        state[63:32] = data[41:10];
+        state[71:64] = data[49:42];
+      end
+      merged = {tag, state};
+    endfunction
+
+    // A resume that no checked commit explains may come from a loose commit that took a lane
+    // suspended before it. The drop counted for that commit is taken back.
+    function bit resolve_loose(int port, logic [463:0] data, bit error, output resume_t resume);
+      logic [15:0]  tag;
+      tag = data[463:448];
+      for (int i = 0; i < loose_commits.size(); i++) begin
+        loose_commit_t loose;
+        lane_t         lane;
+        int            slice;
+        bit            recorded;
+        logic [463:0]  merged;
+        int            resume_port;
+        bit            merged_error;
+        loose = loose_commits[i];
+        slice = loose.slot[9:8];
+        if (in_flight.exists(tag)) begin
+          lane = in_flight[tag];
+          recorded = 1'b0;
+          if (lane.robbed_slot >= 0 || (lane.port != slice && lane.port != (slice ^ 1)))
+            continue;
+        end else if (awaiting[loose.slot] && slot_lane[loose.slot].tag == tag) begin
+          lane = slot_lane[loose.slot];
+          recorded = 1'b1;
+        end else begin
+          continue;
+        end
+        if (lane.accept_edge >= loose.accepted_edge)
+          continue;
+        merge_commit(lane, loose.data, slice, merged, resume_port, merged_error);
+        if (merged !== data || resume_port != port || merged_error != error)
+          continue;
+        if (recorded) begin
+          awaiting[loose.slot] = 1'b0;
+        end else begin
+          lane.robbed_slot = loose.slot;
+          in_flight[tag] = lane;
+        end
+        if (loose.counted)
+          drop_count[slice] = drop_count[slice] - 8'd1;
+        robbed_lanes++;
+        resume.port = port;
+        resume.data = data;
+        resume.error = error;
+        resume.slice = slice;
+        resume.commit_port = loose.port;
+        resume.commit_sequence = loose.commit_order;
+        resume.commit_edge = loose.accepted_edge;
+        resume.original_tag = tag;
+        loose_commits.delete(i);
+        return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // No suspend outstanding that could still take a slot of this slice

@@ -147,6 +147,12 @@ module eyre_phu_tb;
   logic [63:0]  commit_queue [4][$];
   int           commit_percent [4];
   longint       commits_taken [4];
+  longint       commit_edge [4];
+  longint       stale_results;
+  longint       previous_commit_edge [4];
+  longint       pulse_edge [4];
+  longint       previous_pulse_edge [4];
+  logic [383:0] last_record [4];
 
   // Register reads: one outstanding per commit port
   bit           read_outstanding [4];
@@ -378,6 +384,13 @@ module eyre_phu_tb;
     if (in_reset && edge_count == reset_low_edge + 3)
       begin_reset();
 
+    for (int p = 0; p < 4; p++) begin
+      if (rec_credit[p] === 1'b1) begin
+        previous_pulse_edge[p] = pulse_edge[p];
+        pulse_edge[p] = edge_count;
+      end
+    end
+
     if (started)
       monitor_edge();
 
@@ -497,6 +510,7 @@ module eyre_phu_tb;
           if (text != "")
             check_fail(text);
           total_records[p]++;
+          last_record[p] = rec_data[p];
         end
         shader_buffer[p].push_back(rec_data[p]);
       end
@@ -537,6 +551,8 @@ module eyre_phu_tb;
           $display("[%0d] commit port %0d data %h kind %s", edge_count, p, cmt_data[p], result.kind.name());
         void'(commit_queue[p].pop_front());
         commits_taken[p]++;
+        previous_commit_edge[p] = commit_edge[p];
+        commit_edge[p] = edge_count;
         case (result.kind)
           CONFIG_READ: begin
             read_outstanding[p] = 1'b1;
@@ -545,6 +561,8 @@ module eyre_phu_tb;
           end
           COMMIT_RESUME:
             expected_resumes.push_back(result.resume);
+          COMMIT_STALE:
+            stale_results++;
           default: ;
         endcase
       end
@@ -560,6 +578,13 @@ module eyre_phu_tb;
         found = i;
         break;
       end
+    end
+    if (found < 0 && model.resolve_loose(p, rsm_data[p], rsm_error[p], expected)) begin
+      if (trace)
+        $display("[%0d] resume port %0d tag %h taken by a loose commit in slice %0d", edge_count, p,
+                 rsm_data[p][463:448], expected.slice);
+      expected_resumes.push_back(expected);
+      found = expected_resumes.size() - 1;
     end
     if (found < 0) begin
       for (int i = 0; i < expected_resumes.size(); i++) begin
@@ -743,8 +768,10 @@ module eyre_phu_tb;
     config_write(config_port, REG_RECORD_CREDITS + 10'(port), 32'(depth));
   endtask
 
-  // Loads all four counts in one cycle, count p from commit port p + rotation, with the records held
-  task automatic load_credits_together(int depth [4], int rotation);
+  // Loads all four counts in one cycle, count p from commit port p + rotation, with the records held.
+  // With pulse_at_load, the shader's last two credit pulses are sampled at the edge before the load
+  // is accepted and at that edge (case M3 of the protocol models).
+  task automatic load_credits_together(int depth [4], int rotation, bit pulse_at_load = 1'b0);
     longint position [4];
     int     waited;
     waited = 0;
@@ -761,6 +788,11 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++)
       shader_percent[p] = 0;
     wait_edges(2);
+    if (pulse_at_load) begin
+      for (int p = 0; p < 4; p++)
+        spurious_pulses[p] = 2;
+      @(negedge clk);
+    end
     for (int p = 0; p < 4; p++) begin
       int port;
       port = (p + rotation) % 4;
@@ -776,6 +808,15 @@ module eyre_phu_tb;
       if (waited > 3000) begin
         check_fail("commit ports never took the credit loads");
         finish_bench();
+      end
+    end
+    if (pulse_at_load) begin
+      for (int p = 0; p < 4; p++) begin
+        int port;
+        port = (p + rotation) % 4;
+        if (pulse_edge[p] != commit_edge[port] || previous_pulse_edge[p] != commit_edge[port] - 1)
+          check_fail($sformatf("credit pulses of port %0d at edges %0d and %0d, its load accepted at edge %0d",
+                               p, previous_pulse_edge[p], pulse_edge[p], commit_edge[port]));
       end
     end
   endtask
@@ -1118,6 +1159,8 @@ module eyre_phu_tb;
     int           second;
     bit [3:0]     doubles;
     bit           epoch;
+    bit [7:0]     drops;
+    longint       resumes;
 
     // Commits before the credit load, the first at the first edge that the ports accept
     check_first_access = 1'b1;
@@ -1181,15 +1224,27 @@ module eyre_phu_tb;
     wait_edges(20);
     read_counters();
 
-    // Duplicate commit, back to back on one port and at once on two ports
+    // M4: duplicate commit right behind its original on one port, with no suspend waiting
     directed_lane(1, make_state(), 1, 32'h3F800000, 8'h01, 1'b0, resumed, record);
     suspend_queue[1].push_back(make_lane());
     wait_records(200);
     record = held_records[1].pop_front();
     packet = answer_record(record);
+    drops = model.drop_count[1];
+    resumes = all_resumes();
     commit_queue[1].push_back(packet);
     commit_queue[1].push_back(packet);
     wait_resumes(200);
+    wait_edges(30);
+    if (commit_edge[1] != previous_commit_edge[1] + 1)
+      check_fail($sformatf("duplicate accepted %0d edges after its original, back to back expected",
+                           commit_edge[1] - previous_commit_edge[1]));
+    if (model.drop_count[1] != drops + 8'd1 || all_resumes() != resumes + 1)
+      check_fail($sformatf("back-to-back duplicate: %0d drops and %0d resumes, 1 and 1 expected",
+                           model.drop_count[1] - drops, all_resumes() - resumes));
+    config_read(1, REG_DROP_COUNT + 10'd1);
+
+    // Duplicate at once on two ports
     suspend_queue[2].push_back(make_lane());
     wait_records(200);
     record = held_records[2].pop_front();
@@ -1228,6 +1283,123 @@ module eyre_phu_tb;
         check_fail("duplicate commit was taken as a lane commit");
       commit_queue[0].push_back(answer_record(other));
       wait_resumes(200);
+    end
+
+    // M1: a duplicate held back until its slot is given to a new lane resumes that lane with the
+    // duplicate's hit, and the new lane's own commit is dropped and counted
+    begin
+      logic [447:0] state;
+      logic [63:0]  duplicate;
+      logic [15:0]  new_tag;
+      int           tries;
+      state = make_state();
+      state[31:0] = 32'h3F800000;
+      state[63:32] = 32'h40800000;
+      directed_lane(0, state, 0, 32'h40000000, 8'hA5, 1'b0, resumed, record);
+      duplicate = lane_commit(record[9:0], 32'h40000000, 8'hA5, record[10], 1'b0);
+      tries = 0;
+      forever begin
+        suspend_queue[0].push_back({next_tag, state});
+        next_tag++;
+        wait_records(200);
+        other = held_records[0].pop_front();
+        if (other[9:0] == record[9:0])
+          break;
+        tries++;
+        if (tries > 8) begin
+          check_fail("the slice never gave the slot out again");
+          break;
+        end
+        commit_queue[0].push_back(lane_commit(other[9:0], 32'h0, 8'h00, other[10], 1'b1));
+        wait_resumes(200);
+      end
+      new_tag = other[27:12];
+      resumes = all_resumes();
+      commit_queue[2].push_back(duplicate);
+      wait_resumes(200);
+      wait_edges(20);
+      if (all_resumes() != resumes + 1 || last_resumed_data[463:448] != new_tag)
+        check_fail("the held duplicate did not resume the slot's new lane");
+      else if (last_resumed_data[63:32] != 32'h40000000 || last_resumed_data[71:64] != 8'hA5)
+        check_fail("the lane resumed by the held duplicate does not carry the duplicate's hit");
+      drops = model.drop_count[0];
+      resumes = all_resumes();
+      commit_queue[0].push_back(lane_commit(other[9:0], 32'h40400000, 8'h5A, other[10], 1'b0));
+      wait_resumes(200);
+      wait_edges(30);
+      if (model.drop_count[0] != drops + 8'd1 || all_resumes() != resumes)
+        check_fail("the new lane's own commit after the held duplicate was not dropped and counted");
+      config_read(0, REG_DROP_COUNT);
+    end
+
+    // M6: a duplicate resumes a lane whose record waits in the record queue because the shader
+    // holds every record credit. The record is still sent, and its commit is then dropped.
+    begin
+      logic [15:0]  first_tag;
+      logic [383:0] found;
+      longint       records;
+      int           waited;
+      int           robbed;
+      int           robbed_records;
+      wait_edges(20);
+      if (shader_credits[3] != 8)
+        check_fail($sformatf("record port 3 holds %0d credits before the case, 8 expected", shader_credits[3]));
+      shader_percent[3] = 0;
+      suspend_mode[3] = 3;
+      records = total_records[3];
+      first_tag = next_tag;
+      for (int i = 0; i < 8; i++)
+        suspend_queue[3].push_back(make_lane());
+      waited = 0;
+      while (total_records[3] < records + 8) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 300) begin
+          check_fail("record port 3 did not send its eight records");
+          finish_bench();
+        end
+      end
+      found = '0;
+      foreach (shader_buffer[3][i])
+        if (shader_buffer[3][i][27:12] == first_tag + 16'd7)
+          found = shader_buffer[3][i];
+      if (found[27:12] != first_tag + 16'd7)
+        check_fail("the last record sent is not in the shader buffer");
+      packet = answer_record(found);
+      commit_queue[3].push_back(packet);
+      wait_resumes(200);
+
+      // Four new lanes, one of which the rotating pick places in the freed slot
+      records = total_records[3];
+      for (int i = 0; i < 4; i++)
+        suspend_queue[3].push_back(make_lane());
+      wait_edges(40);
+      if (total_records[3] != records)
+        check_fail("record port 3 sent a record without a credit");
+      robbed = model.robbed_lanes;
+      robbed_records = model.robbed_records;
+      drops = model.drop_count[3];
+      commit_queue[3].push_back(packet);
+      wait_edges(40);
+      if (model.robbed_lanes != robbed + 1 || model.drop_count[3] != drops)
+        check_fail("the duplicate did not resume a lane whose record was still queued");
+      shader_percent[3] = 100;
+      wait_records(300);
+      if (model.robbed_records != robbed_records + 1)
+        check_fail("the record of the lane resumed by the duplicate was not sent");
+      foreach (held_records[3][i]) begin
+        if (held_records[3][i][27:12] == found[27:12]) begin
+          held_records[3].delete(i);
+          break;
+        end
+      end
+      answer_held();
+      wait_resumes(300);
+      wait_edges(30);
+      if (model.drop_count[3] != drops + 8'd1)
+        check_fail($sformatf("after the duplicate %0d commits were dropped in slice 3, 1 expected",
+                             model.drop_count[3] - drops));
+      config_read(3, REG_DROP_COUNT + 10'd3);
     end
 
     // Commits to slots that were never given out
@@ -1344,10 +1516,32 @@ module eyre_phu_tb;
         end
         wait_ports_open();
         wait_edges(20);
-        // New lanes hold slots before the load while the old commits, now of the current epoch, arrive
-        while (old_records.size() > 0)
-          commit_queue[random.below(4)].push_back(answer_record(old_records.pop_front()));
-        wait_resumes(300);
+
+        // M2: new lanes hold slots before the load while the old commits, now of the current epoch
+        // again, arrive. Each is dropped and counted as stale, as are the shader's answers to the
+        // old records still in its buffer.
+        begin
+          int     old_commits;
+          longint stale_before;
+          longint commits_before;
+          old_commits = old_records.size();
+          stale_before = stale_results;
+          commits_before = commits_taken[0] + commits_taken[1] + commits_taken[2] + commits_taken[3];
+          if (old_commits == 0)
+            check_fail("no record from before the first of two resets is left to answer");
+          while (old_records.size() > 0) begin
+            if (old_records[0][10] != model.epoch)
+              check_fail("a record from before two resets differs from the current epoch");
+            commit_queue[random.below(4)].push_back(answer_record(old_records.pop_front()));
+          end
+          wait_resumes(300);
+          wait_edges(20);
+          commits_before = commits_taken[0] + commits_taken[1] + commits_taken[2] + commits_taken[3] - commits_before;
+          if (stale_results - stale_before != commits_before || commits_before < old_commits)
+            check_fail($sformatf("%0d commits from before two resets, %0d of them counted as stale", commits_before,
+                                 stale_results - stale_before));
+          $display("%0d commits from before two resets dropped as stale", commits_before);
+        end
       end
 
       // The shader empties its buffers before it reloads the counts, and returns nothing for a while
@@ -1362,7 +1556,8 @@ module eyre_phu_tb;
         depth[p] = (cycle < 3) ? 6 : 25;
         commit_percent[p] = 100;
       end
-      load_credits_together(depth, cycle + 1);
+      // M3: the pulses around the load are ignored, so exactly the loaded depth is sent
+      load_credits_together(depth, cycle + 1, 1'b1);
       wait_edges(60);
       for (int p = 0; p < 4; p++) begin
         if (total_records[p] - first_records[p] != depth[p])
@@ -1648,6 +1843,32 @@ module eyre_phu_tb;
     for (int s = 0; s < 4; s++)
       check_slice_full(s);
 
+    // M5: suspends wait at full slices while one slot's commit is granted. A waiting suspend takes
+    // that slot, and the model checks that both lanes resume with their own data.
+    for (int s = 0; s < 4; s++) begin
+      logic [383:0] freed;
+      longint       first;
+      int           waited;
+      freed = held_records[s].pop_front();
+      first = total_records[s];
+      commit_queue[(s + 1) % 4].push_back(answer_record(freed));
+      waited = 0;
+      while (total_records[s] == first) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 300) begin
+          check_fail($sformatf("no suspend took the slot freed in full slice %0d", s));
+          finish_bench();
+        end
+      end
+      if (last_record[s][9:0] != freed[9:0])
+        check_fail($sformatf("full slice %0d gave slot %h to a waiting suspend, the freed slot is %h", s,
+                             last_record[s][9:0], freed[9:0]));
+      wait_resumes(300);
+      wait_records_quiet(30, 1000);
+      check_slice_full(s);
+    end
+
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++) begin
         logic [383:0] burst [$];
@@ -1873,6 +2094,7 @@ module eyre_phu_tb;
     record_latency_samples = 0;
     resume_latency_samples = 0;
     resumes_matched = 0;
+    stale_results = 0;
     for (int p = 0; p < 4; p++) begin
       suspend_mode[p] = 0;
       suspend_percent[p] = 100;
@@ -1887,6 +2109,11 @@ module eyre_phu_tb;
       spurious_pulses[p] = 0;
       commit_percent[p] = 100;
       commits_taken[p] = 0;
+      commit_edge[p] = -1;
+      previous_commit_edge[p] = -1;
+      pulse_edge[p] = -1;
+      previous_pulse_edge[p] = -1;
+      last_record[p] = '0;
       read_outstanding[p] = 1'b0;
       read_early_commit[p] = -1;
       last_resume_pending[p] = 1'b0;
