@@ -23,13 +23,23 @@ foreach inst [$block getInsts] {
 source $::env(LAYOUT_HOOKS)
 route_nets_on_layers M6-M7 [get_nets [lsort -unique $crossing_nets]]
 
+proc block_pins {instance pattern} {
+  set iterms {}
+  foreach iterm [[[ord::get_db_block] findInst $instance] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
 # West region bands. Port p's suspend and resume pins take the p-th quarter
 # of the west edge from the north, so its port register, skid register,
 # resume queues and resume port register are fenced in that quarter of the
-# west region, and so is the steering of slice p, which serves ports p and
-# p xor 1. The fences stop short of the region's east edge and leave a
-# strip beside the slices for the repeaters that repair adds, since those
-# join no fence.
+# west region, and so are the steering of slice p, which serves ports p and
+# p xor 1, and lane p's reset register. The fences stop short of the
+# region's east edge and leave a strip beside the slices for the repeaters
+# that repair adds, since those join no fence.
 set fence_east [expr {round(($west_region - $west_strip) * $dbu)}]
 set quarter [expr {$die_height / 4}]
 for {set p 0} {$p < 4} {incr p} {
@@ -38,9 +48,28 @@ for {set p 0} {$p < 4} {incr p} {
     $fence_east [expr {round(($die_height - $p * $quarter) * $dbu)}]
 }
 
+# The suspend pins of a slice face one band, the second quarter for the
+# north slices and the third for the south ones. Each copy of a slice's
+# partner grant is fenced in that band, so that the copy and the data muxes
+# that it selects, which follow it by vote, stand level with the pins, and
+# so are the registers of the slice's valid and port pins.
+for {set s 0} {$s < 4} {incr s} {
+  set pin_y 0
+  set pins [block_pins u_slice$s sus_*]
+  foreach iterm $pins {
+    set pin_y [expr {$pin_y + [lindex [$iterm getAvgXY] 2]}]
+  }
+  set pin_y [expr {$pin_y / [llength $pins] / double($dbu)}]
+  set pin_band($s) [expr {min(3, int(($die_height - $pin_y) / $quarter))}]
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_suspend_steering\.g_port\\?\[(\d)\\?\]\.} $name -> p] ||
+  if {[regexp {^u_suspend_steering\.g_slice\\?\[(\d)\\?\]\.(g_copy|pin_)} $name -> s]} {
+    $band($pin_band($s)) addInst $inst
+    set fenced($name) $pin_band($s)
+  } elseif {[regexp {^g_reset\\?\[(\d)\\?\]\.} $name -> p] ||
+      [regexp {^u_suspend_steering\.g_port\\?\[(\d)\\?\]\.} $name -> p] ||
       [regexp {^u_resume_port(\d)\.} $name -> p] ||
       [regexp {^u_suspend_steering\.g_slice\\?\[(\d)\\?\]\.} $name -> p] ||
       [regexp {^u_suspend_steering\.(enable|credit_pulse|grant_home|grant_partner)\\?\[(\d)\\?\]} $name -> - p]} {

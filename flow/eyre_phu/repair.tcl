@@ -12,7 +12,7 @@ foreach region [[ord::get_db_block] getRegions] {
 # placement's route takes it along the column channel through a chain of
 # small buffers. We drive each one instead from a large buffer in the west
 # region's repeater strip, level with its pin, so that it crosses the west
-# slice in one straight wire on M6, and keep repair off that wire. The same
+# slice in one straight wire on M6, and repair starts from there. The same
 # treatment of the endpoint's links to slices 0 and 2 filled the column
 # channel and cost the top more than it gained.
 proc repeat_across {loads x} {
@@ -66,6 +66,12 @@ foreach slice {u_slice1 u_slice3} {
 }
 puts "figure eyre_phu suspend repeaters $repeaters"
 
+# The slice's view asks less of the suspend wires than the partition
+# budgets leave the top, so repair aims them at the top's share, and the
+# limit is dropped again afterwards. The share is 435 ps.
+set suspend_pins [get_pins u_slice*/sus_*]
+set_max_delay 435 -to $suspend_pins
 estimate_parasitics -placement
 repair_timing -setup -skip_cell_moves
+unset_path_exceptions -to $suspend_pins
 detailed_placement

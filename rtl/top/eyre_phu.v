@@ -79,7 +79,7 @@ module eyre_phu (
 );
 
   reg           reset_top;
-  reg           reset_n;
+  wire [3:0]    reset_n;
   wire [3:0]    slice_sus_valid;
   wire [1855:0] slice_sus_data;
   wire [3:0]    slice_sus_port;
@@ -106,11 +106,23 @@ module eyre_phu (
   wire [31:0]   cfg_corrected_count;
   wire [31:0]   cfg_uncorrectable_count;
 
-  // reset pipeline
-  always @(posedge clk) begin
+  // Reset pipeline. The top's own second stage is registered once for each lane, and each
+  // copy resets only that lane's port logic, so that no single register fans out over the
+  // whole west region. The keep attribute stops synthesis from joining the copies.
+  always @(posedge clk)
     reset_top <= rst_n;
-    reset_n <= reset_top;
-  end
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_reset
+      (* keep = "true" *) reg lane_reset_n;
+
+      always @(posedge clk)
+        lane_reset_n <= reset_top;
+
+      assign reset_n[p] = lane_reset_n;
+    end
+  endgenerate
 
   // the top's own chains are stitched in the layout
   assign scan_out[49:44] = 6'd0;
@@ -327,7 +339,7 @@ module eyre_phu (
   // resume port 0
   phu_resume_port u_resume_port0 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (reset_n[0]),
     .scan_en        (scan_en),
     .home_valid     (slice_rsm_valid[0] && !slice_rsm_port[0]),
     .partner_valid  (slice_rsm_valid[1] && slice_rsm_port[1]),
@@ -344,7 +356,7 @@ module eyre_phu (
   // resume port 1
   phu_resume_port u_resume_port1 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (reset_n[1]),
     .scan_en        (scan_en),
     .home_valid     (slice_rsm_valid[1] && !slice_rsm_port[1]),
     .partner_valid  (slice_rsm_valid[0] && slice_rsm_port[0]),
@@ -361,7 +373,7 @@ module eyre_phu (
   // resume port 2
   phu_resume_port u_resume_port2 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (reset_n[2]),
     .scan_en        (scan_en),
     .home_valid     (slice_rsm_valid[2] && !slice_rsm_port[2]),
     .partner_valid  (slice_rsm_valid[3] && slice_rsm_port[3]),
@@ -378,7 +390,7 @@ module eyre_phu (
   // resume port 3
   phu_resume_port u_resume_port3 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (reset_n[3]),
     .scan_en        (scan_en),
     .home_valid     (slice_rsm_valid[3] && !slice_rsm_port[3]),
     .partner_valid  (slice_rsm_valid[2] && slice_rsm_port[2]),

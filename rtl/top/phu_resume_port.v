@@ -27,6 +27,7 @@ module phu_resume_port (
   wire [464:0] partner_head;
   reg          partner_turn;
   wire         pick_partner;
+  wire         pick_home;
   wire         port_free;
   wire         load;
   wire         pop_home;
@@ -55,12 +56,14 @@ module phu_resume_port (
     .head_data (partner_head)
   );
 
-  // queue choice
+  // Queue choice. The choice comes from registered flags alone, so the late ready input
+  // passes through one gate to each pop.
   assign pick_partner = partner_not_empty && (!home_not_empty || partner_turn);
+  assign pick_home = home_not_empty && !pick_partner;
   assign port_free = !rsm_valid || rsm_ready;
-  assign load = port_free && (home_not_empty || partner_not_empty);
-  assign pop_home = load && !pick_partner;
-  assign pop_partner = load && pick_partner;
+  assign pop_home = port_free && pick_home;
+  assign pop_partner = port_free && pick_partner;
+  assign load = pop_home || pop_partner;
 
   always @(posedge clk) begin
     if (!reset_n) begin

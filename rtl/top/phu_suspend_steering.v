@@ -6,7 +6,7 @@
 // and turns, and held in registers, so the 464-bit data mux is selected straight from flops.
 module phu_suspend_steering (
   input  wire          clk,
-  input  wire          reset_n,
+  input  wire [3:0]    reset_n,
   input  wire          scan_en,
   input  wire [3:0]    cfg_slice_enable,
 
@@ -35,8 +35,8 @@ module phu_suspend_steering (
   wire [3:0]    grant_partner_next;
 
   // configuration and credit input registers
-  assign enable_next = reset_n ? cfg_slice_enable : 4'hF;
-  assign credit_pulse_next = reset_n ? slice_credit : 4'd0;
+  assign enable_next = ~reset_n | cfg_slice_enable;
+  assign credit_pulse_next = reset_n & slice_credit;
 
   always @(posedge clk) begin
     enable <= enable_next;
@@ -50,7 +50,7 @@ module phu_suspend_steering (
 
       phu_suspend_port u_port (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (reset_n[p]),
         .scan_en         (scan_en),
         .port_open       (cfg_slice_enable[p] || cfg_slice_enable[PARTNER]),
         .sus_valid       (sus_valid[p]),
@@ -64,7 +64,11 @@ module phu_suspend_steering (
   endgenerate
 
   // slice choice
+  localparam integer COPIES = 16;
+  localparam integer COPY_WIDTH = 464 / COPIES;
+
   genvar s;
+  genvar c;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slice
       localparam integer PARTNER = s ^ 1;
@@ -76,8 +80,8 @@ module phu_suspend_steering (
       wire       home_request;
       wire       partner_request;
 
-      assign credit_next = reset_n ? credit - {2'd0, slice_valid[s]} + {2'd0, credit_pulse[s]} : 3'd4;
-      assign partner_turn_next = reset_n && (grant_home[s] || (partner_turn && !grant_partner[s]));
+      assign credit_next = reset_n[s] ? credit - {2'd0, grant_home[s] || grant_partner[s]} + {2'd0, credit_pulse[s]} : 3'd4;
+      assign partner_turn_next = reset_n[s] && (grant_home[s] || (partner_turn && !grant_partner[s]));
 
       always @(posedge clk) begin
         credit <= credit_next;
@@ -97,9 +101,32 @@ module phu_suspend_steering (
         grant_partner[s] <= grant_partner_next[s];
       end
 
-      assign slice_valid[s] = grant_home[s] || grant_partner[s];
-      assign slice_port[s] = grant_partner[s];
-      assign slice_data[464*s +: 464] = grant_partner[s] ? held_data[464*PARTNER +: 464] : held_data[464*s +: 464];
+      // The slice's valid and port pins have registers of their own, apart from the grants
+      // that the credit count and the turns follow.
+      (* keep = "true" *) reg pin_valid;
+      (* keep = "true" *) reg pin_port;
+
+      always @(posedge clk) begin
+        pin_valid <= grant_home_next[s] || grant_partner_next[s];
+        pin_port <= grant_partner_next[s];
+      end
+
+      assign slice_valid[s] = pin_valid;
+      assign slice_port[s] = pin_port;
+
+      // Data mux. The partner grant is registered again in several equal copies, each of
+      // which selects one group of the data bits, so that no register drives all 464 muxes
+      // and each copy is placed beside its group. The keep attribute stops synthesis from
+      // joining the copies.
+      for (c = 0; c < COPIES; c = c + 1) begin : g_copy
+        (* keep = "true" *) reg select_partner;
+
+        always @(posedge clk)
+          select_partner <= grant_partner_next[s];
+
+        assign slice_data[464*s + COPY_WIDTH*c +: COPY_WIDTH] = select_partner ?
+          held_data[464*PARTNER + COPY_WIDTH*c +: COPY_WIDTH] : held_data[464*s + COPY_WIDTH*c +: COPY_WIDTH];
+      end
     end
   endgenerate
 
