@@ -377,7 +377,8 @@ switch $level {
     check_side east {{rec[0-3]_.*} {cmt[0-3]_.*}} east
     check_side south {clk rst_n {scan_.*}} south
     check_order lanes {port0 {(sus|rsm)0_.*} port1 {(sus|rsm)1_.*} port2 {(sus|rsm)2_.*} port3 {(sus|rsm)3_.*}}
-    check_order records {port0 {(rec|cmt)0_.*} port1 {(rec|cmt)1_.*} port2 {(rec|cmt)2_.*} port3 {(rec|cmt)3_.*}}
+    check_order records {port0 {rec0_.*} port1 {rec1_.*} port2 {rec2_.*} port3 {rec3_.*}}
+    check_order commits {port0 {cmt0_.*} port1 {cmt1_.*} port2 {cmt2_.*} port3 {cmt3_.*}}
     set middle {}
     foreach name [array names pin_at] {
       if {[regexp {^(clk|rst_n|scan_.*)$} $name]} {

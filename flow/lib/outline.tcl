@@ -78,7 +78,7 @@ set die_height [expr {$slice_north_y + $slice_height}]
 set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
 set west_region [snap_up [expr {$core(eyre_phu) / $die_height}] 0.432]
 set slice_west_x [snap_up [expr {$west_region + $west_gap}] 0.432]
-set slice_east_x [snap_up [expr {$slice_west_x + $slice_width + $slice_channel}] 0.432]
+set slice_east_x [expr {0.432 * floor(($slice_west_x + $slice_width + $slice_channel) / 0.432 + 1e-6)}]
 set endpoint_x [snap_up [expr {$slice_east_x + $slice_width + $endpoint_gap}] 0.432]
 set die_width [expr {$endpoint_x + $endpoint_width}]
 

@@ -37,7 +37,9 @@ place_pin_row [port_names rec0_valid rec0_data* rec0_credit] east $pin_layer_hor
   [expr {$die_height - 1}] [expr {$middle + $port_band + 1}]
 place_pin_row [port_names rec1_valid rec1_data* rec1_credit] east $pin_layer_horizontal \
   [expr {$middle + $port_band - 1}] [expr {$middle + $commit_band + 1}]
-place_pin_row [port_names cmt0_* cmt1_* cmt2_* cmt3_*] east $pin_layer_horizontal \
+# The shader's commit ports only: cmt<s>_slice_* stay on the west edge
+place_pin_row [port_names cmt0_valid cmt0_ready cmt0_data* cmt1_valid cmt1_ready cmt1_data* \
+                 cmt2_valid cmt2_ready cmt2_data* cmt3_valid cmt3_ready cmt3_data*] east $pin_layer_horizontal \
   [expr {$middle + $commit_band - 1}] [expr {$middle - $commit_band + 1}]
 place_pin_row [port_names rec2_valid rec2_data* rec2_credit] east $pin_layer_horizontal \
   [expr {$middle - $commit_band - 1}] [expr {$middle - $port_band + 1}]
