@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run of the flow that decided something, newest last. Figures are at the slow
+corner with 5% OCV and the 21 ps setup uncertainty, with ideal clocks and placement or global-route
+parasitics. No run has reached the clock tree or detailed routing yet, so the hold and DRC columns
+are empty. Each run's record is in the file named in its first column.
+
+=================== ============ ============ ========== =========== =========== ===== =============
+run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
+=================== ============ ============ ========== =========== =========== ===== =============
+r01-sizing          synthesis    all levels                                            see record
+r02-first-placement placement    phu_slice    -165.4     -6,090                        15,466
+r02-first-placement global route phu_slice    -357.0     -49,276     34,754
+r02-first-placement placement    phu_endpoint -361.8     -1,241                        5,679
+r02-first-placement placement    eyre_phu     -587.0     -224,913                      12,095
+r03-slice-channel   placement    phu_slice    -11.7      -26                           15,628
+r03-slice-channel   global route phu_slice    -94.8      -4,060      1,049
+r04-closure         placement    phu_endpoint -15.3      -117                          5,715
+r04-closure         placement    eyre_phu     +2.4       0                             11,461
+=================== ============ ============ ========== =========== =========== ===== =============
+
+The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
+which ae51e00 does not change. Hold is not in the table because no run has a clock tree, and the
+DRC column waits for detailed routing. Overflow is in tracks. The pictures of the slice as placed
+and of its global-route congestion at r03 are in ``runs/pictures/``, made by
+``scripts/layout_picture.tcl``.

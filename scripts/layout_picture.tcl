@@ -1,0 +1,57 @@
+# Pictures for the README and the run records, from the placed layouts.
+# Run from the project root after 'make place grt-phu_slice', once for each picture:
+#   PICTURE=top QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+#   PICTURE=slice QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+# The first writes doc/layout.png (the top, partitions as blocks), the second
+# runs/pictures/phu_slice_placed.png and phu_slice_congestion.png. All three are committed.
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc read_kit {platform} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $platform/lef/fakeram_256x64.lef
+}
+
+proc die_area {} {
+  set die [[ord::get_db_block] getDieArea]
+  list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]
+}
+
+set failed [catch {
+  read_kit $platform
+  read_lef build/phu_slice/phu_slice.lef
+  read_lef build/phu_endpoint/phu_endpoint.lef
+
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  file mkdir runs/pictures
+
+  if {$::env(PICTURE) eq "top"} {
+    read_def build/eyre_phu/placed.def
+    foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+      gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::fit
+    save_image -area [die_area] -width 300 doc/layout.png
+  } else {
+    # Slice, with its global-route congestion
+    read_def build/phu_slice/placed.def
+    foreach layer {M5 V5} {
+      gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::fit
+    save_image -area [die_area] -width 320 runs/pictures/phu_slice_placed.png
+    set block [ord::get_db_block]
+    set congestion [odb::dbMarkerCategory_fromTR [$block getChip] congestion build/phu_slice/congestion.rpt]
+    gui::select_marker_category $congestion
+    save_image -area [die_area] -width 440 runs/pictures/phu_slice_congestion.png
+  }
+} message]
+if {$failed} {
+  puts "Error: $message"
+  exit 1
+}
+exit
