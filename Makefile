@@ -219,6 +219,17 @@ check-floorplan:
 	@BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Threshold flavours and hold buffers of a placed level, or of the unit
+# with LEVEL=all and the three DEFs
+.PHONY: check-vt-share check-hold-buffers
+check-vt-share:
+	@BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
+	  openroad -no_init -exit -threads 1 scripts/check_vt_share.tcl
+
+check-hold-buffers:
+	@BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
+	  openroad -no_init -exit -threads 1 scripts/check_hold_buffers.tcl
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:

@@ -60,6 +60,16 @@ for level in $LEVELS; do
 done
 step "floorplan check fails on a bad input" bash tests/cases/check_floorplan_bad_pin.sh
 
+for level in $LEVELS; do
+  step "SLVT share $level" own_check slvt_share \
+    env LEVEL="$level" DEF="build/$level/placed.def" make -s check-vt-share
+done
+step "SLVT share of the unit" own_check slvt_share \
+  env LEVEL=all DEF="build/phu_slice/placed.def build/phu_endpoint/placed.def build/eyre_phu/placed.def" \
+  make -s check-vt-share
+step "SLVT share fails on a bad input" bash tests/cases/vt_share_bad.sh
+step "hold buffer check fails on a bad input" bash tests/cases/hold_buffers_bad.sh
+
 step "scan shift through every chain" make scan
 step "scan shift fails on a broken chain" make scan-broken
 step "four-state reset check" scripts/reset_xcheck.sh
