@@ -4,3 +4,13 @@
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Setup repair by sizing and buffering only, leaving placed cells where they are
+proc repair_setup_in_place {args} {
+  repair_timing -setup -skip_cell_moves {*}$args
+}
+
+# Clock tree whose skew is bounded, so the builder spends no skew on timing
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
