@@ -230,6 +230,55 @@ check-hold-buffers:
 	@BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
 	  openroad -no_init -exit -threads 1 scripts/check_hold_buffers.tcl
 
+# Clock tree, routing and GDS of a level. These stages are not part of CI
+# yet: no level routes on its own layers so far (run r05).
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_eyre_phu := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+MERGE     := QT_QPA_PLATFORM=offscreen klayout -b -r
+run_merge = $(MERGE) $(2) $(3) > $(1) 2>&1 || $(call show_tail,$(1))
+
+define finish_rules
+.PHONY: cts-$(1) route-$(1) gds-$(1)
+cts-$(1):   $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/final.def
+gds-$(1):   $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
+    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
+	@echo "clock tree of $(1)"
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/clock.log,flow/lib/clock.tcl)
+	@grep -h '^figure' $(BUILD)/$(1)/clock.log
+
+$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.odb
+
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl \
+    flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.md5
+	@echo "route of $(1)"
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/route.log,flow/lib/route.tcl)
+	@grep -h '^figure' $(BUILD)/$(1)/route.log
+
+$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.def
+
+$(BUILD)/$(1)/gds.md5: $(BUILD)/$(1)/final.def scripts/gds_merge.py $$(GDS_BLOCKS_$(1)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.md5
+	@echo "gds of $(1)"
+	@$$(call run_merge,$(BUILD)/$(1)/gds.log,scripts/gds_merge.py,-rd def=$(BUILD)/$(1)/final.def -rd gds=$$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) \
+	  $$(foreach level,$$(BLACKBOXES_$(1)),$(BUILD)/$$(level)/$$(level).lef)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$$(GDS_BLOCKS_$(1))" -rd empty='fakeram.*')
+	@grep -h '^figure' $(BUILD)/$(1)/gds.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:

@@ -72,6 +72,7 @@ puts "figure eyre_phu suspend repeaters $repeaters"
 set suspend_pins [get_pins u_slice*/sus_*]
 set_max_delay 435 -to $suspend_pins
 estimate_parasitics -placement
-repair_timing -setup -skip_cell_moves
+source $::env(LAYOUT_HOOKS)
+repair_setup_in_place
 unset_path_exceptions -to $suspend_pins
 detailed_placement

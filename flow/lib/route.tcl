@@ -1,0 +1,92 @@
+# Global and detailed route of one level behind its clock tree, then fill
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use SDFHx*_ASAP7_75t_L
+unset_dont_use HB*xp67_ASAP7_75t_L
+
+set clock_layers M4-[lindex [split $signal_layers -] end]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Global route; an overflow stops the step
+global_route -verbose \
+  -congestion_report_file $results/route_congestion.rpt \
+  -guide_file $results/route.guide
+estimate_parasitics -global_routing
+puts [format "figure %s global route wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+  $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# Repair on the global routes where they miss
+set hold_margin 5
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "figure %s repaired at global route wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
+    $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] [area_figures]]
+}
+
+# The kit's technology LEF has no antenna rules, so this only reports
+set antenna_nets [check_antennas -report_file $results/antenna.rpt]
+puts "figure $level antenna violations on global routes $antenna_nets nets"
+
+# The router's result depends on the thread count, so the count is pinned
+set_thread_count 8
+set route_start [clock seconds]
+detailed_route \
+  -output_drc $results/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] end] \
+  -verbose 1
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set route_violations 0
+if {[file exists $results/route_drc.rpt]} {
+  set report [open $results/route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match violation* $line]} {
+      incr route_violations
+    }
+  }
+  close $report
+}
+puts [format "figure %s detailed route %d violations in %.1f minutes" $level $route_violations $route_minutes]
+
+set antenna_nets [check_antennas -report_file $results/antenna.rpt]
+puts "figure $level antenna violations after routing $antenna_nets nets"
+
+# Fill every row. Gaps beside cells of each Vt take a filler of that Vt.
+# Decap cells would add metal beside the routed wires, so plain fillers only.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+
+# The extractor drops the router's patches, so the layout is written first
+write_db $results/routed.odb
+write_def $results/final.def
+
+# Timing on extracted wires
+set rules $platform/rcx_patterns.rules
+if {[file exists $rules]} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $results/final.spef
+} else {
+  estimate_parasitics -global_routing
+}
+report_checks -path_delay max -group_path_count 5 -format end > $results/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $results/route_timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/route_timing.rpt
+report_clock_skew -digits 1
+puts [format "figure %s routed wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+  $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
