@@ -18,10 +18,12 @@ r03-slice-channel   placement    phu_slice    -11.7      -26                    
 r03-slice-channel   global route phu_slice    -94.8      -4,060      1,049
 r04-closure         placement    phu_endpoint -15.3      -117                          5,715
 r04-closure         placement    eyre_phu     +2.4       0                             11,461
+r05-endpoint-route  clock tree   phu_endpoint -126.6     -134,318                      6,152
+r05-endpoint-route  global route phu_endpoint (stopped)              52,283
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
-which ae51e00 does not change. Hold is not in the table because no run has a clock tree, and the
-DRC column waits for detailed routing. Overflow is in tracks. The pictures of the slice as placed
+which ae51e00 does not change. Hold is left out of the table until a level routes; after its tree the endpoint's hold WNS was
++0.8 ps at the slow corner. The DRC column waits for detailed routing on a level's own layers. Overflow is in tracks. The pictures of the slice as placed
 and of its global-route congestion at r03 are in ``runs/pictures/``, made by
 ``scripts/layout_picture.tcl``.
