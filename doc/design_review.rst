@@ -150,3 +150,50 @@ the fix. Results of those runs are kept with the run records.
      - When port p's home slice is disabled, ports p and p xor 1 take turns at slice p xor 1.
      - ``+test=steering``: each slice disabled in turn with both ports of its half loaded every
        cycle
+
+Changes made during implementation
+----------------------------------
+
+The layout runs changed the floorplan in four places. Each change is recorded with the run that
+showed the failing case. These changes have not yet had a review of their own by someone outside
+the work, which the specification asks for when the architecture changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - DR-18
+     - The top's own logic synthesizes to 36,000 cells (20,562 registers, 14,880 of them in the
+       resume queues), not 25,000. In the 25 um west region the resume queues spread along the
+       channels and the resume port registers missed by up to 497 ps.
+     - high
+     - The west region is sized from the top's synthesized area at 50% (30.7 um), and each port's
+       registers are fenced in its lane band.
+     - run r04, top placement; floorplan check
+   * - DR-19
+     - With each commit port beside its record port, the four commit ports sat about 450 um apart
+       on the endpoint's strip, and a port's queue count to a slice arbiter and back missed the
+       cycle by 33 ps.
+     - medium
+     - The four commit ports sit together in port order at the middle of the east edge.
+     - run r04, endpoint placement; floorplan check (commit order)
+   * - DR-20
+     - In a 20 um bank channel the slice's global route overflowed on 35,414 tracks, since every
+       read and write wire of a bank must leave through the channel.
+     - high
+     - A 34 um channel, gaps of 23, 18 and 29 um, the read mux split and placed at the gaps. The
+       interval bank moved by bank 0 on the north edge, away from the commit input. 1,049 tracks
+       still overflow.
+     - run r03, slice global route; open in the pending list
+   * - DR-21
+     - The endpoint's 13.8 um column cannot carry its north-south wiring on M2 to M5: its global
+       route overflows on 52,283 tracks.
+     - high
+     - None yet. A wider strip, or signals on M6 and M7 at this level, needs a change of the
+       floorplan or of the specification's layer split.
+     - run r05, endpoint global route; open in the pending list
