@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The reset X check must fail without a reset and on a suspend port whose held_valid has no reset
+# The reset X check must fail without a reset and on a suspend port whose skid_valid has no reset
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -43,13 +43,13 @@ fi
 run no_reset --reset-edges 0
 expect_fail no_reset '^X cmt0_ready unknown at' $? || failed=1
 
-# held_valid left without reset
-sed "/held_valid <= 1'b0;/d" rtl/top/phu_suspend_port.v > "$patched"
+# skid_valid left without reset
+sed "/skid_valid <= 1'b0;/d" rtl/top/phu_suspend_port.v > "$patched"
 if cmp -s rtl/top/phu_suspend_port.v "$patched"; then
-  echo "FAIL reset_xcheck_bad: the reset of held_valid was not found in rtl/top/phu_suspend_port.v"
+  echo "FAIL reset_xcheck_bad: the reset of skid_valid was not found in rtl/top/phu_suspend_port.v"
   exit 1
 fi
-run held_valid --replace "rtl/top/phu_suspend_port.v=$patched"
-expect_fail held_valid '^X sus0_ready unknown at' $? || failed=1
+run skid_valid --replace "rtl/top/phu_suspend_port.v=$patched"
+expect_fail skid_valid '^X sus0_ready unknown at' $? || failed=1
 
 exit "$failed"
