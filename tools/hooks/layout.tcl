@@ -14,3 +14,8 @@ proc repair_setup_in_place {args} {
 proc build_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
+
+# Let the timing repair keep working on ends that its own estimate calls out of reach
+proc repair_beyond_estimate {} {
+  set_opt_config -close_reachable 1 -area_per_period 20
+}
