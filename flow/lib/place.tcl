@@ -18,6 +18,11 @@ if {[file exists $flow/$level/place.tcl]} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Level's own step between global and detailed placement, where it has one
+if {[info procs after_global_placement] ne ""} {
+  after_global_placement
+}
+
 # Chains by location, before repair buffers the scan nets
 source $flow/lib/scan_stitch.tcl
 estimate_parasitics -placement

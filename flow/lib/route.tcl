@@ -12,7 +12,12 @@ unset_dont_use HB*xp67_ASAP7_75t_L
 
 set clock_layers M4-[lindex [split $signal_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+if {![info exists routing_adjustments]} {
+  set routing_adjustments [list $signal_layers 0.25]
+}
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global route; an overflow stops the step
 global_route -verbose \

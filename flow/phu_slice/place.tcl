@@ -4,6 +4,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Routing capacity
+# The placer judges congestion by global routes, so it gets the same
+# layer adjustments as the level's global route.
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Free sites of each row, as lists of {x0 x1} in DBU beside the fixed cells
 set row_free {}
 foreach row [$block getRows] {
@@ -38,6 +45,53 @@ foreach inst [$block getInsts] {
 }
 set row_ys [lsort -integer [dict keys $row_free]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Put the cells in the free rows from y up, within x0 to x1, each followed
+# by as many empty sites as it is wide, and fix them there.
+proc place_in_box {cells x0 x1 y} {
+  global row_free row_orient row_ys site_width
+  set x0 [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+  foreach row_y $row_ys {
+    if {$row_y < $y} {
+      continue
+    }
+    set pieces {}
+    foreach piece [dict get $row_free $row_y] {
+      lassign $piece piece_x0 piece_x1
+      set start [expr {max($piece_x0, $x0)}]
+      set end [expr {min($piece_x1, $x1)}]
+      set x $start
+      while {[llength $cells] > 0} {
+        set cell [lindex $cells 0]
+        set width [[$cell getMaster] getWidth]
+        if {$x + $width > $end} {
+          break
+        }
+        $cell setOrient [dict get $row_orient $row_y]
+        $cell setLocation $x $row_y
+        $cell setPlacementStatus FIRM
+        set cells [lrange $cells 1 end]
+        incr x [expr {2 * $width}]
+      }
+      if {$x == $start} {
+        lappend pieces $piece
+        continue
+      }
+      if {$start > $piece_x0} {
+        lappend pieces [list $piece_x0 $start]
+      }
+      if {$x < $piece_x1} {
+        lappend pieces [list $x $piece_x1]
+      }
+    }
+    dict set row_free $row_y $pieces
+    if {[llength $cells] == 0} {
+      return
+    }
+  }
+  error "no room for [llength $cells] cells"
+}
 
 # Put the cells side by side in the free row nearest to y, as close to the
 # west or east edge as the row allows, and fix them there.
@@ -139,6 +193,46 @@ foreach inst [$block getInsts] {
 }
 set low_rows [lsort -integer -decreasing -index 0 $low_rows]
 set halo [expr {round($macro_halo * $dbu)}]
+
+# Write stage
+# The write stage's data register is fixed at the top of the channel's
+# foot during placement, at half density, where the write data start up
+# the channel to the banks: the bits of the low macros on the west side,
+# whose pins face east, and the rest on the east side. The low macros
+# take codewords 0 and 1 and 16 bits of codeword 2, which are data bits
+# 0 to 239. Left free, the
+# register drifts up toward the middle of the banks' write pins and takes
+# the suspend queue along, so that the suspend data cross the lower gap.
+# It is released after placement.
+set write_bits {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_slot_store\.write_lane_held\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    lappend write_bits [list $bit $inst]
+  }
+}
+set write_bits [lmap entry [lsort -integer -index 0 $write_bits] {lindex $entry 1}]
+set stack_bottom [lindex $low_rows end 0]
+set write_y [expr {$stack_bottom - $halo - round(12.0 * $dbu)}]
+set channel_middle [expr {($channel_x0 + $channel_x1) / 2}]
+place_in_box [lrange $write_bits 0 239] [expr {$channel_x0 + $halo}] $channel_middle $write_y
+place_in_box [lrange $write_bits 240 end] $channel_middle [expr {$channel_x1 - $halo}] $write_y
+puts "figure $level write stage [llength $write_bits] data flops fixed at the foot of the channel"
+
+# Density at the foot
+# Below the low macro of the bottom bank row, where the suspend data cross
+# from the west pins to the write stage at the foot of the channel, a
+# lower density in global placement keeps room for those horizontal
+# wires. The detailed placer takes a blockage with a density limit as a
+# hard one, so it is removed once global placement is done.
+set density_blockages [create_blockage -region [list [expr {$stack_west / double($dbu) - 5.0}] 0 \
+  [expr {$channel_x0 / double($dbu) + 5.0}] [expr {$stack_bottom / double($dbu)}]] -max_density $foot_density]
+
+proc after_global_placement {} {
+  global density_blockages
+  foreach blockage $density_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 proc region_group {name x0 y0 x1 y1 insts} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]

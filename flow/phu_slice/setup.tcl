@@ -3,9 +3,9 @@
 # Floorplan
 set utilization 0.62
 set bank_channel 34.0
-set bank_gap 18.0
-set upper_gap 23.0
-set lower_gap 29.0
+set bank_gap 12.0
+set upper_gap 26.0
+set lower_gap 32.0
 set interval_gap 4.0
 set macro_halo 2.0
 set row_min_width 14.0
@@ -15,6 +15,8 @@ set power_grid partition_grid
 
 # Placement
 set place_density 0.70
+set foot_density 60
 
 # Routing
 set signal_layers M2-M5
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15}
