@@ -186,10 +186,11 @@ the work, which the specification asks for when the architecture changes.
      - In a 20 um bank channel the slice's global route overflowed on 35,414 tracks, since every
        read and write wire of a bank must leave through the channel.
      - high
-     - A 34 um channel, gaps of 23, 18 and 29 um, the read mux split and placed at the gaps. The
-       interval bank moved by bank 0 on the north edge, away from the commit input. 1,049 tracks
-       still overflow.
-     - run r03, slice global route; open in the pending list
+     - A 34 um channel, gaps of 26, 12 and 32 um (the middle one below the plan's 18 um), the read
+       mux split and placed at the gaps, the write register held at the channel foot. The interval
+       bank moved by bank 0 on the north edge, away from the commit input. 335 tracks still
+       overflow.
+     - runs r03 and r06, slice global route; open in the pending list
    * - DR-21
      - The endpoint's 13.8 um column cannot carry its north-south wiring on M2 to M5: its global
        route overflows on 52,283 tracks.

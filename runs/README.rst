@@ -20,10 +20,13 @@ r04-closure         placement    phu_endpoint -15.3      -117                   
 r04-closure         placement    eyre_phu     +2.4       0                             11,461
 r05-endpoint-route  clock tree   phu_endpoint -126.6     -134,318                      6,152
 r05-endpoint-route  global route phu_endpoint (stopped)              52,283
+r06-slice-grt       placement    phu_slice    +8.7       0                             15,665
+r06-slice-grt       global route phu_slice    +2.1       0           335                   15,805
+r06-slice-grt       placement    eyre_phu     +32.3      0                             11,419
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
 which ae51e00 does not change. Hold is left out of the table until a level routes; after its tree the endpoint's hold WNS was
 +0.8 ps at the slow corner. The DRC column waits for detailed routing on a level's own layers. Overflow is in tracks. The pictures of the slice as placed
-and of its global-route congestion at r03 are in ``runs/pictures/``, made by
+and of its global-route congestion at r06 are in ``runs/pictures/``, made by
 ``scripts/layout_picture.tcl``.
