@@ -23,9 +23,11 @@ register with the register's setup time. Then
 * input budget = sender's share + top's wire + 30 ps, and
 * output budget = 693 ps - sender's share = top's wire + 30 ps + receiver's share.
 
-The floorplan sets the wires. The die is 371.1 x 608.0 um. The west top region takes x = 0 to
-30.7 um, the slices x = 32.8 to 184.0 and 196.1 to 347.3 um in rows at y = 0 to 297.0 and 311.0
-to 608.0 um, and the endpoint x = 357.7 to 371.1 um. No repeater stands on a slice, so a wire from
+The floorplan sets the wires. The budgets were measured on a die of 371.1 x 608.0 um, with the
+west top region at x = 0 to 30.7 um, the slices at x = 32.8 to 184.0 and 196.1 to 347.3 um in
+rows at y = 0 to 297.0 and 311.0 to 608.0 um, and the endpoint at x = 357.7 to 371.1 um. The
+outline has since moved by under 3 um (the specification, section Sizes), which was not measured
+again. No repeater stands on a slice, so a wire from
 the west region to slice 1 or 3, or from the endpoint to slice 0 or 2, crosses a whole slice of
 151 um in one piece on M6 and M7. The endpoint's configuration, status and reset pins sit in the
 middle of its west edge, level with the slices' configuration pins, which face the centre

@@ -416,6 +416,13 @@ Because the macros block M1 to M4, read and write data leave a bank only through
 gaps between rows, on M2 and M4. The first placement of a slice is judged by a global route of this
 band.
 
+The layout runs changed these figures (runs r03 and r06, review row DR-20). Every read and write
+wire of a bank, 1,016 of them, must leave through the channel, so the channel is 34 um wide and the
+stack sits flush with the east edge. The read multiplexer is split into two halves placed at the
+upper and lower gaps, which are 26 and 32 um, while the middle gap, which carries almost nothing,
+is 12 um. The record and commit pins sit on the east edge below the stack, and the interval bank
+sits by bank 0 on the north edge. The slice's global route still overflows on 335 tracks.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -475,4 +482,16 @@ so its planned 25,000 cells are corrected to the measured 36,162, and the endpoi
 20,777. The die and region sizes follow from these counts at 62% utilization in the slices, 66%
 in the endpoint and 50% in the west top region, and are computed by the flow from the synthesized
 cell areas with every register counted at its scan-flop size (section Floorplan gives the plan's
-estimates).
+estimates). At commit 492f02b the flow gives these outlines:
+
+=================================== ====================
+region                              size (um)
+=================================== ====================
+die                                 371.09 x 605.88
+slice                               151.20 x 297.00
+endpoint                            13.824 x 605.88
+west top region                     30.672 x 605.88
+=================================== ====================
+
+The channels are 2.16 um between the west region and the west slices, 11.66 um between the slice
+columns, 11.88 um between the slice rows and 10.37 um before the endpoint.
