@@ -47,3 +47,9 @@ corners, where 926 gates and 407 buffers stand against 508 and 85 in the upper g
 cells are inverter pairs from the repair and the window's control logic. Any placement change
 moves the total by about 100 tracks. The middle gap of 12 um is below the plan's 18 um and is
 listed as pending with the overflow.
+
+Figures of the whole unit at the same commit (492f02b), from the same build: synthesis gives
+59,731 cells in the slice, 21,048 in the endpoint and 36,365 in the top's own logic, 296,337 in
+all with four slices. Placed, taps aside, the unit holds 353,609 logic cells, 10.1% of them SLVT
+(``make check-vt-share`` with LEVEL=all), and the top places at +32.3 ps and the endpoint at
+-15.3 ps.
