@@ -16,8 +16,14 @@ module phu_record_queue (
   wire [2:0]    count_up;
   wire [2:0]    count_down;
   wire [2279:0] entries;
+  wire          room;
 
-  // entries
+  // Entries. The entry at the write pointer takes the slice's data in every cycle while the
+  // queue has room, and the push only moves the pointer. The clock-gate enables then come from
+  // registers alone, since the slice's valid arrives too late in the cycle for the early-clocked
+  // gates. A full queue writes nothing, as the write pointer then rests on the oldest record.
+  assign room = count != 3'd6;
+
   genvar i;
   generate
     for (i = 0; i < 6; i = i + 1) begin : g_entry
@@ -26,7 +32,7 @@ module phu_record_queue (
 
       phu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && write_pointer == i),
+        .enable      (room && write_pointer == i),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
