@@ -19,3 +19,9 @@ proc build_clock_tree {max_skew args} {
 proc repair_beyond_estimate {} {
   set_opt_config -close_reachable 1 -area_per_period 20
 }
+
+# Estimates that foretell extraction by the given rules
+proc estimate_by_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+  set_estimate_model forecast
+}
