@@ -34,3 +34,38 @@ proc place_pin_row {pins edge layer start end} {
     place_pin -pin_name [lindex $pins $i] -layer $layer -location $location -force_to_die_boundary
   }
 }
+
+# A partition's clock pin on the M5 track nearest a point, where the top's
+# tree drops onto it from M6. The partition's own wires keep out of a frame
+# around the pin, so that the abstract can leave that frame open to the top.
+set clock_pin_frame {0.2 0.5}
+proc place_clock_pin {x y} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer M5]
+  set grid [$block findTrackGrid $layer]
+  set best ""
+  foreach track [$grid getGridX] {
+    set track_x [ord::dbu_to_microns $track]
+    if {$best eq "" || abs($track_x - $x) < abs($best - $x)} {
+      set best $track_x
+    }
+  }
+  place_pin -pin_name clk -layer M5 -location [list $best $y]
+  set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  lassign $::clock_pin_frame frame_x frame_y
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set dx [ord::microns_to_dbu $frame_x]
+  set dy [ord::microns_to_dbu $frame_y]
+  set clearance [ord::microns_to_dbu 0.048]
+  foreach {a b c d} [list \
+      [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y0 - $clearance}] \
+      [expr {$x0 - $dx}] [expr {$y1 + $clearance}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] \
+      [expr {$x0 - $dx}] [expr {$y0 - $clearance}] [expr {$x0 - $clearance}] [expr {$y1 + $clearance}] \
+      [expr {$x1 + $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $dx}] [expr {$y1 + $clearance}]] {
+    odb::dbObstruction_create $block $layer $a $b $c $d
+  }
+}

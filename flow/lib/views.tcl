@@ -1,17 +1,60 @@
-# Views of a placed partition for the top: abstract and timing at one corner.
+# Views of a routed partition for the top: abstract and timing at one corner.
 # Each corner is written in a session of its own, since with several corners
 # loaded the fast view takes the slow clock-to-output.
 source [file join [file dirname [info script]] load.tcl]
+source $flow/lib/pins.tcl
 
-read_db $results/placed.odb
+read_db $results/routed.odb
 
 # write_timing_model would add the ports' driving cell to every arc, so
 # the views are written without it.
 rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
 
 write_abstract_lef -bloat_occupied_layers $results/$level.lef
+
+# The abstract covers all of M5, the clock pin too. The top's tree drops onto
+# the pin from M6, so the cover opens over the frame that the partition's
+# own wires keep clear around the pin.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+lassign $clock_pin_frame frame_x frame_y
+set hole [list [expr {[ord::dbu_to_microns [$pin_box xMin]] - $frame_x}] [expr {[ord::dbu_to_microns [$pin_box yMin]] - $frame_y}] \
+               [expr {[ord::dbu_to_microns [$pin_box xMax]] + $frame_x}] [expr {[ord::dbu_to_microns [$pin_box yMax]] + $frame_y}]]
+set channel [open $results/$level.lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set out {}
+set in_obs 0
+set layer ""
+set opened 0
+foreach line $lines {
+  set words [string trim $line]
+  if {$words eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && $words eq "END"} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^LAYER (\S+) ;$} $words -> layer]} {
+  } elseif {$in_obs && $layer eq "M5" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $words -> x0 y0 x1 y1]} {
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$x0 < $hx0 && $hx1 < $x1 && $y0 < $hy0 && $hy1 < $y1} {
+      foreach {a b c d} [list $x0 $y0 $x1 $hy0  $x0 $hy1 $x1 $y1  $x0 $hy0 $hx0 $hy1  $hx1 $hy0 $x1 $hy1] {
+        lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" $a $b $c $d]
+      }
+      incr opened
+      continue
+    }
+  }
+  lappend out $line
+}
+if {$opened != 1} {
+  error "views: the M5 cover of $level was opened $opened times over the clock pin, not once"
+}
+set channel [open $results/$level.lef w]
+puts -nonewline $channel [join $out "\n"]
+close $channel
 write_timing_model -library_name ${level}_$::env(CORNER) $results/${level}_$::env(CORNER).lib

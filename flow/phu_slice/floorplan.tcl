@@ -88,5 +88,4 @@ place_pin_row [port_names rec_*] east $pin_layer_horizontal [expr {$stack_bottom
 place_pin_row [port_names cfg_* rst_n scan_*] south $pin_layer_vertical 4 [expr {$low_x - 4}]
 
 # The clock pin sits at the centre on M5, where the partition's tree begins
-place_pin -pin_name clk -layer $pin_layer_vertical \
-  -location [list [snap [expr {$slice_width / 2}] 0.048] [snap [expr {$slice_height / 2}] 0.048]]
+place_clock_pin [expr {$slice_width / 2}] [snap [expr {$slice_height / 2}] 0.048]
