@@ -41,7 +41,11 @@ foreach iterm [$clock_net getITerms] {
 # Tree from the level's clock pin
 set cells_before [get_cells *]
 source $::env(LAYOUT_HOOKS)
-build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+if {[llength [info procs level_clock_tree]]} {
+  level_clock_tree
+} else {
+  build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
 repair_clock_nets
 set_propagated_clock [all_clocks]
 

@@ -19,8 +19,9 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Global route; an overflow stops the step
-global_route -verbose \
+# Global route. Overflow is reported, and the detailed router gets the
+# guides all the same: its violations, not the overflow, decide the check.
+global_route -verbose -allow_congestion \
   -congestion_report_file $results/route_congestion.rpt \
   -guide_file $results/route.guide
 estimate_parasitics -global_routing
