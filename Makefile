@@ -8,6 +8,7 @@
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/equivalence.mk
 
 SHELL := /bin/bash
 BUILD := build
@@ -146,9 +147,10 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.md5
 	@RESULTS_DIR=$(BUILD) $(call run_layout,$(BUILD)/outline.log,flow/lib/outline.tcl)
 	@grep -v '^\[\|^read\|generated-by' $(BUILD)/outline.log
 
-# Views of a partition for the top: abstract and slow-corner timing
+# Views of a routed partition for the top: abstract and timing at each corner
 define view_rules
-$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(call sdc_file,$(1)) $(FLOW_COMMON) \
+    flow/lib/views.tcl flow/lib/pins.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.md5
@@ -238,13 +240,13 @@ MERGE     := QT_QPA_PLATFORM=offscreen klayout -b -r
 run_merge = $(MERGE) $(2) $(3) > $(1) 2>&1 || $(call show_tail,$(1))
 
 define finish_rules
-.PHONY: cts-$(1) route-$(1) gds-$(1)
+.PHONY: cts-$(1) route-$(1) gds-$(1) netlist-$(1)
 cts-$(1):   $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/final.def
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
-    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
+    flow/lib/htree.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
@@ -265,6 +267,15 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.md5
 
 $(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.def
 
+# Netlist of the routed level
+netlist-$(1): $(BUILD)/$(1)/final.v
+
+$(BUILD)/$(1)/netlist.md5: $(BUILD)/$(1)/final.def $(FLOW_COMMON) flow/lib/netlist.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/netlist.md5
+	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/netlist.log,flow/lib/netlist.tcl)
+
 $(BUILD)/$(1)/gds.md5: $(BUILD)/$(1)/final.def scripts/gds_merge.py $$(GDS_BLOCKS_$(1)) FORCE
 	$$(stamp)
 
@@ -278,6 +289,100 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.md5
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+# Routing of a level: unrouted nets, the router's DRC report and the routed slack
+define route_check_rule
+.PHONY: check-route-$(1)
+check-route-$(1):
+	@LEVEL=$(1) DIR=$(BUILD)/$(1) BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)" \
+	  openroad -no_init -exit -threads 1 scripts/check_route.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_check_rule,$(level))))
+
+# Line and branch coverage of the top testbench at each level
+.PHONY: coverage
+coverage:
+	@scripts/coverage.sh
+
+# Flat timing and clock checks of the unit, on the whole sign-off run of every level. Each check
+# runs the timer once for each corner and mode, prints its figures and PASS and FAIL lines, keeps each
+# run's log in FLAT_DIR and fails on any miss:
+#
+#   make flat-timing        setup at SS, hold at SS and FF, modes func and shift
+#   make clock-targets      tap arrivals, skew at the flops and insertion, func at SS and FF
+#   make clock-slew         clock tree slew against the constraints' limit, every corner and mode
+#   make flat-check CHECK=flat_timing CORNER=FF MODE=func    one run
+OUT_phu_slice    ?= $(BUILD)/signoff/phu_slice
+OUT_phu_endpoint ?= $(BUILD)/signoff/phu_endpoint
+OUT_eyre_phu     ?= $(BUILD)/signoff/eyre_phu
+FLAT_DIR         ?= $(BUILD)/flat
+
+flat_libs_SS = $(LIB_FILES_slow)
+flat_libs_TT = $(LIB_FILES_typical)
+flat_libs_FF = $(LIB_FILES_fast)
+flat_env = OUT_phu_slice=$(OUT_phu_slice) OUT_phu_endpoint=$(OUT_phu_endpoint) OUT_eyre_phu=$(OUT_eyre_phu) \
+  FLAT_DIR=$(FLAT_DIR) CORNER=$(1) MODE=$(2) LIB_FILES="$(flat_libs_$(1))"
+
+# One run of a check at a corner and mode. A run that ends without its verdict line
+# has crashed, and counts as a miss.
+flat_run = $(call flat_env,$(2),$(3)) $(LAYOUT) scripts/$(1).tcl > $(FLAT_DIR)/$(1)_$(3)_$(2).log 2>&1 \
+  || touch $(FLAT_DIR)/$(1).failed; \
+  grep -h -e '^figure' -e '^PASS' -e '^FAIL' $(FLAT_DIR)/$(1)_$(3)_$(2).log; \
+  grep -q -e ' PASS$$' -e ' FAIL [0-9]* items$$' $(FLAT_DIR)/$(1)_$(3)_$(2).log \
+  || { touch $(FLAT_DIR)/$(1).failed; echo "FAIL $(1): the $(3) $(2) run ended early, see $(FLAT_DIR)/$(1)_$(3)_$(2).log"; }
+
+.PHONY: flat-timing clock-targets clock-slew flat-check
+flat-timing:
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/flat_timing.failed
+	@$(call flat_run,flat_timing,SS,func)
+	@$(call flat_run,flat_timing,FF,func)
+	@$(call flat_run,flat_timing,SS,shift)
+	@$(call flat_run,flat_timing,FF,shift)
+	@test ! -e $(FLAT_DIR)/flat_timing.failed
+
+clock-targets:
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/clock_targets.failed
+	@$(call flat_run,clock_targets,SS,func)
+	@$(call flat_run,clock_targets,FF,func)
+	@test ! -e $(FLAT_DIR)/clock_targets.failed
+
+clock-slew:
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/clock_slew.failed
+	@$(call flat_run,clock_slew,SS,func)
+	@$(call flat_run,clock_slew,TT,func)
+	@$(call flat_run,clock_slew,FF,func)
+	@$(call flat_run,clock_slew,SS,shift)
+	@$(call flat_run,clock_slew,TT,shift)
+	@$(call flat_run,clock_slew,FF,shift)
+	@test ! -e $(FLAT_DIR)/clock_slew.failed
+
+flat-check:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$(CORNER),$(MODE)) $(LAYOUT) scripts/$(CHECK).tcl
+
+# Inputs for the checks' own tests, from the placed levels. They are written afresh each time, so
+# that no test waits for the flow.
+FLAT_TEST_INPUTS = $(FLAT_DIR)/test_inputs
+
+.PHONY: flat-test-inputs
+flat-test-inputs:
+	@mkdir -p $(FLAT_TEST_INPUTS)
+	@$(foreach level,$(LEVELS),$(call level_env,$(level)) OUT=$(FLAT_TEST_INPUTS)/$(level) \
+	  $(call run_layout,$(FLAT_TEST_INPUTS)/$(level).log,tests/cases/flat_timing_bad_inputs.tcl) &&) true
+
+# Every level from a clean checkout to GDS, its whole sign-off run, one level at a
+# time, and the checks across the levels
+SIGNOFF_JOBS := 4
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory $(foreach level,$(LEVELS),gds-$(level) netlist-$(level))
+	@status=0; \
+	  for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory flat-timing clock-targets || status=1; \
+	  exit $$status
 
 # Landing checks, as CI runs them
 .PHONY: ci

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off of the function, the flow at full size, early sign-off and the floorplan check
+# Landing checks: sign-off of the function, the flow at full size to GDS, early sign-off and our own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,8 +46,18 @@ for level in $LEVELS; do
     --out "build/signoff/ci-function-$level" -j 4
 done
 
-step "flow: placement of every level" make place
-step "flow: global route of phu_slice" make grt-phu_slice
+step "flow: every level to GDS" make gds-phu_slice gds-phu_endpoint gds-eyre_phu
+step "flow: routed netlists" make netlist-phu_slice netlist-phu_endpoint netlist-eyre_phu
+step "flow: global route of phu_slice as placed" make grt-phu_slice
+
+for level in $LEVELS; do
+  step "routing check $level" own_check "route_$level" make -s "check-route-$level"
+done
+
+for level in $LEVELS; do
+  step "equivalence $level" make -s "equivalence-$level"
+done
+step "equivalence fails on a bad input" make -s equivalence-bad
 
 for level in $LEVELS; do
   step "early $level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" \
@@ -62,18 +72,25 @@ step "floorplan check fails on a bad input" bash tests/cases/check_floorplan_bad
 
 for level in $LEVELS; do
   step "SLVT share $level" own_check slvt_share \
-    env LEVEL="$level" DEF="build/$level/placed.def" make -s check-vt-share
+    env LEVEL="$level" DEF="build/$level/final.def" make -s check-vt-share
 done
 step "SLVT share of the unit" own_check slvt_share \
-  env LEVEL=all DEF="build/phu_slice/placed.def build/phu_endpoint/placed.def build/eyre_phu/placed.def" \
+  env LEVEL=all DEF="build/phu_slice/final.def build/phu_endpoint/final.def build/eyre_phu/final.def" \
   make -s check-vt-share
 step "SLVT share fails on a bad input" bash tests/cases/vt_share_bad.sh
+for level in $LEVELS; do
+  step "hold buffers $level" own_check hold_buffers \
+    env LEVEL="$level" DEF="build/$level/final.def" make -s check-hold-buffers
+done
 step "hold buffer check fails on a bad input" bash tests/cases/hold_buffers_bad.sh
 
 step "scan shift through every chain" make scan
 step "scan shift fails on a broken chain" make scan-broken
 step "four-state reset check" scripts/reset_xcheck.sh
 step "four-state reset check fails on a bad input" tests/cases/reset_xcheck_bad.sh
+step "coverage of every level" make -s coverage
+step "coverage fails on a bad input" bash tests/cases/coverage_bad.sh
+step "routing check fails on a bad input" bash tests/cases/check_route_bad.sh
 
 echo
 if [ -n "$failures" ]; then

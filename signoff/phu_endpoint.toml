@@ -72,6 +72,12 @@ output_ns = [-0.015, 2.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Bits 63:54 of a commit are reserved and ignored (interface, Commit)
+[[allow]]
+what = "unread_input"
+names = ["cmt*_data[54]", "cmt*_data[55]", "cmt*_data[56]", "cmt*_data[57]", "cmt*_data[58]", "cmt*_data[59]", "cmt*_data[60]", "cmt*_data[61]", "cmt*_data[62]", "cmt*_data[63]"]
+reason = "reserved bits of the commit word, ignored by the decoder"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,94 @@
+# Routing of a level: every signal net routed, the router's DRC report empty, and the routed
+# slack at the slow corner as the flow reported it, with extracted wires
+#
+#   LEVEL=phu_endpoint DIR=build/phu_endpoint openroad -no_init -exit -threads 1 scripts/check_route.tcl
+#
+# DIR holds final.def, route_drc.rpt and route.log; BLOCK_LEFS lists the partitions'
+# abstracts for the top. Exit status 1 on any FAIL or on anything that can't be read.
+
+set level $::env(LEVEL)
+set dir $::env(DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures 0
+
+proc report_item {passed name text} {
+  global failures
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%s %s/%s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $::level $text]
+}
+
+proc read_text {path} {
+  if {![file readable $path]} {
+    report_item 0 inputs "$path is missing"
+    exit 1
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Kit and abstracts
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/fakeram_256x64.lef
+if {[info exists ::env(BLOCK_LEFS)] && $level eq "eyre_phu"} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+if {![file readable $dir/final.def]} {
+  report_item 0 inputs "$dir/final.def is missing"
+  exit 1
+}
+read_def $dir/final.def
+
+# Unrouted signal nets: two or more pins and no wire
+set block [ord::get_db_block]
+set unrouted {}
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} {
+    continue
+  }
+  incr nets
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+report_item [expr {[llength $unrouted] == 0}] unrouted \
+  "[llength $unrouted] of $nets signal nets without wires[expr {[llength $unrouted] ? ", first [lrange $unrouted 0 4]" : ""}]"
+
+# The router's DRC report lists one violation a block of lines
+set violations 0
+foreach line [split [read_text $dir/route_drc.rpt] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+report_item [expr {$violations == 0}] route_drc "$violations violations in $dir/route_drc.rpt"
+
+# Slack on extracted wires, from the route stage's last figure
+set routed ""
+foreach line [split [read_text $dir/route.log] "\n"] {
+  if {[string match "figure $level routed wns *" $line]} {
+    set routed $line
+  }
+}
+if {![regexp {routed wns (\S+) ps tns (\S+) ps, hold wns (\S+) ps tns (\S+) ps} $routed -> wns tns hold_wns hold_tns]} {
+  report_item 0 inputs "no routed slack in $dir/route.log"
+  exit 1
+}
+report_item [expr {$wns >= 0}] setup "routed wns $wns ps, tns $tns ps at the slow corner"
+report_item [expr {$hold_wns >= 0}] hold "routed hold wns $hold_wns ps, tns $hold_tns ps at the slow corner"
+
+exit [expr {$failures > 0}]
