@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min -15 $config_outputs
 
 # reset from the top's reset register at the die centre
 set_input_delay {*}$outside -max 658 [get_ports rst_n]
-set_input_delay {*}$outside -min -15 [get_ports rst_n]
+set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # scan from the top
 set test_inputs [get_ports {scan_en scan_in*}]

@@ -207,6 +207,13 @@ sender's 8 ps of hold uncertainty on top, the earliest change reaches the receiv
 mean edge, which leaves 8 ps to spare. The short crossings (the top to slices 0 and 2, slices 1 and
 3 to the endpoint) get their hold buffers from these budgets.
 
+The reset is the exception. It leaves the top's reset register and crosses the die through the
+top's buffer tree, so it never changes before the register's clock-to-output and that tree have
+passed, and each partition accepts it from 30 ps after its mean edge. At -15 ps its window at the
+partition (from -15 to 658 ps at the endpoint) left less than the flop's setup and hold, and hold
+repair at the endpoint ran out of buffers on it. The top's own timing against the partitions'
+views holds the top's reset tree to the 30 ps.
+
 Mode shift
 ----------
 

@@ -54,7 +54,7 @@ output_ns = [-0.015, 0.583]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [-0.015, 0.658]
+input_ns = [0.030, 0.658]
 
 [[timing.port]]
 name = ["*"]

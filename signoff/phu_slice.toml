@@ -58,7 +58,7 @@ output_ns = [-0.015, 0.533]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [-0.015, 0.612]
+input_ns = [0.030, 0.612]
 
 [[timing.port]]
 name = ["*"]
