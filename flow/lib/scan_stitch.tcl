@@ -26,17 +26,6 @@ if {$tie_net eq "NULL"} {
   error "scan: no tie net scan_in_tie, the flops were not swapped"
 }
 $tie_net setDoNotTouch 0
-# The cell that drives a flop's clock before the tree is built: a clock gate,
-# or none for the flops on the level's clock itself
-proc clock_branch {inst} {
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
-}
-
 set flops {}
 set x_low 1e9
 set y_low 1e9
@@ -63,7 +52,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  lappend flops [list $inst $x $y [clock_branch $inst]]
+  lappend flops [list $inst $x $y]
   set x_low [expr {min($x_low, $x)}]
   set y_low [expr {min($y_low, $y)}]
   set x_high [expr {max($x_high, $x)}]
@@ -74,16 +63,12 @@ if {$flop_count < $chain_count} {
   error "scan: $flop_count scan flops for $chain_count chains"
 }
 
-# Flops behind one clock gate share a branch of the tree, and a hop from one
-# branch to another sees the skew between them, which in mode shift needs
-# hold buffers. Each chain therefore runs through one branch before it moves
-# to the next, and consecutive pieces of the order become the chains.
-# Within a branch two kinds of order are tried and the shorter is kept.
-# Strips run across the short side of the flops' extent, and the order
-# snakes through them along the long side, which suits flops spread evenly.
+# Two kinds of order are tried and the shorter is kept. Strips run across
+# the short side of the flops' extent, and the order snakes through them
+# along the long side, which suits flops spread evenly.
 # A Hilbert curve over the extent suits flops in separate groups, as at the
-# top. The branches follow each other along a Hilbert curve through their
-# centres.
+# top. Consecutive pieces of the order become the chains, so each chain
+# fills a region of its own.
 set across [expr {$x_high - $x_low <= $y_high - $y_low}]
 proc snake_order {flops across low pitch} {
   set keyed {}
@@ -109,10 +94,12 @@ proc wire_length {order} {
   return $length
 }
 
-# Place along a Hilbert curve on a grid of 4096 by 4096 over the extent
-proc hilbert_index {x y} {
-  upvar #0 x_low x_low y_low y_low hilbert_size size
-  set cells 4096
+# Hilbert curve on a grid of 4096 by 4096 over the extent
+set cells 4096
+set size [expr {max($x_high - $x_low, $y_high - $y_low) + 0.001}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop inst x y
   set i [expr {min($cells - 1, int(($x - $x_low) / $size * $cells))}]
   set j [expr {min($cells - 1, int(($y - $y_low) / $size * $cells))}]
   set index 0
@@ -128,75 +115,26 @@ proc hilbert_index {x y} {
       lassign [list $j $i] i j
     }
   }
-  return $index
+  lappend keyed [list $index $flop]
 }
-set hilbert_size [expr {max($x_high - $x_low, $y_high - $y_low) + 0.001}]
+set best_order [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set best_length [wire_length $best_order]
+set best_kind "a Hilbert curve"
 
-proc branch_order {flops across} {
-  set keyed {}
-  set branch_x_low 1e9
-  set branch_y_low 1e9
-  set branch_x_high -1e9
-  set branch_y_high -1e9
-  foreach flop $flops {
-    lassign $flop inst x y
-    lappend keyed [list [hilbert_index $x $y] $flop]
-    set branch_x_low [expr {min($branch_x_low, $x)}]
-    set branch_y_low [expr {min($branch_y_low, $y)}]
-    set branch_x_high [expr {max($branch_x_high, $x)}]
-    set branch_y_high [expr {max($branch_y_high, $y)}]
+# Snakes, with the strip pitch tried in steps around the spacing of the flops
+set low [expr {$across ? $y_low : $x_low}]
+set area [expr {max(1.0, ($x_high - $x_low) * ($y_high - $y_low))}]
+set spacing [expr {sqrt($area / $flop_count)}]
+foreach factor {0.5 0.75 1.0 1.5 2.0 3.0 4.0 6.0} {
+  set pitch [expr {$factor * $spacing}]
+  set order [snake_order $flops $across $low $pitch]
+  set length [wire_length $order]
+  if {$length < $best_length} {
+    set best_length $length
+    set best_order $order
+    set best_kind [format "strips of %.2f um" $pitch]
   }
-  set best_order [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set best_length [wire_length $best_order]
-  set best_kind hilbert
-  set low [expr {$across ? $branch_y_low : $branch_x_low}]
-  set area [expr {max(1.0, ($branch_x_high - $branch_x_low) * ($branch_y_high - $branch_y_low))}]
-  set spacing [expr {sqrt($area / [llength $flops])}]
-  set ::branch_spacing([lindex $flops 0 3]) $spacing
-  foreach factor {0.5 0.75 1.0 1.5 2.0 3.0 4.0 6.0} {
-    set order [snake_order $flops $across $low [expr {$factor * $spacing}]]
-    set length [wire_length $order]
-    if {$length < $best_length} {
-      set best_length $length
-      set best_order $order
-      set best_kind strips
-    }
-  }
-  list $best_order $best_kind
 }
-
-set branches [dict create]
-foreach flop $flops {
-  dict lappend branches [lindex $flop 3] $flop
-}
-set keyed {}
-dict for {branch members} $branches {
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach flop $members {
-    set x_sum [expr {$x_sum + [lindex $flop 1]}]
-    set y_sum [expr {$y_sum + [lindex $flop 2]}]
-  }
-  set count [llength $members]
-  lappend keyed [list [hilbert_index [expr {$x_sum / $count}] [expr {$y_sum / $count}]] $branch]
-}
-set best_order {}
-set kinds [dict create hilbert 0 strips 0]
-foreach entry [lsort -integer -index 0 $keyed] {
-  lassign [branch_order [dict get $branches [lindex $entry 1]] $across] order kind
-  dict incr kinds $kind
-  if {[llength $best_order] && [llength $order] > 1} {
-    set last [lindex $best_order end]
-    set ahead [expr {abs([lindex $last 1] - [lindex $order 0 1]) + abs([lindex $last 2] - [lindex $order 0 2])}]
-    set back [expr {abs([lindex $last 1] - [lindex $order end 1]) + abs([lindex $last 2] - [lindex $order end 2])}]
-    if {$back < $ahead} {
-      set order [lreverse $order]
-    }
-  }
-  lappend best_order {*}$order
-}
-set best_kind [format "%d clock branches, %d by strips and %d by a Hilbert curve" \
-  [dict size $branches] [dict get $kinds strips] [dict get $kinds hilbert]]
 
 # Local search on the order. A hop longer than a few microns is broken up
 # by reversing a stretch of the order (2-opt) or by moving one to three
@@ -207,11 +145,9 @@ set hop_limit 2.5
 set grid_pitch 2.0
 set order_x {}
 set order_y {}
-set order_branch {}
 foreach flop $best_order {
   lappend order_x [lindex $flop 1]
   lappend order_y [lindex $flop 2]
-  lappend order_branch [lindex $flop 3]
 }
 set order [lsearch -all [lrepeat $flop_count x] x]
 set position $order
@@ -225,12 +161,9 @@ proc hop {a b} {
   expr {abs([lindex $x $a] - [lindex $x $b]) + abs([lindex $y $a] - [lindex $y $b])}
 }
 
-# A change of clock branch costs as much as a hop of 100 um, so that the
-# search keeps each branch in one piece
 proc cost {a b} {
-  upvar #0 order_branch branch
   set length [hop $a $b]
-  expr {$length * $length + ([lindex $branch $a] ne [lindex $branch $b] ? 1e4 : 0.0)}
+  expr {$length * $length}
 }
 
 # Cost of the hop that leaves place k of the order, 0 past either end
@@ -367,9 +300,7 @@ proc or_opt {k} {
   return 1
 }
 
-# Sweeps over the long hops, longest first, until none moves. A hop is long
-# when it is a few times the spacing of its branch's flops, and a hop from
-# one branch to the next is left as it is.
+# Sweeps over the long hops, longest first, until none moves
 set two_opt_moves 0
 set or_opt_moves 0
 for {set sweep 0} {$sweep < 200} {incr sweep} {
@@ -377,12 +308,8 @@ for {set sweep 0} {$sweep < 200} {incr sweep} {
   for {set k 0} {$k < $flop_count - 1} {incr k} {
     set a [lindex $order $k]
     set b [lindex $order [expr {$k + 1}]]
-    set branch [lindex $order_branch $a]
-    if {$branch ne [lindex $order_branch $b]} {
-      continue
-    }
     set length [hop $a $b]
-    if {$length > max($hop_limit, 3.0 * $branch_spacing($branch))} {
+    if {$length > $hop_limit} {
       lappend long [list $length $a $b]
     }
   }
