@@ -154,7 +154,7 @@ the fix. Results of those runs are kept with the run records.
 Changes made during implementation
 ----------------------------------
 
-The layout runs changed the floorplan in four places. Each change is recorded with the run that
+The layout runs changed the floorplan, the RTL and the budgets in the places below. Each change is recorded with the run that
 showed the failing case. These changes have not yet had a review of their own by someone outside
 the work, which the specification asks for when the architecture changes.
 
@@ -195,6 +195,26 @@ the work, which the specification asks for when the architecture changes.
      - The endpoint's 13.8 um column cannot carry its north-south wiring on M2 to M5: its global
        route overflows on 52,283 tracks.
      - high
-     - None yet. A wider strip, or signals on M6 and M7 at this level, needs a change of the
-       floorplan or of the specification's layer split.
-     - run r05, endpoint global route; open in the pending list
+     - Each record packer's slice link (west edge) and record port (east edge) share a band, with
+       the bits in the same order on both edges, so its wires run east-west; the top carries the
+       buses along the column on M7. The commit decoder, configuration and their slice links take
+       a 48 um band in the middle of both edges. The column now routes on M2 to M5 with no router
+       violation.
+     - run r07, endpoint route; floorplan check (pin sides)
+   * - DR-22
+     - The record queues' clock gates were enabled by the slice's valid, which arrives late in the
+       cycle, while the gates are clocked 140 to 160 ps before the registers: -204 ps.
+     - high
+     - The entry at the write pointer takes the slice's data in every cycle while the queue has
+       room, and the gates' enables come from the write pointer and the count alone. A full queue
+       writes nothing.
+     - run r07, endpoint clock tree; +test=backpressure fills every queue: with the room term
+       dropped by hand, it and four other runs fail on records out of order
+   * - DR-23
+     - A partition's reset input accepted a change from 15 ps before its mean clock edge, which
+       left the reset register less window than its setup and hold; hold repair at the endpoint
+       ran out of buffers on it.
+     - medium
+     - The partitions accept the reset from 30 ps after their mean edge, since it comes through
+       the top's reset register and buffer tree (partition budgets, Hold).
+     - run r07, endpoint clock tree; the top's timing against the partitions' views
