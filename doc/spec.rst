@@ -495,3 +495,28 @@ west top region                     30.672 x 605.88
 
 The channels are 2.16 um between the west region and the west slices, 11.66 um between the slice
 columns, 11.88 um between the slice rows and 10.37 um before the endpoint.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8692f86, whose last change gives the endpoint's record queues
+clock-gate enables from registers alone (design review, DR-22). From here on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
+
+The outline of each level follows from the frozen RTL's synthesized area, with every register
+counted at its scan-flop size. A slice holds 14,685 um2 of cells and 13,151 um2 of SRAM, which at
+62% utilization needs 44,898 um2. The die is 1.62 times taller than wide (section Floorplan), and
+a slice takes half its height less the centre channel, 297 um, and so 151.2 um of width. The
+endpoint holds 5,363 um2 of cells, which at 66% needs 8,125 um2, or 13.4 um on the die's full
+height. The top's own 9,284 um2 of cells at 50% need 18,568 um2, which the west region takes at
+30.672 um of width. Widths are rounded up to 0.432 um, a whole number of placement sites and of
+M5 tracks.
+
+============= ==================== ============
+level         outline (um)         area (um2)
+============= ==================== ============
+die           371.088 x 605.880    224,835
+phu_slice     151.200 x 297.000     44,906
+phu_endpoint  13.824 x 605.880       8,376
+west region   30.672 x 605.880      18,583
+============= ==================== ============

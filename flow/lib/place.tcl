@@ -23,10 +23,15 @@ if {[info procs after_global_placement] ne ""} {
   after_global_placement
 }
 
-# Chains by location, before repair buffers the scan nets
+# Chains by location, before repair buffers the scan nets. Every port that
+# switches gets a buffer of its own. The repair of slew and load sees the
+# scan nets only with scan_en free, since its case analysis holds them still.
 source $flow/lib/scan_stitch.tcl
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Level's own repair after placement
