@@ -60,7 +60,7 @@ proc place_clock_pin {x y} {
   set y1 [$box yMax]
   set dx [ord::microns_to_dbu $frame_x]
   set dy [ord::microns_to_dbu $frame_y]
-  set clearance [ord::microns_to_dbu 0.048]
+  set clearance [ord::microns_to_dbu 0.144]
   foreach {a b c d} [list \
       [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y0 - $clearance}] \
       [expr {$x0 - $dx}] [expr {$y1 + $clearance}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] \
