@@ -3,7 +3,7 @@
 #
 #   LEVEL=phu_endpoint DIR=build/phu_endpoint openroad -no_init -exit -threads 1 scripts/check_route.tcl
 #
-# DIR holds final.def, route_drc.rpt and route.log; BLOCK_LEFS lists the partitions'
+# DIR holds final.def, final.spef, route_drc.rpt and route.log; BLOCK_LEFS lists the partitions'
 # abstracts for the top. Exit status 1 on any FAIL or on anything that can't be read.
 
 set level $::env(LEVEL)
@@ -76,6 +76,9 @@ foreach line [split [read_text $dir/route_drc.rpt] "\n"] {
   }
 }
 report_item [expr {$violations == 0}] route_drc "$violations violations in $dir/route_drc.rpt"
+
+report_item [file exists $dir/final.spef] parasitics \
+  [expr {[file exists $dir/final.spef] ? "extracted to $dir/final.spef" : "no extracted parasitics in $dir"}]
 
 # Slack on extracted wires, from the route stage's last figure
 set routed ""

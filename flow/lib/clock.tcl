@@ -49,6 +49,29 @@ if {[llength [info procs level_clock_tree]]} {
 repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# A leaf net reached from the clock pin through buffers alone; one behind a
+# clock gate would gate the SRAM's clock too
+proc ungated_leaf {net} {
+  global ungated_nets
+  if {[info exists ungated_nets([$net getName])]} {
+    return $ungated_nets([$net getName])
+  }
+  set ungated 0
+  if {[llength [$net getBTerms]]} {
+    set ungated 1
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
+          set ungated [ungated_leaf [[$driver findITerm A] getNet]]
+        }
+      }
+    }
+  }
+  set ungated_nets([$net getName]) $ungated
+}
+
 foreach iterm $macro_clock_pins {
   set x [lindex [$iterm getAvgXY] 1]
   set y [lindex [$iterm getAvgXY] 2]
@@ -56,13 +79,16 @@ foreach iterm $macro_clock_pins {
   set nearest_distance Inf
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
     set register_iterm [sta::sta_to_db_pin $pin]
-    if {[[[$register_iterm getInst] getMaster] isBlock]} continue
+    if {[[[$register_iterm getInst] getMaster] isBlock] || ![ungated_leaf [$register_iterm getNet]]} continue
     set location [$register_iterm getAvgXY]
     set distance [expr {abs([lindex $location 1] - $x) + abs([lindex $location 2] - $y)}]
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
       set nearest [$register_iterm getNet]
     }
+  }
+  if {$nearest eq ""} {
+    error "clock: no ungated register clock for [[$iterm getInst] getName]"
   }
   $iterm connect $nearest
   puts "[[$iterm getInst] getName] clock pin joined to [$nearest getName]"

@@ -81,13 +81,15 @@ check_placement
 write_db $results/routed.odb
 write_def $results/final.def
 
-# Timing on extracted wires
-set rules $platform/rcx_patterns.rules
-if {[file exists $rules]} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $results/final.spef
-} else {
+# Timing on extracted wires. The extractor refuses a layout with shorts; the
+# figures then come from the global routes, no SPEF is written, and the
+# routing check fails on the missing parasitics.
+file delete -force $results/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "figure $level extraction refused: [lindex [split $message \n] 0]"
   estimate_parasitics -global_routing
+} else {
+  write_spef $results/final.spef
 }
 report_checks -path_delay max -group_path_count 5 -format end > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $results/route_timing.rpt

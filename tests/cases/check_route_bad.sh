@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 source_dir=${1:-build/phu_endpoint}
 build=${2:-build/tests/check_route_bad}
-for file in final.def route_drc.rpt route.log; do
+for file in final.def final.spef route_drc.rpt route.log; do
   if [ ! -s "$source_dir/$file" ]; then
     echo "FAIL check_route_bad: no $source_dir/$file"
     exit 1
@@ -19,7 +19,7 @@ mkdir -p "$build"
 make_case() {
   local name=$1
   mkdir -p "$build/$name"
-  cp "$source_dir/final.def" "$source_dir/route_drc.rpt" "$source_dir/route.log" "$build/$name/"
+  cp "$source_dir/final.def" "$source_dir/final.spef" "$source_dir/route_drc.rpt" "$source_dir/route.log" "$build/$name/"
 }
 
 # Name, then the line that the check's log must hold
