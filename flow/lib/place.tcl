@@ -28,6 +28,31 @@ if {[info procs after_global_placement] ne ""} {
 # scan nets only with scan_en free, since its case analysis holds them still.
 source $flow/lib/scan_stitch.tcl
 buffer_ports -inputs -outputs
+
+# A port wired straight to a partition keeps no buffer at this level: the
+# partition buffers it itself, and a buffer here would stand beside the
+# partition and draw the port's wire around it
+set straight {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set cells [lsearch -all -exact [lmap other $others {[[$other getInst] getMaster] isBlock}] 0]
+    if {[llength $others] && ![llength $cells]} {
+      lappend straight [$inst getName]
+    }
+  }
+}
+if {[llength $straight]} {
+  remove_buffers {*}$straight
+}
+puts "figure $level port buffers [llength $straight] taken off ports wired straight to a partition"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
