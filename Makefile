@@ -149,7 +149,7 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.md5
 
 # Views of a routed partition for the top: abstract and timing at each corner
 define view_rules
-$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef $(call sdc_file,$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/final.def $(call sdc_file,$(1)) $(FLOW_COMMON) \
     flow/lib/views.tcl flow/lib/pins.tcl FORCE
 	$$(stamp)
 
@@ -257,7 +257,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 $(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.odb
 
 $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl \
-    flow/$(1)/setup.tcl FORCE
+    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.md5

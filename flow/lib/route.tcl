@@ -29,9 +29,14 @@ puts [format "figure %s global route wns %.1f ps tns %.1f ps, hold wns %.1f ps t
   $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Repair on the global routes where they miss
+# Repair on the global routes where they miss, unless the level's routing
+# settings leave it out
 set hold_margin 5
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+set repair_at_global_route 1
+if {[file exists $flow/$level/route.tcl]} {
+  source $flow/$level/route.tcl
+}
+if {$repair_at_global_route && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin)} {
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

@@ -13,7 +13,14 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $results/final.spef
+# A routed level whose extraction was refused (shorts) has no SPEF; its
+# views then take estimates, and its routing check fails
+if {[file exists $results/final.spef]} {
+  read_spef $results/final.spef
+} else {
+  puts "figure $level views from estimated parasitics: no extracted parasitics"
+  estimate_parasitics -placement
+}
 
 write_abstract_lef -bloat_occupied_layers $results/$level.lef
 
