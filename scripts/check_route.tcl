@@ -48,6 +48,16 @@ if {![file readable $dir/final.def]} {
 }
 read_def $dir/final.def
 
+# A port on the pin of a partition that it meets, which needs no wire
+proc abutting {net} {
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  set port [[lindex [$net getBTerms] 0] getBBox]
+  set pin [[lindex [$net getITerms] 0] getBBox]
+  expr {[$port xMin] <= [$pin xMax] && [$pin xMin] <= [$port xMax] && [$port yMin] <= [$pin yMax] && [$pin yMin] <= [$port yMax]}
+}
+
 # Unrouted signal nets: two or more pins and no wire
 set block [ord::get_db_block]
 set unrouted {}
@@ -61,7 +71,7 @@ foreach net [$block getNets] {
     continue
   }
   incr nets
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && ![abutting $net]} {
     lappend unrouted [$net getName]
   }
 }
