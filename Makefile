@@ -283,8 +283,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.md5
 	@echo "gds of $(1)"
 	@$$(call run_merge,$(BUILD)/$(1)/gds.log,scripts/gds_merge.py,-rd def=$(BUILD)/$(1)/final.def -rd gds=$$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) \
-	  $$(foreach level,$$(BLACKBOXES_$(1)),$(BUILD)/$$(level)/$$(level).lef)" \
-	  -rd cells="$(CELL_GDS)" -rd blocks="$$(GDS_BLOCKS_$(1))" -rd empty='fakeram.*')
+	  $$(foreach level,$$(BLACKBOXES_$(1)),$(abspath $(BUILD))/$$(level)/$$(level).lef)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$$(abspath $$(GDS_BLOCKS_$(1)))" -rd empty='fakeram.*')
 	@grep -h '^figure' $(BUILD)/$(1)/gds.log
 endef
 

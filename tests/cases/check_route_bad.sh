@@ -6,8 +6,9 @@ cd "$(dirname "$0")/../.."
 
 source_dir=${1:-build/phu_endpoint}
 build=${2:-build/tests/check_route_bad}
+# The router leaves its DRC report empty when nothing is left
 for file in final.def final.spef route_drc.rpt route.log; do
-  if [ ! -s "$source_dir/$file" ]; then
+  if [ ! -e "$source_dir/$file" ] || { [ "$file" != route_drc.rpt ] && [ ! -s "$source_dir/$file" ]; }; then
     echo "FAIL check_route_bad: no $source_dir/$file"
     exit 1
   fi
