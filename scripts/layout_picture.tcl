@@ -1,9 +1,11 @@
-# Pictures for the README and the run records, from the placed layouts.
-# Run from the project root after 'make place grt-phu_slice', once for each picture:
+# Pictures for the README and the run records, from the placed and routed layouts.
+# Run from the project root after the flow, once for each picture:
 #   PICTURE=top QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 #   PICTURE=slice QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
-# The first writes doc/layout.png (the top, partitions as blocks), the second
-# runs/pictures/phu_slice_placed.png and phu_slice_congestion.png. All three are committed.
+#   PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+# The first writes doc/layout.png (the routed top, partitions as blocks), the second
+# runs/pictures/phu_slice_placed.png and phu_slice_congestion.png, the third
+# runs/pictures/phu_slice_routed.png. All are committed.
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc read_kit {platform} {
@@ -30,12 +32,18 @@ set failed [catch {
   file mkdir runs/pictures
 
   if {$::env(PICTURE) eq "top"} {
-    read_def build/eyre_phu/placed.def
-    foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+    read_def build/eyre_phu/final.def
+    gui::set_display_controls "Nets/*" visible true
+    foreach layer {M8 M9 V7 V8} {
       gui::set_display_controls "Layers/$layer" visible false
     }
     gui::fit
     save_image -area [die_area] -width 300 doc/layout.png
+  } elseif {$::env(PICTURE) eq "routed"} {
+    read_def build/phu_slice/final.def
+    gui::set_display_controls "Nets/*" visible true
+    gui::fit
+    save_image -area [die_area] -width 320 runs/pictures/phu_slice_routed.png
   } else {
     # Slice, with its global-route congestion
     read_def build/phu_slice/placed.def
