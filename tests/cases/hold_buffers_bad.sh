@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The hold buffer check must fail before a clock tree and on hold buffers of 8% of the cell
-# area, and pass on the same level with the placement's few
+# area, and pass on the same level with 1%
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -46,7 +46,7 @@ failed=0
 expect no_clock_tree "$placed" 1 '^FAIL clock_tree/phu_endpoint: no clock tree yet' \
   '^FAIL hold_buffers/phu_endpoint: not measured, no clock tree yet' || failed=1
 
-if make_input hold_buffers_bad 8 && make_input hold_buffers_good 0; then
+if make_input hold_buffers_bad 8 && make_input hold_buffers_good 1; then
   expect hold_buffers_over "$build/hold_buffers_bad.def" 1 '^PASS clock_tree/phu_endpoint' \
     '^FAIL hold_buffers/phu_endpoint: [0-9]* hold buffers' || failed=1
   expect hold_buffers_under "$build/hold_buffers_good.def" 0 '^PASS clock_tree/phu_endpoint' \

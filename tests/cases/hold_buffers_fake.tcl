@@ -1,6 +1,6 @@
-# Input for the hold buffer check: a placed level given a one-buffer clock root and,
-# where SHARE is above 0, unplaced buffers named as hold repair names them, SHARE
-# percent of its cell area
+# Input for the hold buffer check: a placed level given a one-buffer clock root, its own
+# hold cells renamed and unplaced buffers named as hold repair names them, SHARE percent
+# of its cell area
 #
 #   IN=build/phu_endpoint/placed.def OUT=build/tests/hold_buffers_bad.def SHARE=8 openroad -no_init -exit tests/cases/hold_buffers_fake.tcl
 
@@ -28,6 +28,16 @@ foreach iterm [$clock_net getITerms] {
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $tree_net
 
+# Hold cells that placement's repair added keep their place under another
+# name, so that only the share asked for counts
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
+    $inst rename placed_hold$number
+    incr renamed
+  }
+}
+
 # Hold buffers up to the share asked for
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -42,7 +52,7 @@ set count [expr {int(ceil($::env(SHARE) / 100.0 * $cell_area / $buffer_area))}]
 for {set i 0} {$i < $count} {incr i} {
   odb::dbInst_create $block $buffer hold[expr {900000 + $i}]
 }
-puts "added a clock root and $count hold buffers"
+puts "added a clock root and $count hold buffers, renamed $renamed hold cells of placement"
 
 file mkdir [file dirname $::env(OUT)]
 write_def $::env(OUT)
