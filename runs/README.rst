@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run of the flow that decided something, newest last. Figures are at the slow
-corner with 5% OCV and the 21 ps setup uncertainty, with ideal clocks and placement or global-route
-parasitics. No run has reached the clock tree or detailed routing yet, so the hold and DRC columns
-are empty. Each run's record is in the file named in its first column.
+corner with 5% OCV and the 21 ps setup uncertainty: before run r07 with ideal clocks and placement
+or global-route parasitics, from r07 on with the propagated trees, and after routing on extracted
+parasitics. Each run's record is in the file named in its first column, with the hold figures.
+The top's routed row has no slack, since the extractor refused its shorts, and its 447k router
+violations are 447,748.
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
@@ -23,6 +25,13 @@ r05-endpoint-route  global route phu_endpoint (stopped)              52,283
 r06-slice-grt       placement    phu_slice    +8.7       0                             15,665
 r06-slice-grt       global route phu_slice    +2.1       0           335                   15,805
 r06-slice-grt       placement    eyre_phu     +32.3      0                             11,419
+r07-first-pass      clock tree   phu_slice    -46.1      -15,461                       16,681
+r07-first-pass      routed       phu_slice    -195.6     -57,393     1,660       1     16,799
+r07-first-pass      clock tree   phu_endpoint -28.2      -1,756                        6,337
+r07-first-pass      routed       phu_endpoint -39.5      -23,681     422         0     6,397
+r07-first-pass      clock tree   eyre_phu     +5.0       0                             12,208
+r07-first-pass      global route eyre_phu     -46.9      -3,914      3,230             13,627
+r07-first-pass      routed       eyre_phu     (refused)              3,230       447k  13,627
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,

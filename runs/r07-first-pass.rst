@@ -89,3 +89,30 @@ record fail::
     PASS  drc          3 of 3 items passed, 1045 s
     PASS  clocks       10 of 10 items passed, 1619 s
     figures: synth_cells=21056 cell_area_um2=6265.6 wire_length_um=1.9003e+05 power_mw=18.121 setup_slack_ns=-0.036777 hold_slack_ns=-0.063446
+
+phu_slice, SIGNOFF FAIL: slack, electrical, routing and record fail; lock, size, structure,
+placement, design, grid, crossings, lvs, equiv, parasitics, corners, macros, coverage, bench,
+power, rtl, ir and gatesim pass (the rest are listed in the README once the run ends)::
+
+    FAIL  electrical   6 of 13 items passed, 1009 s
+            fail slew/func/SS: 280 pins over; worst u_window.entry[14].u_clock_gate.u_icg/SE 1.082 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: sus_valid
+    FAIL  slack        28 of 36 items passed, 1014 s
+            fail setup/func/SS: -0.082274 ns (at least 0), u_slot_store.write_group_partial[113]$_DFF_P_/QN to u_slot_store.g_bank[0].u_high.u_macro/wd_in[220]; 1552 of 63383 endpoints miss
+            fail hold/func/SS: -0.04793 ns (at least 0), u_interval_port.drop_count[7]$_DFFE_PP_/QN to u_window.entry[39].data[389]$_DFF_P_/SI; 7782 of 63383 endpoints miss
+            fail hold/func/FF: -0.05732 ns (at least 0), u_window.entry[9].data[164]$_DFF_P_/QN to u_window.entry[21].data[164]$_DFF_P_/SI; 15889 of 63383 endpoints miss
+    FAIL  routing      5 of 6 items passed, 2693 s
+            fail rules/Short/M5: 1 in .../routing/violations.txt: clk and obstruction: at 75.612 148.100 um
+    PASS  ir           2 of 2 items passed, 2351 s
+
+Sign-off times the slice 113 ps better than the flow's own extraction (-82.3 against -195.6 ps);
+the flow's figure is the more pessimistic.
+
+eyre_phu, stopped after 10 minutes to keep memory for a CI run beside it: lock, size, design,
+grid and placement pass, and rtl, structure, crossings and equiv end in errors, since the top's
+netlist names a net and a buffer of the H-tree alike, which the netlist reader refuses::
+
+    ERROR equiv        0 of 1 items passed, 39 s
+            error run: yosys exited with 1: .../layout/final.v:187598: ERROR: Cannot add cell `\htree_east_branch' because a signal with the same name was already created
+    PASS  grid         7 of 7 items passed, 468 s
+    PASS  placement    4 of 4 items passed, 613 s
