@@ -90,9 +90,9 @@ record fail::
     PASS  clocks       10 of 10 items passed, 1619 s
     figures: synth_cells=21056 cell_area_um2=6265.6 wire_length_um=1.9003e+05 power_mw=18.121 setup_slack_ns=-0.036777 hold_slack_ns=-0.063446
 
-phu_slice, SIGNOFF FAIL: slack, electrical, routing and record fail; lock, size, structure,
-placement, design, grid, crossings, lvs, equiv, parasitics, corners, macros, coverage, bench,
-power, rtl, ir and gatesim pass (the rest are listed in the README once the run ends)::
+phu_slice, 59 minutes, SIGNOFF FAIL: 23 checks pass (among them lvs, drc, equiv, grid, ir,
+crossings, parasitics, macros, gatesim, coverage and mutants), and slack, electrical, routing,
+clocks and record fail::
 
     FAIL  electrical   6 of 13 items passed, 1009 s
             fail slew/func/SS: 280 pins over; worst u_window.entry[14].u_clock_gate.u_icg/SE 1.082 ns (at most 0.32)
@@ -103,7 +103,11 @@ power, rtl, ir and gatesim pass (the rest are listed in the README once the run 
             fail hold/func/FF: -0.05732 ns (at least 0), u_window.entry[9].data[164]$_DFF_P_/QN to u_window.entry[21].data[164]$_DFF_P_/SI; 15889 of 63383 endpoints miss
     FAIL  routing      5 of 6 items passed, 2693 s
             fail rules/Short/M5: 1 in .../routing/violations.txt: clk and obstruction: at 75.612 148.100 um
+    FAIL  clocks       8 of 10 items passed, 3242 s
+            fail slew/func/TT: 100.93 ps (at most 60), u_window.mux[2].grant[21]$_DFF_P_/CLK; 27 of 30589 pins over
     PASS  ir           2 of 2 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 3415 s
+    figures: synth_cells=59722 cell_area_um2=16520 wire_length_um=1.2772e+06 power_mw=100.45 setup_slack_ns=-0.082274 hold_slack_ns=-0.05732
 
 Sign-off times the slice 113 ps better than the flow's own extraction (-82.3 against -195.6 ps);
 the flow's figure is the more pessimistic.
