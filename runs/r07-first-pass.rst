@@ -112,11 +112,42 @@ clocks and record fail::
 Sign-off times the slice 113 ps better than the flow's own extraction (-82.3 against -195.6 ps);
 the flow's figure is the more pessimistic.
 
-eyre_phu, stopped after 10 minutes to keep memory for a CI run beside it: lock, size, design,
-grid and placement pass, and rtl, structure, crossings and equiv end in errors, since the top's
-netlist names a net and a buffer of the H-tree alike, which the netlist reader refuses::
+eyre_phu: a first run was stopped after 10 minutes to keep memory for a CI run beside it; the
+second ran on its own. The top's netlist names a net and a buffer of the H-tree alike, which the
+netlist reader refuses, so rtl, structure, crossings, equiv, power, ir and gatesim end in errors.
+Extraction by sign-off went through, with 267 port nets that lie on the endpoint's pins left
+without parasitics. lock, size, design, placement, bench, grid, coverage, corners and macros
+pass::
 
-    ERROR equiv        0 of 1 items passed, 39 s
+    ERROR equiv        0 of 1 items passed, 29 s
             error run: yosys exited with 1: .../layout/final.v:187598: ERROR: Cannot add cell `\htree_east_branch' because a signal with the same name was already created
-    PASS  grid         7 of 7 items passed, 468 s
-    PASS  placement    4 of 4 items passed, 613 s
+    FAIL  electrical   10 of 13 items passed, 797 s
+            fail port_buffers: 269 ports meet logic with no buffer or pad between: cmt0_data[0], cmt0_data[10], ...
+    FAIL  slack        26 of 36 items passed, 804 s
+            fail setup/func/SS: -0.10402 ns (at least 0), u_slice0/rec_data[102] to u_endpoint/rec0_slice_data[102]; 525 of 45341 endpoints miss
+            fail hold/func/SS: -0.057515 ns (at least 0), u_suspend_steering.g_port[1].u_port.held_data[221]$_DFF_P_/QN to u_slice0/sus_data[221]; 424 of 45341 endpoints miss
+            fail min_period/func/SS: -0.10225 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+    FAIL  lvs          6 of 7 items passed, 1398 s
+            fail shorts: 819 shorts: _00001_ to _00002_ to _00004_ to _00005_, cmt1_ready to net54693, ...
+
+Flat timing and clock targets
+-----------------------------
+
+``make flat-timing`` and ``make clock-targets`` on the three levels' sign-off outputs (netlists and
+SPEF per corner, each slice copy by its instance path), 1 minute 39 seconds and 40 seconds. The top's
+224 port nets on the endpoint's pins have no parasitics, which the checks report as a miss::
+
+    figure flat_timing func SS setup wns -118.0 ps tns -43888.9 ps, 2178 failing endpoints
+    figure flat_timing func SS hold wns -80.0 ps tns -371677.9 ps, 32328 failing endpoints
+    figure flat_timing func FF hold wns -73.4 ps tns -965579.3 ps, 66824 failing endpoints
+    figure flat_timing shift SS setup wns -1856.6 ps tns -10761600.4 ps, 37446 failing endpoints
+    FAIL clock_targets/taps/SS: 6 taps from 210.4 ps (htree_tap_west/A) to 255.4 ps (u_endpoint/clk), 45.0 ps apart, within 15 ps
+    figure clock_targets SS arrivals top         20649 pins, 504.6 to 558.4 ps, mean 533.1 ps
+    figure clock_targets SS arrivals u_endpoint  11923 pins, 527.8 to 563.6 ps, mean 544.0 ps
+    figure clock_targets SS arrivals u_slice0    30598 pins, 650.6 to 819.4 ps, mean 684.3 ps
+    FAIL clock_targets/skew/SS: 330.4 ps from u_suspend_steering.credit_pulse[3]$_DFF_P_/CLK (504.6 ps) to u_slice1/u_slot_store.g_bank[0].u_low.u_macro/clk (835.0 ps), within 120 ps
+    FAIL clock_targets/insertion/SS: 835.0 ps at u_slice1/u_slot_store.g_bank[0].u_low.u_macro/clk, within 650 ps
+
+On extracted wires the taps spread over 45 ps, not the 4.2 ps that the clock stage's estimate gave,
+and the slices' registers sit about 150 ps after the top's and the endpoint's, because their tree
+takes 426 ps. The mode shift setup miss is not analysed yet.
