@@ -116,9 +116,10 @@ eyre_phu: a first run was stopped after 10 minutes to keep memory for a CI run b
 second ran on its own. The top's netlist names a net and a buffer of the H-tree alike, which the
 netlist reader refuses, so rtl, structure, crossings, equiv, power, ir and gatesim end in errors.
 Extraction by sign-off went through, with 267 port nets that lie on the endpoint's pins left
-without parasitics. lock, size, design, placement, bench, grid, coverage, corners, macros and
-mutants pass. Its routing, drc and later checks had not ended after 47 minutes, when this record
-was written, and are not recorded::
+without parasitics. lock, size, design, placement, bench, grid, coverage, corners, macros,
+mutants, exceptions, clocks and sdc pass, and constrained fails on 44 unconstrained scan outputs.
+Its routing and drc checks had not ended after 50 minutes, when this record was written, and are
+not recorded::
 
     ERROR equiv        0 of 1 items passed, 29 s
             error run: yosys exited with 1: .../layout/final.v:187598: ERROR: Cannot add cell `\htree_east_branch' because a signal with the same name was already created
