@@ -29,9 +29,10 @@ proc htree_buffer {name master x y} {
 }
 
 # Clock net from a buffer's output to the given input pins, which leave
-# their old nets
+# their old nets. The net takes the name with "_net" appended, since a
+# net and a cell of one name stop some netlist readers.
 proc htree_net {name driver loads} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach iterm $loads {
