@@ -505,18 +505,30 @@ reason from a report, a review or a failing test, and is recorded with it.
 
 The outline of each level follows from the frozen RTL's synthesized area, with every register
 counted at its scan-flop size. A slice holds 14,685 um2 of cells and 13,151 um2 of SRAM, which at
-62% utilization needs 44,898 um2. The die is 1.62 times taller than wide (section Floorplan), and
-a slice takes half its height less the centre channel, 297 um, and so 151.2 um of width. The
-endpoint holds 5,363 um2 of cells, which at 66% needs 8,125 um2, or 13.4 um on the die's full
-height. The top's own 9,284 um2 of cells at 50% need 18,568 um2, which the west region takes at
-30.672 um of width. Widths are rounded up to 0.432 um, a whole number of placement sites and of
-M5 tracks.
+62% utilization needs 44,898 um2. The die is solved to be 1.62 times taller than wide (section
+Floorplan) with the west region at its cells' width, and a slice takes half its height less the
+centre channel, 297 um, and so 151.2 um of width. The endpoint holds 5,363 um2 of cells, which at
+66% needs 8,125 um2, or 13.4 um on the die's full height. The top's own 9,284 um2 of cells at 50%
+need 18,568 um2, or 30.6 um of the die's height. Widths are rounded up to 0.432 um, a whole number
+of placement sites and of M5 tracks.
+
+The west region is wider than its cells need, since it also carries the buses that run north and
+south between the port bands and the slices' pins. In run r07 its cells took 30.672 um, about
+1,240 wires crossed most heights of it, 63% of its vertical tracks on M3, M5 and M7 were in use,
+and the router stopped with shorts all along it. The placement now keeps each half's resume
+queues beside the slices' resume pins and its suspend registers and steering beside their
+suspend pins (the top's placement script says how), so that at most one
+port's suspend data and one port's resume data cross any height: 2 x 466 wires, and about 70 more
+for control, clock, reset and scan, 1,000 in all. At 40% of the 64.2 vertical tracks a micron on
+M3, M5 and M7 these need 38.9 um, so the west region is 39.312 um wide (commit of run r08). This
+changes no RTL and neither partition's outline; the die is 8.6 um wider, 1.60 times taller than
+wide.
 
 ============= ==================== ============
 level         outline (um)         area (um2)
 ============= ==================== ============
-die           371.088 x 605.880    224,835
+die           379.728 x 605.880    230,070
 phu_slice     151.200 x 297.000     44,906
 phu_endpoint  13.824 x 605.880       8,376
-west region   30.672 x 605.880      18,583
+west region   39.312 x 605.880      23,818
 ============= ==================== ============

@@ -34,47 +34,74 @@ proc block_pins {instance pattern} {
 }
 
 # West region bands. Port p's suspend and resume pins take the p-th quarter
-# of the west edge from the north, so its port register, skid register,
-# resume queues and resume port register are fenced in that quarter of the
-# west region, and so are the steering of slice p, which serves ports p and
-# p xor 1, and lane p's reset register. The fences stop short of the
-# region's east edge and leave a strip beside the slices for the repeaters
-# that repair adds, since those join no fence.
+# of the west edge from the north. The slices' suspend pins face the second
+# quarter (north slices) or the third (south slices), and their resume pins
+# the first or the fourth. Each cell is fenced so that, in each half of the
+# die, at most one port's suspend data and one port's resume data run
+# north or south across the bands:
+#   - the steering of slice s, with its grant, credit and enable
+#     registers, and the suspend port registers of ports s and s xor 1,
+#     in the band of slice s's suspend pins;
+#   - both resume queues of port p in the band of the resume pins of its
+#     slices, where their data arrive;
+#   - the resume port register of port p and its reset lane in port p's
+#     own band, beside its pins.
+# In run r07, which kept each port's queues and suspend register in its own
+# band, about 1,240 wires crossed most heights of the region and the router
+# stopped with shorts along it. The fences stop short of the region's east
+# edge and leave a strip beside the slices for the repeaters that repair
+# adds, since those join no fence.
+# The outer bands, which hold both resume queues of their half, take
+# resume_band_share of the half's height: at a quarter of the die (run r08)
+# their cells stood at about 75% of the fence and the router left its
+# violations there.
 set fence_east [expr {round(($west_region - $west_strip) * $dbu)}]
-set quarter [expr {$die_height / 4}]
+set half [expr {$die_height / 2}]
+set outer [expr {$resume_band_share * $half}]
+set band_edges [list $die_height [expr {$die_height - $outer}] $half $outer 0]
 for {set p 0} {$p < 4} {incr p} {
   set band($p) [odb::dbRegion_create $block port$p]
-  odb::dbBox_create $band($p) 0 [expr {round(($die_height - ($p + 1) * $quarter) * $dbu)}] \
-    $fence_east [expr {round(($die_height - $p * $quarter) * $dbu)}]
+  odb::dbBox_create $band($p) 0 [expr {round([lindex $band_edges [expr {$p + 1}]] * $dbu)}] \
+    $fence_east [expr {round([lindex $band_edges $p] * $dbu)}]
 }
 
-# The suspend pins of a slice face one band, the second quarter for the
-# north slices and the third for the south ones. Each copy of a slice's
-# partner grant is fenced in that band, so that the copy and the data muxes
-# that it selects, which follow it by vote, stand level with the pins, and
-# so are the registers of the slice's valid and port pins.
-for {set s 0} {$s < 4} {incr s} {
+# The band that a slice's pins of one kind face, by their mean height
+proc pin_band {slice pattern} {
+  global band_edges dbu
   set pin_y 0
-  set pins [block_pins u_slice$s sus_*]
+  set pins [block_pins $slice $pattern]
   foreach iterm $pins {
     set pin_y [expr {$pin_y + [lindex [$iterm getAvgXY] 2]}]
   }
   set pin_y [expr {$pin_y / [llength $pins] / double($dbu)}]
-  set pin_band($s) [expr {min(3, int(($die_height - $pin_y) / $quarter))}]
+  for {set p 0} {$p < 3} {incr p} {
+    if {$pin_y >= [lindex $band_edges [expr {$p + 1}]]} {
+      return $p
+    }
+  }
+  return 3
+}
+for {set s 0} {$s < 4} {incr s} {
+  set suspend_band($s) [pin_band u_slice$s sus_data*]
+  set resume_band($s) [pin_band u_slice$s rsm_data*]
+  puts "figure eyre_phu slice $s suspend pins face band $suspend_band($s), resume pins band $resume_band($s)"
 }
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_suspend_steering\.g_slice\\?\[(\d)\\?\]\.(g_copy|pin_)} $name -> s]} {
-    $band($pin_band($s)) addInst $inst
-    set fenced($name) $pin_band($s)
-  } elseif {[regexp {^g_reset\\?\[(\d)\\?\]\.} $name -> p] ||
-      [regexp {^u_suspend_steering\.g_port\\?\[(\d)\\?\]\.} $name -> p] ||
-      [regexp {^u_resume_port(\d)\.} $name -> p] ||
-      [regexp {^u_suspend_steering\.g_slice\\?\[(\d)\\?\]\.} $name -> p] ||
-      [regexp {^u_suspend_steering\.(enable|credit_pulse|grant_home|grant_partner)\\?\[(\d)\\?\]} $name -> - p]} {
-    $band($p) addInst $inst
-    set fenced($name) $p
+  set where ""
+  if {[regexp {^u_suspend_steering\.g_slice\\?\[(\d)\\?\]\.} $name -> s] ||
+      [regexp {^u_suspend_steering\.(enable|credit_pulse|grant_home|grant_partner)\\?\[(\d)\\?\]} $name -> - s] ||
+      [regexp {^u_suspend_steering\.g_port\\?\[(\d)\\?\]\.} $name -> s]} {
+    set where $suspend_band($s)
+  } elseif {[regexp {^u_resume_port(\d)\.u_(home|partner)_queue\.} $name -> p]} {
+    set where $resume_band($p)
+  } elseif {[regexp {^u_resume_port(\d)\.} $name -> p] || [regexp {^g_reset\\?\[(\d)\\?\]\.} $name -> p]} {
+    set where $p
+  }
+  if {$where ne ""} {
+    $band($where) addInst $inst
+    set fenced($name) $where
   }
 }
 

@@ -16,10 +16,23 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set power_grid top_grid
 
+# The west region also carries the buses between the port bands and the
+# slices' pins north and south. With each half's resume queues beside the
+# slices' resume pins and its steering beside their suspend pins, at most
+# one port's suspend data and one port's resume data cross any height of
+# the region: 2 x 466 wires, and about 70 more for control, clock, reset and
+# scan. In run r07, whose bands made 1,240 wires cross at most heights, 63%
+# of the region's vertical tracks on M3, M5 and M7 were in use and the
+# router stopped with shorts all along the region, so the region is sized
+# for 40% of them.
+set west_region_wires 1000
+set west_region_track_use 0.40
+
 # Placement. The west region's fences leave a strip of this width beside
 # the slices for repeaters.
 set place_density 0.60
 set west_strip 4.0
+set resume_band_share 0.6
 
 # Routing
 set signal_layers M2-M7

@@ -76,7 +76,22 @@ set slice_width [snap_up [expr {$core(phu_slice) / $slice_height}] 0.432]
 set slice_north_y [expr {2.16 * floor(($slice_height + $slice_channel) / 2.16 + 1e-6)}]
 set die_height [expr {$slice_north_y + $slice_height}]
 set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
-set west_region [snap_up [expr {$core(eyre_phu) / $die_height}] 0.432]
+# The west region holds the top's cells at the top's utilization, and
+# carries the buses that run north and south between the port bands and
+# the slices' pins at its track use, on its vertical signal layers.
+source $flow/eyre_phu/setup.tcl
+set tech [$db getTech]
+set tracks_per_um 0.0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" &&
+      [$layer getRoutingLevel] >= [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel] &&
+      [$layer getRoutingLevel] <= [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]} {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [ord::dbu_to_microns [$layer getPitch]]}]
+  }
+}
+set west_cells [expr {$core(eyre_phu) / $die_height}]
+set west_wiring [expr {$west_region_wires / ($tracks_per_um * $west_region_track_use)}]
+set west_region [snap_up [expr {max($west_cells, $west_wiring)}] 0.432]
 set slice_west_x [snap_up [expr {$west_region + $west_gap}] 0.432]
 set slice_east_x [expr {0.432 * floor(($slice_west_x + $slice_width + $slice_channel) / 0.432 + 1e-6)}]
 set endpoint_x [snap_up [expr {$slice_east_x + $slice_width + $endpoint_gap}] 0.432]
@@ -91,7 +106,8 @@ close $out
 
 puts [format "slice         %.3f x %.3f um" $slice_width $slice_height]
 puts [format "endpoint      %.3f x %.3f um" $endpoint_width $die_height]
-puts [format "west region   %.3f x %.3f um" $west_region $die_height]
+puts [format "west region   %.3f x %.3f um (%.1f um for its cells, %.1f um for %d wires at %.0f%% of %.1f tracks a um)" \
+  $west_region $die_height $west_cells $west_wiring $west_region_wires [expr {100 * $west_region_track_use}] $tracks_per_um]
 puts [format "die           %.3f x %.3f um, %.3f mm2, height %.2f times the width" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_height / $die_width}]]
 puts [format "slices at x %.3f and %.3f, north row at y %.3f; endpoint at x %.3f" \
