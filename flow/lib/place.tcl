@@ -53,6 +53,23 @@ if {[llength $straight]} {
   remove_buffers {*}$straight
 }
 puts "figure $level port buffers [llength $straight] taken off ports wired straight to a partition"
+
+# Such a port lies on the partition's pin at the die's edge, so a buffer
+# that repair put between them would leave two nets on one spot (run r08,
+# where hold repair did so on the record ports). Repair leaves these nets
+# alone; their timing is the partition's to meet.
+set untouched 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
+    continue
+  }
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
+    set_dont_touch [sta::db_to_sta_net $net]
+    incr untouched
+  }
+}
+puts "figure $level $untouched port nets wired straight to a partition kept from repair"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

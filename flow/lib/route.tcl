@@ -19,6 +19,13 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The level's own routing settings, such as adjustments in regions
+set hold_margin 5
+set repair_at_global_route 1
+if {[file exists $flow/$level/route.tcl]} {
+  source $flow/$level/route.tcl
+}
+
 # Global route. Overflow is reported, and the detailed router gets the
 # guides all the same: its violations, not the overflow, decide the check.
 global_route -verbose -allow_congestion \
@@ -31,11 +38,6 @@ puts [format "figure %s global route wns %.1f ps tns %.1f ps, hold wns %.1f ps t
 
 # Repair on the global routes where they miss, unless the level's routing
 # settings leave it out
-set hold_margin 5
-set repair_at_global_route 1
-if {[file exists $flow/$level/route.tcl]} {
-  source $flow/$level/route.tcl
-}
 if {$repair_at_global_route && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin)} {
   global_route -start_incremental
   repair_timing -setup
