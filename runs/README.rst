@@ -6,7 +6,8 @@ corner with 5% OCV and the 21 ps setup uncertainty: before run r07 with ideal cl
 or global-route parasitics, from r07 on with the propagated trees, and after routing on extracted
 parasitics. Each run's record is in the file named in its first column, with the hold figures.
 The top's routed row has no slack, since the extractor refused its shorts, and its 447k router
-violations are 447,748.
+violations are 447,748. The r08 rows are a scratch run of the top on r07's partition views (run r08d
+in its record); its 126k router violations are 126,223.
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
@@ -32,6 +33,10 @@ r07-first-pass      routed       phu_endpoint -39.5      -23,681     422        
 r07-first-pass      clock tree   eyre_phu     +5.0       0                             12,208
 r07-first-pass      global route eyre_phu     -46.9      -3,914      3,230             13,627
 r07-first-pass      routed       eyre_phu     (refused)              3,230       447k  13,627
+r08-west-region     placement    eyre_phu     +14.9      0                             11,464
+r08-west-region     clock tree   eyre_phu     -20.5      -75                           12,371
+r08-west-region     global route eyre_phu     -62.0      -685        9,484             13,164
+r08-west-region     routed       eyre_phu     (refused)              9,484       126k  13,164
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
