@@ -5,6 +5,11 @@ proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
+# Drop the layer range given to the nets, so that they route on any signal layer
+proc free_net_layers {nets} {
+  set_net_routing -reset $nets
+}
+
 # Setup repair by sizing and buffering only, leaving placed cells where they are
 proc repair_setup_in_place {args} {
   repair_timing -setup -skip_cell_moves {*}$args
