@@ -1,14 +1,22 @@
 # eyre_phu routing settings
 
-# The slices' record pins sit in 28 um beside the centre channel, and the
-# endpoint's record bands take 137 um each, so the record buses turn north
-# and south before they reach the endpoint. The global route made those
-# turns on M7 in the channel beside the endpoint and over it, within the
-# adjusted capacity, and the router left its violations there. Less of M7
-# there moves some turns west over the slices: in the scratch runs of r08
-# the router's violations on M7 along the strip fell from 58,610 to 41,752
-# with this setting, while the global route's overflow rose, most of it
-# along the strip (pending, route_eyre_phu).
-set east_strip_west [expr {$slice_east_x + $slice_width - 20.0}]
-set_global_routing_region_adjustment [list $east_strip_west 0 $endpoint_x $die_height] \
-  -layer M7 -adjustment 0.6
+# Placement and the clock stage keep every net that reaches a partition pin
+# on M6 and M7, so that their estimates price those wires on the layers
+# that carry them over the partitions. Over a partition the abstract blocks
+# M1 to M5 anyway; the restriction only binds in the channels and the west
+# region, where the nets meet the partition pins on M4 and turn. There it
+# left the record buses one vertical layer, M7, for their turns north and
+# south beside the endpoint, and the resume buses one in the west region.
+# On the clock stage's database of the scratch run r08d, the global route
+# overflowed on 9,484 tracks with the restriction and on 1,914 without it
+# (run r09). So the router gets every signal layer for the top's signal
+# nets; the H-tree keeps its own layers.
+set free_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+    lappend free_nets [$net getName]
+  }
+}
+source $::env(LAYOUT_HOOKS)
+free_net_layers [get_nets $free_nets]
+puts "figure $level routing layers of [llength $free_nets] signal nets freed for the router"

@@ -20,6 +20,16 @@ tapcell -distance 25 \
   -row_min_width $row_min_width
 
 source $flow/lib/$power_grid.tcl
+# Pins beside a strap move, and the grid, which trimmed its straps round
+# their old places, is laid again
+if {[keep_pins_off_straps 0.1] > 0} {
+  pdngen -ripup
+  pdngen -reset
+  source $flow/lib/$power_grid.tcl
+  if {[keep_pins_off_straps 0.1] > 0} {
+    error "floorplan: pins still stand beside the straps of the new grid"
+  }
+}
 
 puts "figure $level floorplan [area_figures]"
 
