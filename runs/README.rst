@@ -7,7 +7,9 @@ or global-route parasitics, from r07 on with the propagated trees, and after rou
 parasitics. Each run's record is in the file named in its first column, with the hold figures.
 The top's routed row has no slack, since the extractor refused its shorts, and its 447k router
 violations are 447,748. The r08 rows are a scratch run of the top on r07's partition views (run r08d
-in its record); its 126k router violations are 126,223.
+in its record); its 126k router violations are 126,223. The r09 rows are the workspace build of
+commit 7639fea, every level on extracted parasitics; routed cell areas there come from the own
+hold-buffer check (cells without taps and fill).
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
@@ -37,6 +39,13 @@ r08-west-region     placement    eyre_phu     +14.9      0                      
 r08-west-region     clock tree   eyre_phu     -20.5      -75                           12,371
 r08-west-region     global route eyre_phu     -62.0      -685        9,484             13,164
 r08-west-region     routed       eyre_phu     (refused)              9,484       126k  13,164
+r09-top-routes      clock tree   phu_slice    -48.1      -15,082                       16,725
+r09-top-routes      routed       phu_slice    -273.1     -166,791    2,667       0     16,564
+r09-top-routes      clock tree   phu_endpoint -39.5      -54,614                       6,264
+r09-top-routes      routed       phu_endpoint -42.5      -154,285    421         0     6,134
+r09-top-routes      clock tree   eyre_phu     +21.3      0                             11,786
+r09-top-routes      global route eyre_phu     -49.0      -2,041      1,733             12,397
+r09-top-routes      routed       eyre_phu     -7.9       -12         1,733       0     11,968
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
