@@ -111,7 +111,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 # Floorplan: outline, macros, pins, taps, grid and the scan flops
 $(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v $(BUILD)/outline.tcl $(call sdc_file,$(1)) \
     $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
-    $$(wildcard flow/lib/partition_grid.tcl) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+    flow/lib/partition_grid.tcl flow/lib/top_grid.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
     $$(FLOORPLAN_DEPS_$(1)) FORCE
 	$$(stamp)
 

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 
 # Vias between M8 and M9 at the kit's cut pitch, or the default arrays
 # break the spacing rules
@@ -23,6 +23,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 
 pdngen
