@@ -124,9 +124,10 @@ module eyre_phu_tb;
   int           suspend_port_of_tag [logic [15:0]];
   bit           expect_stopped [4];
 
-  // Resume side: 0 stalled, 1 every cycle, 2 random
+  // Resume side: 0 stalled, 1 every cycle, 2 random, 3 while allowed
   int           resume_mode [4];
   int           resume_percent [4];
+  int           resume_allowance [4];
   resume_t      expected_resumes [$];
   int           last_resume_sequence [4][4][4];
   logic [463:0] last_resume_data [4];
@@ -530,6 +531,8 @@ module eyre_phu_tb;
           if (trace)
             $display("[%0d] resume port %0d tag %h error %0d", edge_count, p, rsm_data[p][463:448], rsm_error[p]);
           match_resume(p);
+          if (resume_allowance[p] > 0)
+            resume_allowance[p]--;
         end else begin
           last_resume_pending[p] = 1'b1;
           last_resume_data[p] = rsm_data[p];
@@ -659,6 +662,7 @@ module eyre_phu_tb;
       case (resume_mode[p])
         0: rsm_ready[p] <= 1'b0;
         1: rsm_ready[p] <= 1'b1;
+        3: rsm_ready[p] <= resume_allowance[p] > 0;
         default: rsm_ready[p] <= random.percent(resume_percent[p]);
       endcase
     end
@@ -1081,16 +1085,24 @@ module eyre_phu_tb;
   task automatic test_backpressure();
     real rate;
     int  partners;
+    int  checked;
     start_unit(6, 16);
     set_traffic(1, 1, 100);
     wait_edges(200);
 
-    // Port 1 idle, so port 0 overflows into slice 1 while its resumes stall
+    // Port 1 idle, so port 0 overflows into slice 1 while its resumes stall. The stall is long
+    // enough to fill slice 0's resume window, whose commits then wait for an entry.
     partners = model.partner_records;
     suspend_mode[1] = 0;
     wait_edges(40);
     resume_mode[0] = 0;
-    wait_edges(80);
+    wait_edges(200);
+    checked = checked_in_slice(0);
+    wait_edges(40);
+    $display("slice 0 holds %0d checked lanes with port 0 stalled", checked_in_slice(0));
+    if (checked_in_slice(0) != checked)
+      check_fail($sformatf("slice 0 took %0d more commits late in the resume stall, a full window expected",
+                           checked_in_slice(0) - checked));
     resume_mode[0] = 1;
     suspend_mode[1] = 1;
     if (model.partner_records == partners)
@@ -1117,9 +1129,71 @@ module eyre_phu_tb;
     if (rate < 1.98)
       check_fail($sformatf("rate %0.3f after the credit stall, two expected", rate));
 
+    drain(3000);
+    window_age_case();
+
     random_commit_port = 1'b1;
     set_random_traffic(100, 60, 50, 80);
     wait_edges(400);
+    drain(3000);
+  endtask
+
+  // Suspends lanes on one port into slice 0 and queues their commits on commit port 0
+  task automatic commit_new_lanes(int port, int count);
+    for (int i = 0; i < count; i++)
+      suspend_queue[port].push_back(make_lane());
+    wait_records(300);
+    while (held_records[0].size() > 0)
+      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+  endtask
+
+  task automatic wait_commits_taken(int limit);
+    int waited;
+    waited = 0;
+    while (commit_queue[0].size() + commit_queue[1].size() + commit_queue[2].size() + commit_queue[3].size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        check_fail("commits were not taken");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Age order in slice 0's window with an old home lane high in the window and a young one low in
+  // it. Slice 1 is disabled, so ports 0 and 1 both suspend into slice 0, and both resume ports
+  // stall. Each port's first five lanes fill its resume queue and port register. The window then
+  // fills its lowest free entry first: 13 partner lanes, a home lane at entry 13, 28 partner lanes
+  // and a home lane at entry 42. One home resume frees entry 13, a new home lane takes it, and
+  // the home port must then resume the lane at entry 42 and the new lane in that order.
+  task automatic window_age_case();
+    set_slice_enable(0, 4'hD);
+    auto_commit = 1'b0;
+    resume_mode[0] = 0;
+    resume_mode[1] = 0;
+    commit_new_lanes(0, 5);
+    commit_new_lanes(1, 5);
+    wait_commits_taken(300);
+    wait_edges(40);
+    commit_new_lanes(1, 13);
+    commit_new_lanes(0, 1);
+    commit_new_lanes(1, 28);
+    commit_new_lanes(0, 1);
+    wait_commits_taken(300);
+    wait_edges(40);
+    resume_allowance[0] = 1;
+    resume_mode[0] = 3;
+    wait_edges(40);
+    if (resume_allowance[0] != 0)
+      check_fail("the stalled home port did not offer a resume");
+    commit_new_lanes(0, 1);
+    wait_commits_taken(300);
+    wait_edges(40);
+    resume_mode[0] = 1;
+    wait_edges(80);
+    resume_mode[1] = 1;
+    auto_commit = 1'b1;
+    set_slice_enable(0, 4'hF);
     drain(3000);
   endtask
 
@@ -1199,7 +1273,7 @@ module eyre_phu_tb;
         end
         doubles[s] = kind >= 2;
         if (round != 5 || s % 2 == 0)
-          arm_injection(4'(1 << s), word, first, second, doubles[s]);
+          arm_injection(4'(1 << s), word, first, second, doubles[s], (round + s) % 4);
         else
           doubles[s] = 1'b0;
       end
@@ -1208,10 +1282,11 @@ module eyre_phu_tb;
       ecc_lanes(4'hF, 4'h0);
     end
 
-    // Errors on lanes held in their partner slice
+    // Errors on lanes held in their partner slice. The second arm comes through commit port 2 with
+    // an odd second bit, so that a lost low bit of the write data moves the flip to another tag bit.
     set_slice_enable(0, 4'h5);
     arm_injection(4'h1, 4, 16, 17, 1'b1);
-    arm_injection(4'h4, 4, 16, 5, 1'b1);
+    arm_injection(4'h4, 4, 16, 5, 1'b1, 2);
     wait_edges(CONFIG_DELAY + 4);
     ecc_lanes(4'hA, 4'h5);
     arm_injection(4'h5, 4, 16, 0, 1'b0);
@@ -2101,6 +2176,7 @@ module eyre_phu_tb;
       suspend_offer_valid[p] = 1'b0;
       resume_mode[p] = 1;
       resume_percent[p] = 100;
+      resume_allowance[p] = 0;
       shader_percent[p] = 100;
       shader_credits[p] = 0;
       shader_loaded[p] = 1'b0;
