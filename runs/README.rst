@@ -46,6 +46,8 @@ r09-top-routes      routed       phu_endpoint -42.5      -154,285    421        
 r09-top-routes      clock tree   eyre_phu     +21.3      0                             11,786
 r09-top-routes      global route eyre_phu     -49.0      -2,041      1,733             12,397
 r09-top-routes      routed       eyre_phu     -7.9       -12         1,733       0     11,968
+r10-top-grid        clock tree   eyre_phu     +20.8      0                             11,878
+r10-top-grid        routed       eyre_phu     -13.9      -28         1,554       0     11,821
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,

@@ -89,5 +89,48 @@ after the registers that they feed. At the top, the two worst setup ends are sli
 into the endpoint (-7.9 ps), and the hold misses are the endpoint's commit inputs (-12.3 ps),
 whose port nets repair may not touch.
 
-Layout picture of the top as routed here: ``doc/layout.png`` (M8 and M9 hidden; M6 blue, M7 red).
-The slice as routed: ``runs/pictures/phu_slice_routed.png``.
+The slice as routed here: ``runs/pictures/phu_slice_routed.png``. The top's picture,
+``doc/layout.png``, is of run r10, which changed only the top's power grid.
+
+Sign-off of the partitions
+--------------------------
+
+Whole runs with --record on the build of commit 7639fea (``signoff run signoff/LEVEL.toml --record``,
+four cores each), excerpts from their logs:
+
+::
+
+    SIGNOFF FAIL phu_endpoint (not signed off): 24 passed; failed: record; open: slack, electrical
+      fail setup/func/SS: -0.032435 ns, rst_n to reset_n$_DFF_P_/D; 6605 of 23886 endpoints miss
+      fail hold/func/FF: -0.033281 ns, rec3_slice_data[15] to u_record_packer3.u_queue.g_entry[2]
+           .data[15]$_DFF_P_/D; 9561 of 23886 endpoints miss
+      fail port_buffers: 2 ports meet logic with no buffer or pad between: rst_n, scan_en
+      PASS lvs, drc, ir, equiv, rtl, gatesim, crossings, clocks, bench, coverage, mutants
+
+    SIGNOFF FAIL phu_slice (not signed off): 23 passed; failed: routing, record; open: slack,
+      clocks, electrical
+      fail setup/func/SS: -0.1567 ns, u_slot_store.armed_codeword[3]$_DFFE_PP_/QN to
+           u_slot_store.g_bank[1].u_high.u_macro/wd_in[181]; 1965 of 63383 endpoints miss
+      fail hold/func/FF: -0.069962 ns, u_interval_port.compare_distance[2]$_DFF_P_/QN to
+           u_window.entry[18].data[6]$_DFF_P_/SI; 16641 of 63383 endpoints miss
+      fail slew/func/SS: 225 pins over; worst u_window.entry[10].u_clock_gate.u_icg/SE 0.8172 ns
+      fail clocks slew/func/TT: 234.59 ps (at most 60) at 66 of 30589 register clock pins
+
+The routing and record failures of both were pending rows that had become stale (the slice's
+short is gone, and neither level had a recorded row): sign-off asks for their removal, and they
+are removed. The record rows of both levels are now in ``runs/signoff.csv``. The slice's routing
+check, which failed at r07 on the clock pin's short, passes.
+
+Mutants survived in both runs, though each level's mutants check passes: in the endpoint,
+``u_commit_port2.config_data[14]`` stuck at 0 and the reset of ``u_commit_port3.count``; in the
+slice, the enable of ``u_window.entry[46]``'s clock gate stuck at 0, ``u_window.older[692]`` stuck
+at 1, and one term of ``u_window.space_reg`` stuck at 1. Commit ff6acb1 extends the errors and
+back-pressure runs of the testbench so that four of them fail it (each seen to fail by hand on a
+scratch copy of the RTL, and in sign-off's mutants runs on that copy of the bench); the reset of
+``u_commit_port3.count`` cannot be seen through the ports with a reset of the minimum length and
+stays a survivor.
+
+The slice's setup on the global routes was tried twice in a scratch copy of this build, both
+judged at global route: the repair's setup pass (-235.5 ps before, taken back by the repair itself
+since it cost hold slack) and repair_design (118 slew misses mended, WNS -235.5 to -369.7 ps).
+Neither was kept.
