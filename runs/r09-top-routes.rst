@@ -90,7 +90,7 @@ into the endpoint (-7.9 ps), and the hold misses are the endpoint's commit input
 whose port nets repair may not touch.
 
 The slice as routed here: ``runs/pictures/phu_slice_routed.png``. The top's picture,
-``doc/layout.png``, is of run r10, which changed only the top's power grid.
+``doc/layout.png``, is of run r10, which rebuilt the top from its floorplan with a new power grid.
 
 Sign-off of the partitions
 --------------------------
