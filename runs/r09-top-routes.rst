@@ -134,3 +134,8 @@ The slice's setup on the global routes was tried twice in a scratch copy of this
 judged at global route: the repair's setup pass (-235.5 ps before, taken back by the repair itself
 since it cost hold slack) and repair_design (118 slew misses mended, WNS -235.5 to -369.7 ps).
 Neither was kept.
+
+The slice's global route as placed (``make grt-phu_slice``, the check of the plan's first
+placement) overflows on 1,030 tracks after its repair at this build (619 at its first route),
+against 335 at runs r06 and r07. The only floorplan changes are the 7 pins moved off the straps
+and the clock pin frame's slot; the cause of the rise is not analysed.
