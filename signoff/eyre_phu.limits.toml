@@ -85,3 +85,9 @@ max = 9
 [[goal]]
 figure = "bench_commit_to_resume_cycles"
 max = 14
+
+# outline at RTL freeze: the partitions' outlines with the west region and
+# channels, about 1.6 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 238000

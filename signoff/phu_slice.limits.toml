@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: placed cells and SRAMs at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46500
