@@ -6,6 +6,10 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+
 # Cell and macro area from the LEF footprints. Registers count as their
 # scan twins, which the floorplan puts in their place.
 read_lef $::env(TECH_LEF)
@@ -18,9 +22,12 @@ proc footprint {name} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# Core area of each level at its utilization, cells and macros over the
-# core. The top's own cells fill the west region.
+# Core area of each level at its utilization, placed cells and macros over
+# the core. Placement adds port buffers and repair to the synthesized cells,
+# by the share that each level's settings give. The top's own cells fill
+# the west region.
 foreach level {phu_slice phu_endpoint eyre_phu} {
+  set placement_growth 1.0
   source $flow/$level/setup.tcl
   source $results/$level/synth_figures.tcl
   set cells 0
@@ -39,9 +46,9 @@ foreach level {phu_slice phu_endpoint eyre_phu} {
       incr cells $count
     }
   }
-  set core($level) [expr {($cell_area + $macro_area) / $utilization}]
-  puts [format "%-13s %7d cells  %9.1f um2 cells  %8.1f um2 macros  %9.1f um2 at %.0f%%" \
-    $level $cells $cell_area $macro_area $core($level) [expr {100 * $utilization}]]
+  set core($level) [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
+  puts [format "%-13s %7d cells  %9.1f um2 cells, %9.1f um2 placed  %8.1f um2 macros  %9.1f um2 at %.0f%%" \
+    $level $cells $cell_area [expr {$cell_area * $placement_growth}] $macro_area $core($level) [expr {100 * $utilization}]]
 }
 
 # The west region, two slices side by side, and the endpoint, two rows
@@ -70,12 +77,14 @@ while {$high - $low > 0.01} {
 # row pairs high, so that its M4 pins stay on track when it is mirrored
 # about the x axis at y = 0.
 set slice_height [expr {1.08 + [snap_up [expr {$low - 1.08}] 2.16]}]
-set slice_width [snap_up [expr {$core(phu_slice) / $slice_height}] 0.432]
+# The partitions' widths snap down, so that each outline stays within its
+# area at the utilization rather than a grid step over it
+set slice_width [snap_down [expr {$core(phu_slice) / $slice_height}] 0.432]
 # The north row snaps down to the row-pair grid, so the channel between the
 # rows stays within slice_channel.
 set slice_north_y [expr {2.16 * floor(($slice_height + $slice_channel) / 2.16 + 1e-6)}]
 set die_height [expr {$slice_north_y + $slice_height}]
-set endpoint_width [snap_up [expr {$core(phu_endpoint) / $die_height}] 0.432]
+set endpoint_width [snap_down [expr {$core(phu_endpoint) / $die_height}] 0.432]
 # The west region holds the top's cells at the top's utilization, and
 # carries the buses that run north and south between the port bands and
 # the slices' pins at its track use, on its vertical signal layers.

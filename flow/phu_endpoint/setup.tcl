@@ -1,6 +1,8 @@
 # phu_endpoint settings
 
 # Floorplan
+# Placed cells over synthesized cells (5,871 over 5,363 um2 in run r09)
+set placement_growth 1.095
 set utilization 0.66
 set macro_halo 0.0
 set row_min_width 0.0

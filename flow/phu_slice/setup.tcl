@@ -1,6 +1,8 @@
 # phu_slice settings
 
 # Floorplan
+# Placed cells over synthesized cells (15,679 over 14,685 um2 in run r09)
+set placement_growth 1.0677
 set utilization 0.62
 set bank_channel 34.0
 set bank_gap 12.0
