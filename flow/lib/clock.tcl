@@ -72,26 +72,119 @@ proc ungated_leaf {net} {
   set ungated_nets([$net getName]) $ungated
 }
 
+# Each SRAM clock pin gets two buffers of its own: one beside a buffer of
+# the register tree, fed from that buffer's input net, and one at the pin.
+# The feed is the net above the ungated register leaf buffer nearest to the
+# pin, or a net nearer the root where the wire to the pin is long, picked so
+# that the pin is clocked closest to the level's mean register arrival.
+# Joined to a register leaf instead (run r09), three 25 fF pins and their
+# wires hung on one leaf buffer and came out about 280 ps after the mean,
+# which gave the SRAM write data its hold buffers and that leaf's
+# registers their slew.
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set macro_feed_levels 6
+set leaf_drivers {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  set register_iterm [sta::sta_to_db_pin $pin]
+  if {[[[$register_iterm getInst] getMaster] isBlock]} continue
+  set net [$register_iterm getNet]
+  if {[dict exists $leaf_drivers [$net getName]] || ![ungated_leaf $net]} continue
+  foreach driver_iterm [$net getITerms] {
+    if {[$driver_iterm isOutputSignal]} {
+      dict set leaf_drivers [$net getName] [$driver_iterm getInst]
+    }
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set macro_index 0
+set macro_chains {}
 foreach iterm $macro_clock_pins {
   set x [lindex [$iterm getAvgXY] 1]
   set y [lindex [$iterm getAvgXY] 2]
-  set nearest ""
+  set leaf_driver ""
   set nearest_distance Inf
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-    set register_iterm [sta::sta_to_db_pin $pin]
-    if {[[[$register_iterm getInst] getMaster] isBlock] || ![ungated_leaf [$register_iterm getNet]]} continue
-    set location [$register_iterm getAvgXY]
-    set distance [expr {abs([lindex $location 1] - $x) + abs([lindex $location 2] - $y)}]
+  dict for {net driver} $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
-      set nearest [$register_iterm getNet]
+      set leaf_driver $driver
     }
   }
-  if {$nearest eq ""} {
-    error "clock: no ungated register clock for [[$iterm getInst] getName]"
+  if {$leaf_driver eq ""} {
+    error "clock: no ungated register leaf for [[$iterm getInst] getName]"
   }
-  $iterm connect $nearest
-  puts "[[$iterm getInst] getName] clock pin joined to [$nearest getName]"
+
+  # Feeds from the leaf's input net towards the root
+  set feeds {}
+  set driver $leaf_driver
+  while {[llength $feeds] < $macro_feed_levels} {
+    set feed [[$driver findITerm A] getNet]
+    lappend feeds $feed
+    set driver [net_driver $feed]
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} break
+  }
+
+  set first [odb::dbInst_create $block $macro_clock_buffer clock_macro_${macro_index}_feed]
+  set second [odb::dbInst_create $block $macro_clock_buffer clock_macro_${macro_index}_pin]
+  set between [odb::dbNet_create $block clknet_macro_${macro_index}_wire]
+  set leaf [odb::dbNet_create $block clknet_macro_${macro_index}]
+  $between setSigType CLOCK
+  $leaf setSigType CLOCK
+  $first setLocation {*}[$leaf_driver getLocation]
+  $second setLocation $x $y
+  $first setPlacementStatus PLACED
+  $second setPlacementStatus PLACED
+  [$first findITerm Y] connect $between
+  [$second findITerm A] connect $between
+  [$second findITerm Y] connect $leaf
+  $iterm connect $leaf
+  lappend macro_chains [list $iterm $first $feeds]
+  incr macro_index
+}
+
+# Each chain tried on each of its feeds, the arrivals measured together
+if {$macro_index} {
+  detailed_placement
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set target [mean_clock_arrival clk]
+  set best {}
+  for {set level_up 0} {$level_up < $macro_feed_levels} {incr level_up} {
+    foreach chain $macro_chains {
+      lassign $chain iterm first feeds
+      set feed [lindex $feeds [expr {min($level_up, [llength $feeds] - 1)}]]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $feed
+    }
+    estimate_parasitics -placement
+    foreach chain $macro_chains {
+      lassign $chain iterm first feeds
+      set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+      set name [[$iterm getInst] getName]
+      if {![dict exists $best $name] || abs($arrival - $target) < abs([lindex [dict get $best $name] 1] - $target)} {
+        dict set best $name [list $level_up $arrival]
+      }
+    }
+  }
+  foreach chain $macro_chains {
+    lassign $chain iterm first feeds
+    lassign [dict get $best [[$iterm getInst] getName]] level_up arrival
+    set feed [lindex $feeds [expr {min($level_up, [llength $feeds] - 1)}]]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $feed
+    puts [format "%s clock pin fed from %s, %d levels above its nearest register leaf, at %.1f ps against a mean of %.1f ps" \
+      [[$iterm getInst] getName] [$feed getName] [expr {$level_up + 1}] $arrival $target]
+  }
 }
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again
@@ -106,8 +199,18 @@ report_clock_latency -digits 1
 puts [format "figure %s tree %d cells, mean insertion %.1f ps, wns %.1f ps, hold wns %.1f ps" \
   $level $clock_cells [mean_clock_arrival clk] [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Setup, then hold with a margin; hold buffers are counted by their area
+foreach iterm $macro_clock_pins {
+  set pin [sta::db_to_sta_pin $iterm]
+  puts [format "figure %s macro clock %s %.1f ps" $level [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# Setup, slew and load, then hold with a margin; hold buffers are counted
+# by their area. The repair of slew and load also takes the nets of ports
+# under case analysis, so scan_en keeps its tree as cells move (run r09:
+# 0.82 ns at the window's clock-gate SE pins).
 repair_timing -setup
+puts "figure $level inputs given a port buffer again: [buffer_bare_inputs]"
+repair_design -case_ports -slew_margin 10
 set cells_before_hold {}
 foreach inst [$block getInsts] {
   dict set cells_before_hold [$inst getName] 1
@@ -125,6 +228,7 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
+repair_design -case_ports -slew_margin 10
 detailed_placement
 check_placement
 

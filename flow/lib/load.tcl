@@ -45,3 +45,37 @@ proc area_figures {} {
   format "%d cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
     $cells $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]
 }
+
+# Inputs that meet logic with no buffer of their own get one beside the
+# pin. Port buffering leaves out the ports under case analysis (scan_en),
+# and setup repair may fold a port buffer into the gate behind it (run r09:
+# rst_n, scan_en, sus_valid, cfg_inject_valid, rsm_credit[1]). A port wired
+# straight to a partition is left alone, as at placement.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    set masters [lmap iterm $loads {[$iterm getInst] getMaster}]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[lindex $masters 0] getName]]} {
+      continue
+    }
+    if {[lsearch -exact [lmap master $masters {$master isBlock}] 0] < 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  return $count
+}
