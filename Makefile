@@ -71,6 +71,10 @@ FLOW_COMMON := flow/lib/load.tcl
 FLOORPLAN_DEPS_eyre_phu := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 PLACE_DEPS_eyre_phu     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_slow.lib)
 
+# The endpoint and the top pad their clock trees to the slice's insertion
+CLOCK_DEPS_phu_endpoint := $(BUILD)/phu_slice/clock_insertion.tcl
+CLOCK_DEPS_eyre_phu     := $(BUILD)/phu_slice/clock_insertion.tcl
+
 .PHONY: all synth floorplan place outline clean FORCE
 all: place
 
@@ -246,7 +250,7 @@ route-$(1): $(BUILD)/$(1)/final.def
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
-    flow/lib/htree.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) FORCE
+    flow/lib/htree.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) $$(CLOCK_DEPS_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
@@ -254,7 +258,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/clock.log,flow/lib/clock.tcl)
 	@grep -h '^figure' $(BUILD)/$(1)/clock.log
 
-$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/cts.def $(BUILD)/$(1)/clock_insertion.tcl: $(BUILD)/$(1)/cts.odb
 
 $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl \
     flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE

@@ -10,12 +10,13 @@ set htree_cell BUFx12_ASAP7_75t_SL
 create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 
 # The top's registers are clocked this long after their tap, as a
-# partition's registers are after its pin: the slice's tree measured 374 ps
-# at its clock stage in run r09, and the endpoint's is padded to the same.
+# partition's registers are after its pin: the slice's clock stage writes
+# its mean insertion, and the endpoint's tree is padded to the same.
 # With 300 here the top's mean arrival lay 70 ps before the partitions',
 # and the ports that the constraints time from it missed hold by up to
 # 72 ps at the endpoint's commit pins (scratch run r09c).
-set partition_insertion 374.0
+source [file dirname $results]/phu_slice/clock_insertion.tcl
+set partition_insertion $clock_insertion
 set delay_cell BUFx4_ASAP7_75t_SL
 
 # The tree above the clock gates is held to 20 ps, since at the level's

@@ -211,6 +211,12 @@ foreach iterm $macro_clock_pins {
 repair_timing -setup
 puts "figure $level inputs given a port buffer again: [buffer_bare_inputs]"
 repair_design -case_ports -slew_margin 10
+
+# The repair leaves scan_en free. Held free through hold repair, it let the
+# scan paths of mode shift in too, and the slice took 24,142 hold buffers
+# (1,909 um2, 10.4% of its cells) for 18,721 ends (scratch run r11a), so
+# hold is repaired in mode func alone.
+set_case_analysis 0 [get_ports scan_en]
 set cells_before_hold {}
 foreach inst [$block getInsts] {
   dict set cells_before_hold [$inst getName] 1
@@ -229,6 +235,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -case_ports -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
@@ -243,6 +250,11 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/ct
 puts [format "figure %s clock tree mean insertion %.1f ps, %d hold cells %.1f um2, wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
   $level [mean_clock_arrival clk] $hold_cells $hold_area [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [area_figures]]
+
+# The mean insertion, which the endpoint and the top pad their trees to
+set channel [open $results/clock_insertion.tcl w]
+puts $channel [format "set clock_insertion %.1f" [mean_clock_arrival clk]]
+close $channel
 
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -98,6 +98,12 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 } else {
   write_spef $results/final.spef
 }
+# The port budgets count from the register nearest the mean arrival, which
+# the constraints pick when they are read: on the extracted clock it can
+# be another than on the clock stage's estimate (run r09: one about 40 ps
+# after the mean), so they are read again
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -format end > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $results/route_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/route_timing.rpt

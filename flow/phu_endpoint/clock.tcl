@@ -9,8 +9,9 @@
 # the endpoint's registers were clocked some 75 ps early: at the top, the
 # record ports missed hold by up to 21.6 ps and the commit ports setup by
 # up to 26.1 ps (scratch run r09b). The target follows the slice's
-# measured insertion and moves with it.
-set clock_insertion_target 374.0
+# measured insertion and moves with it: the slice's clock stage writes it.
+source [file dirname $results]/phu_slice/clock_insertion.tcl
+set clock_insertion_target $clock_insertion
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 
 proc level_clock_tree {} {
