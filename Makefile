@@ -375,6 +375,8 @@ flat-test-inputs:
 	@$(foreach level,$(LEVELS),$(call level_env,$(level)) OUT=$(FLAT_TEST_INPUTS)/$(level) \
 	  $(call run_layout,$(FLAT_TEST_INPUTS)/$(level).log,tests/cases/flat_timing_bad_inputs.tcl) &&) true
 
+include flow/budgets.mk
+
 # Every level from a clean checkout to GDS, its whole sign-off run, one level at a
 # time, and the checks across the levels
 SIGNOFF_JOBS := 4

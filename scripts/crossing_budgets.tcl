@@ -1,0 +1,715 @@
+# Each partition port's share of its crossing, timed flat, against the partition budgets
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set title "CROSSING BUDGETS"
+
+# A budget file that can't be read stops the check before the design is loaded
+proc refuse {text} {
+  global title
+  puts "FAIL crossing_budgets/budgets: $text"
+  puts "$title FAIL 1 items"
+  exit 1
+}
+
+# Port budgets of a partition for one mode, in ps: a list of {patterns input output} in the
+# order of the file, where input and output are {least most} or empty
+proc read_budgets {file mode} {
+  if {![file isfile $file]} {
+    refuse "no budget file $file"
+  }
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # Entries under [[timing.port]]; other tables are passed over
+  set entries {}
+  set entry ""
+  set number 0
+  foreach line $lines {
+    incr number
+    set text [string trim [regsub {\s#.*$} $line ""]]
+    if {$text eq "" || [string index $text 0] eq "#"} {
+      continue
+    }
+    if {[string index $text 0] eq "\["} {
+      if {$entry ne ""} {
+        lappend entries $entry
+      }
+      set entry [expr {$text eq "\[\[timing.port\]\]" ? [dict create line $number] : ""}]
+      continue
+    }
+    if {$entry eq ""} {
+      continue
+    }
+    if {![regexp {^([a-z_]+)\s*=\s*(.*)$} $text -> key value]} {
+      refuse "$file line $number: '$text' is no key and value"
+    }
+    switch -- $key {
+      name -
+      modes {
+        if {[regexp {^"([^"]*)"$} $value -> item]} {
+          dict set entry $key [list $item]
+        } elseif {[regexp {^\[\s*("[^"]*"\s*(,\s*"[^"]*"\s*)*)\]$} $value -> items]} {
+          dict set entry $key [regexp -all -inline {[^",\s]+} $items]
+        } else {
+          refuse "$file line $number: $key is no string or list of strings: $value"
+        }
+      }
+      input_ns -
+      output_ns {
+        if {![regexp {^\[\s*(\S+)\s*,\s*(\S+)\s*\]$} $value -> least most]
+            || ![string is double -strict $least] || ![string is double -strict $most]} {
+          refuse "$file line $number: $key is no pair of numbers: $value"
+        }
+        dict set entry $key [list [expr {$least * 1000.0}] [expr {$most * 1000.0}]]
+      }
+      driver -
+      load_ff -
+      optional -
+      against {}
+      default {
+        refuse "$file line $number: $key of a timing.port entry is not read here"
+      }
+    }
+  }
+  if {$entry ne ""} {
+    lappend entries $entry
+  }
+
+  set budgets {}
+  foreach entry $entries {
+    if {![dict exists $entry name]} {
+      refuse "$file: the timing.port entry of line [dict get $entry line] has no name"
+    }
+    if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} {
+      continue
+    }
+    set input [expr {[dict exists $entry input_ns] ? [dict get $entry input_ns] : {}}]
+    set output [expr {[dict exists $entry output_ns] ? [dict get $entry output_ns] : {}}]
+    lappend budgets [list [dict get $entry name] $input $output]
+  }
+  if {![llength $budgets]} {
+    refuse "$file has no timing.port entry for mode $mode"
+  }
+  return $budgets
+}
+
+set modules {phu_slice phu_endpoint}
+foreach module $modules {
+  set variable BUDGETS_$module
+  set file [expr {[info exists ::env($variable)] ? $::env($variable) : "signoff/$module.toml"}]
+  set budgets($module) [read_budgets $file $mode]
+  set budget_file($module) $file
+}
+
+# Clock uncertainty of the partitions' own constraints, which their output budgets are checked with
+set clock_constraints constraints/phu_clock.sdc
+set channel [open $clock_constraints]
+set text [read $channel]
+close $channel
+foreach side {setup hold} {
+  if {![regexp -line "^set_clock_uncertainty -$side (\[0-9.\]+) " $text -> uncertainty($side)]} {
+    refuse "$clock_constraints sets no $side uncertainty"
+  }
+}
+
+set check crossing_budgets
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set scene [lindex [sta::scenes] 0]
+set period [get_property [get_clocks clk] period]
+
+proc add_cap {name node value} {
+  upvar $name caps
+  dict set caps $node [expr {([dict exists $caps $node] ? [dict get $caps $node] : 0.0) + $value}]
+}
+
+# SPEF of a partition: the port nets only, as {direction node caps resistors connections} by
+# port name. Caps are in pF by node, coupling caps counted on the node of this net, resistors
+# are {node node ohm}, and connections {node direction name}, where name is instance/pin.
+proc read_port_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+
+  # Units
+  foreach {key unit} {C_UNIT {PF 1.0 FF 1e-3}  R_UNIT {OHM 1.0 KOHM 1e3}} {
+    if {![regexp -line "^\\*$key\\s+(\[0-9.\]+)\\s+(\\S+)" $text -> size name]
+        || ![dict exists $unit [string toupper $name]]} {
+      give_up "$file: no *$key that is read here"
+    }
+    set scale($key) [expr {$size * [dict get $unit [string toupper $name]]}]
+  }
+
+  # Blocks of the nets that reach a port
+  set blocks {}
+  set at 0
+  while {[set at [string first "\n*P " $text $at]] >= 0} {
+    set start [string last "\n*D_NET " $text $at]
+    set end [string first "\n*END" $text $at]
+    if {$start < 0 || $end < 0} {
+      give_up "$file: a *P line at offset $at stands in no *D_NET block"
+    }
+    dict set blocks $start $end
+    set at $end
+  }
+  if {![dict size $blocks]} {
+    give_up "$file has no port nets"
+  }
+
+  # Name map, for the instances and ports that those blocks name
+  set map {}
+  set first [string first "\n*NAME_MAP" $text]
+  if {$first >= 0} {
+    set last [string first "\n*D_NET " $text $first]
+    foreach line [split [string range $text $first+10 $last] "\n"] {
+      if {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> key name]} {
+        dict set map $key $name
+      } elseif {[regexp {^\*[A-Z]} $line]} {
+        break
+      } elseif {[string trim $line] ne ""} {
+        give_up "$file: unread line in the name map: $line"
+      }
+    }
+  }
+
+  set nets {}
+  dict for {start end} $blocks {
+    set section ""
+    set caps {}
+    set couplings {}
+    set resistors {}
+    set connections {}
+    set ports {}
+    foreach line [split [string range $text $start+1 $end] "\n"] {
+      set line [string trim $line]
+      if {$line eq ""} {
+        continue
+      }
+      if {[regexp {^\*(D_NET|CONN|CAP|RES)\M} $line -> keyword]} {
+        set section $keyword
+        continue
+      }
+      switch -- $section {
+        CONN {
+          if {![regexp {^\*([PI])\s+(\S+)\s+([IOB])\M} $line -> kind node direction]} {
+            give_up "$file: unread connection: $line"
+          }
+          set name $node
+          if {[regexp {^(\*[0-9]+)(:.*)?$} $node -> key pin] && [dict exists $map $key]} {
+            set name [dict get $map $key]$pin
+          }
+          set name [regsub -all {\\(.)} $name {\1}]
+          if {$kind eq "P"} {
+            lappend ports $name $node $direction
+          } else {
+            set colon [string last : $name]
+            lappend connections [list $node $direction "[string range $name 0 $colon-1]/[string range $name $colon+1 end]"]
+          }
+        }
+        CAP {
+          if {[regexp {^[0-9]+\s+(\S+)\s+([-+0-9.eE]+)$} $line -> node value]
+              && [string is double -strict $value]} {
+            add_cap caps $node [expr {$value * $scale(C_UNIT)}]
+          } elseif {[regexp {^[0-9]+\s+(\S+)\s+(\S+)\s+([-+0-9.eE]+)$} $line -> one two value]
+              && [string is double -strict $value]} {
+            lappend couplings [list $one $two [expr {$value * $scale(C_UNIT)}]]
+          } else {
+            give_up "$file: unread capacitance: $line"
+          }
+        }
+        RES {
+          if {![regexp {^[0-9]+\s+(\S+)\s+(\S+)\s+([-+0-9.eE]+)$} $line -> one two value]
+              || ![string is double -strict $value]} {
+            give_up "$file: unread resistance: $line"
+          }
+          lappend resistors [list $one $two [expr {$value * $scale(R_UNIT)}]]
+        }
+        default {
+          give_up "$file: unread line outside a section: $line"
+        }
+      }
+    }
+    if {![llength $ports]} {
+      give_up "$file: a port net at offset $start names no port"
+    }
+
+    # A coupling cap counts on whichever of its nodes belongs to this net
+    set own [dict keys $caps]
+    foreach resistor $resistors {
+      lappend own {*}[lrange $resistor 0 1]
+    }
+    foreach connection $connections {
+      lappend own [lindex $connection 0]
+    }
+    foreach {port port_node port_direction} $ports {
+      lappend own $port_node
+    }
+    foreach coupling $couplings {
+      lassign $coupling one two value
+      set node [expr {$one in $own ? $one : ($two in $own ? $two : "")}]
+      if {$node eq ""} {
+        give_up "$file: a coupling cap of port [lindex $ports 0] joins none of its nodes"
+      }
+      add_cap caps $node $value
+    }
+    foreach {port port_node port_direction} $ports {
+      dict set nets $port [list $port_direction $port_node $caps $resistors $connections]
+    }
+  }
+  return $nets
+}
+
+# The net as a tree from one node: parent and resistor of every node, and the nodes in the
+# order found. Resistors that close a loop or stand apart are left out and counted.
+proc net_tree {resistors root} {
+  global loops
+  set neighbours {}
+  foreach resistor $resistors {
+    lassign $resistor one two ohms
+    dict lappend neighbours $one [list $two $ohms]
+    dict lappend neighbours $two [list $one $ohms]
+  }
+  set parent [dict create $root {}]
+  set order [list $root]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    if {![dict exists $neighbours $node]} {
+      continue
+    }
+    foreach next [dict get $neighbours $node] {
+      lassign $next other ohms
+      if {[dict exists $parent $other]} {
+        continue
+      }
+      dict set parent $other [list $node $ohms]
+      lappend order $other
+    }
+  }
+  incr loops [expr {[llength $resistors] - [llength $order] + 1}]
+  list $parent $order
+}
+
+# Capacitance below every node of a tree, with the pin caps
+proc tree_loads {parent order caps} {
+  set below {}
+  foreach node $order {
+    dict set below $node [expr {[dict exists $caps $node] ? [dict get $caps $node] : 0.0}]
+  }
+  foreach node [lreverse $order] {
+    set up [lindex [dict get $parent $node] 0]
+    if {$up ne ""} {
+      dict set below $up [expr {[dict get $below $up] + [dict get $below $node]}]
+    }
+  }
+  return $below
+}
+
+# Resistors from a node up to the root of its tree, each with the capacitance below it
+proc path_up {parent below node} {
+  set path {}
+  while {[set step [dict get $parent $node]] ne {}} {
+    lassign $step up ohms
+    lappend path [list $ohms [dict get $below $node]]
+    set node $up
+  }
+  return $path
+}
+
+# Elmore figures of a port net inside its partition, in ohm, pF and ps, with the pin caps of its
+# connections. Output: {internal R C}, where the port sees internal + R * (load outside). Input:
+# the delay from the port node to each load, by instance/pin.
+proc port_elmore {net pin_caps} {
+  lassign $net direction port_node caps resistors connections
+  set driver ""
+  foreach connection $connections {
+    lassign $connection node pin_direction name
+    if {![dict exists $pin_caps $name]} {
+      return -code error "the netlist has no pin $name"
+    }
+    add_cap caps $node [dict get $pin_caps $name]
+    if {$pin_direction eq "O"} {
+      set driver $node
+    }
+  }
+  set total [tcl::mathop::+ 0.0 {*}[dict values $caps]]
+  if {$direction eq "O"} {
+    if {$driver eq ""} {
+      return -code error "no driver in the partition"
+    }
+    lassign [net_tree $resistors $driver] parent order
+    if {![dict exists $parent $port_node]} {
+      return [list 0.0 0.0 $total]
+    }
+    set below [tree_loads $parent $order $caps]
+    set internal 0.0
+    set ohms_up 0.0
+    foreach step [path_up $parent $below $port_node] {
+      lassign $step ohms load
+      set internal [expr {$internal + $ohms * $load}]
+      set ohms_up [expr {$ohms_up + $ohms}]
+    }
+    return [list $internal $ohms_up $total]
+  }
+  lassign [net_tree $resistors $port_node] parent order
+  set below [tree_loads $parent $order $caps]
+  set delays {}
+  foreach connection $connections {
+    lassign $connection node pin_direction name
+    set delay 0.0
+    if {[dict exists $parent $node]} {
+      foreach step [path_up $parent $below $node] {
+        lassign $step ohms load
+        set delay [expr {$delay + $ohms * $load}]
+      }
+    }
+    dict set delays $name $delay
+  }
+  return $delays
+}
+
+# Leaf pins and top ports on the net of a hierarchical pin
+proc net_pins {pin} {
+  set pins {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    lappend pins [$iterator next]
+  }
+  $iterator finish
+  return $pins
+}
+
+# A finite arrival or required time, or empty
+proc timed {pin property} {
+  set value [get_property $pin $property]
+  expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : ""}
+}
+
+# Elmore delay from driver to load in ps, at one edge and side
+proc elmore {driver load edge side} {
+  expr {[sta::find_elmore $driver $load $edge $side] * 1e12}
+}
+
+# Arrival at an output pin, latest or earliest. The timer's wire delay from the driver is shared
+# out at the pin in the ratio of the Elmore delays: figures are those of port_elmore.
+proc output_at_pin {driver outside figures edge extreme} {
+  global scene
+  set start [timed $driver arrival_${extreme}_$edge]
+  if {$start eq ""} {
+    return ""
+  }
+  lassign $figures internal ohms_up own
+  set load_outside [expr {max([sta::Net_capacitance [$driver net] $scene $extreme] * 1e12 - $own, 0.0)}]
+  set ratios {}
+  foreach load $outside {
+    set end [timed $load arrival_${extreme}_$edge]
+    set full [elmore $driver $load $edge $extreme]
+    if {$end ne "" && $full > 1e-3} {
+      lappend ratios [expr {($end - $start) / $full}]
+    }
+  }
+  set ratio [expr {[llength $ratios] ? [tcl::mathfunc::$extreme {*}$ratios] : 1.0}]
+  expr {$start + ($internal + $ohms_up * $load_outside) * $ratio}
+}
+
+# Latest (max) or earliest (min) arrival at an input pin that its loads accept, with the load
+# that sets it: the load's required time less the wire's share inside the partition
+proc input_at_pin {driver inside figures instance edge extreme} {
+  set start [timed $driver arrival_${extreme}_$edge]
+  if {$start eq ""} {
+    return ""
+  }
+  set found ""
+  foreach load $inside {
+    set end [timed $load arrival_${extreme}_$edge]
+    set required [timed $load required_${extreme}_$edge]
+    if {$end eq "" || $required eq ""} {
+      continue
+    }
+    set name [string range [get_full_name $load] [string length $instance/] end]
+    set full [elmore $driver $load $edge $extreme]
+    set part [expr {$full > 1e-3 ? min(1.0, [dict get $figures $name] / $full) : 0.0}]
+    set at_pin [expr {$required - ($end - $start) * $part}]
+    if {$found eq "" || ($extreme eq "max" ? $at_pin < [lindex $found 0] : $at_pin > [lindex $found 0])} {
+      set found [list $at_pin $load]
+    }
+  }
+  return $found
+}
+
+# Where the worst path at a judged pin leaves the partition, or empty when it stays inside: back
+# from an output's driver to its launch, or on from an input's load to its capture
+proc path_outside {instance side leaf edge extreme} {
+  if {$side eq "output"} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$leaf vertices] 0] $edge $extreme]
+    foreach pin [$path pins] {
+      if {[sta::is_clock $pin]} {
+        set name [get_full_name $pin]
+        return [expr {[string match $instance/* $name] ? "" : $name}]
+      }
+      if {![string match $instance/* [get_full_name $pin]]} {
+        return [get_full_name $pin]
+      }
+    }
+    return "an input port"
+  }
+  set ends [find_timing_paths -${edge}_through $leaf -path_delay $extreme -group_path_count 1]
+  if {![llength $ends]} {
+    return "no path"
+  }
+  set name [get_full_name [get_property [lindex $ends 0] endpoint]]
+  expr {[string match $instance/* $name] ? "" : $name}
+}
+
+set partitions {u_slice0 phu_slice u_slice1 phu_slice u_slice2 phu_slice u_slice3 phu_slice u_endpoint phu_endpoint}
+set loops 0
+
+# Mean clock arrival of each partition: its rising-edge registers, halfway between early and
+# late, without SRAMs and clock gates, as the partitions' own port budgets count it
+set sums {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set instance [level_of [get_full_name $pin]]
+  if {$instance eq "top"} {
+    continue
+  }
+  set cell [$pin instance]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set gate 0
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      set gate 1
+    }
+  }
+  set early [timed $pin arrival_min_rise]
+  set late [timed $pin arrival_max_rise]
+  if {$gate || $early eq "" || $late eq ""} {
+    continue
+  }
+  dict incr sums $instance,count
+  dict set sums $instance,sum [expr {([dict exists $sums $instance,sum] ? [dict get $sums $instance,sum] : 0.0) + ($early + $late) / 2.0}]
+}
+foreach {instance module} $partitions {
+  if {![dict exists $sums $instance,count]} {
+    give_up "no clocked register in $instance"
+  }
+  set mean($instance) [expr {[dict get $sums $instance,sum] / [dict get $sums $instance,count]}]
+  puts [format "figure crossing_budgets %s %s mean clock %s %.1f ps over %d registers" $mode $corner \
+    $instance $mean($instance) [dict get $sums $instance,count]]
+}
+
+# Port nets of each partition from its parasitics
+foreach module $modules {
+  set port_nets($module) [read_port_nets $parasitics($module)]
+}
+
+# Setup is judged at SS and hold at SS and FF, as for the flat timing
+set kinds [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+
+# Every pin of every partition copy. Worst figures by group, side and kind are kept as
+# {slack share limit budget pin leaf edge}; pins without a timed path are listed by port.
+set worst {}
+set counts {}
+set elmore_cache {}
+foreach {instance module} $partitions {
+  foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    set side [expr {[get_property $pin direction] eq "output" ? "output" : "input"}]
+
+    # The flat net: driver, and loads inside and outside the partition
+    set driver ""
+    set driver_inside 0
+    set inside {}
+    set outside {}
+    set clock 0
+    foreach leaf [net_pins $pin] {
+      if {[sta::is_clock $leaf]} {
+        set clock 1
+      }
+      set in_partition [string match $instance/* [get_full_name $leaf]]
+      if {[$leaf is_driver]} {
+        set driver $leaf
+        set driver_inside $in_partition
+      } elseif {[$leaf is_load]} {
+        if {$in_partition} {
+          lappend inside $leaf
+        } else {
+          lappend outside $leaf
+        }
+      }
+    }
+    if {$clock} {
+      continue
+    }
+
+    # Budget: the first entry that names the port
+    set group ""
+    foreach budget $budgets($module) {
+      lassign $budget patterns input output
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set group [join $patterns ,]
+          break
+        }
+      }
+      if {$group ne ""} {
+        break
+      }
+    }
+    if {$group eq ""} {
+      report_item 0 budgets/$module/$port "no timing.port entry of $budget_file($module) names this port in mode $mode"
+      continue
+    }
+    set key $module/$group/$side
+    dict incr counts $key,pins
+    set budget [expr {$side eq "output" ? $output : $input}]
+    if {![llength $budget]} {
+      report_item 0 budgets/$module/$port "its entry in $budget_file($module) has no ${side}_ns"
+      continue
+    }
+    lassign $budget least most
+    if {$driver eq "" || ($side eq "output" ? [llength $outside] == 0 : [llength $inside] == 0)} {
+      dict lappend counts $key,untimed $port
+      continue
+    }
+    if {($side eq "output") != $driver_inside} {
+      report_item 0 nets/$instance/$port "the $side pin is driven from [expr {$driver_inside ? "inside" : "outside"}] the partition"
+      continue
+    }
+
+    # Elmore figures of the port net inside the partition, the same in every copy
+    if {![dict exists $elmore_cache $module/$port]} {
+      if {![dict exists $port_nets($module) $port]} {
+        report_item 0 parasitics/$module/$port "$parasitics($module) has no net at this port"
+        continue
+      }
+      set pin_caps {}
+      foreach leaf [concat $driver $inside] {
+        set name [get_full_name $leaf]
+        if {[string match $instance/* $name]} {
+          dict set pin_caps [string range $name [string length $instance/] end] \
+            [expr {[[$leaf liberty_port] capacitance rise max] * 1e12}]
+        }
+      }
+      if {[catch {port_elmore [dict get $port_nets($module) $port] $pin_caps} figures]} {
+        report_item 0 parasitics/$module/$port "$parasitics($module): $figures"
+        continue
+      }
+      if {$side eq "input"} {
+        set missing {}
+        foreach name [dict keys $pin_caps] {
+          if {![dict exists $figures $name]} {
+            lappend missing $name
+          }
+        }
+        if {[llength $missing]} {
+          report_item 0 parasitics/$module/$port "$parasitics($module) leaves out the loads [join $missing {, }]"
+          continue
+        }
+      }
+      dict set elmore_cache $module/$port $figures
+    }
+    set figures [dict get $elmore_cache $module/$port]
+
+    # Share and slack at each edge; the worse edge counts
+    foreach kind $kinds {
+      set extreme [expr {$kind eq "setup" ? "max" : "min"}]
+      set found ""
+      foreach edge {rise fall} {
+        if {$side eq "output"} {
+          set at_pin [output_at_pin $driver $outside $figures $edge $extreme]
+          set leaf $driver
+        } else {
+          lassign [input_at_pin $driver $inside $figures $instance $edge $extreme] at_pin leaf
+        }
+        if {$at_pin eq ""} {
+          continue
+        }
+        set after [expr {$at_pin - $mean($instance)}]
+        switch -- $side,$kind {
+          output,setup {
+            set share $after
+            set limit [expr {$period - $uncertainty(setup) - $most}]
+            set slack [expr {$limit - $share}]
+          }
+          output,hold {
+            set share $after
+            set limit [expr {$uncertainty(hold) - $least}]
+            set slack [expr {$share - $limit}]
+          }
+          input,setup {
+            set share [expr {$period - $uncertainty(setup) - $after}]
+            set limit [expr {$period - $uncertainty(setup) - $most}]
+            set slack [expr {$limit - $share}]
+          }
+          input,hold {
+            set share $after
+            set limit $least
+            set slack [expr {$limit - $share}]
+          }
+        }
+        if {$found eq "" || $slack < [lindex $found 0]} {
+          set found [list $slack $share $limit [expr {$kind eq "setup" ? $most : $least}] $instance/$port $leaf $edge]
+        }
+      }
+      if {$found eq ""} {
+        dict lappend counts $key,untimed,$kind $port
+        continue
+      }
+      dict incr counts $key,timed,$kind
+      if {![dict exists $worst $key,$kind] || [lindex $found 0] < [lindex [dict get $worst $key,$kind] 0]} {
+        dict set worst $key,$kind $found
+      }
+    }
+  }
+}
+if {$loops} {
+  puts "figure crossing_budgets $mode $corner $loops resistors of port nets, in loops or apart, were left out"
+}
+
+# Verdict by group, on its worst pin. Where no pin of a group has a timed path in this mode
+# (the scan ports in mode func), the group is named and judged on nothing.
+set judged 0
+set keys {}
+foreach entry [dict keys $counts *,pins] {
+  lappend keys [string range $entry 0 end-5]
+}
+foreach key [lsort $keys] {
+  set pins [dict get $counts $key,pins]
+  foreach kind $kinds {
+    set timed [expr {[dict exists $counts $key,timed,$kind] ? [dict get $counts $key,timed,$kind] : 0}]
+    set untimed {}
+    foreach entry [list $key,untimed $key,untimed,$kind] {
+      if {[dict exists $counts $entry]} {
+        lappend untimed {*}[dict get $counts $entry]
+      }
+    }
+    set untimed [lsort -unique $untimed]
+    set note [expr {[llength $untimed] ? [format ", untimed: %d ports such as %s" [llength $untimed] [join [lrange $untimed 0 2] {, }]] : ""}]
+    if {!$timed} {
+      puts [format "figure crossing_budgets %s %s %s %s: no timed path through its %d pins%s" $mode $corner $key $kind $pins $note]
+      continue
+    }
+    incr judged
+    lassign [dict get $worst $key,$kind] slack share limit budget at leaf edge
+    set extreme [expr {$kind eq "setup" ? "max" : "min"}]
+    set instance [lindex [split $at /] 0]
+    set side [lindex [split $key /] end]
+    set away [path_outside $instance $side $leaf $edge $extreme]
+    if {$away ne ""} {
+      report_item 0 $key/$kind/$mode/$corner [format "the worst pin %s (slack %.1f ps) lies on a path through the partition, at %s, which no one budget judges" $at $slack $away]
+      continue
+    }
+    set relation [expr {$kind eq "hold" && $side eq "output" ? "at least" : "at most"}]
+    report_item [expr {$slack >= 0}] $key/$kind/$mode/$corner \
+      [format "share %.1f ps, %s %.1f ps (budget %.1f ps), slack %.1f ps at %s, %d of %d pins timed%s" \
+        $share $relation $limit $budget $slack $at $timed $pins $note]
+  }
+}
+if {!$judged} {
+  report_item 0 crossings/$mode/$corner "no crossing was timed"
+}
+
+finish
