@@ -91,6 +91,7 @@ step "four-state reset check fails on a bad input" tests/cases/reset_xcheck_bad.
 step "coverage of every level" make -s coverage
 step "coverage fails on a bad input" bash tests/cases/coverage_bad.sh
 step "routing check fails on a bad input" bash tests/cases/check_route_bad.sh
+step "crossing budget check fails on a bad input" bash tests/cases/crossing_budgets_bad.sh
 
 echo
 if [ -n "$failures" ]; then
