@@ -5,6 +5,7 @@
 #   make place              every level placed (partitions first)
 #   make place-phu_slice    one level; synth-, floorplan- and place- take any level
 #   make grt-phu_slice      global route of the slice with its congestion map
+#   make handoff RUN=r10    hand-off views of every routed level, read back, and their manifest
 
 include tools/tools.mk
 include tools/scan.mk
@@ -400,3 +401,5 @@ ci:
 .PHONY: script
 script:
 	@$(call level_env,$(LEVEL)) $(LAYOUT) $(SCRIPT)
+
+include flow/handoff.mk
