@@ -1520,6 +1520,105 @@ module eyre_phu_tb;
     drain(500);
   endtask
 
+  // A reset of the minimum length with every commit port full. All four ports queue commits for
+  // one slice whose resume port stalls, so its window fills and each port holds commits that it
+  // cannot pass on when rst_n falls. The commits behind them are offered through the reset, and
+  // every port must take one at the first edge that the ports accept. Each is stale (old epoch,
+  // or current epoch before the credit load), and a commit kept in a port across the reset would
+  // show up as an extra stale drop in STALE_COMMITS.
+  task automatic reset_full_commit_ports(int slice, bit current_epoch_first);
+    int     waited;
+    int     blocked;
+    int     taken;
+    longint stale_before;
+    longint open_edge;
+    int     depth [4];
+
+    // Lanes into the slice, their records held
+    drain(3000);
+    auto_commit = 1'b0;
+    random_commit_port = 1'b0;
+    resume_mode[slice] = 0;
+    for (int i = 0; i < 96; i++)
+      suspend_queue[slice].push_back(make_lane());
+    wait_records(3000);
+    for (int p = 0; p < 4; p++) begin
+      if (p != slice && held_records[p].size() > 0)
+        check_fail($sformatf("%0d records of port %0d suspends came out on record port %0d", held_records[p].size(),
+                             slice, p));
+    end
+
+    // Commits spread over the four ports until every port stops accepting
+    for (int i = 0; held_records[slice].size() > 0; i++)
+      commit_queue[i % 4].push_back(answer_record(held_records[slice].pop_front()));
+    blocked = 0;
+    waited = 0;
+    while (blocked < 8) begin
+      @(negedge clk);
+      blocked = (cmt_ready === 4'h0) ? blocked + 1 : 0;
+      waited++;
+      if (waited > 1000) begin
+        check_fail($sformatf("commit ports never all stopped behind the stalled slice %0d (cmt_ready %b)", slice,
+                             cmt_ready));
+        finish_bench();
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (commit_queue[p].size() < 2)
+        check_fail($sformatf("commit port %0d has %0d commits left to offer through the reset", p,
+                             commit_queue[p].size()));
+    end
+
+    // Reset at the minimum length, from this edge
+    stale_before = stale_results;
+    rst_n = 1'b0;
+    wait_edges(4);
+    rst_n = 1'b1;
+    if (current_epoch_first) begin
+      for (int p = 0; p < 4; p++)
+        commit_queue[p].push_front(lane_commit({2'(slice), 8'(random.next32())}, random.next32(), 8'h00, model.epoch,
+                                               1'b0));
+    end
+    resume_mode[slice] = 1;
+    wait_ports_open();
+    if (stale_results != stale_before)
+      check_fail($sformatf("%0d commits taken while the ports were full or closed", stale_results - stale_before));
+
+    // First open edge: one commit taken on every port, old epoch or before the load, so stale
+    open_edge = reset_high_edge + 3;
+    wait_edges(1);
+    for (int p = 0; p < 4; p++) begin
+      if (commit_edge[p] != open_edge)
+        check_fail($sformatf("commit port %0d took its first commit after the reset at edge %0d, not at %0d", p,
+                             commit_edge[p], open_edge));
+    end
+    if (stale_results - stale_before != 4)
+      check_fail($sformatf("%0d of the commits at the first open edge were stale, 4 expected",
+                           stale_results - stale_before));
+
+    // The rest of each port's commits, then the reload and counters
+    taken = commits_taken[0] + commits_taken[1] + commits_taken[2] + commits_taken[3];
+    wait_commits_taken(300);
+    taken = commits_taken[0] + commits_taken[1] + commits_taken[2] + commits_taken[3] - taken + 4;
+    if (stale_results - stale_before != taken)
+      check_fail($sformatf("%0d commits after the reset, %0d of them stale", taken, stale_results - stale_before));
+    $display("slice %0d stalled: commit ports full at the reset, %0d commits taken as stale after it", slice, taken);
+    for (int p = 0; p < 4; p++)
+      depth[p] = 25;
+    load_credits_together(depth, slice, 1'b0);
+    for (int p = 0; p < 4; p++)
+      shader_percent[p] = 100;
+    wait_edges(CONFIG_DELAY + 2);
+    read_counters();
+
+    // Traffic on every commit port again
+    auto_commit = 1'b1;
+    random_commit_port = 1'b1;
+    set_random_traffic(80, 80, 60, 90);
+    wait_edges(150);
+    drain(3000);
+  endtask
+
   // Resets at the minimum length in traffic, stale commits and credit reloads
   task automatic test_reset();
     logic [383:0] old_records [$];
@@ -1649,6 +1748,10 @@ module eyre_phu_tb;
       wait_edges(40);
       read_counters();
     end
+
+    // Full commit ports at the reset, each slice in turn at the head of every port
+    for (int slice = 0; slice < 4; slice++)
+      reset_full_commit_ports(slice, slice % 2 == 1);
     drain(3000);
   endtask
 
