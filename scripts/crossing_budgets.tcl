@@ -467,6 +467,7 @@ set loops 0
 
 # Mean clock arrival of each partition: its rising-edge registers, halfway between early and
 # late, without SRAMs and clock gates, as the partitions' own port budgets count it
+set macros [lmap lib $::env(MACRO_LIB_FILES) {file rootname [file tail $lib]}]
 set sums {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set instance [level_of [get_full_name $pin]]
@@ -474,7 +475,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     continue
   }
   set cell [$pin instance]
-  if {[get_property $cell is_macro]} {
+  if {[get_property $cell ref_name] in $macros} {
     continue
   }
   set gate 0
