@@ -5,7 +5,8 @@ The plan of eyre-phu, now the specification, was reviewed against the requiremen
 work began. The review worked concrete cases through the plan, recomputed its budgets and reported
 only faults that it could show with a failing case. The plan was fixed for each of them, and no
 requirement was eased. A second review of the fixed plan found DR-13 to DR-17, which were fixed the
-same way.
+same way. The changes to the clock arrangement and the outline made after the RTL freeze were read
+the same way, against their scripts and the outputs of runs r10 and r11 (DR-24 to DR-28).
 
 The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
 the fix. Results of those runs are kept with the run records.
@@ -155,8 +156,10 @@ Changes made during implementation
 ----------------------------------
 
 The layout runs changed the floorplan, the RTL and the budgets in the places below. Each change is recorded with the run that
-showed the failing case. These changes have not yet had a review of their own by someone outside
-the work, which the specification asks for when the architecture changes.
+showed the failing case. DR-18 to DR-23 have not yet had a review of their own by someone outside
+the work, which the specification asks for when the architecture changes. DR-24 to DR-28 come from
+the reading of the later clock and outline changes, and for them the fourth column gives the fix
+that is still needed, or the reason for none.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,77 @@ the work, which the specification asks for when the architecture changes.
      - The partitions accept the reset from 30 ps after their mean edge, since it comes through
        the top's reset register and buffer tree (partition budgets, Hold).
      - run r07, endpoint clock tree; the top's timing against the partitions' views
+   * - DR-24
+     - Each SRAM's feed level is picked from trials in which all nine chains sit on the same level,
+       but the chains load each other's feeds. On the new outline the four chains of banks 1 and 2
+       hang on ``clknet_11_9_0_clk``, bank 0's low macro on the net above it and bank 0's high macro
+       on the net above that. The feeds were picked at 412.5 to 432.3 ps against a register mean of
+       422.4 ps, and with every chain joined the pins came out at 398.2 to 450.3 ps. Bank 0's high
+       macro, picked at 414.7 ps, is clocked at 398.2 ps. Its write data from
+       ``u_slot_store.armed_bits[21]``, whose clock arrives at 444.9 ps, then misses setup by
+       47.9 ps after repair, while hold at its inputs has 205.4 ps to spare.
+     - medium
+     - Pick each chain's feed with the other chains on their chosen feeds, repeat until no pick
+       changes, and time the result before it is kept. Every SRAM input holds with 50 to 205 ps to
+       spare at SS, so the pick can go by the SRAM's own worst setup slack on its write and read
+       paths, with hold as the bound, rather than by the distance to the mean. The feed walk (buffer
+       nets only, none behind a clock gate) and the pin buffers after legalization (2.2 to 3.8 um
+       from their pins) were checked and need no change.
+     - run r11, the slice's clock stage (feed lines against its macro clock figures) and its
+       timing report, read again with the timer on the saved database
+   * - DR-25
+     - The endpoint and the top pad to the slice's insertion as the clock stage estimates it, but
+       the levels grow by different amounts from that estimate to extraction. In run r10 the three
+       trees stood at 369 to 377 ps on the estimate, as the padding would set them. Flat at SS on
+       extracted parasitics the slices' trees were 417 ps deep, the endpoint's 403 ps and the top's
+       406.5 ps. With the slices' taps also 16 to 20 ps later, the slices' mean arrival lay 30 ps
+       after the others' (625.4 to 627.1 ps against 595.5 and 596.2 ps), and slice 0's record bits
+       miss setup into the endpoint by 19.2 ps.
+     - medium
+     - Pad to insertions on extracted parasitics. The slice's route stage writes its mean insertion
+       after extraction, and the endpoint and the top aim at it less their own growth from estimate
+       to extraction in the last routed run (26 and 38 ps in r10, against the slice's 43 ps). The
+       late slice taps belong to the H-tree and stay open under clock targets in the pending list.
+     - flat clock-targets run (level means at SS and FF) and flat timing of the record and commit
+       links, run r10. Not yet run with the written figure
+   * - DR-26
+     - The padding passes on whatever the slice's tree gives, with no limit. On the new outline the
+       slice's tree came out at 401.3 to 449.3 ps in 16 levels, before any SRAM chain was joined,
+       against 362.2 to 413.6 ps in 14 levels in run r10, and the slice now writes 425.5 ps. The
+       endpoint took six delay buffers instead of four (420.9 ps), and the top's register tree will
+       be padded from 369 to 425.5 ps. If the taps and the growth to extraction stay as in r10
+       (latest top and endpoint registers at 615.7 and 616.1 ps, slices' mean 626 ps, SS), the
+       top's and the endpoint's latest registers come near 670 and 660 ps and the slices' mean near
+       677 ps, all past the 650 ps insertion target. The specification, section Clock, gives a
+       level tree 300 ps and a reserve of 50 ps.
+     - high
+     - Open. The slice's tree must come back within 350 ps (not tried). The slice's clock stage
+       should stop, or the pending list should carry the excess, when the figure that it writes is
+       over that budget, so that the other levels are not padded past it.
+     - flat clock-targets run, insertion at SS. Run r11, the slice's and the endpoint's clock stages
+   * - DR-27
+     - The outline change was read against the area goals and the floorplan. The slice at 154.224 x
+       301.320 um (46,471 um2 against 46,500), the endpoint at 14.256 x 614.520 um (8,761 against
+       8,900) and the die at 386.208 x 614.520 um (237,333 against 238,000) are within their goals.
+       The channels are 2.16, 11.66, 11.88 and 10.37 um, and the die is 1.59 times taller than wide.
+       Placed on the new outline (run r11) the slice is at 62.1% and the endpoint at 67.1%, within
+       3 points of 62% and 66%. No failing case was found. The slice keeps 29 um2 of its goal, so
+       about 0.4% more synthesized cell area would step its width over it, which only a change to
+       the frozen netlist could bring.
+     - none
+     - no fix
+     - sign-off's die area goal at each level. Floorplan check (utilization)
+   * - DR-28
+     - Setting ``scan_en`` to 0 again before hold repair changes nothing. At commit 6cc486f (run
+       r11) the slice's clock stage still finds 18,721 hold ends and adds 24,142 hold cells
+       (1,909.3 um2, 10.4% of the slice's 18,336 um2 of cells, against 7%), the figures that the
+       clock script gives for the repair with ``scan_en`` free. Its timing report is identical byte
+       for byte to the one of the stage before it on the same placement. The last hold cells of
+       their chains drive 21,594 scan inputs, 468 data inputs and 579 other pins. The hold step
+       inside setup repair, which runs before the port buffers and the slew repair of the case
+       ports, found 1,370 hold ends.
+     - high
+     - Open. Repair hold before the port buffers and the slew repair of the case ports, or find why
+       hold repair after them still sees 18,721 ends (not analysed). The endpoint's hold cells also
+       rose, to 5,900 cells and 502.5 um2 (7.7% of its cells), from 3,603 and 311.3 um2 in run r10.
+     - run r11, the slice's and the endpoint's clock stages (hold cell figures). Hold buffer check
