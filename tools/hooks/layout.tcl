@@ -30,3 +30,8 @@ proc estimate_by_extraction_rules {rules} {
   set_extraction_rules_file $rules
   set_estimate_model forecast
 }
+
+# Clock tree as above, which may also copy clock gates next to their registers
+proc build_clock_tree_copying_gates {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew -clone_clock_gates
+}
