@@ -205,9 +205,11 @@ define scan_rules
 .PHONY: scan-$(1)
 scan-$(1): $(BUILD)/$(1)/scan_shift.txt
 
-$(BUILD)/$(1)/scan_chains.rpt: $(BUILD)/$(1)/placed.odb
+# Placement writes the chain report, and the clock stage writes it again
+# once it has ordered the chains for the last time
+$(BUILD)/$(1)/scan_chains.rpt: $(BUILD)/$(1)/cts.odb
 
-$(BUILD)/$(1)/scan_netlist.v: $(BUILD)/$(1)/placed.odb scripts/scan_netlist.tcl
+$(BUILD)/$(1)/scan_netlist.v: $(BUILD)/$(1)/cts.odb scripts/scan_netlist.tcl
 	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/scan_netlist.log,scripts/scan_netlist.tcl)
 
 $(BUILD)/$(1)/scan_shift.txt: $(BUILD)/$(1)/scan_netlist.v $(BUILD)/$(1)/scan_chains.rpt $$(SCAN_PARTITIONS_$(1)) \
@@ -251,7 +253,8 @@ route-$(1): $(BUILD)/$(1)/final.def
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
-    flow/lib/htree.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) $$(CLOCK_DEPS_$(1)) FORCE
+    flow/lib/htree.tcl flow/lib/scan_reorder.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) \
+    $$(CLOCK_DEPS_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5

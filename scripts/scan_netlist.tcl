@@ -1,7 +1,8 @@
-# Netlist of a placed level for the scan shift test, without taps and other
-# cells that have no function
+# Netlist of a level after its clock stage, which orders the chains for the
+# last time, for the scan shift test, without taps and other cells that
+# have no function
 set results $::env(RESULTS_DIR)
-read_db $results/placed.odb
+read_db $results/cts.odb
 
 set physical {}
 foreach library [[ord::get_db] getLibs] {

@@ -38,13 +38,19 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Tree from the level's clock pin
+# Tree from the level's clock pin. The builder may copy a clock gate into
+# the regions of its registers. With one gate for each window entry placed
+# high in the tree, every two entries' registers shared nothing of their
+# clock below the gates' feed, so the 5% OCV fell on some 300 ps: 8,740
+# scan inputs missed hold, and the tree was 401 to 449 ps deep. With 217
+# copies it was 338 to 377 ps and 2,912 scan inputs missed (scratch run
+# r11a on the same placement).
 set cells_before [get_cells *]
 source $::env(LAYOUT_HOOKS)
 if {[llength [info procs level_clock_tree]]} {
   level_clock_tree
 } else {
-  build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+  build_clock_tree_copying_gates $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 }
 repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -152,7 +158,38 @@ foreach iterm $macro_clock_pins {
   incr macro_index
 }
 
-# Each chain tried on each of its feeds, the arrivals measured together
+# The feeds are picked in two steps. All chains move up the tree together
+# first, and each takes the level that clocks it nearest the mean. Chains
+# share the nets above them, so each is then tried on its feeds again with
+# the others fixed. Of the feeds within macro_window of the mean it takes
+# the one with the most setup slack on its worse side, its write inputs or
+# its read data: every SRAM input has 50 to 200 ps of hold slack at SS, and
+# clocked at the mean, bank 0's write data missed by 47.9 ps (DR-24).
+set macro_window 40.0
+proc feed_chain {chain level_up} {
+  lassign $chain iterm first feeds
+  set feed [lindex $feeds [expr {min($level_up, [llength $feeds] - 1)}]]
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $feed
+  return $feed
+}
+
+proc macro_slacks {iterm} {
+  set inst [sta::db_to_sta_inst [$iterm getInst]]
+  set inputs Inf
+  set outputs Inf
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      set inputs [expr {min($inputs, $slack)}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set outputs [expr {min($outputs, $slack)}]
+    }
+  }
+  list $inputs $outputs
+}
+
 if {$macro_index} {
   detailed_placement
   set ::clock_tree_built 1
@@ -161,14 +198,11 @@ if {$macro_index} {
   set best {}
   for {set level_up 0} {$level_up < $macro_feed_levels} {incr level_up} {
     foreach chain $macro_chains {
-      lassign $chain iterm first feeds
-      set feed [lindex $feeds [expr {min($level_up, [llength $feeds] - 1)}]]
-      [$first findITerm A] disconnect
-      [$first findITerm A] connect $feed
+      feed_chain $chain $level_up
     }
     estimate_parasitics -placement
     foreach chain $macro_chains {
-      lassign $chain iterm first feeds
+      set iterm [lindex $chain 0]
       set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
       set name [[$iterm getInst] getName]
       if {![dict exists $best $name] || abs($arrival - $target) < abs([lindex [dict get $best $name] 1] - $target)} {
@@ -177,15 +211,42 @@ if {$macro_index} {
     }
   }
   foreach chain $macro_chains {
-    lassign $chain iterm first feeds
-    lassign [dict get $best [[$iterm getInst] getName]] level_up arrival
-    set feed [lindex $feeds [expr {min($level_up, [llength $feeds] - 1)}]]
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect $feed
-    puts [format "%s clock pin fed from %s, %d levels above its nearest register leaf, at %.1f ps against a mean of %.1f ps" \
-      [[$iterm getInst] getName] [$feed getName] [expr {$level_up + 1}] $arrival $target]
+    feed_chain $chain [lindex [dict get $best [[[lindex $chain 0] getInst] getName]] 0]
   }
+
+  foreach chain $macro_chains {
+    lassign $chain iterm first feeds
+    set name [[$iterm getInst] getName]
+    set picked ""
+    set picked_slack -Inf
+    set nearest ""
+    set nearest_gap Inf
+    for {set level_up 0} {$level_up < [llength $feeds]} {incr level_up} {
+      feed_chain $chain $level_up
+      estimate_parasitics -placement
+      set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+      set slack [tcl::mathfunc::min {*}[macro_slacks $iterm]]
+      if {abs($arrival - $target) < $nearest_gap} {
+        set nearest_gap [expr {abs($arrival - $target)}]
+        set nearest [list $level_up $arrival $slack]
+      }
+      if {abs($arrival - $target) <= $macro_window && $slack > $picked_slack} {
+        set picked_slack $slack
+        set picked [list $level_up $arrival $slack]
+      }
+    }
+    if {$picked eq ""} {
+      set picked $nearest
+    }
+    lassign $picked level_up arrival slack
+    set feed [feed_chain $chain $level_up]
+    puts [format "%s clock pin fed from %s, %d levels above its nearest register leaf, at %.1f ps against a mean of %.1f ps, setup slack %.1f ps" \
+      $name [$feed getName] [expr {$level_up + 1}] $arrival $target $slack]
+  }
+  estimate_parasitics -placement
 }
+
+source $flow/lib/scan_reorder.tcl
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1

@@ -16,7 +16,7 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 
 proc level_clock_tree {} {
   global clock_max_skew clock_buffers clock_root_buffer clock_insertion_target clock_delay_cell level
-  build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+  build_clock_tree_copying_gates $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
   set block [ord::get_db_block]
   set pin [$block findBTerm clk]
   set box [[lindex [$pin getBPins] 0] getBBox]

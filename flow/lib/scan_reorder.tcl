@@ -1,0 +1,214 @@
+# Scan chains ordered again once the clock tree stands. Each chain keeps
+# its flops, its ports and its length. Each stretch of a chain is taken
+# again from its first flop, always on to the nearest flop left in the
+# stretch, where a flop on another leaf clock net counts as farther away.
+#
+# Placement stitches by location alone, before any tree exists. Neighbours
+# then often hang on leaves whose paths part near the root, and the 5% OCV
+# on the unshared clock made 8,740 of the slice's scan inputs miss hold in
+# mode func (scratch run r11a), where the library times SI whatever the
+# enable. A hop inside a leaf has no unshared clock at all. Grouped by leaf
+# over a whole chain, a leaf's stragglers pulled long hops onto functional
+# QN nets (33 fF and 422 ps of slew on a window grant), so the order only
+# changes within a stretch.
+set block [ord::get_db_block]
+set reorder_stretch 96
+set leaf_penalty 10.0
+
+proc scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# The flop or chain gate that drives a scan input, through any buffers that
+# repair put on the way
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[scan_flop $inst] || [string match scan_in_gate_* [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc flop_place {inst} {
+  set box [$inst getBBox]
+  set clock [$inst findITerm CLK]
+  list $inst [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    [expr {$clock eq "NULL" ? "" : [[$clock getNet] getName]}]
+}
+
+proc scan_wire {places} {
+  set length 0.0
+  set previous ""
+  foreach place $places {
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $place 1] - [lindex $previous 1]) + abs([lindex $place 2] - [lindex $previous 2])}]
+    }
+    set previous $place
+  }
+  return $length
+}
+
+proc leaf_runs {places} {
+  set runs 0
+  set previous ""
+  foreach place $places {
+    if {[lindex $place 3] ne $previous} {
+      incr runs
+    }
+    set previous [lindex $place 3]
+  }
+  return $runs
+}
+
+# Each chain link's successor
+set next {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![scan_flop $inst]} continue
+  incr flop_count
+  set source [scan_source [$inst findITerm SI]]
+  if {$source eq ""} {
+    error "scan reorder: no scan source found for [$inst getName]"
+  }
+  if {[dict exists $next [$source getName]]} {
+    error "scan reorder: [$source getName] drives two scan inputs"
+  }
+  dict set next [$source getName] $inst
+}
+
+set report_lines {}
+set wire_before 0.0
+set wire_after 0.0
+set runs_before 0
+set runs_after 0
+set moved_hops 0
+set total_hops 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set gate [$block findInst scan_in_gate_$index]
+  if {$gate eq "NULL"} continue
+  set chain {}
+  set link $gate
+  while {[dict exists $next [$link getName]]} {
+    set link [dict get $next [$link getName]]
+    lappend chain [flop_place $link]
+  }
+  if {![llength $chain]} continue
+
+  set order {}
+  for {set first 0} {$first < [llength $chain]} {incr first $reorder_stretch} {
+    set left [lrange $chain $first [expr {$first + $reorder_stretch - 1}]]
+    set current [lindex $left 0]
+    set left [lrange $left 1 end]
+    lappend order $current
+    while {[llength $left]} {
+      set best 0
+      set best_cost Inf
+      set k 0
+      foreach place $left {
+        set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
+        if {[lindex $place 3] ne [lindex $current 3]} {
+          set cost [expr {$cost + $leaf_penalty}]
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $k
+        }
+        incr k
+      }
+      set current [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $current
+    }
+  }
+  set wire_before [expr {$wire_before + [scan_wire $chain]}]
+  set wire_after [expr {$wire_after + [scan_wire $order]}]
+  incr runs_before [leaf_runs $chain]
+  incr runs_after [leaf_runs $order]
+
+  # Each SI to the QN of the flop before it, or to the chain's gated input
+  set feed [[$gate findITerm Y] getNet]
+  foreach place $order {
+    set flop [lindex $place 0]
+    incr total_hops
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne $feed} {
+      incr moved_hops
+      $si disconnect
+      $si connect $feed
+    }
+    set qn [$flop findITerm QN]
+    set feed [$qn getNet]
+    if {$feed eq "NULL"} {
+      set feed [odb::dbNet_create $block scan_qn_[$flop getId]]
+      $qn connect $feed
+    }
+  }
+  set output_gate [$block findInst scan_out_gate_$index]
+  if {$output_gate eq "NULL"} {
+    error "scan reorder: chain $index has no output gate"
+  }
+  [$output_gate findITerm B] disconnect
+  [$output_gate findITerm B] connect $feed
+
+  # The chain's line in the report, its wire from gate to gate
+  set ends [list [flop_place $gate] {*}$order [flop_place $output_gate]]
+  set longest 0.0
+  for {set k 1} {$k < [llength $ends]} {incr k} {
+    set longest [expr {max($longest, [scan_wire [lrange $ends [expr {$k - 1}] $k]])}]
+  }
+  lappend report_lines [format "%-6d %-13s %-14s %6d %9.1f %8.1f  %s %s" $index scan_in\[$index\] scan_out\[$index\] \
+    [llength $order] [scan_wire $ends] $longest [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+}
+if {$total_hops != $flop_count} {
+  error "scan reorder: the chains hold $total_hops of $flop_count scan flops"
+}
+
+# The chain report in placement's form, for the scan shift test
+set channel [open $results/scan_chains.rpt w]
+puts $channel [format "%-6s %-13s %-14s %6s %9s %8s  %s" chain input output flops wire_um hop_um "first and last flop"]
+foreach line [lsort -dictionary $report_lines] {
+  puts $channel $line
+}
+close $channel
+
+# Buffers that fed scan inputs alone are left without loads
+set removed 0
+set dangling 1
+while {$dangling} {
+  set dangling 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set dangling 1
+  }
+}
+
+puts [format "figure %s scan reordered by leaf clock in stretches of %d, %.0f um a leaf change: %d flops, %d leaf runs before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
+  $level $reorder_stretch $leaf_penalty $flop_count $runs_before $runs_after $wire_before $wire_after $moved_hops $removed]
