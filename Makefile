@@ -381,7 +381,7 @@ flat-test-inputs:
 
 include flow/budgets.mk
 
-# Every level from a clean checkout to GDS, its whole sign-off run, one level at a
+# Every level from a clean checkout to GDS, its whole sign-off run recorded in runs/signoff.csv, one level at a
 # time, and the checks across the levels
 SIGNOFF_JOBS := 4
 .PHONY: signoff
@@ -389,9 +389,9 @@ signoff:
 	@$(MAKE) --no-print-directory $(foreach level,$(LEVELS),gds-$(level) netlist-$(level))
 	@status=0; \
 	  for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) --record || status=1; \
 	  done; \
-	  $(MAKE) --no-print-directory flat-timing clock-targets || status=1; \
+	  $(MAKE) --no-print-directory flat-timing clock-targets crossing-budgets || status=1; \
 	  exit $$status
 
 # Landing checks, as CI runs them
