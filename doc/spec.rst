@@ -310,6 +310,19 @@ skew at flops, across every level    120 ps
 boundary registers, adjacent levels  within 30 ps, at SS and at FF
 ==================================== ==========
 
+Inside a slice the tree builder clocks the registers from the slice's pin, and the nine SRAM clock
+pins are taken off before it runs. Each is then driven by two buffers of its own, one beside the
+register leaf buffer nearest to the pin and one at the pin, fed from the net one to six levels
+above that leaf, whichever clocks the pin nearest the slice's mean register arrival. The SRAMs lie
+up to 130 um from the nearest register leaf, so a far one is fed from a higher level. Joined to a
+register leaf instead, as until run r10, three 25 fF pins and their wires hung on one leaf buffer,
+and the SRAMs were clocked about 280 ps after the slice's mean. That set the flat insertion
+(814 ps at SS) and skew (234 ps), and gave the SRAM write data its hold buffers.
+
+The endpoint and the top's own registers are padded at their roots to the slice's mean insertion,
+which the slice's clock stage measures and writes for them, so the three levels' registers are
+clocked at the same time after their taps.
+
 Hold budget
 ~~~~~~~~~~~
 
@@ -503,14 +516,20 @@ The RTL is frozen at commit 8692f86, whose last change gives the endpoint's reco
 clock-gate enables from registers alone (design review, DR-22). From here on an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
-The outline of each level follows from the frozen RTL's synthesized area, with every register
-counted at its scan-flop size. A slice holds 14,685 um2 of cells and 13,151 um2 of SRAM, which at
-62% utilization needs 44,898 um2. The die is solved to be 1.62 times taller than wide (section
-Floorplan) with the west region at its cells' width, and a slice takes half its height less the
-centre channel, 297 um, and so 151.2 um of width. The endpoint holds 5,363 um2 of cells, which at
-66% needs 8,125 um2, or 13.4 um on the die's full height. The top's own 9,284 um2 of cells at 50%
-need 18,568 um2, or 30.6 um of the die's height. Widths are rounded up to 0.432 um, a whole number
-of placement sites and of M5 tracks.
+The outline of each level follows from the frozen RTL's placed area. Synthesis gives a slice
+14,685 um2 of cells with every register counted at its scan-flop size, and placement adds port
+buffers and repair to that. In run r09 a slice placed 15,679 um2 of cells (1.068 times the
+synthesized area) and the endpoint 5,871 um2 (1.095 times), so the flow scales the synthesized area
+by these factors before it applies the utilization. A slice then holds 15,680 um2 of cells and
+13,151 um2 of SRAM, which at 62% needs 46,501 um2. The endpoint holds 5,872 um2 of cells, which at
+66% needs 8,897 um2. The top's own 9,284 um2 of cells at 50% need 18,568 um2. The die is solved to
+be 1.62 times taller than wide (section Floorplan) with the west region at its width below, and a
+slice takes half its height less the centre channel, 301.32 um, an odd number of row pairs. The
+partitions' widths are rounded down to 0.432 um, a whole number of placement sites and of M5
+tracks, so that each outline stays within the area above rather than one step over it: a slice is
+154.224 um wide (46,471 um2, 62.04% with the placed cells) and the endpoint 14.256 um (8,761 um2,
+67.0%). Until run r10 the outlines came from the synthesized area alone, and the slices and the
+endpoint placed at 64.2% and 70.1%.
 
 The west region is wider than its cells need, since it also carries the buses that run north and
 south between the port bands and the slices' pins. In run r07 its cells took 30.672 um, about
@@ -522,13 +541,14 @@ port's suspend data and one port's resume data cross any height: 2 x 466 wires, 
 for control, clock, reset and scan, 1,000 in all. At 40% of the 64.2 vertical tracks a micron on
 M3, M5 and M7 these need 38.9 um, so the west region is 39.312 um wide (commit of run r08). This
 changes no RTL and neither partition's outline; the die is 8.6 um wider, 1.60 times taller than
-wide.
+wide. With the outlines from the placed area (run r11) the die is 386.208 by 614.520 um, 1.59 times
+taller than wide.
 
 ============= ==================== ============
 level         outline (um)         area (um2)
 ============= ==================== ============
-die           379.728 x 605.880    230,070
-phu_slice     151.200 x 297.000     44,906
-phu_endpoint  13.824 x 605.880       8,376
-west region   39.312 x 605.880      23,818
+die           386.208 x 614.520    237,333
+phu_slice     154.224 x 301.320     46,471
+phu_endpoint  14.256 x 614.520       8,761
+west region   39.312 x 614.520      24,158
 ============= ==================== ============
