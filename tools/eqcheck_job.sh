@@ -85,8 +85,9 @@ write_job() {
 # reference does, so they are matched by their behaviour.
 write_job rtl reference.v synthesized.v "mode: replace" "golden_x: free" "coarse_cells: true"
 
-# The synthesized netlist against the layout's, register by register and by name
-write_job layout synthesized.v layout.v
+# The synthesized netlist against the layout's, register by register and by name. The clock
+# tree builder copies clock gates next to their registers, and each copy stands for its gate.
+write_job layout synthesized.v layout.v "cloned_gates: allow"
 
 failed=0
 for name in rtl layout; do
