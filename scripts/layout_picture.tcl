@@ -1,11 +1,9 @@
-# Pictures for the README and the run records, from the placed and routed layouts.
+# Pictures of the slice for the run records, from its placed and routed layouts.
 # Run from the project root after the flow, once for each picture:
-#   PICTURE=top QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 #   PICTURE=slice QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 #   PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
-# The first writes doc/layout.png (the routed top, partitions as blocks), the second
-# runs/pictures/phu_slice_placed.png and phu_slice_congestion.png, the third
-# runs/pictures/phu_slice_routed.png. All are committed.
+# The first writes runs/pictures/phu_slice_placed.png and phu_slice_congestion.png,
+# the second runs/pictures/phu_slice_routed.png. All are committed.
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc read_kit {platform} {
@@ -24,22 +22,12 @@ proc die_area {} {
 
 set failed [catch {
   read_kit $platform
-  read_lef build/phu_slice/phu_slice.lef
-  read_lef build/phu_endpoint/phu_endpoint.lef
 
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   file mkdir runs/pictures
 
-  if {$::env(PICTURE) eq "top"} {
-    read_def build/eyre_phu/final.def
-    gui::set_display_controls "Nets/*" visible true
-    foreach layer {M8 M9 V7 V8} {
-      gui::set_display_controls "Layers/$layer" visible false
-    }
-    gui::fit
-    save_image -area [die_area] -width 300 doc/layout.png
-  } elseif {$::env(PICTURE) eq "routed"} {
+  if {$::env(PICTURE) eq "routed"} {
     read_def build/phu_slice/final.def
     gui::set_display_controls "Nets/*" visible true
     gui::fit
