@@ -139,18 +139,25 @@ foreach bterm [$block getBTerms] {
       lappend order $current
     }
   }
+  if {[lindex $order 0 0] ne [lindex $chain 0 0]} {
+    error "scan reorder: chain $index would start at another flop"
+  }
   set wire_before [expr {$wire_before + [scan_wire $chain]}]
   set wire_after [expr {$wire_after + [scan_wire $order]}]
   incr runs_before [leaf_runs $chain]
   incr runs_after [leaf_runs $order]
 
-  # Each SI to the QN of the flop before it, or to the chain's gated input
-  set feed [[$gate findITerm Y] getNet]
+  # Each SI to the QN of the flop before it. The first flop keeps its
+  # place and whatever buffers placement's repair put on the wire from the
+  # chain's gated input, which repair cannot see again later: held at 0 in
+  # mode func, that net is a constant (run r11, 460 um unbuffered and
+  # 0.96 ns of slew at the endpoint when the first SI was joined anew).
+  set feed ""
   foreach place $order {
     set flop [lindex $place 0]
     incr total_hops
     set si [$flop findITerm SI]
-    if {[$si getNet] ne $feed} {
+    if {$feed ne "" && [$si getNet] ne $feed} {
       incr moved_hops
       $si disconnect
       $si connect $feed
