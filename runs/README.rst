@@ -9,7 +9,8 @@ The top's routed row has no slack, since the extractor refused its shorts, and i
 violations are 447,748. The r08 rows are a scratch run of the top on r07's partition views (run r08d
 in its record); its 126k router violations are 126,223. The r09 rows are the workspace build of
 commit 7639fea, every level on extracted parasitics; routed cell areas there come from the own
-hold-buffer check (cells without taps and fill).
+hold-buffer check (cells without taps and fill). The r11 rows are the workspace build of commit
+832f8b5, every level rebuilt from its new outline.
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
@@ -48,6 +49,15 @@ r09-top-routes      global route eyre_phu     -49.0      -2,041      1,733      
 r09-top-routes      routed       eyre_phu     -7.9       -12         1,733       0     11,968
 r10-top-grid        clock tree   eyre_phu     +20.8      0                             11,878
 r10-top-grid        routed       eyre_phu     -13.9      -28         1,554       0     11,821
+r11-clock-scan      placement    phu_slice    -3.8       -6                            15,707
+r11-clock-scan      clock tree   phu_slice    -52.6      -11,277                       17,403
+r11-clock-scan      routed       phu_slice    -157.1     -25,561     863         0     17,231
+r11-clock-scan      placement    phu_endpoint -8.7       -9                            5,877
+r11-clock-scan      clock tree   phu_endpoint -46.7      -30,472                       6,243
+r11-clock-scan      routed       phu_endpoint -55.7      -191,057    466         0     6,223
+r11-clock-scan      placement    eyre_phu     +11.7      0                             11,575
+r11-clock-scan      clock tree   eyre_phu     +11.8      0                             11,564
+r11-clock-scan      routed       eyre_phu     -43.8      -1,223      1,571       0     11,534
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
