@@ -203,7 +203,11 @@ What failed or went unchecked
 -----------------------------
 
 The slice's sign-off failed its routing check for memory, not on the layout, and the routing check
-was run again alone (``signoff run signoff/phu_slice.toml --only routing``). The SE nets of the
+was run again alone (``signoff run signoff/phu_slice.toml --only routing``), where it passed::
+
+    PASS  routing      6 of 6 items passed, 459 s
+
+That partial run is no sign-off; the slice's recorded run stands as FAIL. The SE nets of the
 gate copies, the long crossings' drivers, the taps' padding on extracted arrivals, the hold budgets
 at FF and the top's IR drop were not changed in this run; each stays in ``signoff/pending`` with
 its figure. The first two r11 builds (before the gate copies, and before the first flop of each
