@@ -391,7 +391,7 @@ signoff:
 	  for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) --record || status=1; \
 	  done; \
-	  $(MAKE) --no-print-directory flat-timing clock-targets crossing-budgets || status=1; \
+	  $(MAKE) --no-print-directory -k flat-timing clock-targets crossing-budgets || status=1; \
 	  exit $$status
 
 # Landing checks, as CI runs them
