@@ -9,9 +9,9 @@ the latest time after the clock edge at which an input may reach the partition's
 budget is the part of the cycle that the outside needs after the pin.
 
 The budgets were set from a placement of every level with ideal clocks, in which each crossing
-was measured from both sides. Run r10 measured them again on the routed and extracted levels,
-timed flat with the clock trees as built (section Measured in run r10). The release run will
-replace those figures.
+was measured from both sides. Run r11 (commit 832f8b5) measured them again on the routed and
+extracted levels, timed flat with the clock trees as built (section Measured in run r11). The
+release run will replace those figures.
 
 Cost of a crossing
 ------------------
@@ -27,17 +27,17 @@ register with the register's setup time. Then
 
 The floorplan sets the wires. The budgets were measured on a die of 371.1 x 608.0 um, with the west
 top region at x = 0 to 30.7 um, the slices at x = 32.8 to 184.0 and 196.1 to 347.3 um in rows at y
-= 0 to 297.0 and 311.0 to 608.0 um, and the endpoint at x = 357.7 to 371.1 um. Run r10 was built on
-a die of 379.7 x 605.9 um, whose west region is 39.3 um wide for its north-south buses (run r08).
-Its slices lie at x = 41.5 to 192.7 and 204.3 to 355.5 um in rows at y = 0 to 297.0 and 308.9 to
-605.9 um, and its endpoint at x = 365.9 to 379.7 um. The channel between the slice rows is 2.1 um
-narrower than when measured, and the others are within half a micron. The outline from the placed
-area (commit fc34f56) makes each slice 3.0 um wider and 4.3 um taller, which has not been measured.
-No repeater stands on a slice, so a wire from the west region to slice 1 or 3, or from the endpoint
-to slice 0 or 2, crosses a whole slice of 151 um in one piece on M6 and M7. The top's repeaters
-stand outside the partitions. The endpoint's configuration, status and reset pins sit in the middle
-of its west edge, level with the slices' configuration pins, which face the centre channel, and
-with the top's reset register at the die centre.
+= 0 to 297.0 and 311.0 to 608.0 um, and the endpoint at x = 357.7 to 371.1 um. Run r11 was built on
+a die of 386.2 x 614.5 um, whose west region is 39.3 um wide for its north-south buses (run r08).
+Its slices lie at x = 41.5 to 195.7 and 207.4 to 361.6 um in rows at y = 0 to 301.3 and 313.2 to
+614.5 um, and its endpoint at x = 372.0 to 386.2 um. Since the outlines now follow the placed area
+(specification, section RTL freeze), each slice is 3.0 um wider and 4.3 um taller than when the
+budgets were measured. The channel between the slice rows is 2.1 um narrower, and the others are
+within half a micron. No repeater stands on a slice, so a wire from the west region to slice 1 or
+3, or from the endpoint to slice 0 or 2, crosses a whole slice of 154 um in one piece on M6 and
+M7. The top's repeaters stand outside the partitions. The endpoint's configuration, status and
+reset pins sit in the middle of its west edge, level with the slices' configuration pins, which
+face the centre channel, and with the top's reset register at the die centre.
 
 A partition's share is measured in its own placement with the load of its constraints, 5 fF. The
 top's wire is measured in the placed top, timed with the partitions' views, from that share to the
@@ -199,7 +199,7 @@ to its record pins and 210 ps from its commit pins to its registers, within the 
 As built, the endpoint's record and commit pins lie on the die's east edge and are wired straight
 to the top's ports, since a buffer there left the router thousands of violations at the edge (run
 r08). The 70 ps are then spare, less any difference between the top's and the endpoint's mean
-clock arrivals.
+clock arrivals, which run r11 puts 1.6 ps apart at SS (541.1 and 542.7 ps).
 
 The top has no budgets of its own at its partition pins, since it is timed with the partitions'
 Liberty views. Its share of each crossing is what the table leaves to the outside.
@@ -239,15 +239,15 @@ phu_slice        2250         2250          -15
 phu_endpoint     2250         2250          -15
 ================ ============ ============= ============
 
-Measured in run r10
+Measured in run r11
 -------------------
 
 ``make crossing-budgets`` times the unit flat, loaded as for the flat timing check from the sign-off
-outputs of run r10 (the partitions of commit 7639fea, the top of commit 09e97ed): the extracted
-parasitics of every level, clocks propagated through the trees as built, 5% OCV and 10% on the
-SRAMs. For every pin of every partition copy it takes the net that crosses there and measures the
-partition's side of the crossing against the budget of the pin's group, setup at SS in mode func
-and hold at SS and FF. The tables below are taken from its log.
+outputs of run r11 (every level of commit 832f8b5): the extracted parasitics of every level, clocks
+propagated through the trees as built, 5% OCV and 10% on the SRAMs. For every pin of every
+partition copy it takes the net that crosses there and measures the partition's side of the
+crossing against the budget of the pin's group, setup at SS in mode func and hold at SS and FF.
+The tables below are taken from its log.
 
 Each side counts from its own partition's mean clock arrival, taken as the sign-off command takes
 it: the rising-edge registers without SRAMs and clock gates, halfway between their early and late
@@ -256,8 +256,8 @@ arrival. Flat, this mean includes the top's part of the tree.
 ======== ============= ==============
 corner   slices (ps)   endpoint (ps)
 ======== ============= ==============
-SS       588.3 - 590.0 560.3
-FF       403.4 - 404.8 375.5
+SS       556.8 - 558.2 542.7
+FF       377.9 - 379.4 366.0
 ======== ============= ==============
 
 The shares are these, in ps after the partition's mean clock edge:
@@ -277,85 +277,91 @@ input, hold     latest time to which the loads need the pin held     at most the
 
 The timer gives arrivals and required times at cells, not at a hierarchical pin. The wire's delay
 from its driver to each load is therefore shared out at the pin in the ratio of the Elmore delays,
-with the part inside the partition computed from the partition's own parasitics. This matters on
-the slices' suspend inputs, whose nets run up to 4.7 kOhm and 34 fF inside the slice. On slice 1's
-``sus_data[292]``, for example, about 96% of the 72 ps from the top's buffer to the slice's input
-cell lies inside the slice. A group is judged on its worst pin over every copy, and the worst path
-at that pin is checked to start (output) or end (input) inside the partition, so that a path
-through the partition is never taken for a share. None of the worst paths ran through one.
+with the part inside the partition computed from the partition's own parasitics. This matters
+where a net runs far inside the partition. In run r11 the slices' input nets have up to 3.4 kOhm
+from the pin to the input cell (``rsm_credit[0]``), and their suspend inputs up to 2.1 kOhm and
+17 fF. A group is judged on its worst pin over every copy, and the worst path at that pin is
+checked to start (output) or end (input) inside the partition, so that a path through the
+partition is never taken for a share. None of the worst paths ran through one.
 
 Setup at SS, with the allowed share and the slack in ps:
 
 ================================ ==== ====== ======= ===== ===== ===================================
 ports                            side budget allowed share slack worst pin
 ================================ ==== ====== ======= ===== ===== ===================================
-slice ``sus_*``                  in   465    228     262.0 -34.0 ``u_slice2/sus_data[286]``
-slice ``sus_credit``             out  533    160     186.0 -26.0 ``u_slice2/sus_credit``
-slice ``rsm_credit``             in   420    273     189.3 83.7  ``u_slice2/rsm_credit[0]``
-slice ``rsm_*``                  out  553    140     180.8 -40.8 ``u_slice2/rsm_data[423]``
-slice ``rec_credit``             in   570    123     107.7 15.3  ``u_slice1/rec_credit``
-slice ``rec_*``                  out  583    110     148.3 -38.3 ``u_slice2/rec_valid``
-slice ``cmt_*``                  in   523    170     220.1 -50.1 ``u_slice0/cmt_valid``
-slice ``cmt_credit``             out  543    150     137.1 12.9  ``u_slice3/cmt_credit``
-slice ``cfg_inject_*``           in   570    123     127.4 -4.4  ``u_slice2/cfg_inject_double``
-slice ``cfg_*_count``            out  533    160     186.9 -26.9 ``u_slice2/cfg_corrected_count[0]``
-slice ``rst_n``                  in   612    81      67.0  14.0  ``u_slice2/rst_n``
-endpoint ``rec<s>_slice_*``      in   537    156     193.1 -37.1 ``rec1_slice_data[59]``
-endpoint ``rec<s>_slice_credit`` out  550    143     149.2 -6.2  ``rec2_slice_credit``
-endpoint ``cmt<s>_slice_credit`` in   530    163     154.7 8.3   ``cmt3_slice_credit``
-endpoint ``cmt<s>_slice_*``      out  553    140     202.1 -62.1 ``cmt0_slice_data[46]``
-endpoint ``cfg_*_count``         in   530    163     169.2 -6.2  ``cfg_drop_count[0]``
-endpoint ``cfg_*``               out  583    110     152.5 -42.5 ``cfg_inject_second[0]``
-endpoint ``rst_n``               in   658    35      49.2  -14.2 ``rst_n``
-endpoint ``rec<p>``, ``cmt<p>``  in   430    263     249.7 13.3  ``cmt1_valid``
-endpoint ``rec<p>``, ``cmt<p>``  out  430    263     241.7 21.3  ``cmt1_ready``
+slice ``sus_*``                  in   465    228     282.9 -54.9 ``u_slice2/sus_valid``
+slice ``sus_credit``             out  533    160     148.5 11.5  ``u_slice2/sus_credit``
+slice ``rsm_credit``             in   420    273     239.7 33.3  ``u_slice0/rsm_credit[1]``
+slice ``rsm_*``                  out  553    140     157.7 -17.7 ``u_slice0/rsm_data[424]``
+slice ``rec_credit``             in   570    123     157.1 -34.1 ``u_slice1/rec_credit``
+slice ``rec_*``                  out  583    110     189.1 -79.1 ``u_slice2/rec_valid``
+slice ``cmt_*``                  in   523    170     216.1 -46.1 ``u_slice2/cmt_data[20]``
+slice ``cmt_credit``             out  543    150     145.0 5.0   ``u_slice1/cmt_credit``
+slice ``cfg_inject_*``           in   570    123     177.5 -54.5 ``u_slice3/cfg_inject_double``
+slice ``cfg_*_count``            out  533    160     188.0 -28.0 ``u_slice3/cfg_corrected_count[3]``
+slice ``rst_n``                  in   612    81      98.3  -17.3 ``u_slice2/rst_n``
+endpoint ``rec<s>_slice_*``      in   537    156     211.1 -55.1 ``rec0_slice_data[313]``
+endpoint ``rec<s>_slice_credit`` out  550    143     153.5 -10.5 ``rec1_slice_credit``
+endpoint ``cmt<s>_slice_credit`` in   530    163     164.3 -1.3  ``cmt3_slice_credit``
+endpoint ``cmt<s>_slice_*``      out  553    140     181.8 -41.8 ``cmt2_slice_data[32]``
+endpoint ``cfg_*_count``         in   530    163     181.7 -18.7 ``cfg_drop_count[27]``
+endpoint ``cfg_*``               out  583    110     147.0 -37.0 ``cfg_inject_valid[2]``
+endpoint ``rst_n``               in   658    35      56.7  -21.7 ``rst_n``
+endpoint ``rec<p>``, ``cmt<p>``  in   430    263     252.4 10.6  ``cmt2_valid``
+endpoint ``rec<p>``, ``cmt<p>``  out  430    263     223.2 39.8  ``cmt0_ready``
 ================================ ==== ====== ======= ===== ===== ===================================
 
-Hold at SS and FF, with the worst pin at FF (the check's log names those at SS):
+Hold at SS and FF, with the worst pin at FF (the log also names the worst pin at SS):
 
 ================================ ==== ===== ======== ======== ======== ======== =======================================
 ports                            side limit share SS slack SS share FF slack FF worst pin at FF
 ================================ ==== ===== ======== ======== ======== ======== =======================================
-slice ``sus_*``                  in   -15   -36.6    21.6     -23.2    8.2      ``u_slice2/sus_data[6]``
-slice ``sus_credit``             out  23    45.5     22.5     11.1     -11.9    ``u_slice3/sus_credit``
-slice ``rsm_credit``             in   -15   -57.0    42.0     -24.0    9.0      ``u_slice3/rsm_credit[0]``
-slice ``rsm_*``                  out  23    7.3      -15.7    -8.2     -31.2    ``u_slice3/rsm_data[131]``
-slice ``rec_credit``             in   -15   -17.4    2.4      -9.5     -5.5     ``u_slice0/rec_credit``
-slice ``rec_*``                  out  23    17.7     -5.3     0.7      -22.3    ``u_slice2/rec_data[252]``
-slice ``cmt_*``                  in   -15   -32.9    17.9     -22.3    7.3      ``u_slice3/cmt_data[46]``
-slice ``cmt_credit``             out  23    33.8     10.8     5.7      -17.3    ``u_slice0/cmt_credit``
-slice ``cfg_inject_*``           in   -15   -3.7     -11.3    -0.1     -14.9    ``u_slice1/cfg_inject_valid``
-slice ``cfg_*_count``            out  23    47.2     24.2     12.9     -10.1    ``u_slice0/cfg_uncorrectable_count[7]``
-slice ``rst_n``                  in   30    14.5     15.5     7.0      23.0     ``u_slice0/rst_n``
-endpoint ``rec<s>_slice_*``      in   -15   -23.3    8.3      -6.8     -8.2     ``rec2_slice_valid``
-endpoint ``rec<s>_slice_credit`` out  23    50.2     27.2     12.9     -10.1    ``rec1_slice_credit``
-endpoint ``cmt<s>_slice_credit`` in   -15   -55.7    40.7     -24.9    9.9      ``cmt0_slice_credit``
-endpoint ``cmt<s>_slice_*``      out  23    49.9     26.9     12.1     -10.9    ``cmt0_slice_data[40]``
-endpoint ``cfg_*_count``         in   -15   -46.1    31.1     -20.1    5.1      ``cfg_uncorrectable_count[11]``
-endpoint ``cfg_*``               out  23    50.3     27.3     18.6     -4.4     ``cfg_inject_second[6]``
-endpoint ``rst_n``               in   30    32.7     -2.7     17.3     12.7     ``rst_n``
-endpoint ``rec<p>``, ``cmt<p>``  in   -15   -29.6    14.6     -11.0    -4.0     ``cmt1_data[49]``
-endpoint ``rec<p>``, ``cmt<p>``  out  23    77.2     54.2     28.0     5.0      ``rec0_valid``
+slice ``sus_*``                  in   -15   -45.0    30.0     -15.7    0.7      ``u_slice3/sus_data[40]``
+slice ``sus_credit``             out  23    43.0     20.0     13.3     -9.7     ``u_slice1/sus_credit``
+slice ``rsm_credit``             in   -15   -86.4    71.4     -64.8    49.8     ``u_slice3/rsm_credit[0]``
+slice ``rsm_*``                  out  23    10.4     -12.6    2.5      -20.5    ``u_slice2/rsm_data[170]``
+slice ``rec_credit``             in   -15   -56.9    41.9     -10.4    -4.6     ``u_slice2/rec_credit``
+slice ``rec_*``                  out  23    24.0     1.0      16.0     -7.0     ``u_slice0/rec_data[261]``
+slice ``cmt_*``                  in   -15   -46.6    31.6     -7.1     -7.9     ``u_slice0/cmt_data[1]``
+slice ``cmt_credit``             out  23    48.3     25.3     31.4     8.4      ``u_slice2/cmt_credit``
+slice ``cfg_inject_*``           in   -15   -53.0    38.0     -15.0    0.0      ``u_slice1/cfg_inject_valid``
+slice ``cfg_*_count``            out  23    44.6     21.6     21.9     -1.1     ``u_slice0/cfg_drop_count[1]``
+slice ``rst_n``                  in   30    -8.1     38.1     8.2      21.8     ``u_slice1/rst_n``
+endpoint ``rec<s>_slice_*``      in   -15   -44.0    29.0     -13.8    -1.2     ``rec1_slice_data[378]``
+endpoint ``rec<s>_slice_credit`` out  23    33.0     10.0     15.4     -7.6     ``rec0_slice_credit``
+endpoint ``cmt<s>_slice_credit`` in   -15   -61.9    46.9     -21.4    6.4      ``cmt1_slice_credit``
+endpoint ``cmt<s>_slice_*``      out  23    49.3     26.3     23.2     0.2      ``cmt0_slice_data[38]``
+endpoint ``cfg_*_count``         in   -15   -58.5    43.5     -15.5    0.5      ``cfg_corrected_count[9]``
+endpoint ``cfg_*``               out  23    50.2     27.2     28.6     5.6      ``cfg_inject_valid[0]``
+endpoint ``rst_n``               in   30    16.4     13.6     19.4     10.6     ``rst_n``
+endpoint ``rec<p>``, ``cmt<p>``  in   -15   -41.3    26.3     -5.7     -9.3     ``cmt2_data[50]``
+endpoint ``rec<p>``, ``cmt<p>``  out  23    71.5     48.5     31.0     8.0      ``rec2_data[272]``
 ================================ ==== ===== ======== ======== ======== ======== =======================================
 
-Thirteen of the twenty sides miss setup, by 4.4 to 62.1 ps, and twelve miss hold at FF, by 4.0 to
-31.2 ps. Four miss hold at SS, by 2.7 to 15.7 ps.
+Fifteen of the twenty sides miss setup, by 1.3 to 79.1 ps, and nine miss hold at FF, by 1.1 to
+20.5 ps. One misses hold at SS, the slices' resume outputs by 12.6 ps. In run r10 thirteen sides
+missed setup and twelve missed hold at FF, and the slices' record outputs missed setup by 38.3 ps
+rather than 79.1 ps.
 
 Most of each miss is the clock. The budgets were set with ideal clocks, but flat a launch comes at
 its register's late arrival and a capture at its early one, each 5% of the insertion away from the
-midpoint that the mean is made of. At a mean insertion of about 590 ps at SS that is about 30 ps
-on either side of a setup crossing, and at about 400 ps at FF some 20 ps on either side of a hold
-crossing. The partitions' own sign-off (run r09) sees only the partition's tree behind a reference
-register and meets the output budgets: the slice's outputs by 8.0 ps at SS at ``rec_valid`` and
-by 2.6 ps in hold at FF at ``rsm_data[135]``, where flat they miss by 38.3 and 31.2 ps.
+midpoint that the mean is made of. At a mean insertion of about 557 ps at SS that is about 28 ps
+on either side of a setup crossing, and at about 378 ps at FF some 19 ps on either side of a hold
+crossing. The partitions' own sign-off sees only the partition's tree behind a reference register.
+In run r11 it has the slice's outputs miss setup by 7.6 ps at SS (``rec_data[276]``) and meet hold
+at FF by 8.3 ps (``rsm_data[169]``), where flat they miss by 79.1 and 20.5 ps.
 
-A side that misses its budget does not make a path that misses. The records miss by 38.3 ps at the
-slices' pins and by 37.1 ps at the endpoint's, but the flat record paths miss setup by at most
-17.5 ps (flat timing, run r10), because the top's part is shorter than its 397 ps. Slice 0's
-``rec_valid``, for example, takes about 290 ps from the slice's pin to the endpoint's, through
-three of the top's buffers. In the same way the hold misses at FF are shares of crossings whose
-flat paths hold: the flat timing check's hold misses lie inside the levels and at the top's ports,
-and none runs from one level's registers to another's.
+The record paths miss flat as well, and by more than in run r10 (17.5 ps). The flat timing check
+of run r11 finds 451 failing ends from slice 0 to the endpoint, worst -95.0 ps, and 15 from slice
+2, worst -25.5 ps. On the worst, slice 0's ``rec_data[32]``, the top's four buffers and their wires take
+443 ps from the slice's output inverter to the last of them, against the 397 ps that the budget
+gives the top's wire. The endpoint's register is clocked at 502.1 ps (early) and the launching
+register at 600.1 ps (late), of which 14.8 ps are given back as common path. The other flat setup
+misses across the levels are 8 ends from the top into slice 3 (worst -14.0 ps) and one into the
+endpoint (-8.9 ps). The hold misses at FF are still shares of crossings whose flat paths hold.
+The flat timing check's 5,995 hold misses at FF lie inside the slices (5,352), among the top's own
+registers (627) and at the top's ports (16), and none runs from one level's registers to
+another's.
 
 The budgets are not changed here. They are still the placement's, with nothing kept for the
 clock's OCV, and the check fails on every side above that misses.

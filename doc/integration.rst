@@ -7,18 +7,17 @@ copies of the slice partition (``phu_slice``), one endpoint partition (``phu_end
 top (``eyre_phu``), which holds the port registers, the suspend steering and the resume queues.
 The chip sees only the top's outline, pins and views.
 
-The figures below come from run r10, the last complete build: the top at commit 09e97ed on the
-partitions of commit 7639fea (run r09). The design is not signed off, and the open items at the
-end say what is still missing. The release run will replace these figures.
+The figures below come from run r11, the last complete build: every level built at commit 832f8b5,
+signed off whole and timed flat across the levels on the sign-off extractions. The design is not
+signed off, and the open items at the end say what is still missing. The release run will replace
+these figures.
 
 Outline and pins
 ----------------
 
-In run r10 the die is 379.728 x 605.880 um. The outline from the placed area (commit fc34f56)
-grows it to 386.208 x 614.520 um for the next build, which has not been run to the end, so the
-positions below will move. Signal pins are 24 x 84 nm shapes at the die's edge, read here from the routed DEF of the
-top. Port p of the traversal unit and of the shader is numbered from the north (port 0) to the
-south.
+In run r11 the die is 386.208 x 614.520 um (237,333 um2). Signal pins are 24 x 84 nm shapes at the
+die's edge, read here from the routed DEF of the top. Port p of the traversal unit and of the
+shader is numbered from the north (port 0) to the south.
 
 =========== ====== ==================================================== ====== ==================
 edge        layer  ports, north to south or west to east                pins   pitch, least (um)
@@ -32,20 +31,20 @@ south       M5     ``scan_in``, ``clk``, ``rst_n``, ``scan_en``,         103    
 =========== ====== ==================================================== ====== ==================
 
 ==================================== ==================================
-ports                                position in run r10 (um)
+ports                                position in run r11 (um)
 ==================================== ==================================
-``sus0_*``, ``rsm0_*``               west, y = 455.5 to 604.8
-``sus1_*``, ``rsm1_*``               west, y = 304.0 to 453.3
-``sus2_*``, ``rsm2_*``               west, y = 152.6 to 301.9
-``sus3_*``, ``rsm3_*``               west, y = 1.1 to 150.4
-``rec0_*``                           east, y = 467.6 to 604.7
-``rec1_*``                           east, y = 328.1 to 465.2
-``cmt0_*`` to ``cmt3_*``             east, y = 280.0 to 325.8
-``rec2_*``                           east, y = 140.7 to 277.7
-``rec3_*``                           east, y = 6.2 to 138.3
-``scan_in``                          south, x = 193.2 to 198.2
-``clk``, ``rst_n``, ``scan_en``      south, x = 198.5, 198.9 and 199.0
-``scan_out``                         south, x = 199.1 to 203.8
+``sus0_*``, ``rsm0_*``               west, y = 462.0 to 613.5
+``sus1_*``, ``rsm1_*``               west, y = 308.4 to 459.8
+``sus2_*``, ``rsm2_*``               west, y = 154.7 to 306.2
+``sus3_*``, ``rsm3_*``               west, y = 1.1 to 152.6
+``rec0_*``                           east, y = 474.1 to 613.4
+``rec1_*``                           east, y = 332.5 to 471.7
+``cmt0_*`` to ``cmt3_*``             east, y = 284.4 to 330.2
+``rec2_*``                           east, y = 142.8 to 282.1
+``rec3_*``                           east, y = 6.2 to 140.5
+``scan_in``                          south, x = 196.2 to 201.2
+``clk``, ``rst_n``, ``scan_en``      south, x = 201.5, 201.9 and 202.0
+``scan_out``                         south, x = 202.1 to 206.8
 ==================================== ==================================
 
 Each west port keeps the traversal unit's lane order, so a bus of the neighbour can run straight
@@ -63,23 +62,29 @@ cover the chip clock's jitter at the pin.
 
 Inside, an H-tree on M6 and M7 feeds one tap in each partition and one in the top's west region,
 and each level builds its own tree from its tap. These are the arrivals after the ``clk`` pin,
-measured flat on the extracted levels of run r10:
+measured flat on the extracted levels of run r11:
 
 ========================================= ================ ================ ==============
 figure                                    SS               FF               target
 ========================================= ================ ================ ==============
-taps, six of them                         189.7 to 209.8   135.4 to 155.7   within 15
-mean register arrival, top's registers    559.9            382.9
-mean register arrival, every level        583.1            399.1
-latest arrival at a flop or SRAM          813.9            570.0            at most 650
-skew at the flops over every level        234.3            188.3            at most 120
+taps, six of them                         188.0 to 212.1   134.0 to 158.1   within 15
+mean register arrival, top's registers    541.1            366.9
+mean register arrival, every level        554.0            376.0
+latest arrival at a flop or SRAM          641.3            432.5            at most 650
+skew at the flops over every level        81.1             57.6             at most 120
 ========================================= ================ ================ ==============
 
+The taps, the latest arrival and the skew are the flat clock check's figures. The two mean rows
+were read from the same flat design with a query of their own, which takes each register halfway
+between its early and late arrival, as the sign-off command does. Skew and insertion meet their
+targets at both corners, but the taps lie 24.1 ps apart. The slices' pins come 21 to 24 ps after
+the endpoint's pin and the west region's tap, because the short branches are padded on the clock
+stage's estimate rather than on extracted wires.
+
 The top's port timing counts from the mean arrival at its own registers, so the neighbours should
-expect the unit's ports to switch and sample about 560 ps (SS) after the edge at the ``clk`` pin.
+expect the unit's ports to switch and sample about 541 ps (SS) after the edge at the ``clk`` pin.
 The chip's clock must reach this pin that much earlier than the neighbours' own registers, or their
-budgets must take the difference. The two mean rows take each register halfway between its early
-and late arrival, as the sign-off command does.
+budgets must take the difference.
 
 Port timing
 -----------
@@ -119,16 +124,25 @@ partition.
 ============== ====== ================ ================ =====
 level          share  drop on VDD      drop on VSS      run
 ============== ====== ================ ================ =====
-top            2%     21.5% (151 mV)   19.1% (134 mV)   r10
-slice          1%     0.60% (4.2 mV)   0.59% (4.1 mV)   r09
-endpoint       1%     0.17% (1.2 mV)   0.19% (1.4 mV)   r09
+top            2%     16.8% (118 mV)   8.9% (62.4 mV)   r11
+slice          1%     0.93% (6.5 mV)   0.97% (6.8 mV)   r11
+endpoint       1%     0.25% (1.7 mV)   0.27% (1.9 mV)   r11
 ============== ====== ================ ================ =====
 
-The figures are the sign-off command's static analysis at its 0.70 V supply. The top's worst drop
-lies in the endpoint's middle, at the far end of the strip's narrow grid, and is far outside its
-share (see the open items). The top's sign-off gives the unit 468.2 mW, of which 417.9 mW is the
-SRAMs' by their Liberty views. Since those views are typical-only, the figure is an estimate. The
-specification's grid sizing counted 3 mW for each 64x256 SRAM and 2 mW for each 256x64 one.
+The figures are the sign-off command's static analysis at its 0.70 V supply. The partitions meet
+their shares, the slice with little to spare at its SRAM clock buffers. The top's worst drop lies
+at the endpoint's centre (379.1, 307.3 um), where the endpoint's current leaves its three narrow
+M5 straps for the nearest via stacks to M8, and is far outside its share (see the open items).
+
+Note that the top's figures in run r11 leave out the slices' current. When the top's sign-off ran,
+the slice's own run had not finished, so the top counted each slice at 0 mW (run r10 counted
+100 mW a slice). Most of the drop at the endpoint's centre lies in the endpoint's own straps
+(about 85 of the 118 mV on VDD), but the top has not been analysed again with the slices' power.
+
+The levels' own runs give 103.1 mW for each slice, of which 61.7 mW is in its SRAMs, 18.6 mW for
+the endpoint and 51.0 mW for the top's own cells, about 482 mW for the unit on the workload test
+at TT. Since the SRAMs' views are typical-only, these figures are estimates. The specification's
+grid sizing counted 3 mW for each 64x256 SRAM and 2 mW for each 256x64 one.
 
 Reset
 -----
@@ -165,22 +179,28 @@ Every flop is a mux-scan flop, stitched into 50 chains that stay inside one leve
 10s + 9 run through slice s, 40 to 43 through the endpoint and 44 to 49 through the top.
 
 ============ ======== ============================ ==========
-level        chains   flops a chain (run r10)      flops
+level        chains   flops a chain (run r11)      flops
 ============ ======== ============================ ==========
 each slice   10       3,058 to 3,059               30,589
 endpoint     4        2,980 to 2,981               11,923
 top          6        3,441 to 3,442               20,649
 ============ ======== ============================ ==========
 
+Placement stitches each chain by location. Once the clock tree stands, the clock stage orders the
+flops again within stretches of 96 flops so that neighbours in a chain share a leaf clock where
+they can, and each chain keeps its first flop and the buffers before it. The chains keep their
+length and their ends, but the order of flops inside them follows the tree and can change from
+one build to the next, so test patterns must be made from the chain report of the same build.
+
 Shift runs at 200 MHz (5 ns) with ``scan_en`` at 1. ``scan_en`` is timed as data in mode shift,
-with the same 2000 ps input delay as the other ports, but in run r10 the paths from it miss that by
-up to 1,178.9 ps flat. Until this is closed, ``scan_en`` should settle for one whole shift cycle
-before the first edge that must see it, which covers the miss with 3.8 ns to spare. That has not
-been timed as a multicycle path. One
+with the same 2000 ps input delay as the other ports, but in run r11 the paths from it miss that by
+up to 2,068.0 ps flat (to the scan outputs, and up to 1,603.2 ps to the slices' flops). Until this
+is closed, ``scan_en`` should settle for one whole shift cycle before the first edge that must see
+it, which covers the miss with 2.9 ns to spare. That has not been timed as a multicycle path. One
 load of the longest chain takes 3,442 edges, 17.2 us. Each flop passes the chain on from its
 inverting output, so a bit leaves a chain of L flops inverted L times. While ``scan_en`` is 0 the
 unit gates ``scan_in`` off and holds every ``scan_out`` at 0. The shift simulation of every chain
-passes on each level's netlist (run r10's build).
+passes on each level's netlist and chain report from the clock stage (run r11's build).
 
 Open items
 ----------
@@ -190,18 +210,27 @@ The sign-off's own pending list holds each miss with its figure. Those that matt
 ========================================== ================================ ========== ======
 item                                       figure                           target     run
 ========================================== ================================ ========== ======
-setup, flat across the levels, SS          -157.4 ps, inside the slices     0          r10
-hold, flat, SS and FF                      -56.4 and -70.0 ps               0          r10
-setup, flat, mode shift                    -1,178.9 ps on ``scan_en``       0          r10
-top's own sign-off, setup and hold         -19.2 and -19.5 ps               0          r10
-partition budgets, flat                    13 of 20 sides miss setup, 12    0          r10
+setup, flat across the levels, SS          -95.0 ps, slice 0's records      0          r11
+                                           into the endpoint
+hold, flat, FF                             -22.5 ps, inside the slices      0          r11
+setup, flat, mode shift                    -2,068.0 ps on ``scan_en``       0          r11
+top's own sign-off, setup and hold         -98.7 ps at SS, -11.4 ps at FF   0          r11
+partition budgets, flat                    15 of 20 sides miss setup, 9     0          r11
                                            miss hold at FF
-tap arrivals, skew, insertion              20.1, 234.3 and 813.9 ps at SS   15, 120,   r10
-                                                                            650
-IR drop in the top's grid                  21.5% on VDD                     2%         r10
-scan outputs in the top's timing views     44 unconstrained                 none       r09
-ports without a buffer of the top          1,813 (east ports and ``rst_n``) none       r10
+tap arrivals                               24.1 ps apart                    15         r11
+IR drop in the top's grid                  16.8% on VDD, without the        2%         r11
+                                           slices' current
+scan outputs in the top's timing views     44 unconstrained                 none       r11
+ports without a buffer of the top          1,812 (east ports and the        none       r11
+                                           endpoint's ``scan_out``)
+partitions' own sign-off                   slice fails, endpoint open       pass       r11
 ========================================== ================================ ========== ======
 
-The partitions' timing views are written in mode func, where ``scan_en`` is 0, so they give the
-chain outputs no arc, and views for mode shift are not written yet.
+Flat hold meets at SS (+2.0 ps), and skew and insertion meet their targets. The top's setup miss
+is on the same record bits as the flat one, whose nets cross slice 1 or 3 on M6 and M7 from the
+slice's output inverter while the slice's constraints load each output with 5 fF. The slices'
+clock pins miss their minimum period at the top by 57.7 ps, which is the slice's own setup miss as
+its views give it. The slice's whole run failed its routing check for lack of memory, and that
+check passes when run alone. Its setup, hold and slew misses keep it open, as they do the
+endpoint's. The partitions' timing views are written in mode func, where ``scan_en`` is 0, so they
+give the chain outputs no arc, and views for mode shift are not written yet.
