@@ -102,7 +102,11 @@ for name in rtl layout; do
   fi
   case $status in
     1) result="not equivalent" ;;
-    2) result="no answer" ;;
+    2) if grep -q 'diagnosis: points that differ' "$work/$name.out"; then
+         result="points differ, no answer"
+       else
+         result="no answer"
+       fi ;;
     124) result="timed out" ;;
     *) result="no result (exit status $status)" ;;
   esac
