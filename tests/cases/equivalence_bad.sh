@@ -34,14 +34,18 @@ flip() {
   cat "$2.txt"
 }
 
-# A case passes when the named proof finds the designs not equivalent
+# A case passes when the named proof finds the designs not equivalent. The layout proof allows
+# copies of clock gates, and where the flipped gate feeds a gate's enable it then names the points
+# that differ but gives no answer, since the copies have no partner by name; that counts too, as
+# the check fails and shows the difference.
 expect_fail() {
   local name=$1
   local proof=$2
   shift 2
   make --no-print-directory equivalence-"$level" EQUIVALENCE_DIR="$build/$name" "$@" > "$build/$name.log" 2>&1
   local status=$?
-  if [ "$status" -ne 0 ] && grep -q "^FAIL equivalence/$level $proof: not equivalent" "$build/$name.log"; then
+  if [ "$status" -ne 0 ] && grep -q -e "^FAIL equivalence/$level $proof: not equivalent" \
+      -e "^FAIL equivalence/$level $proof: points differ, no answer" "$build/$name.log"; then
     echo "PASS equivalence_bad: $name failed its $proof proof as it must"
     grep "^FAIL equivalence/$level $proof" "$build/$name.log"
     return 0
