@@ -266,17 +266,16 @@ foreach iterm $macro_clock_pins {
 }
 
 # Setup, slew and load, then hold with a margin; hold buffers are counted
-# by their area. The repair of slew and load also takes the nets of ports
-# under case analysis, so scan_en keeps its tree as cells move (run r09:
-# 0.82 ns at the window's clock-gate SE pins).
+# by their area. Slew repair runs with scan_en free: under its case
+# analysis the nets behind scan_en's port buffer are constants, which
+# repair leaves alone, and the SE nets of the window's gate copies reached
+# 1.16 ns at sign-off (run r11; 358 ps by the clock stage's estimate, and
+# no pin over the limit with scan_en free). Hold is repaired with scan_en
+# held, in mode func.
 repair_timing -setup
 puts "figure $level inputs given a port buffer again: [buffer_bare_inputs]"
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 10
-
-# The repair leaves scan_en free. Held free through hold repair, it let the
-# scan paths of mode shift in too, and the slice took 24,142 hold buffers
-# (1,909 um2, 10.4% of its cells) for 18,721 ends (scratch run r11a), so
-# hold is repaired in mode func alone.
 set_case_analysis 0 [get_ports scan_en]
 set cells_before_hold {}
 foreach inst [$block getInsts] {
@@ -295,6 +294,7 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
