@@ -121,7 +121,10 @@ was run again alone afterwards (below). Against r09 the slice's setup miss fell 
 60.7 ps at one. The endpoint's port buffers now pass. The slice's worst slews are the SE pins of
 the window's gate copies: the tree builder drives each entry's copies' enables from one buffer
 whose routed net spans 482 um (89.5 fF), and the clock stage's slew repair does not see it, since
-the net is a constant under scan_en's case analysis.
+the net is a constant under scan_en's case analysis. On r11's clock-stage database with scan_en
+free, the estimate puts those pins at up to 358 ps; the clock stage now repairs slew with scan_en
+free (commit 109dd33, after r11), which left no pin over the limit in a scratch run of the stage
+and has not been through routing or sign-off.
 
 Sign-off of the top
 -------------------
