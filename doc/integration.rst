@@ -124,7 +124,7 @@ partition.
 ============== ====== ================ ================ =====
 level          share  drop on VDD      drop on VSS      run
 ============== ====== ================ ================ =====
-top            2%     16.8% (118 mV)   8.9% (62.4 mV)   r11
+top            2%     16.8% (118 mV)   10.5% (73.6 mV)  r11
 slice          1%     0.93% (6.5 mV)   0.97% (6.8 mV)   r11
 endpoint       1%     0.25% (1.7 mV)   0.27% (1.9 mV)   r11
 ============== ====== ================ ================ =====
@@ -134,10 +134,11 @@ their shares, the slice with little to spare at its SRAM clock buffers. The top'
 at the endpoint's centre (379.1, 307.3 um), where the endpoint's current leaves its three narrow
 M5 straps for the nearest via stacks to M8, and is far outside its share (see the open items).
 
-Note that the top's figures in run r11 leave out the slices' current. When the top's sign-off ran,
-the slice's own run had not finished, so the top counted each slice at 0 mW (run r10 counted
-100 mW a slice). Most of the drop at the endpoint's centre lies in the endpoint's own straps
-(about 85 of the 118 mV on VDD), but the top has not been analysed again with the slices' power.
+The top's figures come from its second whole sign-off of run r11, which counted each slice at the
+103.1 mW of its own run. The first, which began before the slice's run had ended, counted the
+slices at 0 mW and gave 8.9% on VSS. The worst VSS drop now lies at slice 1's centre (246.4,
+453.0 um), where the slice's current likewise leaves its M5 straps. Most of the drop at the
+endpoint's centre lies in the endpoint's own straps (about 85 of the 118 mV on VDD).
 
 The levels' own runs give 103.1 mW for each slice, of which 61.7 mW is in its SRAMs, 18.6 mW for
 the endpoint and 51.0 mW for the top's own cells, about 482 mW for the unit on the workload test

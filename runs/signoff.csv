@@ -9,7 +9,7 @@ eyre_phu,excepted_endpoints,0
 eyre_phu,exceptions,1
 eyre_phu,hold_slack_ns,-0.011425
 eyre_phu,period_ns,0.714
-eyre_phu,power_mw,69.5607
+eyre_phu,power_mw,481.835
 eyre_phu,setup_slack_ns,-0.098655
 eyre_phu,synth_cells,36360
 eyre_phu,timed_endpoints,118211
