@@ -86,8 +86,10 @@ max = 9
 figure = "bench_commit_to_resume_cycles"
 max = 14
 
-# outline at RTL freeze: the partitions' outlines with the west region and
-# channels, about 1.6 times taller than wide
+# outline: the partitions' outlines at their utilization with the west
+# region, the channels between regions and an east channel of at most 12 um
+# between the endpoint and the die's edge for the top's port buffers, about
+# 1.6 times taller than wide
 [[goal]]
 figure = "die_area_um2"
-max = 238000
+max = 242500
