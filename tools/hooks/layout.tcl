@@ -35,3 +35,9 @@ proc estimate_by_extraction_rules {rules} {
 proc build_clock_tree_copying_gates {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew -clone_clock_gates
 }
+
+# Slew and load repair that also buffers the nets of ports under case
+# analysis, such as scan_en in mode func
+proc repair_design_with_case_ports {args} {
+  repair_design -case_ports {*}$args
+}
