@@ -275,7 +275,7 @@ foreach iterm $macro_clock_pins {
 repair_timing -setup
 puts "figure $level inputs given a port buffer again: [buffer_bare_inputs]"
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 10
+repair_design_with_case_ports -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set cells_before_hold {}
 foreach inst [$block getInsts] {
@@ -295,7 +295,7 @@ foreach inst [$block getInsts] {
   }
 }
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 10
+repair_design_with_case_ports -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
