@@ -25,31 +25,32 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition budgets, against the endpoint's mean clock arrival, as derived
-# in the partition budget document from the first placement of every level.
+# in the partition budget document: setup from the first placement of every
+# level, hold from the levels' mean clock arrivals measured in run r11.
 # The slice links come first, since the shader ports share their prefixes.
 [[timing.port]]
 name = ["rec*_slice_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.537]
-output_ns = [-0.015, 0.550]
+input_ns = [-0.008, 0.537]
+output_ns = [-0.008, 0.550]
 
 [[timing.port]]
 name = ["cmt*_slice_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.530]
-output_ns = [-0.015, 0.553]
+input_ns = [-0.008, 0.530]
+output_ns = [-0.008, 0.553]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["func"]
-input_ns = [-0.015, 0.430]
-output_ns = [-0.015, 0.430]
+input_ns = [-0.008, 0.430]
+output_ns = [-0.008, 0.430]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.530]
-output_ns = [-0.015, 0.583]
+input_ns = [-0.008, 0.530]
+output_ns = [-0.008, 0.583]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -59,16 +60,21 @@ input_ns = [0.030, 0.658]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.015, 0.380]
-output_ns = [-0.015, 0.493]
+input_ns = [-0.008, 0.380]
+output_ns = [-0.008, 0.493]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 2.25]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.015, 2.25]
-output_ns = [-0.015, 2.25]
+input_ns = [-0.008, 2.25]
+output_ns = [-0.008, 2.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

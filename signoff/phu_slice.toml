@@ -24,36 +24,37 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition budgets, against the slice's mean clock arrival, as derived in the
-# partition budget document from the first placement of every level.
+# partition budget document: setup from the first placement of every level,
+# hold from the levels' mean clock arrivals measured in run r11.
 [[timing.port]]
 name = ["sus_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.465]
-output_ns = [-0.015, 0.533]
+input_ns = [-0.008, 0.465]
+output_ns = [-0.008, 0.533]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.420]
-output_ns = [-0.015, 0.553]
+input_ns = [-0.008, 0.420]
+output_ns = [-0.008, 0.553]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.570]
-output_ns = [-0.015, 0.583]
+input_ns = [-0.008, 0.570]
+output_ns = [-0.008, 0.583]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.523]
-output_ns = [-0.015, 0.543]
+input_ns = [-0.008, 0.523]
+output_ns = [-0.008, 0.543]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.570]
-output_ns = [-0.015, 0.533]
+input_ns = [-0.008, 0.570]
+output_ns = [-0.008, 0.533]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -63,16 +64,21 @@ input_ns = [0.030, 0.612]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.015, 0.380]
-output_ns = [-0.015, 0.493]
+input_ns = [-0.008, 0.380]
+output_ns = [-0.008, 0.493]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 2.25]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.015, 2.25]
-output_ns = [-0.015, 2.25]
+input_ns = [-0.008, 2.25]
+output_ns = [-0.008, 2.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
