@@ -36,6 +36,7 @@ LIB_FILES_slow    := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),SS))
 LIB_FILES_typical := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),TT))
 LIB_FILES_fast    := $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),FF))
 export LIB_FILES := $(LIB_FILES_slow)
+export FAST_LIB_FILES := $(LIB_FILES_fast)
 
 MACROS := fakeram7_64x256 fakeram_256x64
 export MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -264,8 +265,8 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 
 $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/clock_insertion.tcl: $(BUILD)/$(1)/cts.odb
 
-$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl \
-    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl flow/lib/eco.tcl $(LAYOUT_HOOKS) \
+    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl flow/$(1)/eco.tcl) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.md5

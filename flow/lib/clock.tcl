@@ -1,4 +1,6 @@
-# Clock tree of one level, then repair of setup and hold behind it
+# Clock tree of one level, then repair of setup and hold behind it, hold
+# at the slow and the fast corner
+set fast_corner 1
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $results/placed.odb

@@ -1,4 +1,4 @@
-# Kit, level settings and libraries at the slow corner
+# Kit, level settings and libraries
 set level $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set flow [file dirname [file dirname [file normalize [info script]]]]
@@ -11,15 +11,32 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# The clock and route stages repair hold at the fast corner too, so they
+# load it beside the slow one. The SRAMs have one view, used at both.
+if {[info exists fast_corner] && $fast_corner} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # Views of the partitions that this level holds
 if {[info exists partitions]} {
   foreach partition $partitions {
     read_lef [file dirname $results]/$partition/$partition.lef
-    read_liberty [file dirname $results]/$partition/${partition}_slow.lib
+    if {[info exists fast_corner] && $fast_corner} {
+      read_liberty -corner slow [file dirname $results]/$partition/${partition}_slow.lib
+      read_liberty -corner fast [file dirname $results]/$partition/${partition}_fast.lib
+    } else {
+      read_liberty [file dirname $results]/$partition/${partition}_slow.lib
+    }
   }
 }
 

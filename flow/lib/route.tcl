@@ -1,4 +1,5 @@
 # Global and detailed route of one level behind its clock tree, then fill
+set fast_corner 1
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $results/cts.odb
@@ -42,6 +43,13 @@ if {$repair_at_global_route && ([sta::worst_slack -max] < 0 || [sta::worst_slack
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  # Setup repair rebuffers nets after the clock stage's last slew repair
+  # (run r11: 29 pins of the endpoint over the limit at sign-off, all on
+  # its rebuffer cells), so slew and load are repaired once more
+  source $::env(LAYOUT_HOOKS)
+  unset_case_analysis [get_ports scan_en]
+  repair_design_with_case_ports -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -63,17 +71,26 @@ detailed_route \
   -top_routing_layer [lindex [split $signal_layers -] end] \
   -verbose 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set route_violations 0
-if {[file exists $results/route_drc.rpt]} {
-  set report [open $results/route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match violation* $line]} {
-      incr route_violations
+proc route_violations {} {
+  global results
+  set violations 0
+  if {[file exists $results/route_drc.rpt]} {
+    set report [open $results/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[string match violation* $line]} {
+        incr violations
+      }
     }
+    close $report
   }
-  close $report
+  return $violations
 }
-puts [format "figure %s detailed route %d violations in %.1f minutes" $level $route_violations $route_minutes]
+puts [format "figure %s detailed route %d violations in %.1f minutes" $level [route_violations] $route_minutes]
+
+# The routed layout before the ECO, then the ECO
+write_db $results/detailed.odb
+source $flow/lib/eco.tcl
+puts [format "figure %s after the ECO %d router violations" $level [route_violations]]
 
 set antenna_nets [check_antennas -report_file $results/antenna.rpt]
 puts "figure $level antenna violations after routing $antenna_nets nets"
@@ -97,6 +114,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   estimate_parasitics -global_routing
 } else {
   write_spef $results/final.spef
+  read_spef $results/final.spef
 }
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints pick when they are read: on the extracted clock it can

@@ -1,0 +1,20 @@
+# ECO on the routed layout, sourced by the route stage once the router is
+# done: the level's own steps, then repair on extracted parasitics at the
+# slow and fast corners, routed again round by round
+
+# The level's own steps, such as the top's tap padding
+if {[file exists $flow/$level/eco.tcl]} {
+  source $flow/$level/eco.tcl
+}
+
+# The extraction that repair reads must see the rows as the router left
+# them, and new cells need room, so the repair runs before the fill
+source $::env(LAYOUT_HOOKS)
+set eco_start [clock seconds]
+repair_routed_layout $platform/rcx_patterns.rules $hold_margin [list \
+  -output_drc $results/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] end]]
+puts [format "figure %s routed ECO in %.1f minutes, wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
+  $level [expr {([clock seconds] - $eco_start) / 60.0}] [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min] [area_figures]]
