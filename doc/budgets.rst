@@ -39,10 +39,17 @@ M7. The top's repeaters stand outside the partitions. The endpoint's configurati
 reset pins sit in the middle of its west edge, level with the slices' configuration pins, which
 face the centre channel, and with the top's reset register at the die centre.
 
-A partition's share is measured in its own placement with the load of its constraints, 5 fF. The
+A partition's share was measured in its own placement with the load that its constraints then gave, 5 fF. The
 top's wire is measured in the placed top, timed with the partitions' views, from that share to the
 receiving pin, so it includes the slower edge of a sender's output that drives the long wire. All
 figures are at the slow corner with ideal clocks.
+
+The outputs are loaded with the longest top wire of their group as extracted in run r11, plus 1 fF
+for the pin at its end, since one slice serves all four places: the slice's record outputs 36 fF,
+its resume outputs 23, its status outputs 26, its scan outputs 24 and its credits 11 and 12; the
+endpoint's commit outputs 31 fF, its configuration outputs 30, its scan outputs 17 and its record
+credits 10. Until run r11 every output was loaded with 5 fF, and the slice drove its record bits
+across slice 1 or 3 from an inverter sized for that load.
 
 Mode func
 ---------
@@ -210,12 +217,23 @@ matters to the scan inputs and outputs, which are not read in that mode.
 Hold
 ----
 
-The 30 ps between two levels' mean clock arrivals is split equally. Each partition holds its
-outputs until 15 ps after its own mean clock edge (output delay -min -15 ps), and each partition
-accepts an input that changes 15 ps before its own mean edge (input delay -min -15 ps). With the
-sender's 8 ps of hold uncertainty on top, the earliest change reaches the receiver 7 ps before its
-mean edge, which leaves 8 ps to spare. The short crossings (the top to slices 0 and 2, slices 1 and
-3 to the endpoint) get their hold buffers from these budgets.
+The hold budgets cover the difference between two levels' mean clock arrivals, split equally
+between the sender and the receiver. Each partition holds its outputs until 8 ps after its own mean
+clock edge (output delay -min -8 ps), and each partition accepts an input that changes 8 ps before
+its own mean edge (input delay -min -8 ps), so two levels' means may lie 16 ps apart. With the
+sender's 8 ps of hold uncertainty on top, the earliest change reaches the receiver at its mean edge
+at the worst pair of means. The short crossings (the top to slices 0 and 2, slices 1 and 3 to the
+endpoint) get their hold buffers from these budgets.
+
+Until run r11 the budgets kept 30 ps between the means, the most that the clocking section of the
+specification allows between boundary registers, split as -15 ps on each side. Flat on run r11's
+extraction the means lie at most 15.5 ps apart (the endpoint at 542.7 ps and slice 3 at 558.2 ps at
+SS, 366.0 and 379.4 ps at FF), and every crossing's flat path holds at FF. At -15 ps the budgets
+asked the partitions for hold buffers on thousands of inputs that no flat path needs: the
+endpoint's worst record input carried three hold buffers (113 ps at SS) ahead of its queue
+entries and then missed setup by 48.2 ps (sign-off of run r11). The 16 ps now kept cover the
+measured 15.5 ps. They hold only while the taps stay balanced, so the flat timing check, which
+times every crossing with the trees as built, remains the judge of hold across the levels.
 
 The reset is the exception. It leaves the top's reset register and crosses the die through the
 top's buffer tree, so it never changes before the register's clock-to-output and that tree have
@@ -229,14 +247,15 @@ Mode shift
 
 In mode shift the clock is 5 ns and ``scan_en`` is timed as data. The top's ports take 40% of the
 period (2000 ps) both ways. A partition's ports take 45% (2250 ps), which adds 250 ps of top
-wiring and skew to the top's 40%, and the same -15 ps for hold.
+wiring and skew to the top's 40%, and the same -8 ps for hold, with 30 ps for the reset as in mode
+func.
 
 ================ ============ ============= ============
 level            input ps     output ps     hold ps
 ================ ============ ============= ============
 eyre_phu         2000         2000          0
-phu_slice        2250         2250          -15
-phu_endpoint     2250         2250          -15
+phu_slice        2250         2250          -8
+phu_endpoint     2250         2250          -8
 ================ ============ ============= ============
 
 Measured in run r11
