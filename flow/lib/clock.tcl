@@ -196,7 +196,7 @@ if {$macro_index} {
   detailed_placement
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
-  set target [mean_clock_arrival clk]
+  set target [mean_clock_arrival clk slow]
   set best {}
   for {set level_up 0} {$level_up < $macro_feed_levels} {incr level_up} {
     foreach chain $macro_chains {
@@ -260,7 +260,7 @@ set clock_cells [expr {[llength [get_cells *]] - [llength $cells_before]}]
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 puts [format "figure %s tree %d cells, mean insertion %.1f ps, wns %.1f ps, hold wns %.1f ps" \
-  $level $clock_cells [mean_clock_arrival clk] [sta::worst_slack -max] [sta::worst_slack -min]]
+  $level $clock_cells [mean_clock_arrival clk slow] [sta::worst_slack -max] [sta::worst_slack -min]]
 
 foreach iterm $macro_clock_pins {
   set pin [sta::db_to_sta_pin $iterm]
@@ -311,12 +311,12 @@ report_checks -path_delay max -group_path_count 5 -format end > $results/cts_tim
 report_checks -path_delay min -group_path_count 5 -format end >> $results/cts_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/cts_timing.rpt
 puts [format "figure %s clock tree mean insertion %.1f ps, %d hold cells %.1f um2, wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
-  $level [mean_clock_arrival clk] $hold_cells $hold_area [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  $level [mean_clock_arrival clk slow] $hold_cells $hold_area [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [area_figures]]
 
 # The mean insertion, which the endpoint and the top pad their trees to
 set channel [open $results/clock_insertion.tcl w]
-puts $channel [format "set clock_insertion %.1f" [mean_clock_arrival clk]]
+puts $channel [format "set clock_insertion %.1f" [mean_clock_arrival clk slow]]
 close $channel
 
 write_db $results/cts.odb

@@ -44,7 +44,11 @@ proc htree_net {name driver loads} {
 
 # Arrival of the rising clock edge at a pin, midway between early and late
 proc htree_arrival {pin} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set scene {}
+  if {[info exists ::fast_corner] && $::fast_corner} {
+    set scene {-scene slow}
+  }
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "htree_arrival: no rising clock edge at $pin"
   }

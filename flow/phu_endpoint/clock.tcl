@@ -26,7 +26,7 @@ proc level_clock_tree {} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set insertion [mean_clock_arrival clk]
+  set insertion [mean_clock_arrival clk slow]
   set before $insertion
   set stage 0.0
   set count 0
@@ -36,7 +36,7 @@ proc level_clock_tree {} {
     insert_buffer -buffer_cell $clock_delay_cell -net [[$pin getNet] getName] -location $location \
       -buffer_name clock_root_delay -net_name clock_root_delay
     estimate_parasitics -placement
-    set arrival [mean_clock_arrival clk]
+    set arrival [mean_clock_arrival clk slow]
     set stage [expr {$arrival - $insertion}]
     if {$stage <= 0} {
       error "level_clock_tree: a delay buffer at the clock pin of $level adds no delay"
