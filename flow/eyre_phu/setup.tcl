@@ -16,6 +16,13 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set power_grid top_grid
 
+# The east channel holds a buffer for each record and commit port, between
+# the port on the die's edge and the endpoint's pin of the same net. Its
+# rows take their supply from no other strap, so it must hold a whole pair
+# of the top's M5 straps wherever their 5.4 um pitch falls (5.712 um); this
+# is the next step of the 0.432 um grid.
+set east_channel 6.048
+
 # The west region also carries the buses between the port bands and the
 # slices' pins north and south. With each half's resume queues beside the
 # slices' resume pins and its steering beside their suspend pins, at most

@@ -104,7 +104,9 @@ set west_region [snap_up [expr {max($west_cells, $west_wiring)}] 0.432]
 set slice_west_x [snap_up [expr {$west_region + $west_gap}] 0.432]
 set slice_east_x [expr {0.432 * floor(($slice_west_x + $slice_width + $slice_channel) / 0.432 + 1e-6)}]
 set endpoint_x [snap_up [expr {$slice_east_x + $slice_width + $endpoint_gap}] 0.432]
-set die_width [expr {$endpoint_x + $endpoint_width}]
+# The east channel for the top's port buffers lies outside the solve for
+# the aspect ratio, so that the partitions keep their outlines.
+set die_width [expr {$endpoint_x + $endpoint_width + [snap_up $east_channel 0.432]}]
 
 set out [open $results/outline.tcl w]
 foreach name {slice_width slice_height endpoint_width west_region die_width die_height
@@ -119,5 +121,5 @@ puts [format "west region   %.3f x %.3f um (%.1f um for its cells, %.1f um for %
   $west_region $die_height $west_cells $west_wiring $west_region_wires [expr {100 * $west_region_track_use}] $tracks_per_um]
 puts [format "die           %.3f x %.3f um, %.3f mm2, height %.2f times the width" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_height / $die_width}]]
-puts [format "slices at x %.3f and %.3f, north row at y %.3f; endpoint at x %.3f" \
-  $slice_west_x $slice_east_x $slice_north_y $endpoint_x]
+puts [format "slices at x %.3f and %.3f, north row at y %.3f; endpoint at x %.3f, east channel %.3f um" \
+  $slice_west_x $slice_east_x $slice_north_y $endpoint_x [expr {$die_width - $endpoint_x - $endpoint_width}]]
