@@ -59,7 +59,7 @@ switch $level {
     }
   }
   eyre_phu {
-    foreach name {west_gap slice_channel endpoint_gap} {
+    foreach name {west_gap slice_channel endpoint_gap east_channel} {
       if {[setting $name] eq "" || [setting $name] > $top_channel} {
         lappend problems "$name [setting $name] over $top_channel um"
       }
@@ -78,7 +78,7 @@ if {$level eq "phu_slice"} {
   }
 }
 set macro_halo [expr {[setting macro_halo] eq "" ? 0.0 : [setting macro_halo]}]
-set shown [lmap name {utilization macro_halo bank_channel bank_gap west_gap slice_channel endpoint_gap signal_layers} {
+set shown [lmap name {utilization macro_halo bank_channel bank_gap west_gap slice_channel endpoint_gap east_channel signal_layers} {
   if {[setting $name] eq ""} continue
   list $name [setting $name]
 }]
