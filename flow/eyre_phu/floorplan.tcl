@@ -1,5 +1,5 @@
 # eyre_phu floorplan: the west region, four slices with the centre channel
-# between their rows, and the endpoint on the east edge
+# between their rows, and the endpoint beside the east channel
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -38,8 +38,9 @@ for {set p 0} {$p < 4} {incr p} {
   place_pin_row [port_names rsm${p}_*] west $pin_layer_horizontal [expr {$top - $band - 1}] [expr {$top - 2 * $band + 1}]
 }
 
-# East edge: each record and commit port on the endpoint's pin of the same
-# net, which lies on the die's edge
+# East edge: each record and commit port level with the endpoint's pin of
+# the same net, across the east channel, so that both reach their buffer in
+# the channel on one M4 track
 foreach name [port_names rec?_* cmt?_*] {
   set net [[$block findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
@@ -62,7 +63,8 @@ place_pin -pin_name clk -layer $pin_layer_vertical -location [list $channel_midd
 # The vertical channels beside the slices carry the partitions' buses on
 # M6 and M7. Soft blockages keep the top's logic out of them, so that its
 # port registers, steering and resume queues stay in the west region and
-# the centre channel; buffers may still go there, and so do the taps.
+# the centre channel; buffers may still go there, and so do the taps. The
+# east channel is kept for the port buffers in the same way.
 set dbu [$block getDbUnitsPerMicron]
 set slice_width_um [ord::dbu_to_microns [[[$block findInst u_slice0] getMaster] getWidth]]
 set slice_height_um [ord::dbu_to_microns [[[$block findInst u_slice0] getMaster] getHeight]]
@@ -74,3 +76,7 @@ foreach {x0 x1} [list [expr {$slice_west_x + $slice_width_um}] $slice_east_x \
     $blockage setSoft
   }
 }
+set endpoint_east [ord::dbu_to_microns [[$endpoint getBBox] xMax]]
+set blockage [odb::dbBlockage_create $block [expr {round($endpoint_east * $dbu)}] 0 \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+$blockage setSoft
