@@ -7,6 +7,47 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Port buffers. Placement takes the buffer off every port wired straight to
+# a partition pin, which leaves the record and commit ports bare, and the
+# endpoint's four scan outputs. Each gets a buffer again beside its port:
+# an east port's in the channel, in the row of its M4 track, and a second
+# port in the same row one column further west. The stub from the port to
+# its buffer stays out of repair, so that the buffer keeps its place by the
+# port; the wire across the channel to the endpoint is repaired like any
+# other.
+set block [ord::get_db_block]
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set column_step [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster $port_buffer_cell] getWidth]] + 0.216}]
+set east_edge [[$block getDieArea] xMax]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
+    continue
+  }
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 0] < 0} {
+    lappend bare_ports $bterm
+  }
+}
+foreach bterm $bare_ports {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$box xMax] == $east_edge} {
+    set row [expr {int(floor($y / $row_height))}]
+    incr columns_used($row)
+    set x [expr {[ord::dbu_to_microns $east_edge] - 0.5 - $columns_used($row) * $column_step}]
+    set y [expr {$row * $row_height}]
+  }
+  unset_dont_touch [sta::db_to_sta_net $net]
+  insert_buffer -buffer_cell $port_buffer_cell -net [sta::db_to_sta_net $net] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  set_dont_touch [sta::db_to_sta_net [$bterm getNet]]
+}
+puts "figure eyre_phu port buffers [llength $bare_ports] put back beside their ports, [array size columns_used] channel rows used"
+
 # Suspend wires to the east slices. A wire from the steering to slice 1 or
 # 3 crosses slice 0 or 2, where no repeater can stand, and repair on the
 # placement's route takes it along the column channel through a chain of
