@@ -1,7 +1,8 @@
 # Scan chains ordered again once the clock tree stands. Each chain keeps
 # its flops, its ports and its length. Each stretch of a chain is taken
 # again from its first flop, always on to the nearest flop left in the
-# stretch, where a flop on another leaf clock net counts as farther away.
+# stretch, where a flop on another leaf clock net counts as farther away
+# by each level of the tree between the two leaves.
 #
 # Placement stitches by location alone, before any tree exists. Neighbours
 # then often hang on leaves whose paths part near the root, and the 5% OCV
@@ -66,6 +67,71 @@ proc scan_wire {places} {
   return $length
 }
 
+# The clock nets from the root down to a leaf. A gate's or buffer's input
+# net is its parent; the SRAMs' own buffers never feed a register.
+proc clock_path {net_name} {
+  global clock_paths
+  if {[dict exists $clock_paths $net_name]} {
+    return [dict get $clock_paths $net_name]
+  }
+  set path [list $net_name]
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set path [concat [clock_path [[$input getNet] getName]] [list $net_name]]
+          break
+        }
+      }
+    }
+  }
+  dict set clock_paths $net_name $path
+  return $path
+}
+set clock_paths {}
+
+# Tree levels between two leaves: how far up the tree their paths part.
+# Leaves of one buffer are one level apart, and a hop between them carries
+# the OCV of the last stage alone.
+proc levels_apart {leaf other} {
+  global levels_cache
+  if {$leaf eq $other} {
+    return 0
+  }
+  set key [lsort [list $leaf $other]]
+  if {[dict exists $levels_cache $key]} {
+    return [dict get $levels_cache $key]
+  }
+  set first [clock_path $leaf]
+  set second [clock_path $other]
+  set common 0
+  while {$common < [llength $first] && $common < [llength $second] && \
+         [lindex $first $common] eq [lindex $second $common]} {
+    incr common
+  }
+  set levels [expr {max([llength $first], [llength $second]) - $common}]
+  dict set levels_cache $key $levels
+  return $levels
+}
+set levels_cache {}
+
+proc hop_levels {places} {
+  set levels 0
+  set previous ""
+  foreach place $places {
+    if {$previous ne ""} {
+      incr levels [levels_apart [lindex $previous 3] [lindex $place 3]]
+    }
+    set previous $place
+  }
+  return $levels
+}
+
 proc leaf_runs {places} {
   set runs 0
   set previous ""
@@ -99,6 +165,8 @@ set wire_before 0.0
 set wire_after 0.0
 set runs_before 0
 set runs_after 0
+set levels_before 0
+set levels_after 0
 set moved_hops 0
 set total_hops 0
 foreach bterm [$block getBTerms] {
@@ -126,7 +194,7 @@ foreach bterm [$block getBTerms] {
       foreach place $left {
         set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
         if {[lindex $place 3] ne [lindex $current 3]} {
-          set cost [expr {$cost + $leaf_penalty}]
+          set cost [expr {$cost + $leaf_penalty * [levels_apart [lindex $place 3] [lindex $current 3]]}]
         }
         if {$cost < $best_cost} {
           set best_cost $cost
@@ -146,6 +214,8 @@ foreach bterm [$block getBTerms] {
   set wire_after [expr {$wire_after + [scan_wire $order]}]
   incr runs_before [leaf_runs $chain]
   incr runs_after [leaf_runs $order]
+  incr levels_before [hop_levels $chain]
+  incr levels_after [hop_levels $order]
 
   # Each SI to the QN of the flop before it. The first flop keeps its
   # place and whatever buffers placement's repair put on the wire from the
@@ -217,5 +287,5 @@ while {$dangling} {
   }
 }
 
-puts [format "figure %s scan reordered by leaf clock in stretches of %d, %.0f um a leaf change: %d flops, %d leaf runs before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
-  $level $reorder_stretch $leaf_penalty $flop_count $runs_before $runs_after $wire_before $wire_after $moved_hops $removed]
+puts [format "figure %s scan reordered by leaf clock in stretches of %d, %.0f um a tree level between leaves: %d flops, %d leaf runs before and %d after, %d tree levels crossed by hops before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
+  $level $reorder_stretch $leaf_penalty $flop_count $runs_before $runs_after $levels_before $levels_after $wire_before $wire_after $moved_hops $removed]
