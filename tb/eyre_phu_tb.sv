@@ -1423,8 +1423,12 @@ module eyre_phu_tb;
       suspend_mode[3] = 3;
       records = total_records[3];
       first_tag = next_tag;
-      for (int i = 0; i < 8; i++)
+      // At the link's half a suspend a cycle every lane finds a credit at its home slice; back
+      // to back, the steering sends the overflow to the partner slice
+      for (int i = 0; i < 8; i++) begin
         suspend_queue[3].push_back(make_lane());
+        wait_edges(2);
+      end
       waited = 0;
       while (total_records[3] < records + 8) begin
         @(negedge clk);
@@ -1539,8 +1543,11 @@ module eyre_phu_tb;
     auto_commit = 1'b0;
     random_commit_port = 1'b0;
     resume_mode[slice] = 0;
-    for (int i = 0; i < 96; i++)
+    // paced as in M6, so that every lane stays on its home slice
+    for (int i = 0; i < 96; i++) begin
       suspend_queue[slice].push_back(make_lane());
+      wait_edges(2);
+    end
     wait_records(3000);
     for (int p = 0; p < 4; p++) begin
       if (p != slice && held_records[p].size() > 0)
