@@ -1,6 +1,7 @@
-// Commit input queue: four entries, written straight from the partition's input port as the
-// suspend queue is. The slots of all four entries and the one-hot read pointer are given out
-// too, so that the awaiting-commit bits can be looked up beside the head mux.
+// Commit input queue: a landing register in front of three entries, built as the suspend queue is.
+// The slots of the entries and the one-hot read pointer are given out too, so that the
+// awaiting-commit bits can be looked up beside the head mux. The landing register holds no head,
+// so the fourth slot and select of that lookup are zero.
 module phu_commit_queue #(
   parameter WIDTH = 49
 ) (
@@ -20,21 +21,49 @@ module phu_commit_queue #(
   output wire [3:0]       head_select
 );
 
-  reg  [3:0]       valid;
+  reg              landing_valid;
+  reg  [WIDTH-1:0] landing_data;
+  wire             landing_clk;
+  wire             landing_load;
+
+  reg  [2:0]       valid;
   reg  [1:0]       write_pointer;
   reg  [1:0]       read_pointer;
-  wire [WIDTH-1:0] entry_data [0:3];
+  wire [WIDTH-1:0] entry_data [0:2];
 
-  wire [3:0] write_select;
-  wire [3:0] read_select;
+  wire [2:0] write_select;
+  wire [2:0] read_select;
   wire       push;
 
-  assign push = in_valid & ~valid[write_pointer];
+  assign push = landing_valid & ~valid[write_pointer];
+
+  // Landing register
+  // While the entries are full it holds its record and takes nothing from the port. The sender's
+  // credits cover the landing register too, so no record arrives then.
+  assign landing_load = ~landing_valid | ~valid[write_pointer];
+
+  phu_clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (landing_load),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always @(posedge landing_clk) begin
+    landing_data <= in_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      landing_valid <= 1'b0;
+    else if (landing_load)
+      landing_valid <= in_valid;
+  end
 
   // Entries
   genvar i;
   generate
-    for (i = 0; i < 4; i = i + 1) begin : g_entry
+    for (i = 0; i < 3; i = i + 1) begin : g_entry
       wire             entry_clk;
       reg  [WIDTH-1:0] data;
 
@@ -49,7 +78,7 @@ module phu_commit_queue #(
       );
 
       always @(posedge entry_clk) begin
-        data <= in_data;
+        data <= landing_data;
       end
 
       assign entry_data[i]          = data;
@@ -74,9 +103,9 @@ module phu_commit_queue #(
       credit        <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       credit <= pop;
     end
   end
@@ -84,6 +113,8 @@ module phu_commit_queue #(
   // Head
   assign head_valid = valid[read_pointer];
   assign head_data  = entry_data[read_pointer];
-  assign head_select = read_select;
+
+  assign entry_slots[31:24] = 8'd0;
+  assign head_select        = {1'b0, read_select};
 
 endmodule

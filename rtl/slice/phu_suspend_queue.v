@@ -1,7 +1,9 @@
-// Suspend input queue: four entries, written straight from the partition's input port.
-// The entry under the write pointer loads the port data every cycle while it is empty, so the
-// data pins of the port reach the entry flops without logic, and only the valid bit looks at
-// the port's valid. The sender counts credits, and each pop returns one as a registered pulse.
+// Suspend input queue: a landing register in front of three entries, four records in all.
+// The landing register takes the port's data while it is empty or while its record moves on, so
+// every input pin drives one flop and nothing else. Its record moves into the entry under the write
+// pointer when that entry is free, and the entry loads the landing data every cycle while it is
+// empty, so every clock-gate enable comes from registers. The sender counts four credits, and each
+// pop returns one as a registered pulse.
 module phu_suspend_queue #(
   parameter WIDTH = 465
 ) (
@@ -18,21 +20,49 @@ module phu_suspend_queue #(
   output reg              credit
 );
 
-  reg  [3:0]       valid;
+  reg              landing_valid;
+  reg  [WIDTH-1:0] landing_data;
+  wire             landing_clk;
+  wire             landing_load;
+
+  reg  [2:0]       valid;
   reg  [1:0]       write_pointer;
   reg  [1:0]       read_pointer;
-  wire [WIDTH-1:0] entry_data [0:3];
+  wire [WIDTH-1:0] entry_data [0:2];
 
-  wire [3:0] write_select;
-  wire [3:0] read_select;
+  wire [2:0] write_select;
+  wire [2:0] read_select;
   wire       push;
 
-  assign push = in_valid & ~valid[write_pointer];
+  assign push = landing_valid & ~valid[write_pointer];
+
+  // Landing register
+  // While the entries are full it holds its record and takes nothing from the port. The sender's
+  // credits cover the landing register too, so no record arrives then.
+  assign landing_load = ~landing_valid | ~valid[write_pointer];
+
+  phu_clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (landing_load),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always @(posedge landing_clk) begin
+    landing_data <= in_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      landing_valid <= 1'b0;
+    else if (landing_load)
+      landing_valid <= in_valid;
+  end
 
   // Entries
   genvar i;
   generate
-    for (i = 0; i < 4; i = i + 1) begin : g_entry
+    for (i = 0; i < 3; i = i + 1) begin : g_entry
       wire             entry_clk;
       reg  [WIDTH-1:0] data;
 
@@ -47,7 +77,7 @@ module phu_suspend_queue #(
       );
 
       always @(posedge entry_clk) begin
-        data <= in_data;
+        data <= landing_data;
       end
 
       assign entry_data[i] = data;
@@ -71,9 +101,9 @@ module phu_suspend_queue #(
       credit        <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       credit <= pop;
     end
   end
