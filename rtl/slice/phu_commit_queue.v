@@ -34,13 +34,16 @@ module phu_commit_queue #(
   wire [2:0] write_select;
   wire [2:0] read_select;
   wire       push;
+  wire       write_full;
 
-  assign push = landing_valid & ~valid[write_pointer];
+  // the pointers run from 0 to 2, so bit 1 picks entry 2
+  assign write_full = write_pointer[1] ? valid[2] : valid[write_pointer[0]];
+  assign push       = landing_valid & ~write_full;
 
   // Landing register
   // While the entries are full it holds its record and takes nothing from the port. The sender's
   // credits cover the landing register too, so no record arrives then.
-  assign landing_load = ~landing_valid | ~valid[write_pointer];
+  assign landing_load = ~landing_valid | ~write_full;
 
   phu_clock_gate u_landing_gate (
     .clk         (clk),
@@ -111,8 +114,8 @@ module phu_commit_queue #(
   end
 
   // Head
-  assign head_valid = valid[read_pointer];
-  assign head_data  = entry_data[read_pointer];
+  assign head_valid = read_pointer[1] ? valid[2] : valid[read_pointer[0]];
+  assign head_data  = read_pointer[1] ? entry_data[2] : entry_data[read_pointer[0]];
 
   assign entry_slots[31:24] = 8'd0;
   assign head_select        = {1'b0, read_select};
