@@ -97,7 +97,7 @@ worst one.
    * - ``sus_valid``, ``sus_data``, ``sus_port``
      - in
      - top steering
-     - 465
+     - 590
    * - ``sus_credit``
      - out
      - top steering
@@ -113,7 +113,7 @@ worst one.
    * - ``rec_valid``, ``rec_data``
      - out
      - endpoint
-     - 583
+     - 563
    * - ``rec_credit``
      - in
      - endpoint
@@ -121,7 +121,7 @@ worst one.
    * - ``cmt_valid``, ``cmt_data``
      - in
      - endpoint
-     - 523
+     - 590
    * - ``cmt_credit``
      - out
      - endpoint
@@ -157,7 +157,7 @@ worst one.
    * - ``rec<s>_slice_valid``, ``rec<s>_slice_data``
      - in
      - slices
-     - 537
+     - 590
    * - ``rec<s>_slice_credit``
      - out
      - slices
@@ -213,6 +213,39 @@ Liberty views. Its share of each crossing is what the table leaves to the outsid
 
 ``scan_en`` is held at 0 by case analysis in mode func at every level, so its budget there only
 matters to the scan inputs and outputs, which are not read in that mode.
+
+Landing registers
+-----------------
+
+Run r11 showed why the three widest crossings could not meet the table above. A partition's input
+counts from the reference register's late clock for setup and its early clock for hold, and the
+capturing register takes its clock the other way round, so at SS some 40 to 50 ps of each window go
+to on-chip variation inside the partition. Every input then needs about 50 ps of hold delay. Where
+a pin fanned straight into every queue entry, that delay came on top of the fan-out inside the
+setup share: the endpoint's record inputs carried three hold buffers (113 ps) to six entries and
+missed setup by 48.2 ps, the slice's suspend inputs took 282.9 ps against 228 and its commit inputs
+216.1 against 170 (sign-off and the crossing check of run r11).
+
+Since the RTL change after run r12, each of these pins drives one landing flop beside it, and the
+entries take their data from the landing register in the next cycle (specification, sections
+Suspend pipeline and Link queues). The receiver's share is then the pin's input buffer, the hold
+delay and the flop's setup with the variation above, about 100 ps, and the input budgets of the
+suspend, commit and record inputs are 590 ps. The other side of each crossing gets the time back:
+
+=============================== ========== ========== ============ ============
+crossing                        sender     top wire   receiver     input budget
+                                share ps   ps         share ps     ps
+=============================== ========== ========== ============ ============
+suspend, top to slice           top 560               103          590
+records, slice to endpoint      130        430        103          590
+commits, endpoint to slice      140        420        103          590
+=============================== ========== ========== ============ ============
+
+The slice's record outputs get 20 ps more than before (output budget 563 ps), since their share was
+189.1 ps in run r11 with 5 fF of load, and the top's record wires keep 430 ps against the 443 ps that
+slice 0's worst record bit took there from the slice's inverter. The commit wires get 420 ps against
+the 353 ps of the first placement. These shares are set from run r11's measurements and await the
+crossing check on the first run with the landing registers.
 
 Hold
 ----
