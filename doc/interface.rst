@@ -166,8 +166,8 @@ available.
 ========================== ======= ===========
 path                       cycles  limit
 ========================== ======= ===========
-suspend to record          6       9
-commit to resume           12      14
+suspend to record          8       9
+commit to resume           13      14
 ========================== ======= ===========
 
 A handoff is one suspend, one record, one commit and one resume. With every port offered work
@@ -289,7 +289,7 @@ scan_out                out   10
 sus_valid               in    1     one suspend this cycle
 sus_data                in    464   state and tag
 sus_port                in    1     0: arrived on the home port s, 1: on the partner port s xor 1
-sus_credit              out   1     pulse: one suspend queue entry freed (queue of 4)
+sus_credit              out   1     pulse: one suspend queue place freed (4 places)
 rsm_valid               out   1     one resume this cycle
 rsm_data                out   464   state and tag
 rsm_port                out   1     0: for port s, 1: for port s xor 1
@@ -297,10 +297,10 @@ rsm_error               out   1
 rsm_credit              in    2     pulses: bit 0 for the (s, s) queue, bit 1 for the (s, s xor 1) queue (4 each)
 rec_valid               out   1     one record this cycle
 rec_data                out   380   state bits 355:0 (379:24), tag (23:8), slot bits 7:0 (7:0)
-rec_credit              in    1     pulse: one entry of this slice's record queue freed (queue of 6)
+rec_credit              in    1     pulse: one place of this slice's record queue freed (6 places)
 cmt_valid               in    1     one commit this cycle
 cmt_data                in    49    no_hit (48), hit kind (47:40), distance (39:8), slot bits 7:0 (7:0)
-cmt_credit              out   1     pulse: one commit queue entry freed (queue of 4)
+cmt_credit              out   1     pulse: one commit queue place freed (4 places)
 cfg_inject_valid        in    1     pulse: arm ECC injection in this slice
 cfg_inject_word         in    3
 cfg_inject_first        in    7

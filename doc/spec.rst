@@ -77,46 +77,49 @@ Suspend pipeline
 ~~~~~~~~~~~~~~~~
 
 Cycles are counted as in the interface document, section Latency and rate. Without contention a
-suspend takes six cycles from the west edge to a record at the east edge.
+suspend takes eight cycles from the west edge to a record at the east edge.
 
 ===== ==================== ==================================================================
 cycle level                work
 ===== ==================== ==================================================================
 1     top                  suspend port register
-2     top to slice         steering to a slice, wire into the slice's suspend queue
-3     slice                interval port grant, free slot pick, interval write, ECC encoding
-4     slice                slot bank write, record fields into the record output register
-5     slice to endpoint    wire through the top into the endpoint's record queue
-6     endpoint             record packing, shader credit check, record port register
+2     top to slice         steering to a slice, wire into the suspend queue's landing register
+3     slice                landing register into a suspend queue entry
+4     slice                interval port grant, free slot pick, interval write, ECC encoding
+5     slice                slot bank write, record fields into the record output register
+6     slice to endpoint    wire through the top into the record queue's landing register
+7     endpoint             landing register into a record queue entry
+8     endpoint             record packing, shader credit check, record port register
 ===== ==================== ==================================================================
 
 Commit pipeline
 ~~~~~~~~~~~~~~~
 
-Without contention a commit takes twelve cycles from the east edge to a resume at the west edge.
+Without contention a commit takes thirteen cycles from the east edge to a resume at the west edge.
 
 ===== ==================== ==================================================================
 cycle level                work
 ===== ==================== ==================================================================
 1     endpoint             commit port register
 2     endpoint             slot or configuration decode, arbitration for each slice
-3     endpoint to slice    wire through the top into the slice's commit queue
-4     slice                interval port grant with a window entry reserved, interval read
-5     slice                FP32 compare of the distance with the interval, slot bank read
-6     slice                read data register, slot freed
-7     slice                SEC-DED syndrome of each codeword
-8     slice                correction, ``t_max`` and hit kind merge, window fill
-9     slice                oldest ready pick, its clear, one-hot grant register
-10    slice                466-bit window data mux, resume output register
-11    slice to top         wire into the top's resume queue
-12    top                  resume port register
+3     endpoint to slice    wire through the top into the commit queue's landing register
+4     slice                landing register into a commit queue entry
+5     slice                interval port grant with a window entry reserved, interval read
+6     slice                FP32 compare of the distance with the interval, slot bank read
+7     slice                read data register, slot freed
+8     slice                SEC-DED syndrome of each codeword
+9     slice                correction, ``t_max`` and hit kind merge, window fill
+10    slice                oldest ready pick, its clear, one-hot grant register
+11    slice                466-bit window data mux, resume output register
+12    slice to top         wire into the top's resume queue
+13    top                  resume port register
 ===== ==================== ==================================================================
 
 Latency budgets
 ~~~~~~~~~~~~~~~
 
 The limits are 9 cycles from suspend to record and 14 from commit to resume. The suspend path uses
-6 of its 9 and keeps 3 spare. The commit path uses 12 of its 14 and keeps 2 spare.
+8 of its 9 and keeps 1 spare. The commit path uses 13 of its 14 and keeps 1 spare.
 
 Both paths begin and end in port registers, because the external delays leave too little of the
 cycle for logic at the pins (section Timing), and each crossing between levels takes a cycle of its
@@ -125,9 +128,13 @@ cycle. The window pick and its data mux take separate cycles. The pick, its clea
 uncertainty and OCV of 70 to 85 ps that exceeds 714 ps, more so at 80 entries. The pick and its clear
 still complete in one cycle, as required.
 
-The stages that cross between levels (suspend cycles 2 and 5, commit cycles 3 and 11) carry a full
-cycle of wire each and have no spare stage of their own. We do not spend the spare cycles on extra
-registers in these crossings. Their paths are budgeted in the floorplan instead.
+The stages that cross between levels (suspend cycles 2 and 6, commit cycles 3 and 12) carry a full
+cycle of wire each. Until run r12 the wide crossings ran from the sender's register straight into
+every entry of the receiver's queue, and the partition budget document shows why they could not meet
+their shares that way. Two of the suspend path's three spare cycles and one of the commit path's two
+now go to landing registers: each pin of the slice's suspend and commit inputs and of the endpoint's
+record inputs drives one flop beside it, and the queue entries take their data from that flop in
+the next cycle. The resume crossing into the top's resume queues keeps its single stage.
 
 The slot is freed when its slot bank read data is registered (commit cycle 6), so a later suspend
 cannot overwrite the slot before it has been read. A slot also carries an awaiting-commit bit, set
@@ -141,23 +148,30 @@ Link queues
 Every link between levels is credit-based and counts its credits at the sender. A credit loop is
 five cycles long: the sender's output register, the wire to the receiver's queue, the receiver
 taking the entry and registering the credit pulse, the return wire, and the update of the sender's
-counter. A queue of n entries therefore passes at most n / 5 transfers a cycle. Every link must
-carry half a transfer a cycle, so each queue is sized with margin above that.
+counter. Where the receiver has a landing register, the entry is taken a cycle later and the loop is
+six cycles long. A queue of n places therefore passes at most n / 5 or n / 6 transfers a cycle.
+Every link must carry half a transfer a cycle, so each queue is sized with margin above that.
 
 ================================= =========================== ====== ========== ===========
 link                              queue                       loop   peak rate  sustained
 ================================= =========================== ====== ========== ===========
-top to slice, suspends            4 entries in the slice      5      0.8        0.5
-slice to endpoint, records        6 entries per slice in      5      1.2        0.5
-                                  the endpoint
-endpoint to slice, commits        4 entries in the slice      5      0.8        0.5
+top to slice, suspends            landing register and 3      6      0.67       0.5
+                                  entries in the slice
+slice to endpoint, records        landing register and 5      6      1.0        0.5
+                                  entries per slice in the
+                                  endpoint
+endpoint to slice, commits        landing register and 3      6      0.67       0.5
+                                  entries in the slice
 slice to top, resumes             4 entries for each of the   5      0.8        0.5
                                   8 (slice, port) pairs
 ================================= =========================== ====== ========== ===========
 
-Rates are in transfers a cycle. The margin lets a link make up a stall of its partner. After a
-stall of k cycles a 4-entry link drains its backlog of k / 2 at 0.3 a cycle, in about 5k / 3 cycles,
-and the record link at 0.7 a cycle. A (slice, port) resume pair needs the full half a cycle when
+Rates are in transfers a cycle. A landing register holds its transfer while the entries behind it
+are full, and the sender's credits count it as a place of the queue, so no transfer arrives then and
+the credit counts stay 4, 6 and 4. The margin lets a link make up a stall of its partner. After a
+stall of k cycles a suspend or commit link drains its backlog of k / 2 at 0.17 a cycle, in about 3k
+cycles, and the record link at 0.5 a cycle. A burst of suspends on one port faster than 0.67 a cycle
+runs out of its home slice's credits, and the steering sends the rest to the partner slice. A (slice, port) resume pair needs the full half a cycle when
 every lane of a slice arrived on the same port. There are 8 pairs because slice s can return lanes
 only to ports s and s xor 1. The record queue is larger than the others because the shader's
 credits, which the unit does not control, decide when it drains.
@@ -384,7 +398,7 @@ top          6        about 22,300                          about 3,720
 all          50
 ============ ======== ===================================== ======================
 
-The endpoint's count is mostly its record queues (4 x 6 x 380 = 9,120) and its port registers. The
+The endpoint's count is mostly its record queues (4 x 6 x 380 = 9,120, five entries and a landing register each) and its port registers. The
 top's is mostly its resume queues (8 x 4 x 465 = 14,880) and its port registers on both sides. At
 80 entries the window alone holds 40,440 flops, so the slice chains stay under 4,500 only while the
 rest of the slice holds fewer than 4,560 flops.
@@ -524,6 +538,13 @@ RTL freeze
 The RTL is frozen at commit 8692f86, whose last change gives the endpoint's record queues
 clock-gate enables from registers alone (design review, DR-22). From here on an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
+
+One such change followed run r11. Its crossing report and sign-off showed the slice's suspend and
+commit inputs and the endpoint's record inputs over their shares by 46 to 55 ps, and the record
+crossing 95 ps short flat, because each pin fed every entry of its queue (partition budget document,
+section Landing registers). A landing register now stands in front of each of these queues, which
+keep their places and their senders' credits (section Link queues), so the latencies become 8 and
+13 cycles and the area stays within a few cells of the frozen RTL's.
 
 The outline of each level follows from the frozen RTL's placed area. Synthesis gives a slice
 14,685 um2 of cells with every register counted at its scan-flop size, and placement adds port
