@@ -120,8 +120,9 @@ module phu_slot_allocator (
   end
 
   // Awaiting bit of the commit queue head
-  // We look up all four queue entries and select the head afterwards, which keeps the queue's
-  // read pointer out of the 256-way selects.
+  // We look up every queue entry and select the head afterwards, which keeps the queue's read
+  // pointer out of the 256-way selects. The queue has three entries behind its landing register
+  // and gives the fourth slot and select as zero.
   wire [3:0] entry_awaiting;
 
   genvar e;
