@@ -1,20 +1,21 @@
-# Scan chains ordered again once the clock tree stands. Each chain keeps
-# its flops, its ports and its length. Each stretch of a chain is taken
-# again from its first flop, always on to the nearest flop left in the
-# stretch, where a flop on another leaf clock net counts as farther away
-# by each level of the tree between the two leaves.
+# Scan chains stitched again once the clock tree stands, leaf by leaf.
+# Each chain keeps its ports, its first flop and its length, and each leaf
+# clock net's flops follow each other, so that a hop between two leaves
+# comes once for each leaf rather than wherever placement's order crossed
+# from one leaf to another.
 #
 # Placement stitches by location alone, before any tree exists. Neighbours
 # then often hang on leaves whose paths part near the root, and the 5% OCV
 # on the unshared clock made 8,740 of the slice's scan inputs miss hold in
 # mode func (scratch run r11a), where the library times SI whatever the
-# enable. A hop inside a leaf has no unshared clock at all. Grouped by leaf
-# over a whole chain, a leaf's stragglers pulled long hops onto functional
-# QN nets (33 fF and 422 ps of slew on a window grant), so the order only
-# changes within a stretch.
+# enable. A hop inside a leaf has no unshared clock at all. Reordered
+# within stretches of 96 flops, a chain still changed leaf every 2.7 flops
+# (run r12), and with hold repaired at SS and FF 8,791 scan inputs of the
+# slice took hold buffers. Each chain's flops were kept until run r12, since
+# a leaf's stragglers in a chain pulled long hops onto functional QN nets
+# (33 fF and 422 ps of slew on a window grant); here the chains take whole
+# leaves instead, in the order in which placement's stitch reached them.
 set block [ord::get_db_block]
-set reorder_stretch 96
-set leaf_penalty 10.0
 
 proc scan_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
@@ -169,6 +170,8 @@ set levels_before 0
 set levels_after 0
 set moved_hops 0
 set total_hops 0
+# The chains as they stand, in the order of their ports
+set chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
   set gate [$block findInst scan_in_gate_$index]
@@ -180,36 +183,61 @@ foreach bterm [$block getBTerms] {
     lappend chain [flop_place $link]
   }
   if {![llength $chain]} continue
+  lappend chains [list $index $gate $chain]
+}
 
-  set order {}
-  for {set first 0} {$first < [llength $chain]} {incr first $reorder_stretch} {
-    set left [lrange $chain $first [expr {$first + $reorder_stretch - 1}]]
-    set current [lindex $left 0]
-    set left [lrange $left 1 end]
-    lappend order $current
-    while {[llength $left]} {
-      set best 0
-      set best_cost Inf
-      set k 0
-      foreach place $left {
-        set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
-        if {[lindex $place 3] ne [lindex $current 3]} {
-          set cost [expr {$cost + $leaf_penalty * [levels_apart [lindex $place 3] [lindex $current 3]]}]
-        }
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best $k
-        }
-        incr k
+# Leaves in the order in which the chains reach them: each leaf takes the
+# middle of its flops' places along the chains, which placement stitched
+# along the die, so leaves that follow each other lie side by side.
+set rank 0
+set leaf_ranks {}
+set leaf_flops {}
+foreach entry $chains {
+  foreach place [lrange [lindex $entry 2] 1 end] {
+    dict lappend leaf_ranks [lindex $place 3] $rank
+    dict lappend leaf_flops [lindex $place 3] $place
+    incr rank
+  }
+}
+set leaves {}
+dict for {leaf ranks} $leaf_ranks {
+  set ranks [lsort -integer $ranks]
+  lappend leaves [list $leaf [lindex $ranks [expr {[llength $ranks] / 2}]]]
+}
+set leaves [lsort -integer -index 1 $leaves]
+
+# One sequence through every leaf in turn, each leaf from the flop nearest
+# the last one taken, and always on to the nearest flop of the leaf
+set sequence {}
+set current [lindex $chains 0 2 0]
+foreach entry $leaves {
+  set left [dict get $leaf_flops [lindex $entry 0]]
+  while {[llength $left]} {
+    set best 0
+    set best_cost Inf
+    set k 0
+    foreach place $left {
+      set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $k
       }
-      set current [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend order $current
+      incr k
     }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend sequence $current
   }
-  if {[lindex $order 0 0] ne [lindex $chain 0 0]} {
-    error "scan reorder: chain $index would start at another flop"
-  }
+}
+
+# Each chain keeps its first flop and its length, and takes the next part
+# of the sequence, which lies where its flops lay before
+set position 0
+foreach entry $chains {
+  lassign $entry index gate chain
+  set count [expr {[llength $chain] - 1}]
+  set order [concat [list [lindex $chain 0]] [lrange $sequence $position [expr {$position + $count - 1}]]]
+  incr position $count
   set wire_before [expr {$wire_before + [scan_wire $chain]}]
   set wire_after [expr {$wire_after + [scan_wire $order]}]
   incr runs_before [leaf_runs $chain]
@@ -287,5 +315,5 @@ while {$dangling} {
   }
 }
 
-puts [format "figure %s scan reordered by leaf clock in stretches of %d, %.0f um a tree level between leaves: %d flops, %d leaf runs before and %d after, %d tree levels crossed by hops before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
-  $level $reorder_stretch $leaf_penalty $flop_count $runs_before $runs_after $levels_before $levels_after $wire_before $wire_after $moved_hops $removed]
+puts [format "figure %s scan stitched again leaf by leaf: %d flops, %d leaf runs before and %d after, %d tree levels crossed by hops before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
+  $level $flop_count $runs_before $runs_after $levels_before $levels_after $wire_before $wire_after $moved_hops $removed]
