@@ -41,3 +41,11 @@ proc build_clock_tree_copying_gates {max_skew args} {
 proc repair_design_with_case_ports {args} {
   repair_design -case_ports {*}$args
 }
+
+# Repair of setup, hold, slew and load on the routed layout: each round
+# extracts with the given rules, repairs, routes what changed and extracts
+# again, and a round that makes things worse is undone
+proc repair_routed_layout {rules hold_margin route_args} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    -route_args $route_args
+}
