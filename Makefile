@@ -246,6 +246,10 @@ GDS_BLOCKS_eyre_phu := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds
 MERGE     := QT_QPA_PLATFORM=offscreen klayout -b -r
 run_merge = $(MERGE) $(2) $(3) > $(1) 2>&1 || $(call show_tail,$(1))
 
+# The top's route ends in an ECO, which reads the router's layout as
+# route.odb, route.def and route.spef and writes the final files
+ECO_eyre_phu := flow/eyre_phu/eco.tcl flow/eyre_phu/tap_arrivals.tcl
+
 define finish_rules
 .PHONY: cts-$(1) route-$(1) gds-$(1) netlist-$(1)
 cts-$(1):   $(BUILD)/$(1)/cts.odb
@@ -268,10 +272,11 @@ $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMM
     flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.md5
+$(BUILD)/$(1)/$(if $(ECO_$(1)),route.def,final.def): $(BUILD)/$(1)/route.md5
 	@echo "route of $(1)"
 	@$(call level_env,$(1)) $$(call run_layout,$(BUILD)/$(1)/route.log,flow/lib/route.tcl)
 	@grep -h '^figure' $(BUILD)/$(1)/route.log
+	$(if $(ECO_$(1)),@cd $(BUILD)/$(1) && mv routed.odb route.odb && mv final.def route.def && mv final.spef route.spef)
 
 $(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.def
 
@@ -297,6 +302,23 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.md5
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+# Tap ECO of the top: delay cells ahead of the H-tree's early taps until the
+# six taps arrive together at SS and FF, measured on the open extractor's
+# parasitics in a session of their own. The routing check reads the last
+# routed figures of route.log, so the ECO's figures go there too.
+TAP_MEASURE := openroad -no_init -no_splash -exit -threads 4
+
+$(BUILD)/$(TOP)/eco.md5: $(BUILD)/$(TOP)/route.def $(call sdc_file,$(TOP)) $(FLOW_COMMON) flow/lib/htree.tcl \
+    flow/$(TOP)/setup.tcl flow/$(TOP)/route.tcl $(ECO_$(TOP)) \
+    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_fast.lib) FORCE
+	$(stamp)
+
+$(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/eco.md5
+	@echo "tap ECO of $(TOP)"
+	@$(call level_env,$(TOP)) FAST_LIB_FILES="$(LIB_FILES_fast)" TAP_MEASURE="$(TAP_MEASURE)" \
+	  $(call run_layout,$(BUILD)/$(TOP)/eco.log,flow/$(TOP)/eco.tcl)
+	@grep -h '^figure' $(BUILD)/$(TOP)/eco.log | tee -a $(BUILD)/$(TOP)/route.log
 
 # Routing of a level: unrouted nets, the router's DRC report and the routed slack
 define route_check_rule
