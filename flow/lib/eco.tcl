@@ -1,11 +1,7 @@
-# ECO on the routed layout, sourced by the route stage once the router is
-# done: the level's own steps, then repair on extracted parasitics at the
-# slow and fast corners, routed again round by round
-
-# The level's own steps, such as the top's tap padding
-if {[file exists $flow/$level/eco.tcl]} {
-  source $flow/$level/eco.tcl
-}
+# Timing ECO on the routed layout, sourced by the route stage once the
+# router is done: repair on extracted parasitics at the slow and fast
+# corners, routed again round by round. The top's tap ECO is a stage of
+# its own after this one.
 
 # The extraction that repair reads must see the rows as the router left
 # them, and new cells need room, so the repair runs before the fill
