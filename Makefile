@@ -152,18 +152,22 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.md5
 	@RESULTS_DIR=$(BUILD) $(call run_layout,$(BUILD)/outline.log,flow/lib/outline.tcl)
 	@grep -v '^\[\|^read\|generated-by' $(BUILD)/outline.log
 
-# Views of a routed partition for the top: abstract and timing at each corner
+# Views of a routed partition for the top: abstract and timing at each corner,
+# written from the view constraints, which keep the scan paths
+view_sdc = constraints/$(1).views.sdc
+view_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call view_sdc,$(1))
+
 define view_rules
-$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/final.def $(call sdc_file,$(1)) $(FLOW_COMMON) \
-    flow/lib/views.tcl flow/lib/pins.tcl FORCE
+$(BUILD)/$(1)/views.md5: $(BUILD)/$(1)/final.def $(call view_sdc,$(1)) $(call sdc_file,$(1)) \
+    constraints/phu_clock.sdc $(FLOW_COMMON) flow/lib/views.tcl flow/lib/pins.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.md5
 	@echo "views of $(1)"
-	@$(call level_env,$(1)) CORNER=slow $$(call run_layout,$(BUILD)/$(1)/views.log,flow/lib/views.tcl)
-	@$(call level_env,$(1)) CORNER=typical LIB_FILES="$(LIB_FILES_typical)" \
+	@$(call view_env,$(1)) CORNER=slow $$(call run_layout,$(BUILD)/$(1)/views.log,flow/lib/views.tcl)
+	@$(call view_env,$(1)) CORNER=typical LIB_FILES="$(LIB_FILES_typical)" \
 	  $$(call run_layout,$(BUILD)/$(1)/views_typical.log,flow/lib/views.tcl)
-	@$(call level_env,$(1)) CORNER=fast LIB_FILES="$(LIB_FILES_fast)" \
+	@$(call view_env,$(1)) CORNER=fast LIB_FILES="$(LIB_FILES_fast)" \
 	  $$(call run_layout,$(BUILD)/$(1)/views_fast.log,flow/lib/views.tcl)
 
 $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(1).lef

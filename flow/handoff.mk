@@ -32,6 +32,10 @@ handoff_env = DESIGN_NAME=$(1) HANDOFF_DIR=$(HANDOFF) CORNER=$(2) LIB_FILES="$(L
 # with its clock pin on the south edge, does not have.
 handoff_view_script = $(if $(filter $(1),$(PARTITIONS)),flow/lib/views.tcl,flow/lib/handoff_top_views.tcl)
 
+# The partitions' views are written from their view constraints, as in the
+# flow, so that they keep the scan paths
+handoff_view_sdc = $(if $(filter $(1),$(PARTITIONS)),$(call view_sdc,$(1)),constraints/$(1).func.sdc)
+
 # One read-back: its name, the views it reads and its command. The session
 # prints a PASS or FAIL line for each view. Where it stops early, every view
 # still without a line fails, and the recipe goes on, so that the manifest
@@ -110,14 +114,15 @@ endef
 # corner has a folder of its own that links to the routed level.
 define handoff_corner_rules
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/work/$(1).source $(call handoff_blocks,$(1),$(2)) \
-    constraints/$(1).func.sdc constraints/phu_clock.sdc $(FLOW_COMMON) flow/lib/pins.tcl flow/$(1)/setup.tcl \
+    $(sort $(call handoff_view_sdc,$(1)) constraints/$(1).func.sdc) constraints/phu_clock.sdc $(FLOW_COMMON) \
+    flow/lib/pins.tcl flow/$(1)/setup.tcl \
     flow/lib/handoff_load.tcl $(call handoff_view_script,$(1))
 	@echo "hand-off views of $(1) at the $(2) corner"
 	@mkdir -p $(HANDOFF)/work/$(2)/$(1) $(HANDOFF)/logs $$(@D)
 	@ln -sfn $(abspath $(BUILD))/outline.tcl $(HANDOFF)/work/$(2)/outline.tcl
 	@ln -sfn $(abspath $(BUILD))/$(1)/routed.odb $(HANDOFF)/work/$(2)/$(1)/routed.odb
 	@ln -sfn $(abspath $(BUILD))/$(1)/final.spef $(HANDOFF)/work/$(2)/$(1)/final.spef
-	@$(call handoff_env,$(1),$(2)) RESULTS_DIR=$(HANDOFF)/work/$(2)/$(1) SDC_FILE=constraints/$(1).func.sdc \
+	@$(call handoff_env,$(1),$(2)) RESULTS_DIR=$(HANDOFF)/work/$(2)/$(1) SDC_FILE=$(call handoff_view_sdc,$(1)) \
 	  SPEF=$(BUILD)/$(1)/final.spef $$(call run_layout,$(HANDOFF)/logs/$(1)_views_$(2).log,$(call handoff_view_script,$(1)))
 	@cp $(HANDOFF)/work/$(2)/$(1)/$(1)_$(2).lib $$@
 
