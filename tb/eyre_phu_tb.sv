@@ -33,13 +33,15 @@ module eyre_phu_tb;
   logic [3:0]   cmt_valid;
   wire  [3:0]   cmt_ready;
   logic [63:0]  cmt_data [4];
+  wire          scan_en = 1'b0;
+  logic [49:0]  scan_in = 50'h1;
   wire  [49:0]  scan_out;
 
   eyre_phu dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .scan_in     (50'd0),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
     .sus0_valid  (sus_valid[0]),
     .sus0_ready  (sus_ready[0]),
@@ -396,6 +398,17 @@ module eyre_phu_tb;
       monitor_edge();
 
     drive_edge();
+  end
+
+  // Both ends of every chain are gated with scan_en, in the partitions and at the top, and the
+  // top's func constraints rely on it: they take the partitions' scan outputs as 0 and cut the
+  // paths into their scan inputs. So scan_out must stay low whenever scan_en is low, and scan_in
+  // moves on every edge (a shift register with feedback, which draws on no random stream), so
+  // that the model's checks fail if any of it reaches a register.
+  always @(posedge clk) begin
+    if (scan_en === 1'b0 && scan_out !== 50'd0)
+      check_fail($sformatf("scan_out %h while scan_en is low", scan_out));
+    scan_in <= {scan_in[48:0], scan_in[49] ^ scan_in[48] ^ scan_in[23] ^ scan_in[22]};
   end
 
   // rst_n passes the top's reset register and the partition's before it acts, so the ports are
