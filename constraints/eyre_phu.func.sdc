@@ -8,6 +8,19 @@ source [file join [file dirname [info script]] phu_clock.sdc]
 # timed as data in mode shift only.
 set_case_analysis 0 [get_ports scan_en]
 
+# Each partition ANDs its chain ends with scan_en, so its scan outputs are 0
+# in mission mode. Their views carry the chains' clk to scan_out arcs for
+# mode shift, and this case analysis keeps them out of func. The top
+# testbench asserts these pins low on every edge where scan_en is low.
+set_case_analysis 0 [get_pins {u_slice*/scan_out* u_endpoint/scan_out*}]
+
+# Each partition gates its scan inputs with scan_en as well, so in mission
+# mode nothing reaches a register from them, though their views hold setup
+# and hold checks for mode shift. The top testbench moves scan_in on every
+# edge while scan_en is low, and the model's checks would catch any of it
+# reaching a register.
+set_false_path -to [get_pins {u_slice*/scan_in* u_endpoint/scan_in*}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [get_ports -filter "direction == output" {sus* rsm* scan_out*}]

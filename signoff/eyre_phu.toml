@@ -42,14 +42,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
-
-# The partitions' scan outputs. Each partition gates its chain outputs with
-# scan_en, which mode func holds at 0, and its timing views are written in
-# func, so the views give these pins no arc and they read as asynchronous
-# at the top. In shift each is the last flop of a chain behind an AND gate,
-# on clk like every register; the shift simulation of every chain runs them.
-[[crossing]]
-scheme = "other"
-from = ["u_endpoint.scan_out", "u_slice*.scan_out"]
-to = ["scan_out"]
-reason = "partition scan outputs: constant under scan_en = 0 in func, chain ends on clk in shift; the partitions' func-mode views carry no arc for them"
