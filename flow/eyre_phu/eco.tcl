@@ -1,4 +1,5 @@
 # eyre_phu tap ECO: delay cells ahead of the early taps of the H-tree, on the routed top
+set fast_corner 1
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib load.tcl]
 source $flow/lib/htree.tcl
 
@@ -315,6 +316,17 @@ while {max([spread [flat_taps $measured] slow], [spread [flat_taps $measured] fa
   report_taps $measured $round
 }
 file delete -force $results/eco_round.def $results/eco_taps.spef
+
+# The pads move the early branches' registers later after the route
+# stage's last hold repair, so hold is repaired once more at both corners
+if {$round} {
+  remove_fillers
+  set hold_margin 5
+  source $flow/lib/eco.tcl
+  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement
+}
 puts [format "figure %s tap ECO pads west %s, east %s after %d rounds" $level \
   [expr {[llength $chain(west)] ? [join [lmap name $chain(west) {[[$block findInst $name] getMaster] getName}] " "] : "none"}] \
   [expr {[llength $chain(east)] ? [join [lmap name $chain(east) {[[$block findInst $name] getMaster] getName}] " "] : "none"}] \

@@ -283,7 +283,7 @@ set cells_before_hold {}
 foreach inst [$block getInsts] {
   dict set cells_before_hold [$inst getName] 1
 }
-# Ports hold from 15 ps before the mean arrival, so every register away
+# Ports hold from 8 ps before the mean arrival, so every register away
 # from the mean needs delay on its inputs: hold repair may add more
 # buffers than its default share.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
