@@ -6,7 +6,10 @@ work began. The review worked concrete cases through the plan, recomputed its bu
 only faults that it could show with a failing case. The plan was fixed for each of them, and no
 requirement was eased. A second review of the fixed plan found DR-13 to DR-17, which were fixed the
 same way. The changes to the clock arrangement and the outline made after the RTL freeze were read
-the same way, against their scripts and the outputs of runs r10 and r11 (DR-24 to DR-28).
+the same way, against their scripts and the outputs of runs r10 and r11 (DR-24 to DR-28), and the
+changes after run r11 (landing registers, budgets, east channel, tap ECO, scan stitching and hold
+repair at both corners) against their scripts, RTL and runs r11 and r12, with small simulations of
+the queues (DR-29 to DR-35).
 
 The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
 the fix. Results of those runs are kept with the run records.
@@ -295,3 +298,65 @@ that is still needed, or the reason for none.
        hold repair after them still sees 18,721 ends (not analysed). The endpoint's hold cells also
        rose, to 5,900 cells and 502.5 um2 (7.7% of its cells), from 3,603 and 311.3 um2 in run r10.
      - run r11, the slice's and the endpoint's clock stages (hold cell figures). Hold buffer check
+   * - DR-29
+     - The input budgets of 590 ps for the landing registers rest on a receiver share of 103 ps
+       that no measurement supports. In run r12 a record input took 21.0 ps of input buffer and
+       74.1 ps of hold buffers, with the reference register clocked 46.8 ps after the capturing
+       one, 141.9 ps before the setup time. At about 142 ps the suspend crossing sums to 560 + 142
+       + 30 = 732 ps and the record crossing to 130 + 430 + 142 + 30 = 732 ps, 39 ps over 693.
+     - medium
+     - Open. The budgets were not changed before run r13, which measures them: at the slice's
+       landing registers the window at SS leaves 34.5 ps for the path and the hold at FF asks for
+       55.6 ps, so no path fits both (run r13, partition budget document).
+     - ``make crossing-budgets`` and the partitions' slack checks on run r13
+   * - DR-30
+     - The tap ECO clocks the west region and the endpoint some 18 ps later after the route stage's
+       last hold repair, and its session timed the slow corner only, so its figures, which replace
+       the route stage's, showed no hold miss at FF.
+     - medium
+     - The tap ECO loads the fast corner and, once it has padded, repairs hold at both corners on
+       the routed layout again before its figures.
+     - the tap ECO stage of run r13 (its log)
+   * - DR-31
+     - The tap ECO always pads both early branches. A branch that starts on time gets the smallest
+       pad all the same, and a branch later than the slices gets later still; the next round then
+       repeats its choice and the stage stops with an error.
+     - medium
+     - Open. A choice of no pad, and of removing a pad, is not written yet; the stage's error stop
+       keeps a wrong padding from passing unseen.
+     - the tap ECO stage (its error stop)
+   * - DR-32
+     - The specification's rates of the link queues were wrong. Simulated on the RTL with
+       credit-counting senders, the suspend link passes 0.80 a cycle (its steering counts credits
+       from the next state), the record link 0.857 (the slice spends the credit two registers
+       before its output, a seven-cycle loop; 1.0 before the landing registers, against a stated
+       1.2) and the commit link 0.67. The slot is freed in commit cycle 7, not 6.
+     - low
+     - The table, the drain rates and the cycle were corrected (specification, section Link
+       queues). Every link stays above the 0.5 a cycle that it must carry.
+     - ``+test=backpressure`` and ``+test=workload`` (2.000 handoffs a cycle)
+   * - DR-33
+     - The east channel of 6.048 um holds a pair of the top's M5 straps only where the straps' 5.4
+       um pitch falls well: the 1.0 um halo around the endpoint cuts the straps next to it, which
+       leaves a window of 4.736 um for a pair's centre lines. With the endpoint's east edge at
+       387.504 or 387.936 um (dies within the area goal) no pair fits, and the channel's rows would
+       have no supply.
+     - low
+     - Open. At run r13's edge (386.208 um) a pair stands at x = 389.1 um. A channel of 6.912 um,
+       or a floorplan check for a whole pair outside the halo, is not made yet.
+     - the top's grid and ir checks
+   * - DR-34
+     - The hold budgets keep 16 ps between two levels' mean arrivals, and the top's mean (541.1 ps
+       at SS in run r11) lay 17.1 ps before slice 3's (558.2 ps). The crossings between the top and
+       the slices are covered only by the top's own timing against the partitions' views.
+     - low
+     - The partition budget document says so; the top's timing and the flat timing check judge
+       those crossings.
+     - the top's slack check and ``make flat-timing`` at SS and FF
+   * - DR-35
+     - Stale figures: the top's repair still aimed the suspend wires at the old 435 ps share, the
+       budget document still called the endpoint's shader ports wired straight to the top's ports,
+       and a clock stage comment still gave the hold budget as 15 ps.
+     - low
+     - Repair aims at 560 ps, and the text and the comment were corrected.
+     - the top's placement repair (run r13)

@@ -136,7 +136,7 @@ now go to landing registers: each pin of the slice's suspend and commit inputs a
 record inputs drives one flop beside it, and the queue entries take their data from that flop in
 the next cycle. The resume crossing into the top's resume queues keeps its single stage.
 
-The slot is freed when its slot bank read data is registered (commit cycle 6), so a later suspend
+The slot is freed when its slot bank read data is registered (commit cycle 7), so a later suspend
 cannot overwrite the slot before it has been read. A slot also carries an awaiting-commit bit, set
 when it is allocated and cleared when its first commit is granted. The interval port checks that bit
 at the commit grant, so a second commit for the same record is dropped even while the first one is
@@ -145,19 +145,20 @@ still in the pipeline.
 Link queues
 ~~~~~~~~~~~
 
-Every link between levels is credit-based and counts its credits at the sender. A credit loop is
-five cycles long: the sender's output register, the wire to the receiver's queue, the receiver
-taking the entry and registering the credit pulse, the return wire, and the update of the sender's
-counter. Where the receiver has a landing register, the entry is taken a cycle later and the loop is
-six cycles long. A queue of n places therefore passes at most n / 5 or n / 6 transfers a cycle.
+Every link between levels is credit-based and counts its credits at the sender. A credit loop runs
+from the sender's spending a credit to its counter taking the credit back: the sender's output
+register, the wire to the receiver's queue, the receiver taking the entry and registering the
+credit pulse, the return wire, and the update of the sender's counter. A landing register adds a
+cycle, and where the sender spends its credit ahead of its output register the loop is longer by
+those stages. A queue of n places over a loop of L cycles passes at most n / L transfers a cycle.
 Every link must carry half a transfer a cycle, so each queue is sized with margin above that.
 
 ================================= =========================== ====== ========== ===========
 link                              queue                       loop   peak rate  sustained
 ================================= =========================== ====== ========== ===========
-top to slice, suspends            landing register and 3      6      0.67       0.5
+top to slice, suspends            landing register and 3      5      0.8        0.5
                                   entries in the slice
-slice to endpoint, records        landing register and 5      6      1.0        0.5
+slice to endpoint, records        landing register and 5      7      0.86       0.5
                                   entries per slice in the
                                   endpoint
 endpoint to slice, commits        landing register and 3      6      0.67       0.5
@@ -166,13 +167,18 @@ slice to top, resumes             4 entries for each of the   5      0.8        
                                   8 (slice, port) pairs
 ================================= =========================== ====== ========== ===========
 
-Rates are in transfers a cycle. A landing register holds its transfer while the entries behind it
-are full, and the sender's credits count it as a place of the queue, so no transfer arrives then and
-the credit counts stay 4, 6 and 4. The margin lets a link make up a stall of its partner. After a
-stall of k cycles a suspend or commit link drains its backlog of k / 2 at 0.17 a cycle, in about 3k
-cycles, and the record link at 0.5 a cycle. A burst of suspends on one port faster than 0.67 a cycle
-runs out of its home slice's credits, and the steering sends the rest to the partner slice. A (slice, port) resume pair needs the full half a cycle when
-every lane of a slice arrived on the same port. There are 8 pairs because slice s can return lanes
+The top's steering counts its suspend credits from the next state of its port registers, which
+takes back the landing register's cycle. The slice spends a record credit at the interval port's
+grant, two registers before its record output, so the record loop is seven cycles. Rates are in
+transfers a cycle, as counted in a simulation of the RTL with credit-counting senders (design
+review, DR-32). A landing register holds its transfer while the entries behind it are full, and
+the sender's credits count it as a place of the queue, so no transfer arrives then and the credit
+counts stay 4, 6 and 4. The margin lets a link make up a stall of its partner. After a stall of k
+cycles a suspend link drains its backlog of k / 2 at 0.3 a cycle, in about 5k / 3 cycles, a
+commit link at 0.17 a cycle, in about 3k cycles, and the record link at 0.36 a cycle. A burst of
+suspends on one port faster than 0.8 a cycle runs out of its home slice's credits, and the
+steering sends the rest to the partner slice. A (slice, port) resume pair needs the full half a
+cycle when every lane of a slice arrived on the same port. There are 8 pairs because slice s can return lanes
 only to ports s and s xor 1. The record queue is larger than the others because the shader's
 credits, which the unit does not control, decide when it drains.
 
