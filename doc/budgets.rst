@@ -203,10 +203,10 @@ The endpoint's shader ports were planned to reach the top's east ports through o
 The top's budget there is 357 ps, and the buffer, the wire and the 30 ps between the levels add
 70 ps, so the endpoint sees 430 ps both ways. The placement needed 231 ps from the endpoint's clock
 to its record pins and 210 ps from its commit pins to its registers, within the 263 ps either way.
-As built, the endpoint's record and commit pins lie on the die's east edge and are wired straight
-to the top's ports, since a buffer there left the router thousands of violations at the edge (run
-r08). The 70 ps are then spare, less any difference between the top's and the endpoint's mean
-clock arrivals, which run r11 puts 1.6 ps apart at SS (541.1 and 542.7 ps).
+Until run r11 the endpoint's record and commit pins lay on the die's east edge, wired straight to
+the top's ports, since a buffer there had left the router thousands of violations at the edge (run
+r08). From run r13 on the endpoint stands 6.048 um inside the edge, and each port has its buffer in
+the east channel on the port's own M4 track, as planned.
 
 The top has no budgets of its own at its partition pins, since it is timed with the partitions'
 Liberty views. Its share of each crossing is what the table leaves to the outside.
@@ -266,7 +266,10 @@ asked the partitions for hold buffers on thousands of inputs that no flat path n
 endpoint's worst record input carried three hold buffers (113 ps at SS) ahead of its queue
 entries and then missed setup by 48.2 ps (sign-off of run r11). The 16 ps now kept cover the
 measured 15.5 ps. They hold only while the taps stay balanced, so the flat timing check, which
-times every crossing with the trees as built, remains the judge of hold across the levels.
+times every crossing with the trees as built, remains the judge of hold across the levels. The
+top's own registers lay 17.1 ps before slice 3's at SS in run r11 (541.1 and 558.2 ps), more than
+the 16 ps. The top has no budgets of its own and is timed against the partitions' views, so its
+crossings to and from the slices are judged by its own timing and by the flat check.
 
 The reset is the exception. It leaves the top's reset register and crosses the die through the
 top's buffer tree, so it never changes before the register's clock-to-output and that tree have
