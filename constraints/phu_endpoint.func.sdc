@@ -24,7 +24,7 @@ set outside [at_mean_arrival clk]
 
 # records from the slices, west edge, into the record queues' landing registers
 set record_inputs [get_ports {rec*_slice_valid rec*_slice_data*}]
-set_input_delay {*}$outside -max 590 $record_inputs
+set_input_delay {*}$outside -max 537 $record_inputs
 set_input_delay {*}$outside -min -8 $record_inputs
 set_output_delay {*}$outside -max 550 [get_ports rec*_slice_credit]
 set_output_delay {*}$outside -min -8 [get_ports rec*_slice_credit]

@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 
 # suspend from the top's steering, west edge, into the suspend queue's landing register
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
-set_input_delay {*}$outside -max 590 $suspend_inputs
+set_input_delay {*}$outside -max 465 $suspend_inputs
 set_input_delay {*}$outside -min -8 $suspend_inputs
 set_output_delay {*}$outside -max 533 [get_ports sus_credit]
 set_output_delay {*}$outside -min -8 [get_ports sus_credit]
@@ -45,14 +45,14 @@ set_input_delay {*}$outside -min -8 [get_ports rsm_credit*]
 
 # records to the endpoint, east edge
 set record_outputs [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 563 $record_outputs
+set_output_delay {*}$outside -max 583 $record_outputs
 set_output_delay {*}$outside -min -8 $record_outputs
 set_input_delay {*}$outside -max 570 [get_ports rec_credit]
 set_input_delay {*}$outside -min -8 [get_ports rec_credit]
 
 # commits from the endpoint, east edge, into the commit queue's landing register
 set commit_inputs [get_ports {cmt_valid cmt_data*}]
-set_input_delay {*}$outside -max 590 $commit_inputs
+set_input_delay {*}$outside -max 523 $commit_inputs
 set_input_delay {*}$outside -min -8 $commit_inputs
 set_output_delay {*}$outside -max 543 [get_ports cmt_credit]
 set_output_delay {*}$outside -min -8 [get_ports cmt_credit]

@@ -97,7 +97,7 @@ worst one.
    * - ``sus_valid``, ``sus_data``, ``sus_port``
      - in
      - top steering
-     - 590
+     - 465
    * - ``sus_credit``
      - out
      - top steering
@@ -113,7 +113,7 @@ worst one.
    * - ``rec_valid``, ``rec_data``
      - out
      - endpoint
-     - 563
+     - 583
    * - ``rec_credit``
      - in
      - endpoint
@@ -121,7 +121,7 @@ worst one.
    * - ``cmt_valid``, ``cmt_data``
      - in
      - endpoint
-     - 590
+     - 523
    * - ``cmt_credit``
      - out
      - endpoint
@@ -157,7 +157,7 @@ worst one.
    * - ``rec<s>_slice_valid``, ``rec<s>_slice_data``
      - in
      - slices
-     - 590
+     - 537
    * - ``rec<s>_slice_credit``
      - out
      - slices
@@ -228,24 +228,26 @@ missed setup by 48.2 ps, the slice's suspend inputs took 282.9 ps against 228 an
 
 Since the RTL change after run r12, each of these pins drives one landing flop beside it, and the
 entries take their data from the landing register in the next cycle (specification, sections
-Suspend pipeline and Link queues). The receiver's share is then the pin's input buffer, the hold
-delay and the flop's setup with the variation above, about 100 ps, and the input budgets of the
-suspend, commit and record inputs are 590 ps. The other side of each crossing gets the time back:
+Suspend pipeline and Link queues). The input budgets were first raised to 590 ps for these three
+groups, on an estimate of 100 ps for the receiver (design review, DR-29). Run r13 measured the
+window at the slice's landing registers instead:
 
-=============================== ========== ========== ============ ============
-crossing                        sender     top wire   receiver     input budget
-                                share ps   ps         share ps     ps
-=============================== ========== ========== ============ ============
-suspend, top to slice           top 560               103          590
-records, slice to endpoint      130        430        103          590
-commits, endpoint to slice      140        420        103          590
-=============================== ========== ========== ============ ============
+::
 
-The slice's record outputs get 20 ps more than before (output budget 563 ps), since their share was
-189.1 ps in run r11 with 5 fF of load, and the top's record wires keep 430 ps against the 443 ps that
-slice 0's worst record bit took there from the slice's inverter. The commit wires get 420 ps against
-the 353 ps of the first placement. These shares are set from run r11's measurements and await the
-crossing check on the first run with the landing registers.
+    sus_data[11] to u_suspend_queue.landing_data[11], run r13, flow's timer on its extraction
+    setup, SS: reference clock late 396.8 ps, capture early 342.6 ps, input buffer 23.6 ps,
+               two hold buffers 84.2 ps, setup 14.3 ps                       slack -76.3 ps
+    hold, FF:  reference clock early 218.6 ps, capture late 251.3 ps, the same path 46.3 ps,
+               hold 6.9 ps                                                   slack -9.3 ps
+
+At SS the budget of 590 ps leaves 34.5 ps for the path from the pin to the flop, and at FF the hold
+budget of -8 ps asks 55.6 ps of it, so no path fits both. A landing register's input needs about
+20 ps of buffer and, at SS, some 80 ps of hold delay beside the 54 ps of clock variation, the setup
+time and the uncertainty, about 195 ps of the cycle, which puts its input budget at about 520 ps.
+The budgets went back to those of the table above (465, 523 and 537 ps for the suspend, commit and
+record inputs, 583 ps for the slice's record outputs), within which the suspend and commit inputs
+fit and the record inputs miss by about 20 ps. The landing registers still take the fan-out out of
+these windows, which left every input of run r11 short.
 
 Hold
 ----

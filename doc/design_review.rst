@@ -305,10 +305,11 @@ that is still needed, or the reason for none.
        one, 141.9 ps before the setup time. At about 142 ps the suspend crossing sums to 560 + 142
        + 30 = 732 ps and the record crossing to 130 + 430 + 142 + 30 = 732 ps, 39 ps over 693.
      - medium
-     - Open. The budgets were not changed before run r13, which measures them: at the slice's
-       landing registers the window at SS leaves 34.5 ps for the path and the hold at FF asks for
-       55.6 ps, so no path fits both (run r13, partition budget document).
-     - ``make crossing-budgets`` and the partitions' slack checks on run r13
+     - Run r13 measured it: at the slice's landing registers the window at SS leaves 34.5 ps for
+       the path and the hold at FF asks for 55.6 ps, so no path fits both, and sign-off's setup
+       miss grew from 53.6 to 75.4 ps. The budgets went back to 465, 523 and 537 ps (partition
+       budget document, section Landing registers).
+     - the slice's slack check of run r13; the partitions' slack checks of the next run
    * - DR-30
      - The tap ECO clocks the west region and the endpoint some 18 ps later after the route stage's
        last hold repair, and its session timed the slow corner only, so its figures, which replace

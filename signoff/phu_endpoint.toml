@@ -31,7 +31,7 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[timing.port]]
 name = ["rec*_slice_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.590]
+input_ns = [-0.008, 0.537]
 output_ns = [-0.008, 0.550]
 
 [[timing.port]]

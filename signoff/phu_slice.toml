@@ -29,7 +29,7 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[timing.port]]
 name = ["sus_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.590]
+input_ns = [-0.008, 0.465]
 output_ns = [-0.008, 0.533]
 
 [[timing.port]]
@@ -42,12 +42,12 @@ output_ns = [-0.008, 0.553]
 name = ["rec_*"]
 modes = ["func"]
 input_ns = [-0.008, 0.570]
-output_ns = [-0.008, 0.563]
+output_ns = [-0.008, 0.583]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.590]
+input_ns = [-0.008, 0.523]
 output_ns = [-0.008, 0.543]
 
 [[timing.port]]

@@ -109,10 +109,9 @@ puts "figure eyre_phu suspend repeaters $repeaters"
 
 # The slice's view asks less of the suspend wires than the partition
 # budgets leave the top, so repair aims them at the top's share, and the
-# limit is dropped again afterwards. The share is 560 ps, since the slice
-# takes each suspend pin into a landing register.
+# limit is dropped again afterwards. The share is 435 ps.
 set suspend_pins [get_pins u_slice*/sus_*]
-set_max_delay 560 -to $suspend_pins
+set_max_delay 435 -to $suspend_pins
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)
 repair_setup_in_place
