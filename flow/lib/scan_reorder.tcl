@@ -186,58 +186,109 @@ foreach bterm [$block getBTerms] {
   lappend chains [list $index $gate $chain]
 }
 
-# Leaves in the order in which the chains reach them: each leaf takes the
-# middle of its flops' places along the chains, which placement stitched
-# along the die, so leaves that follow each other lie side by side.
-set rank 0
-set leaf_ranks {}
-set leaf_flops {}
-foreach entry $chains {
-  foreach place [lrange [lindex $entry 2] 1 end] {
-    dict lappend leaf_ranks [lindex $place 3] $rank
-    dict lappend leaf_flops [lindex $place 3] $place
-    incr rank
-  }
-}
-set leaves {}
-dict for {leaf ranks} $leaf_ranks {
-  set ranks [lsort -integer $ranks]
-  lappend leaves [list $leaf [lindex $ranks [expr {[llength $ranks] / 2}]]]
-}
-set leaves [lsort -integer -index 1 $leaves]
-
-# One sequence through every leaf in turn, each leaf from the flop nearest
-# the last one taken, and always on to the nearest flop of the leaf
-set sequence {}
-set current [lindex $chains 0 2 0]
-foreach entry $leaves {
-  set left [dict get $leaf_flops [lindex $entry 0]]
-  while {[llength $left]} {
-    set best 0
-    set best_cost Inf
-    set k 0
-    foreach place $left {
-      set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $k
+# A level whose leaves overlap along a narrow column (the endpoint) keeps
+# placement's order instead and only reorders within stretches of it: there
+# chains taken leaf by leaf ran up and down the column over each other, and
+# the router was left 2,358 violations on the vertical layers in its
+# middle (run r13).
+set orders {}
+if {[info exists scan_by_leaf] && !$scan_by_leaf} {
+  set stretch 96
+  set level_penalty 10.0
+  foreach entry $chains {
+    lassign $entry index gate chain
+    set order {}
+    for {set first 0} {$first < [llength $chain]} {incr first $stretch} {
+      set left [lrange $chain $first [expr {$first + $stretch - 1}]]
+      set current [lindex $left 0]
+      set left [lrange $left 1 end]
+      lappend order $current
+      while {[llength $left]} {
+        set best 0
+        set best_cost Inf
+        set k 0
+        foreach place $left {
+          set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
+          if {[lindex $place 3] ne [lindex $current 3]} {
+            set cost [expr {$cost + $level_penalty * [levels_apart [lindex $place 3] [lindex $current 3]]}]
+          }
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $k
+          }
+          incr k
+        }
+        set current [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $current
       }
-      incr k
     }
-    set current [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lappend sequence $current
+    dict set orders $index $order
+  }
+} else {
+  # Leaves in the order in which the chains reach them: each leaf takes
+  # the middle of its flops' places along the chains, which placement
+  # stitched along the die, so leaves that follow each other lie side by
+  # side.
+  set rank 0
+  set leaf_ranks {}
+  set leaf_flops {}
+  foreach entry $chains {
+    foreach place [lrange [lindex $entry 2] 1 end] {
+      dict lappend leaf_ranks [lindex $place 3] $rank
+      dict lappend leaf_flops [lindex $place 3] $place
+      incr rank
+    }
+  }
+  set leaves {}
+  dict for {leaf ranks} $leaf_ranks {
+    set ranks [lsort -integer $ranks]
+    lappend leaves [list $leaf [lindex $ranks [expr {[llength $ranks] / 2}]]]
+  }
+  set leaves [lsort -integer -index 1 $leaves]
+
+  # One sequence through every leaf in turn, each leaf from the flop
+  # nearest the last one taken, and always on to the nearest flop of the
+  # leaf
+  set sequence {}
+  set current [lindex $chains 0 2 0]
+  foreach entry $leaves {
+    set left [dict get $leaf_flops [lindex $entry 0]]
+    while {[llength $left]} {
+      set best 0
+      set best_cost Inf
+      set k 0
+      foreach place $left {
+        set cost [expr {abs([lindex $place 1] - [lindex $current 1]) + abs([lindex $place 2] - [lindex $current 2])}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $k
+        }
+        incr k
+      }
+      set current [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend sequence $current
+    }
+  }
+
+  # Each chain keeps its first flop and its length, and takes the next
+  # part of the sequence, which lies where its flops lay before
+  set position 0
+  foreach entry $chains {
+    lassign $entry index gate chain
+    set count [expr {[llength $chain] - 1}]
+    dict set orders $index [concat [list [lindex $chain 0]] [lrange $sequence $position [expr {$position + $count - 1}]]]
+    incr position $count
   }
 }
 
-# Each chain keeps its first flop and its length, and takes the next part
-# of the sequence, which lies where its flops lay before
-set position 0
 foreach entry $chains {
   lassign $entry index gate chain
-  set count [expr {[llength $chain] - 1}]
-  set order [concat [list [lindex $chain 0]] [lrange $sequence $position [expr {$position + $count - 1}]]]
-  incr position $count
+  set order [dict get $orders $index]
+  if {[lindex $order 0 0] ne [lindex $chain 0 0] || [llength $order] != [llength $chain]} {
+    error "scan reorder: chain $index would change its first flop or its length"
+  }
   set wire_before [expr {$wire_before + [scan_wire $chain]}]
   set wire_after [expr {$wire_after + [scan_wire $order]}]
   incr runs_before [leaf_runs $chain]
@@ -315,5 +366,5 @@ while {$dangling} {
   }
 }
 
-puts [format "figure %s scan stitched again leaf by leaf: %d flops, %d leaf runs before and %d after, %d tree levels crossed by hops before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
-  $level $flop_count $runs_before $runs_after $levels_before $levels_after $wire_before $wire_after $moved_hops $removed]
+puts [format "figure %s scan stitched again %s: %d flops, %d leaf runs before and %d after, %d tree levels crossed by hops before and %d after, wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers without loads removed" \
+  $level [expr {[info exists scan_by_leaf] && !$scan_by_leaf ? "within stretches of placement's order" : "leaf by leaf"}] $flop_count $runs_before $runs_after $levels_before $levels_after $wire_before $wire_after $moved_hops $removed]

@@ -13,5 +13,9 @@ set power_grid partition_grid
 # Placement
 set place_density 0.66
 
+# Clock stage: the scan chains keep placement's order within stretches,
+# since the column is too narrow for chains taken leaf by leaf (run r13)
+set scan_by_leaf 0
+
 # Routing
 set signal_layers M2-M5
