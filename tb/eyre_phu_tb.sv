@@ -1131,6 +1131,8 @@ module eyre_phu_tb;
 
     drain(3000);
     window_age_case();
+    for (int slice = 0; slice < 4; slice++)
+      window_last_entry_case(slice);
 
     random_commit_port = 1'b1;
     set_random_traffic(100, 60, 50, 80);
@@ -1138,13 +1140,13 @@ module eyre_phu_tb;
     drain(3000);
   endtask
 
-  // Suspends lanes on one port into slice 0 and queues their commits on commit port 0
-  task automatic commit_new_lanes(int port, int count);
+  // Suspends lanes on one port into a slice and queues their commits on the commit port of that number
+  task automatic commit_new_lanes(int port, int count, int slice = 0);
     for (int i = 0; i < count; i++)
       suspend_queue[port].push_back(make_lane());
     wait_records(300);
-    while (held_records[0].size() > 0)
-      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+    while (held_records[slice].size() > 0)
+      commit_queue[slice].push_back(answer_record(held_records[slice].pop_front()));
   endtask
 
   task automatic wait_commits_taken(int limit);
@@ -1197,6 +1199,57 @@ module eyre_phu_tb;
     drain(3000);
   endtask
 
+  function automatic int waiting_for_port(int port);
+    int count;
+    count = 0;
+    foreach (expected_resumes[i])
+      count += expected_resumes[i].port == port;
+    return count;
+  endfunction
+
+  // The window's last two entries in the given slice, whose partner slice is disabled so that
+  // both ports of the half suspend into it, with both resume ports stalled. Past the five lanes of
+  // each port in its resume queue and port register, 48 partner lanes fill entries 0 to 47, a home
+  // lane entry 48 and a partner lane entry 49. One home resume lets that home lane out, and a new
+  // home lane takes entry 48. It is then younger than the partner lane in entry 49 and the only
+  // home lane in the window, so the home port must resume it while the partner port stays stalled.
+  task automatic window_last_entry_case(int slice);
+    int home;
+    int partner;
+    home = slice;
+    partner = slice ^ 1;
+    set_slice_enable(0, 4'hF & ~(4'd1 << partner));
+    auto_commit = 1'b0;
+    resume_mode[home] = 0;
+    resume_mode[partner] = 0;
+    commit_new_lanes(home, 5, slice);
+    commit_new_lanes(partner, 5, slice);
+    wait_commits_taken(300);
+    wait_edges(40);
+    commit_new_lanes(partner, 48, slice);
+    commit_new_lanes(home, 1, slice);
+    commit_new_lanes(partner, 1, slice);
+    wait_commits_taken(300);
+    wait_edges(40);
+    resume_allowance[home] = 1;
+    resume_mode[home] = 3;
+    wait_edges(40);
+    if (resume_allowance[home] != 0)
+      check_fail($sformatf("the stalled home port %0d did not offer a resume", home));
+    commit_new_lanes(home, 1, slice);
+    wait_commits_taken(300);
+    wait_edges(40);
+    resume_mode[home] = 1;
+    wait_edges(60);
+    if (waiting_for_port(home) != 0)
+      check_fail($sformatf("slice %0d left %0d lanes of home port %0d in its full window while partner port %0d stalled",
+                           slice, waiting_for_port(home), home, partner));
+    resume_mode[partner] = 1;
+    auto_commit = 1'b1;
+    set_slice_enable(0, 4'hF);
+    drain(3000);
+  endtask
+
   // One lane per selected port with the given injection armed in its slice
   task automatic ecc_lanes(logic [3:0] ports, bit [3:0] double_error);
     for (int p = 0; p < 4; p++) begin
@@ -1222,6 +1275,19 @@ module eyre_phu_tb;
   task automatic arm_injection(logic [3:0] mask, int word, int first, int second, bit both, int port = 0);
     config_write(port, REG_ECC_INJECT, {10'd0, both, 7'(second), 7'(first), 3'(word), mask});
   endtask
+
+  task automatic read_register_block(int port);
+    for (int address = 0; address < 32; address++)
+      config_read(port, 10'(address));
+  endtask
+
+  function automatic bit counts_nonzero();
+    bit nonzero;
+    nonzero = model.stale_count != 0;
+    for (int s = 0; s < 4; s++)
+      nonzero &= model.drop_count[s] != 0 && model.corrected_count[s] != 0 && model.uncorrectable_count[s] != 0;
+    return nonzero;
+  endfunction
 
   // ECC injection, duplicate, never-used, old-epoch and early commits, counter saturation
   task automatic test_errors();
@@ -1520,6 +1586,17 @@ module eyre_phu_tb;
     wait_resumes(2000);
     wait_edges(30);
     read_counters();
+
+    // Every address of the register block through every commit port. A read decoded at the wrong
+    // address returns another count or zero, so every count must be nonzero here.
+    if (!counts_nonzero())
+      check_fail("a status count is still zero before the reads through every port");
+    fork
+      read_register_block(0);
+      read_register_block(1);
+      read_register_block(2);
+      read_register_block(3);
+    join
     auto_commit = 1'b1;
     drain(500);
   endtask
