@@ -62,7 +62,7 @@ fi
 # Records may reach the endpoint 700 ps after its clock, which leaves its registers less than
 # nothing of the 693 ps
 impossible=$build/impossible.toml
-sed 's/^input_ns = \[-0.015, 0.537\]$/input_ns = [-0.015, 0.700]/' signoff/phu_endpoint.toml > "$impossible"
+sed 's/^input_ns = \[-0.008, 0.537\]$/input_ns = [-0.008, 0.700]/' signoff/phu_endpoint.toml > "$impossible"
 if ! grep -q '0.700' "$impossible"; then
   echo "FAIL crossing_budgets_bad: the records' budget was not found in signoff/phu_endpoint.toml"
   failed=1
@@ -79,7 +79,7 @@ fi
 
 # The same budget cut short
 unread=$build/unread.toml
-sed 's/^input_ns = \[-0.015, 0.537\]$/input_ns = [-0.015, 0.537/' signoff/phu_endpoint.toml > "$unread"
+sed 's/^input_ns = \[-0.008, 0.537\]$/input_ns = [-0.008, 0.537/' signoff/phu_endpoint.toml > "$unread"
 expect unread "$unread" \
   '^FAIL crossing_budgets/budgets: .*unread.toml line [0-9]*: input_ns is no pair of numbers' || failed=1
 exit $failed
