@@ -10,7 +10,10 @@ violations are 447,748. The r08 rows are a scratch run of the top on r07's parti
 in its record); its 126k router violations are 126,223. The r09 rows are the workspace build of
 commit 7639fea, every level on extracted parasitics; routed cell areas there come from the own
 hold-buffer check (cells without taps and fill). The r11 rows are the workspace build of commit
-832f8b5, every level rebuilt from its new outline.
+832f8b5, every level rebuilt from its new outline. From r12 on the routed rows are on the flow's
+own extraction, which it did not read back before (run r12), and hold is repaired at SS and FF; the
+r13 endpoint's extraction was refused, so its routed row is on the global routes' estimate. Scratch
+run r12i (the denser grid) has no row, since it changed no timing that was read.
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2
@@ -58,6 +61,21 @@ r11-clock-scan      routed       phu_endpoint -55.7      -191,057    466        
 r11-clock-scan      placement    eyre_phu     +11.7      0                             11,575
 r11-clock-scan      clock tree   eyre_phu     +11.8      0                             11,564
 r11-clock-scan      routed       eyre_phu     -43.8      -1,223      1,571       0     11,534
+r12-hold-corners    clock tree   phu_slice    -66.5      -36,946                       18,388
+r12-hold-corners    routed       phu_slice    -95.7      -64,953     982         0     18,421
+r12-hold-corners    clock tree   phu_endpoint -71.2      -419,814                      6,515
+r12-hold-corners    routed       phu_endpoint -72.7      -408,497    786         0     6,555
+r12-hold-corners    clock tree   eyre_phu     -6.5       -7                            12,130
+r12-hold-corners    routed       eyre_phu     -135.0     -29,015                 0     13,947
+r13-landing         clock tree   phu_slice    -37.2      -16,624                       16,768
+r13-landing         routed       phu_slice    -75.6      -33,099     2,576       0     16,786
+r13-landing         routed       phu_endpoint -57.1      -74,145     3,450       2,358 6,308
+r14-hold-and-taps   clock tree   phu_slice    -53.7      -25,589                       16,664
+r14-hold-and-taps   routed       phu_slice    -122.8     -57,899     2,303       0     16,683
+r14-hold-and-taps   clock tree   phu_endpoint -53.2      -68,401                       6,453
+r14-hold-and-taps   routed       phu_endpoint -62.0      -76,945     403         0     6,537
+r14-hold-and-taps   clock tree   eyre_phu     +0.8       0                             11,969
+r14-hold-and-taps   routed       eyre_phu     -132.5     -24,736     1,681       0     13,818
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
