@@ -48,8 +48,11 @@ ports                                position in run r11 (um)
 ==================================== ==================================
 
 Each west port keeps the traversal unit's lane order, so a bus of the neighbour can run straight
-in. The record and commit pins on the east edge are the endpoint's own pins, which lie on the
-die's edge and are wired straight to the top's ports with no buffer between. The block routes its
+in. Since run r14 the endpoint stands 6.048 um inside the die's east edge, and each record and
+commit port on that edge is an M4 pin at the height of the endpoint's pin of the same net, driven
+by or driving a buffer within about 1 um inside the edge; until run r11 the endpoint's own pins lay
+on the edge, wired straight to the top's ports. In run r14 the die is 391.392 x 614.520 um
+(240,518 um2). The block routes its
 signals on M1 to M7 and its grid on M8 and M9, so it leaves no layer free for chip wires over it.
 
 Clock
@@ -233,5 +236,8 @@ slice's output inverter while the slice's constraints load each output with 5 fF
 clock pins miss their minimum period at the top by 57.7 ps, which is the slice's own setup miss as
 its views give it. The slice's whole run failed its routing check for lack of memory, and that
 check passes when run alone. Its setup, hold and slew misses keep it open, as they do the
-endpoint's. The partitions' timing views are written in mode func, where ``scan_en`` is 0, so they
-give the chain outputs no arc, and views for mode shift are not written yet.
+endpoint's. From run r14 on the partitions' timing views are written with ``scan_en`` free, so they
+carry the scan paths (clock to ``scan_out``, ``scan_en`` to ``scan_out``, and the checks on
+``scan_en`` and ``scan_in``), and the top holds the partitions' ``scan_out`` pins at 0 in mode func
+by case analysis. Run r14's figures for the open items are in ``runs/r14-hold-and-taps.rst``; the
+tables above are still run r11's.
