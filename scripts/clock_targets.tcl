@@ -9,7 +9,9 @@ set insertion_limit 650.0
 
 # Taps: the partitions' clock pins and the root of the top's own tree, unless TAP_PINS names them.
 # The tree builder names its buffers after the net that they serve, so several cells carry
-# htree_tap_west in their name. The root is the one that none of the others drives.
+# htree_tap_west in their name. The root is the one that none of the others drives, also through
+# the buffers that the tree's wire repair puts between them under names of its own (run r14:
+# wire32644 between two of the west tap's buffers).
 if {[info exists ::env(TAP_PINS)]} {
   set tap_names $::env(TAP_PINS)
 } else {
@@ -22,6 +24,18 @@ if {[info exists ::env(TAP_PINS)]} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    for {set step 0} {$step < 4 && [llength $driver]} {incr step} {
+      set instance [get_property $driver instance]
+      if {[string match *htree_tap_west* [get_full_name $instance]] || \
+          ![string match wire* [get_full_name $instance]]} {
+        break
+      }
+      set through [get_pins -of_objects $instance -filter "direction == input"]
+      if {[llength $through] != 1} {
+        break
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $through] -filter "direction == output"]
+    }
     if {![llength $driver] || ![string match *htree_tap_west* [get_full_name [get_property $driver instance]]]} {
       lappend roots [get_full_name $input]
     }
