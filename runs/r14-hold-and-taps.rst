@@ -113,8 +113,11 @@ On the three levels' sign-off extractions (``make flat-timing clock-targets cros
     PASS flat_timing/hold/shift/FF: worst slack 1.8 ps, tns 0.0 ps, 0 failing endpoints
     FAIL clock_targets/taps/SS: 106 top cells are named *htree_tap_west*, and 2 of them are roots
          (clkbuf_leaf_19_htree_tap_west_net/A, htree_tap_west/A), where the top's own tree has one
-    PASS clock_targets/taps/SS: 5 taps from 210.2 ps (u_slice3/clk) to 221.8 ps (u_endpoint/clk),
+    (the check as it then stood; after it followed the tree through the wire repair's buffers:)
+    PASS clock_targets/taps/SS: 6 taps from 210.2 ps (u_slice3/clk) to 221.8 ps (u_endpoint/clk),
          11.6 ps apart, within 15 ps
+    PASS clock_targets/taps/FF: 6 taps from 152.2 ps (htree_tap_west/A) to 156.8 ps
+         (u_endpoint/clk), 4.5 ps apart, within 15 ps
     PASS clock_targets/skew/SS: 104.1 ps ... within 120 ps
     FAIL clock_targets/insertion/SS: 667.7 ps at u_slice2/u_slot_store.g_select[6].bank_select[0]
          $_DFF_P_/CLK, within 650 ps
@@ -126,18 +129,19 @@ flat figure                     r11 (832f8b5)        r14 (e5bb27f)
 setup WNS, func, SS             -95.0 ps             -134.7 ps
 hold WNS, func, SS / FF         +2.0 / -22.5 ps      +17.1 / +1.8 ps
 setup WNS, shift, SS            -2,068.0 ps          -1,888.2 ps
-taps apart, SS / FF             24.1 / 24.1 ps       check fails (the other five 11.6 / 1.9 ps)
+taps apart, SS / FF             24.1 / 24.1 ps       11.6 / 4.5 ps
 skew at the flops, SS / FF      81.1 / 57.6 ps       104.1 / 68.7 ps
 insertion, SS / FF              641.3 / 432.5 ps     667.7 / 451.0 ps
 crossing groups over setup /    15 / 9 of 20         18 / 3 of 20
 hold share
 =============================== ==================== ====================
 
-Flat hold meets at both corners in both modes for the first time. The tap check fails on the top's
-own tree: the clock stage's slew repair, which takes the ports under case analysis since commit
-109dd33, put a long-wire buffer (``wire32644``) on one leaf net below the west tap, so that tree has
-two roots and the check does not take the west tap's arrival. The tap ECO's own measure on the
-same extraction put all six taps within 9.6 ps at SS and 5.6 at FF. The insertion at SS grew by
+Flat hold meets at both corners in both modes for the first time, and the taps meet their 15 ps.
+The tap check first failed on the top's own tree: the clock stage's repair of long clock wires put
+a buffer (``wire32644``) between two of the west tap's buffers, and the check, which found the
+tree's root by the tree builder's names, took both for roots. It now follows the tree through such
+buffers. Scratch run r15 (the top rebuilt with the clock nets held during the slew repair) showed
+that the slew repair did not put that buffer there, and its change was not kept. The insertion at SS grew by
 26.4 ps at a slice's bank select register, whose leaf lies deepest in the slice's tree, and the
 skew with it. Of the crossings, the hold shares now miss at three groups by at most 11.2 ps (the
 slice's resume outputs), and the setup shares at eighteen, the worst the slice's configuration
