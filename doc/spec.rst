@@ -318,26 +318,37 @@ and capture on branches that part at the centre, so OCV falls on nearly their wh
 delay. Every crossing has a full cycle and no spare stage, so its setup and hold are budgeted at both
 corners from the first placement.
 
-================================================ ========== ===============================
-clock budget at SS, extracted                    limit      run r11
-================================================ ========== ===============================
-insertion, pin to tap (H-tree)                   215 ps     188.0 to 212.1 ps
-insertion, tap to a level's mean register        385 ps     381.7 to 387.8 ps
-latest register or SRAM after its level's mean   50 ps      47.3 ps (slice 3)
-insertion in all                                 650 ps     641.3 ps
-tap arrivals                                     within 15  24.1 ps apart (open)
-skew at flops and SRAMs, across every level      120 ps     81.1 ps
-boundary registers, adjacent levels              within 30  level means within 18.2 ps
-================================================ ========== ===============================
+================================================ ========== =============== ===============
+clock budget at SS, extracted                    limit      run r11         run r14
+================================================ ========== =============== ===============
+insertion, pin to tap (H-tree)                   215 ps     188.0 to 212.1  210.2 to 221.8
+insertion in all                                 650 ps     641.3 ps        667.7 ps
+tap arrivals                                     within 15  24.1 ps apart   11.6 ps apart
+skew at flops and SRAMs, across every level      120 ps     81.1 ps         104.1 ps
+================================================ ========== =============== ===============
 
 The plan gave each level's own tree 300 ps and the H-tree 300 ps. The slice's tree of 30,589
 registers came out 374 ps deep at its clock stage in run r09 with one gate per window entry, and
 347.8 ps with the gates copied next to their registers (r11). On extracted wires a level's mean
 lies about 35 ps later than the clock stage's estimate, so the level trees take 385 ps of the 650,
 and the H-tree, 188 to 212 ps to the taps, 215. The endpoint and the top pad their trees at the
-root to the slice's insertion. The taps are not yet within 15 ps on extracted wires: the slices'
-pins come 22 ps after the west tap and the endpoint's pin, which the clock stage's estimate put
-within 6 ps.
+root to the slice's insertion. In run r14 the insertion at SS is 667.7 ps at a slice's bank select
+register, whose leaf lies 457 ps below the slice's pin, and misses its 650 ps.
+
+The clock stage balances the H-tree on estimates, which price its 0.16 um wires on M6 and M7 at a
+quarter of the resistance that sign-off's extraction gives them (575 against 2,271 ohm on the west
+branch of run r11). So the short branches come out early on extracted wires: in run r11 the slices'
+pins came 22 ps after the west tap and the endpoint's pin. A tap ECO on the routed top sets the
+padding from extracted arrivals. It extracts the top as sign-off does, measures the six taps at SS
+and FF (a slice's tap counts 5.3 ps later at SS and 5.5 ps at FF, its pin-to-root-buffer delay of
+run r11), and for each early branch tries every buffer up to x12 in each Vt alone, just ahead of
+its tap. It keeps the one that brings the tap nearest the slices' mean at the worse of the two
+corners, places it with every other cell held, routes only the touched nets again and measures
+once more, until the taps lie within 12 ps at both corners, which leaves 3 ps of the 15 for drift.
+It stops with an error after four rounds, or when a round would keep the same pads. In run r14 one
+round padded the west branch with a BUFx4f and the endpoint's with a BUFx6f (both SLVT), and flat
+the taps lie 11.6 ps apart at SS and 4.5 ps at FF. The ECO then repairs hold at both corners once
+more, since the pads clock the west region and the endpoint later.
 
 Inside a slice the tree builder clocks the registers from the slice's pin, and the nine SRAM clock
 pins are taken off before it runs. Each is then driven by two buffers of its own, one beside the
