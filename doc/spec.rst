@@ -322,9 +322,13 @@ corners from the first placement.
 clock budget at SS, extracted                    limit      run r11         run r14
 ================================================ ========== =============== ===============
 insertion, pin to tap (H-tree)                   215 ps     188.0 to 212.1  210.2 to 221.8
+insertion, tap to a level's mean register        385 ps     381.7 to 387.8  not read
+latest register or SRAM after its level's mean   50 ps      47.3 ps         not read
 insertion in all                                 650 ps     641.3 ps        667.7 ps
 tap arrivals                                     within 15  24.1 ps apart   11.6 ps apart
 skew at flops and SRAMs, across every level      120 ps     81.1 ps         104.1 ps
+boundary registers, adjacent levels              within 30  means within    means within
+                                                            18.2 ps         17.9 ps
 ================================================ ========== =============== ===============
 
 The plan gave each level's own tree 300 ps and the H-tree 300 ps. The slice's tree of 30,589
