@@ -58,6 +58,9 @@ BLACKBOXES_eyre_phu  := $(PARTITIONS)
 # The level's functional constraints; a minimal clock until they exist
 sdc_file = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/minimal.sdc)
 
+# Every level's constraints source the clock's, so stages depend on both
+sdc_deps = $(call sdc_file,$(1)) $(wildcard constraints/phu_clock.sdc)
+
 # A stage runs again when the content of its inputs changes. The stamp
 # holds their checksums and is rewritten only when these differ, so its
 # date moves only then.
@@ -105,7 +108,7 @@ $(BUILD)/$(1)/minimal.sdc:
 	  'set_case_analysis 0 [get_ports scan_en]' > $$@
 
 # Synthesis
-$(BUILD)/$(1)/synth.md5: $$(RTL_$(1)) $(call sdc_file,$(1)) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(BUILD)/$(1)/synth.md5: $$(RTL_$(1)) $(call sdc_deps,$(1)) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
@@ -115,7 +118,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	@tail -n 12 $(BUILD)/$(1)/synth_results.txt
 
 # Floorplan: outline, macros, pins, taps, grid and the scan flops
-$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v $(BUILD)/outline.tcl $(call sdc_file,$(1)) \
+$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v $(BUILD)/outline.tcl $(call sdc_deps,$(1)) \
     $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
     flow/lib/partition_grid.tcl flow/lib/top_grid.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
     $$(FLOORPLAN_DEPS_$(1)) FORCE
@@ -127,7 +130,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
 	@grep -h '^figure' $(BUILD)/$(1)/floorplan.log
 
 # Placement: global and detailed, timing-driven, with repair of slew and load
-$(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.def $(call sdc_file,$(1)) \
+$(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.def $(call sdc_deps,$(1)) \
     $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl \
     $$(wildcard flow/$(1)/place.tcl flow/$(1)/repair.tcl) $$(PLACE_DEPS_$(1)) FORCE
 	$$(stamp)
@@ -261,7 +264,7 @@ cts-$(1):   $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/final.def
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
-$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_deps,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
     flow/lib/htree.tcl flow/lib/scan_reorder.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) \
     $$(CLOCK_DEPS_$(1)) FORCE
 	$$(stamp)
@@ -273,7 +276,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 
 $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/clock_insertion.tcl: $(BUILD)/$(1)/cts.odb
 
-$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_file,$(1)) $(FLOW_COMMON) flow/lib/route.tcl flow/lib/eco.tcl $(LAYOUT_HOOKS) \
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_deps,$(1)) $(FLOW_COMMON) flow/lib/route.tcl flow/lib/eco.tcl $(LAYOUT_HOOKS) \
     flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE
 	$$(stamp)
 
@@ -314,7 +317,7 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 # routed figures of route.log, so the ECO's figures go there too.
 TAP_MEASURE := openroad -no_init -no_splash -exit -threads 4
 
-$(BUILD)/$(TOP)/eco.md5: $(BUILD)/$(TOP)/route.def $(call sdc_file,$(TOP)) $(FLOW_COMMON) flow/lib/htree.tcl \
+$(BUILD)/$(TOP)/eco.md5: $(BUILD)/$(TOP)/route.def $(call sdc_deps,$(TOP)) $(FLOW_COMMON) flow/lib/htree.tcl \
     flow/$(TOP)/setup.tcl flow/$(TOP)/route.tcl $(ECO_$(TOP)) \
     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_fast.lib) FORCE
 	$(stamp)
@@ -418,7 +421,7 @@ signoff:
 	  for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) --record || status=1; \
 	  done; \
-	  $(MAKE) --no-print-directory -k flat-timing clock-targets crossing-budgets || status=1; \
+	  $(MAKE) --no-print-directory -k flat-timing clock-targets clock-slew crossing-budgets || status=1; \
 	  exit $$status
 
 # Landing checks, as CI runs them
