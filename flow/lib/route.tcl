@@ -37,12 +37,16 @@ puts [format "figure %s global route wns %.1f ps tns %.1f ps, hold wns %.1f ps t
   $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Repair on the global routes where they miss, unless the level's routing
-# settings leave it out
-if {$repair_at_global_route && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin)} {
+# Repair of setup on the global routes where it misses, unless the level's
+# routing settings leave it out. Hold is left to the routed ECO: the global
+# routes' estimate is far from extraction for hold. In run r14 it showed
+# the slice missing hold on its global routes by 42.3 ps (tns -8,127 ps),
+# yet the ECO on its extraction came within 2.7 ps with 335 cells, while
+# the top's repair there, with hold at both corners, added 18,900 cells and
+# took setup from -68.0 to -182.5 ps.
+if {$repair_at_global_route && [sta::worst_slack -max] < 0} {
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
   # Setup repair rebuffers nets after the clock stage's last slew repair
   # (run r11: 29 pins of the endpoint over the limit at sign-off, all on
   # its rebuffer cells), so slew and load are repaired once more
