@@ -49,3 +49,10 @@ proc repair_routed_layout {rules hold_margin route_args} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     -route_args $route_args
 }
+
+# Repair that buffers for the limits alone: no buffers that sharpen edges
+# against crosstalk from neighbours, over and into blocks too. The setting
+# is kept in the database, so later stages keep it.
+proc buffer_for_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
