@@ -265,7 +265,7 @@ that is still needed, or the reason for none.
        be padded from 369 to 425.5 ps. If the taps and the growth to extraction stay as in r10
        (latest top and endpoint registers at 615.7 and 616.1 ps, slices' mean 626 ps, SS), the
        top's and the endpoint's latest registers come near 670 and 660 ps and the slices' mean near
-       677 ps, all past the 650 ps insertion target. The specification, section Clock, gives a
+       677 ps, all past the 650 ps insertion target. The specification, section Clocking, gives a
        level tree 300 ps and a reserve of 50 ps.
      - high
      - Open. The slice's tree must come back within 350 ps (not tried). The slice's clock stage

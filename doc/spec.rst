@@ -296,63 +296,179 @@ registers are clocked within 5% of the period (36 ps) of their mean arrival.
 Every port between levels is registered on both sides. A crossing is therefore a path from a
 register in one level through the top's wires to a register in the other, and it is timed flat.
 
-Clock
------
+Clocking
+--------
 
-The clock enters at the south pin and runs on M7 up the centre channel to the middle of the die.
-There the tree splits into a west and an east arm on M6. Each arm feeds the two slices of its column
-on M7, north and south, and its own strip region on a padded branch: the west arm the top's west
-region, the east arm the endpoint. This gives six taps, one in each partition and one in the top's
-region, and all six arrive within 15 ps of each other. Each partition has its clock pin on M5 at its
-centre and builds its own tree from there.
+The clock enters at the ``clk`` pin on M5 at the middle of the south edge and runs through a
+scripted H-tree to six taps: the clock pins of the four slices and of the endpoint, and the input
+of the top's own tree in the west region. Each partition has its clock pin on M5 at its centre and
+builds its own tree from there, and the top builds its register tree below the west region's tap.
+All six taps arrive within 15 ps of each other.
 
-With the planned outline a slice tap lies about 243 um of wire from the centre (about 85 um along
-the arm and 158 um north or south) and each strip tap about 180 um. The strip branches are padded by
-the difference so that all six taps match.
+The H-tree is built by ``flow/eyre_phu/clock.tcl`` on the placed top. A root buffer sits at the
+pin, and the trunk runs on M7 up the channel between the slice columns to the centre, where the
+channels between the four slices cross, with one buffer halfway. From the centre the arms run on M6
+east and west to the x of each column's slice pins. At each arm's end one buffer a row above the
+arms' line and one a row below drive M7 drops to the north and the south slice. The two strip
+branches also leave the centre on M6, five rows north of the arms' line for the west region and
+five rows south for the endpoint, so that the three parallel wires keep tracks of their own. The
+west branch ends at a tap buffer placed at the mean x of the top's registers, and the east branch at
+the endpoint's clock pin. The script finds every point from the partitions' boxes and pins, the
+``clk`` pin and the top's registers, so a new outline moves the tree with it.
 
-Splitting into halves first keeps the short crossings (the top's west region to slices 0 and 2, and
-slices 1 and 3 to the endpoint) on one common arm. They still have about 400 ps of unshared clock on
-each side at SS while their data paths are only a few microns long, so their hold is budgeted
-explicitly. The long crossings (slices 0 and 2 to the endpoint, the top to slices 1 and 3) launch
-and capture on branches that part at the centre, so OCV falls on nearly their whole insertion
-delay. Every crossing has a full cycle and no spare stage, so its setup and hold are budgeted at both
-corners from the first placement.
+Wires and cells
+~~~~~~~~~~~~~~~
 
-================================================ ========== =============== ===============
-clock budget at SS, extracted                    limit      run r11         run r14
-================================================ ========== =============== ===============
-insertion, pin to tap (H-tree)                   215 ps     188.0 to 212.1  210.2 to 221.8
-insertion, tap to a level's mean register        385 ps     381.7 to 387.8  not read
-latest register or SRAM after its level's mean   50 ps      47.3 ps         not read
-insertion in all                                 650 ps     641.3 ps        667.7 ps
-tap arrivals                                     within 15  24.1 ps apart   11.6 ps apart
-skew at flops and SRAMs, across every level      120 ps     81.1 ps         104.1 ps
-boundary registers, adjacent levels              within 30  means within    means within
-                                                            18.2 ps         17.9 ps
-================================================ ========== =============== ===============
+The H-tree's nets have a rule of their own on M6 and M7. They are 0.16 um wide, the next width after
+the default 0.032 um in the layers' width table, and keep 0.128 um, two 0.064 um tracks, from their
+neighbours, so a tree wire with its spacing takes seven tracks. Pins below M6 are reached at the
+default width. Sign-off's extraction prices these wires at about 13 ohm/um, the resistance of a
+default-width wire, and the clock stage's estimate at a quarter of that (575 against 2,271 ohm on
+the west branch in run r11), so the taps are checked on extracted wires. The routed top of run
+r14, with sign-off's extraction:
+
+=================== ============================== ====== =========== ========== =========
+segment             driver                         layer  length      R (ohm)    C (fF)
+=================== ============================== ====== =========== ========== =========
+trunk, south half   ``htree_root``                 M7     153.5 um    2,108      14.7
+trunk, north half   ``htree_trunk``                M7     153.7 um    2,111      18.8
+arms, both          ``htree_centre``               M6     165.1 um    2,806      24.3
+drops to slices     ``htree_west_north`` and three M7     155.5 to    2,069 to   15.5 to
+                    more                                  156.6 um    2,122      16.7
+west branch         ``htree_west_branch``          M6     176.5 um    2,257      20.4
+east branch         ``htree_east_branch``          M6     164.6 um    2,209      25.3
+endpoint pad        ``htree_east_pad0``            M6     8.8 um      234        1.0
+=================== ============================== ====== =========== ========== =========
+
+Every buffer of the H-tree is a ``BUFx12_ASAP7_75t_SL``, except the pads and the top's delay
+buffers. Each is placed on the nearest site in the row under its point and fixed there, and the
+cells that it covers are moved aside. Positions are lower-left corners in um on the 391.4 x 614.5 um
+die.
+
+=============================== ======================== =========================================
+instance                        cell                     placement
+=============================== ======================== =========================================
+``htree_root``                  ``BUFx12_ASAP7_75t_SL``  at the ``clk`` pin (200.66, 0.00)
+``htree_trunk``                 ``BUFx12_ASAP7_75t_SL``  halfway up the trunk (200.66, 153.63)
+``htree_centre``                ``BUFx12_ASAP7_75t_SL``  at the centre (200.66, 307.26)
+``htree_west_north`` and three  ``BUFx12_ASAP7_75t_SL``  at x 117.94 (west) or 283.39 (east), a row
+more                                                     above (307.53) or below (306.99) the arms
+``htree_west_branch``,          ``BUFx12_ASAP7_75t_SL``  on the arm by bisection (below), at
+``htree_east_branch``                                    198.23 and 202.28
+``htree_tap_west``              ``BUFx12_ASAP7_75t_SL``  at the top's registers' mean x (22.30,
+                                                         308.61)
+``htree_tap_west_delay0`` to    ``BUFx4_ASAP7_75t_SL``   above the tap buffer, one row each, to
+``htree_tap_west_delay2``                                pad the top's tree
+``htree_west_pad0``             ``BUFx4f_ASAP7_75t_SL``  at the west tap (22.52, 308.88), tap ECO
+``htree_east_pad0``             ``BUFx6f_ASAP7_75t_SL``  2 um west of the endpoint at its pin's
+                                                         height (368.82, 306.99), tap ECO
+=============================== ======================== =========================================
+
+Arrivals along the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice tap lies 546 um of wire from the pin, behind four buffers, and a strip tap about 480 um,
+behind the same four and its pad. The strip branches are made as long as the arm allows. The clock
+stage moves each branch buffer along the arm by bisection until its tap arrives with the slices' on
+the estimate, and in run r14 both ended at the end of their travel, about 2 um from the centre
+buffer, with the strip taps still 4.8 ps early (142.1 against 146.9 ps). On extracted wires they
+came out 13 to 19 ps early, and the tap ECO pads them (below). The arrivals of run r14, late with
+the 5% derate, on sign-off's extraction:
+
+=============================================== ============= ============= ============
+pin                                             arrival, SS   arrival, FF   slew, SS
+=============================================== ============= ============= ============
+``htree_root/A``                                2.2 ps        1.3 ps        13.9 ps
+``htree_trunk/A``                               42.3          31.0          49.8
+``htree_centre/A``                              94.9          70.1          61.7
+arm buffers' ``A``                              146.5, 147.2  105.1, 105.7  51.0, 52.2
+branch buffers' ``A``                           137.8         96.9          40.9
+slices' clock pins                              206.8 to      151.3 to      83.0 to 88.4
+                                                207.8         152.3
+slices' root buffers' ``A`` (taps)              210.2 to      154.8 to      up to 97.3
+                                                211.1         155.8
+pads' ``A``, west and east                      193.4, 198.1  137.7, 142.1  74.8, 88.8
+``htree_tap_west/A`` (tap)                      217.1         152.2         13.2
+``u_endpoint/clk`` (tap)                        221.8         156.8         13.8
+=============================================== ============= ============= ============
+
+The flat clock check reads a slice's tap at the input of its root buffer (``clkbuf_0_clk``), 3.3
+ps at SS and 3.5 ps at FF after the slice's pin, across the slice's own wire from the pin to that
+buffer.
+
+Tap ECO
+~~~~~~~
+
+The clock stage balances the taps on estimated wires, so a tap ECO on the routed top
+(``flow/eyre_phu/eco.tcl``) sets the strip branches' padding from extracted arrivals. It extracts
+the routed top as sign-off does and measures the six taps at SS and FF, adding to each slice's pin
+its lead to the root buffer. It then tries each buffer from x2 to x12 in each Vt (21 cells) as the
+pad of each strip branch, just ahead of its tap, and keeps the one that brings the tap nearest the
+slices' mean tap at the worse of the two corners. The pad is placed with every other cell held, only
+the touched nets are routed again, and the taps are measured once more. The rounds stop when the
+taps lie within 12 ps at both corners, which leaves 3 ps of the 15 for drift, and the ECO stops with
+an error after four rounds, or when a round would keep the same pads. Because the pads clock the
+west region and the endpoint later, hold is then repaired once more at both corners.
+
+============================================== ====================== ======================
+tap ECO, run r14                               SS                     FF
+============================================== ====================== ======================
+west tap and endpoint before the ECO           193.9, 199.0 ps        138.3, 142.7 ps
+slices' taps with their lead                   212.2 to 213.2 ps      156.8 to 157.8 ps
+taps apart before                              19.3 ps                19.6 ps
+west pad ``BUFx4f_ASAP7_75t_SL``, trial delay  23.6 ps                14.4 ps
+east pad ``BUFx6f_ASAP7_75t_SL``, trial delay  22.6 ps                13.9 ps
+taps apart after one round, the ECO's measure  9.6 ps                 5.6 ps
+taps apart after, flat clock check             11.6 ps                4.5 ps
+============================================== ====================== ======================
+
+Note that a pad cannot match both corners. The endpoint's branch lacked 13.5 ps at SS and 14.5 ps
+at FF, nearly all of it wire delay, while a buffer is about 1.6 times slower at SS than at FF. The
+ECO takes the cell whose worse corner is nearest, so the padded taps lie late at SS and early at FF.
+The ECO's lead for a slice is still run r11's, 5.3 ps at SS and 5.5 ps at FF, 2 ps more than run
+r14 shows, which is why its 9.6 ps at SS reads as 11.6 ps in the flat check.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
 The plan gave each level's own tree 300 ps and the H-tree 300 ps. The slice's tree of 30,589
 registers came out 374 ps deep at its clock stage in run r09 with one gate per window entry, and
-347.8 ps with the gates copied next to their registers (r11). On extracted wires a level's mean
-lies about 35 ps later than the clock stage's estimate, so the level trees take 385 ps of the 650,
-and the H-tree, 188 to 212 ps to the taps, 215. The endpoint and the top pad their trees at the
-root to the slice's insertion. In run r14 the insertion at SS is 667.7 ps at a slice's bank select
-register, whose leaf lies 457 ps below the slice's pin, and misses its 650 ps.
+347.8 ps with the gates copied next to their registers (r11), and on extracted wires a level's mean
+lies about 35 ps later than the clock stage's estimate. The budget is therefore 215 ps from the pin
+to the taps, 385 ps from a tap to its level's mean register, and 50 ps for the latest register or
+SRAM after that mean, 650 ps in all. The endpoint and the top pad their trees at the root to the
+slice's mean insertion, which the slice's clock stage measures and writes for them (353.2 ps on the
+estimate in run r14). In run r14 the endpoint took four delay buffers and the top three, so the
+three levels' registers are clocked at about the same time after their taps.
 
-The clock stage balances the H-tree on estimates, which price its 0.16 um wires on M6 and M7 at a
-quarter of the resistance that sign-off's extraction gives them (575 against 2,271 ohm on the west
-branch of run r11). So the short branches come out early on extracted wires: in run r11 the slices'
-pins came 22 ps after the west tap and the endpoint's pin. A tap ECO on the routed top sets the
-padding from extracted arrivals. It extracts the top as sign-off does, measures the six taps at SS
-and FF (a slice's tap counts 5.3 ps later at SS and 5.5 ps at FF, its pin-to-root-buffer delay of
-run r11), and for each early branch tries every buffer up to x12 in each Vt alone, just ahead of
-its tap. It keeps the one that brings the tap nearest the slices' mean at the worse of the two
-corners, places it with every other cell held, routes only the touched nets again and measures
-once more, until the taps lie within 12 ps at both corners, which leaves 3 ps of the 15 for drift.
-It stops with an error after four rounds, or when a round would keep the same pads. In run r14 one
-round padded the west branch with a BUFx4f and the endpoint's with a BUFx6f (both SLVT), and flat
-the taps lie 11.6 ps apart at SS and 4.5 ps at FF. The ECO then repairs hold at both corners once
-more, since the pads clock the west region and the endpoint later.
+The figures below are flat on sign-off's extraction, late arrivals with the 5% derate, from the flat
+clock check of run r14. Insertion is the latest arrival at any register or SRAM clock pin, and skew
+the spread of those arrivals across every level.
+
+============================================== =========== =================== ===================
+term                                           budget      SS                  FF
+============================================== =========== =================== ===================
+H-tree, pin to taps                            215 ps      210.2 to 221.8 ps   152.2 to 156.8 ps
+tap arrivals                                   within 15   11.6 ps apart       4.5 ps apart
+slice's tree, tap to mean register             385 ps      389.0 to 389.6 ps   250.7 to 251.1 ps
+endpoint's tree, tap to mean register          385 ps      361.0 ps            236.1 ps
+top's tree, tap to mean register               385 ps      373.6 ps            248.0 ps
+latest register or SRAM after its level's mean 50 ps       67.0 ps (slices)    44.2 ps (slices)
+OCV, 5% late derate on every delay             included    31.8 ps of the      21.5 ps of the
+                                                           latest arrival      latest arrival
+uncertainty, 21 ps setup and 8 ps hold         not a clock taken from each     taken from each
+                                               arrival     path's slack        path's slack
+insertion in all                               650 ps      667.7 ps (open)     451.0 ps
+skew at flops and SRAMs, every level           120 ps      104.1 ps            68.7 ps
+levels' mean arrivals                          within 30   17.9 ps apart       14.0 ps apart
+============================================== =========== =================== ===================
+
+Without the derate the insertion at SS would be 635.9 ps. It misses by 17.7 ps at a slice's bank
+select register (``u_slice2/u_slot_store.g_select[6].bank_select[0]``), whose leaf lies 456.6 ps
+below its tap. The H-tree (211.1 ps to that slice) and the slice's mean (389.6 ps) are within 5 ps
+of their shares, and the tail of 67.0 ps inside the slice's tree takes the rest. The skew comes from
+the slice's tree as well. Its earliest pin is an SRAM clock pin of ``u_slice3`` at 563.6 ps, and the
+two slices' taps differ by 0.9 ps.
 
 Inside a slice the tree builder clocks the registers from the slice's pin, and the nine SRAM clock
 pins are taken off before it runs. Each is then driven by two buffers of its own, one beside the
@@ -363,9 +479,49 @@ register leaf instead, as until run r10, three 25 fF pins and their wires hung o
 and the SRAMs were clocked about 280 ps after the slice's mean. That set the flat insertion
 (814 ps at SS) and skew (234 ps), and gave the SRAM write data its hold buffers.
 
-The endpoint and the top's own registers are padded at their roots to the slice's mean insertion,
-which the slice's clock stage measures and writes for them, so the three levels' registers are
-clocked at the same time after their taps.
+Splitting into halves first keeps the short crossings (the top's west region to slices 0 and 2,
+and slices 1 and 3 to the endpoint) on one common arm. They still have about 400 ps of unshared
+clock on each side at SS while their data paths are only a few microns long, so their hold is
+budgeted explicitly. The long crossings (slices 0 and 2 to the endpoint, the top to slices 1 and 3)
+launch and capture on branches that part at the centre, so OCV falls on nearly their whole
+insertion delay. Every crossing has a full cycle and no spare stage, so its setup and hold are
+budgeted at both corners from the first placement.
+
+Slew
+~~~~
+
+The constraints hold every pin on the clock's paths to 100 ps at every level, mode and corner
+(``set_max_transition -clock_path``). ``make clock-slew`` reads the slew flat at every pin of the
+tree, from the ``clk`` pin through buffers and clock gates to the register and SRAM clock pins, in
+both modes at SS, TT and FF, and fails on any pin over the limit. Edges are slowest at SS, so the
+tree is built to meet the limit there.
+
+Two kinds of pin meet this limit. At a register or SRAM clock pin the edge comes from a leaf buffer
+over a short wire, so it scales with the cells' speed. Sign-off's clocks check holds these pins to
+60 ps at TT. In run r14 the slices' worst register pin has 71.5 ps at SS and 57.1 ps at TT, so
+sign-off's figure is about 75 ps at SS, and the level trees aim their leaves at 33 to 38 ps on the
+estimate. At the H-tree's buffer inputs the edge comes from some 150 um of wire and hardly changes
+with the corner (97.3 ps at SS and 93.6 ps at TT at ``u_slice2/clkbuf_0_clk/A``), and the next
+buffer sharpens it again (28.2 ps at that buffer's output at SS).
+
+For the H-tree the limit sets how long a segment may be. Each segment is one
+``BUFx12_ASAP7_75t_SL`` driving one wire, and at SS its far end sees 50 and 62 ps after the trunk's
+153.5 um halves, 75 to 89 ps after the 165 to 177 um strip branches, and up to 97.3 ps at the
+slices' root buffers after the 156 um drops and the slice's own wire from its pin. That is why the
+trunk has a buffer halfway and each arm ends in one buffer for each slice. A limit of 75 ps, as at
+the register pins, would need one more buffer in every drop and branch, roughly 20 ps more
+insertion at SS (a 34 ps buffer stage less the wire delay that it saves), which the 650 ps budget
+does not have. A looser limit would allow longer segments, whose wire delay grows with the slew at
+their end (about 0.3 times it on every segment above, 27.8 ps for the 88.4 ps at ``u_slice2/clk``).
+That wire delay is the part of each tap that the estimates price at a quarter and that the tap ECO
+has to pad with a cell that cannot match both corners. So 100 ps is the edge that one buffer for
+each 160 um of tree wire gives at SS, and the tree is built to keep every segment within it.
+
+In run r14 the clock slew check at SS in mode func found the worst pins at 97.3 ps in a slice
+(``u_slice2/clkbuf_0_clk/A``, the end of a drop), 88.8 ps at the top (``htree_east_pad0/A``, the
+end of the east branch) and 47.5 ps in the endpoint. The check itself was run on r14 at SS in mode
+func only, and the TT figures above were read on the same extraction. The margin in the slice is 2.7 ps, so a longer drop, or a slice pin farther from its root
+buffer, needs a repeater in the drop.
 
 Hold budget
 ~~~~~~~~~~~
