@@ -2,7 +2,7 @@
 set check clock_targets
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Limits of the specification, section Clock
+# Limits of the specification, section Clocking
 set tap_limit 15.0
 set skew_limit 120.0
 set insertion_limit 650.0
