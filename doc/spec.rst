@@ -313,19 +313,19 @@ arms' line and one a row below drive M7 drops to the north and the south slice. 
 branches also leave the centre on M6, five rows north of the arms' line for the west region and
 five rows south for the endpoint, so that the three parallel wires keep tracks of their own. The
 west branch ends at a tap buffer placed at the mean x of the top's registers, and the east branch at
-the endpoint's clock pin. The script finds every point from the partitions' boxes and pins, the
-``clk`` pin and the top's registers, so a new outline moves the tree with it.
+the endpoint's clock pin. Because the script finds every point from the partitions' boxes and
+pins, the ``clk`` pin and the top's registers, a new outline moves the tree with it.
 
 Wires and cells
 ~~~~~~~~~~~~~~~
 
 The H-tree's nets have a rule of their own on M6 and M7. They are 0.16 um wide, the next width after
 the default 0.032 um in the layers' width table, and keep 0.128 um, two 0.064 um tracks, from their
-neighbours, so a tree wire with its spacing takes seven tracks. Pins below M6 are reached at the
+neighbours. With its spacing a tree wire takes seven tracks. Pins below M6 are reached at the
 default width. Sign-off's extraction prices these wires at about 13 ohm/um, the resistance of a
 default-width wire, and the clock stage's estimate at a quarter of that (575 against 2,271 ohm on
-the west branch in run r11), so the taps are checked on extracted wires. The routed top of run
-r14, with sign-off's extraction:
+the west branch in run r11). The taps are therefore checked on extracted wires. The routed top of
+run r14, with sign-off's extraction:
 
 =================== ============================== ====== =========== ========== =========
 segment             driver                         layer  length      R (ohm)    C (fF)
@@ -399,7 +399,7 @@ buffer.
 Tap ECO
 ~~~~~~~
 
-The clock stage balances the taps on estimated wires, so a tap ECO on the routed top
+Because the clock stage balances the taps on estimated wires, a tap ECO on the routed top
 (``flow/eyre_phu/eco.tcl``) sets the strip branches' padding from extracted arrivals. It extracts
 the routed top as sign-off does and measures the six taps at SS and FF, adding to each slice's pin
 its lead to the root buffer. It then tries each buffer from x2 to x12 in each Vt (21 cells) as the
@@ -438,7 +438,7 @@ lies about 35 ps later than the clock stage's estimate. The budget is therefore 
 to the taps, 385 ps from a tap to its level's mean register, and 50 ps for the latest register or
 SRAM after that mean, 650 ps in all. The endpoint and the top pad their trees at the root to the
 slice's mean insertion, which the slice's clock stage measures and writes for them (353.2 ps on the
-estimate in run r14). In run r14 the endpoint took four delay buffers and the top three, so the
+estimate in run r14). In run r14 the endpoint took four delay buffers and the top three, and the
 three levels' registers are clocked at about the same time after their taps.
 
 The figures below are flat on sign-off's extraction, late arrivals with the 5% derate, from the flat
@@ -493,11 +493,11 @@ Slew
 The constraints hold every pin on the clock's paths to 100 ps at every level, mode and corner
 (``set_max_transition -clock_path``). ``make clock-slew`` reads the slew flat at every pin of the
 tree, from the ``clk`` pin through buffers and clock gates to the register and SRAM clock pins, in
-both modes at SS, TT and FF, and fails on any pin over the limit. Edges are slowest at SS, so the
+both modes at SS, TT and FF, and fails on any pin over the limit. Edges are slowest at SS, and the
 tree is built to meet the limit there.
 
 Two kinds of pin meet this limit. At a register or SRAM clock pin the edge comes from a leaf buffer
-over a short wire, so it scales with the cells' speed. Sign-off's clocks check holds these pins to
+over a short wire and scales with the cells' speed. Sign-off's clocks check holds these pins to
 60 ps at TT. In run r14 the slices' worst register pin has 71.5 ps at SS and 57.1 ps at TT, so
 sign-off's figure is about 75 ps at SS, and the level trees aim their leaves at 33 to 38 ps on the
 estimate. At the H-tree's buffer inputs the edge comes from some 150 um of wire and hardly changes
@@ -512,7 +512,8 @@ trunk has a buffer halfway and each arm ends in one buffer for each slice. A lim
 the register pins, would need one more buffer in every drop and branch, roughly 20 ps more
 insertion at SS (a 34 ps buffer stage less the wire delay that it saves), which the 650 ps budget
 does not have. A looser limit would allow longer segments, whose wire delay grows with the slew at
-their end (about 0.3 times it on every segment above, 27.8 ps for the 88.4 ps at ``u_slice2/clk``).
+their end (about 0.3 times it on the trunk, the drops and the branches, 27.8 ps for the 88.4 ps at
+``u_slice2/clk``).
 That wire delay is the part of each tap that the estimates price at a quarter and that the tap ECO
 has to pad with a cell that cannot match both corners. So 100 ps is the edge that one buffer for
 each 160 um of tree wire gives at SS, and the tree is built to keep every segment within it.
@@ -520,8 +521,9 @@ each 160 um of tree wire gives at SS, and the tree is built to keep every segmen
 In run r14 the clock slew check at SS in mode func found the worst pins at 97.3 ps in a slice
 (``u_slice2/clkbuf_0_clk/A``, the end of a drop), 88.8 ps at the top (``htree_east_pad0/A``, the
 end of the east branch) and 47.5 ps in the endpoint. The check itself was run on r14 at SS in mode
-func only, and the TT figures above were read on the same extraction. The margin in the slice is 2.7 ps, so a longer drop, or a slice pin farther from its root
-buffer, needs a repeater in the drop.
+func only, and the TT figures above were read on the same netlists with r14's typical extraction.
+The margin in the slice is 2.7 ps. A longer drop, or a slice pin farther from its root buffer,
+needs a repeater in the drop.
 
 Hold budget
 ~~~~~~~~~~~
