@@ -371,9 +371,9 @@ A slice tap lies 546 um of wire from the pin, behind four buffers, and a strip t
 behind the same four and its pad. The strip branches are made as long as the arm allows. The clock
 stage moves each branch buffer along the arm by bisection until its tap arrives with the slices' on
 the estimate, and in run r14 both ended at the end of their travel, about 2 um from the centre
-buffer, with the strip taps still 4.8 ps early (142.1 against 146.9 ps). On extracted wires they
-came out 13 to 19 ps early, and the tap ECO pads them (below). The arrivals of run r14, late with
-the 5% derate, on sign-off's extraction:
+buffer, with the strip taps still up to 4.8 ps early (142.1 and 143.1 against 146.1 to 146.9 ps).
+On extracted wires they came out 13 to 19 ps early, and the tap ECO pads them (below). The
+arrivals of run r14, late with the 5% derate, on sign-off's extraction:
 
 =============================================== ============= ============= ============
 pin                                             arrival, SS   arrival, FF   slew, SS
