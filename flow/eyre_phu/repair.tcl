@@ -112,8 +112,15 @@ puts "figure eyre_phu suspend repeaters $repeaters"
 # limit is dropped again afterwards. The share is 435 ps.
 set suspend_pins [get_pins u_slice*/sus_*]
 set_max_delay 435 -to $suspend_pins
+# The top's cells fill about a quarter of the area beside the partitions
+# (11,691 of 46,395 um2 in run r16), so area counts for little here. At
+# the repair's own price of area the links between the partitions kept
+# chains of BUFx2 at 50 um (run r16: slice 0's record bits took 530 ps over
+# 370 um of channel in eight of them), and the repair stopped while room
+# was not short.
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)
+repair_beyond_estimate
 repair_setup_in_place
 unset_path_exceptions -to $suspend_pins
 detailed_placement
