@@ -22,10 +22,11 @@ proc scan_flop {inst} {
 }
 
 # The flop or chain gate that drives a scan input, through any buffers that
-# repair put on the way
+# repair put on the way (eight at the top's first flop of a chain in run
+# r16c, from the chain's gate across the west region)
 proc scan_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
