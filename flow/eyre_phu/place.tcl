@@ -23,13 +23,6 @@ foreach inst [$block getInsts] {
 source $::env(LAYOUT_HOOKS)
 route_nets_on_layers M6-M7 [get_nets [lsort -unique $crossing_nets]]
 
-# Repair buffers for slew, load and timing only. Its cures against
-# crosstalk, which no limit of the specification asks for and sign-off does
-# not time, put 5,346 buffers on 744 nets over the partitions at placement
-# (run r14) and 5,421 after the setup repair on the global routes, which
-# took setup from -5.4 to -251.0 ps there (run r16b).
-buffer_for_limits_only
-
 proc block_pins {instance pattern} {
   set iterms {}
   foreach iterm [[[ord::get_db_block] findInst $instance] getITerms] {

@@ -21,7 +21,5 @@ source $::env(LAYOUT_HOOKS)
 free_net_layers [get_nets $free_nets]
 puts "figure $level routing layers of [llength $free_nets] signal nets freed for the router"
 
-# Area counts for little at the top, and repair buffers for the limits
-# only (see its placement settings and repair)
+# Area counts for little at the top (see its placement repair)
 repair_beyond_estimate
-buffer_for_limits_only

@@ -9,6 +9,8 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFHx*_ASAP7_75t_L
 unset_dont_use HB*xp67_ASAP7_75t_L
+source $::env(LAYOUT_HOOKS)
+buffer_for_limits_only
 
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5
 set clock_layers M4-[lindex [split $signal_layers -] end]

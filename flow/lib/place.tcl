@@ -9,6 +9,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Scan flops are in the netlist now and may be resized
 unset_dont_use SDFHx*_ASAP7_75t_L
 
+# Repair buffers for slew, load and timing only. Its cures against
+# crosstalk, which no limit of the specification asks for and sign-off does
+# not analyse, put 5,346 buffers on 744 nets over the partitions in the
+# top's placement (run r14), and 5,421 after the setup repair on its global
+# routes, which took setup there from -5.4 to -251.0 ps (run r16b).
+source $::env(LAYOUT_HOOKS)
+buffer_for_limits_only
+
 set_routing_layers -signal $signal_layers
 
 # Level's own placement settings: regions, blockages, padding

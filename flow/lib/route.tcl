@@ -10,6 +10,8 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFHx*_ASAP7_75t_L
 unset_dont_use HB*xp67_ASAP7_75t_L
+source $::env(LAYOUT_HOOKS)
+buffer_for_limits_only
 
 set clock_layers M4-[lindex [split $signal_layers -] end]
 set_routing_layers -signal $signal_layers -clock $clock_layers
