@@ -87,12 +87,51 @@ foreach inst [$scan_enable_block getInsts] {
   }
 }
 
+proc scan_enable_blocked {x y} {
+  global scan_enable_blockages
+  foreach box $scan_enable_blockages {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeaters at even shares of a link, and the point at a distance along an
+# L-shaped path. Of the link's two L shapes we take the one whose repeaters
+# stand on fewer macros, since those follow the channels between them.
+proc scan_enable_steps {repeaters} {
+  set steps {}
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    lappend steps [expr {double($step) / ($repeaters + 1)}]
+  }
+  return $steps
+}
+
+proc scan_enable_walk {path distance} {
+  lassign $path start corner end
+  set first [expr {abs([lindex $corner 0] - [lindex $start 0]) + abs([lindex $corner 1] - [lindex $start 1])}]
+  if {$distance <= $first} {
+    set from $start
+    set to $corner
+    set share [expr {$first > 0 ? $distance / $first : 0.0}]
+  } else {
+    set second [expr {abs([lindex $end 0] - [lindex $corner 0]) + abs([lindex $end 1] - [lindex $corner 1])}]
+    set from $corner
+    set to $end
+    set share [expr {$second > 0 ? ($distance - $first) / $second : 0.0}]
+  }
+  list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+       [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]
+}
+
 # A buffer at the centre of its group, or at the member nearest the centre
 # where that lies on a macro, unless a place is given. It joins the fence
 # that most members are in. A member further than the repeater spacing is
 # reached through repeaters.
 proc scan_enable_buffer {name members {fenced 1} {place {}}} {
-  global scan_enable_block scan_enable_blockages scan_enable_repeat
+  global scan_enable_block scan_enable_repeat
   set x 0.0
   set y 0.0
   foreach member $members {
@@ -101,20 +140,16 @@ proc scan_enable_buffer {name members {fenced 1} {place {}}} {
   }
   set x [expr {$x / [llength $members]}]
   set y [expr {$y / [llength $members]}]
-  foreach box $scan_enable_blockages {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set nearest Inf
-      foreach member $members {
-        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set point [lrange $member 0 1]
-        }
+  if {[scan_enable_blocked $x $y]} {
+    set nearest Inf
+    foreach member $members {
+      set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set point [lrange $member 0 1]
       }
-      lassign $point x y
-      break
     }
+    lassign $point x y
   }
   if {[llength $place]} {
     lassign $place x y
@@ -146,11 +181,20 @@ proc scan_enable_buffer {name members {fenced 1} {place {}}} {
     lassign $member member_x member_y
     set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
     set repeaters [expr {int(ceil($distance / $scan_enable_repeat)) - 1}]
-    for {set step 1} {$step <= $repeaters} {incr step} {
-      set share [expr {double($step) / ($repeaters + 1)}]
-      set point [list [expr {$member_x + ($x - $member_x) * $share}] [expr {$member_y + ($y - $member_y) * $share}]]
-      set member [scan_enable_buffer scan_enable_repeat_[incr ::scan_enable_repeaters] \
-        [list $member] 0 $point]
+    if {$repeaters > 0} {
+      set best Inf
+      foreach corner [list [list $x $member_y] [list $member_x $y]] {
+        set path [list [lrange $member 0 1] $corner [list $x $y]]
+        set points [lmap step [scan_enable_steps $repeaters] {scan_enable_walk $path [expr {$distance * $step}]}]
+        set blocked [llength [lsearch -all -inline -exact [lmap point $points {scan_enable_blocked {*}$point}] 1]]
+        if {$blocked < $best} {
+          set best $blocked
+          set chosen $points
+        }
+      }
+      foreach point $chosen {
+        set member [scan_enable_buffer scan_enable_repeat_[incr ::scan_enable_repeaters] [list $member] 0 $point]
+      }
     }
     [lindex $member 2] connect $net
   }
