@@ -265,7 +265,7 @@ route-$(1): $(BUILD)/$(1)/final.def
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/placed.def $(call sdc_deps,$(1)) $(FLOW_COMMON) flow/lib/clock.tcl \
-    flow/lib/htree.tcl flow/lib/scan_reorder.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) \
+    flow/lib/htree.tcl flow/lib/scan_reorder.tcl flow/lib/scan_enable_tree.tcl flow/$(1)/setup.tcl $$(wildcard flow/$(1)/clock.tcl) \
     $$(CLOCK_DEPS_$(1)) FORCE
 	$$(stamp)
 

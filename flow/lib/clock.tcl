@@ -267,6 +267,14 @@ foreach iterm $macro_clock_pins {
   puts [format "figure %s macro clock %s %.1f ps" $level [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
+# scan_en gets a balanced tree of its own once the builder's gate copies
+# and the chains stand, and before any repair, which would string it out
+# again. In run r14 the slew repair with scan_en free had made it a chain
+# of 34 stages that reached the slice's last enable 3,460 ps after the port
+# (estimate), and mode shift missed setup by 1,110 ps at sign-off. Rebuilt
+# as a tree on that layout, it reaches it after 660 ps in 8 stages.
+source $flow/lib/scan_enable_tree.tcl
+
 # Setup, slew and load, then hold with a margin; hold buffers are counted
 # by their area. Slew repair runs with scan_en free: under its case
 # analysis the nets behind scan_en's port buffer are constants, which
