@@ -253,7 +253,8 @@ foreach net $scan_enable_old_nets {
 
 # Leaves, then the levels above them until at most tops buffers are left.
 # A level whose buffers stand too far apart to group within the span is
-# grouped by count alone.
+# grouped by count alone. A group of one needs no buffer of its own, and
+# its member moves up a level.
 proc scan_enable_levels {prefix items tops} {
   global scan_enable_leaf_loads scan_enable_leaf_span scan_enable_branches scan_enable_branch_span
   set count $scan_enable_leaf_loads
@@ -268,6 +269,10 @@ proc scan_enable_levels {prefix items tops} {
     set items {}
     set index 0
     foreach group $groups {
+      if {[llength $group] == 1} {
+        lappend items [lindex $group 0]
+        continue
+      }
       lappend items [scan_enable_buffer ${prefix}_${depth}_$index $group]
       incr index
     }
