@@ -1,10 +1,9 @@
-# Mode shift timing from scan_en on a level's layout after the clock stage, on
-# estimated parasitics, optionally with the scan enable tree built first:
-#   make script LEVEL=phu_slice SCRIPT=scripts/scan_enable_timing.tcl
-# with SCAN_ENABLE_ODB=file (default cts.odb) and SCAN_ENABLE_TREE=1
+# Mode shift timing from scan_en on a level's layout after the clock stage
 set fast_corner 1
 source [file join [file dirname [info script]] .. flow lib load.tcl]
 
+# SCAN_ENABLE_ODB names another layout than cts.odb, and SCAN_ENABLE_TREE=1
+# builds the tree before the second report
 set odb [expr {[info exists ::env(SCAN_ENABLE_ODB)] ? $::env(SCAN_ENABLE_ODB) : "$results/cts.odb"}]
 read_db $odb
 source $platform/setRC.tcl

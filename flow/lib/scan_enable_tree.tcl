@@ -1,10 +1,10 @@
-# Balanced buffer tree on scan_en, built on a placed level in place of the
-# buffers that slew repair strung along the net. We collect the real sinks
-# behind the port (scan flops, clock gates, the chain gates and partition
-# pins), group them by location into leaves, group the leaf buffers again
-# level by level up to one root, and feed the root from a buffer at the port.
-# The tree is then held against later repair.
+# Balanced buffer tree from scan_en to its sinks, in place of repair's buffers
 set scan_enable_block [ord::get_db_block]
+
+# Sizes, spans (um) and slew (ps) at the slow corner. A leaf's 32 enable
+# pins of about 1 fF and its wire come to some 40 fF, which a BUFx5 drives
+# within the slew target; the spans keep a leaf's wire and a branch's
+# longest link short enough to need no repeater.
 set scan_enable_leaf_loads 32
 set scan_enable_leaf_span 30.0
 set scan_enable_branches 8
