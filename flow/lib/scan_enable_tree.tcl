@@ -243,7 +243,10 @@ if {![llength $scan_enable_sinks]} {
   error "scan enable tree: scan_en of $level reaches no sink"
 }
 
-# Old buffers and inverters out; the sinks are joined again below
+# Old buffers and inverters out, held or not; the sinks are joined again below
+foreach object [concat [list $scan_enable_net] $scan_enable_old_nets $scan_enable_old_cells] {
+  $object setDoNotTouch 0
+}
 foreach inst $scan_enable_old_cells {
   odb::dbInst_destroy $inst
 }
