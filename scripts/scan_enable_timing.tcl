@@ -2,7 +2,8 @@
 set fast_corner 1
 source [file join [file dirname [info script]] .. flow lib load.tcl]
 
-# SCAN_ENABLE_ODB names another layout than cts.odb, and SCAN_ENABLE_TREE=1
+# SCAN_ENABLE_ODB names another layout than cts.odb, SCAN_ENABLE_SPEF its
+# parasitics at the slow corner in place of estimates, and SCAN_ENABLE_TREE=1
 # builds the tree before the second report
 set odb [expr {[info exists ::env(SCAN_ENABLE_ODB)] ? $::env(SCAN_ENABLE_ODB) : "$results/cts.odb"}]
 read_db $odb
@@ -13,11 +14,17 @@ unset_dont_use HB*xp67_ASAP7_75t_L
 set ::clock_tree_built 1
 read_sdc [file join $flow .. constraints $level.shift.sdc]
 set_propagated_clock [all_clocks]
+set spef [expr {[info exists ::env(SCAN_ENABLE_SPEF)] ? $::env(SCAN_ENABLE_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef -corner slow $spef
+}
 
 # Cells and depth of the cone behind the port, sinks and the latest of them
 proc scan_enable_report {label} {
-  global level
-  estimate_parasitics -placement
+  global level spef
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
   set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
   set cells 0
