@@ -14,6 +14,11 @@ set scan_enable_slew_target 90.0
 set scan_enable_buffers {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set scan_enable_vt L
 
+# Repeaters on long links are sized for delay, not slew: a BUFx12f drives
+# 120 um in about half the time of the BUFx4 that the slew target gives
+set scan_enable_repeater BUFx12f
+set scan_enable_fixed {}
+
 proc scan_enable_master {size} {
   global scan_enable_vt
   set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$scan_enable_vt]
@@ -194,6 +199,9 @@ proc scan_enable_buffer {name members {fenced 1} {place {}}} {
       }
       foreach point $chosen {
         set member [scan_enable_buffer scan_enable_repeat_[incr ::scan_enable_repeaters] [list $member] 0 $point]
+        set repeater [[lindex $member 2] getInst]
+        $repeater swapMaster [scan_enable_master $::scan_enable_repeater]
+        dict set ::scan_enable_fixed [$repeater getName] 1
       }
     }
     [lindex $member 2] connect $net
@@ -344,6 +352,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set resized 0
   foreach inst $scan_enable_cells {
+    if {[dict exists $scan_enable_fixed [$inst getName]]} continue
     set size [regsub {_ASAP7.*} [[$inst getMaster] getName] ""]
     set position [lsearch -exact $scan_enable_buffers $size]
     set slew [scan_enable_slew $inst]
