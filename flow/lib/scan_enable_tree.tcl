@@ -8,7 +8,7 @@ set scan_enable_block [ord::get_db_block]
 set scan_enable_leaf_loads 32
 set scan_enable_leaf_span 30.0
 set scan_enable_branches 8
-set scan_enable_branch_span 90.0
+set scan_enable_branch_span 60.0
 set scan_enable_repeat 120.0
 set scan_enable_slew_target 90.0
 set scan_enable_buffers {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
@@ -345,8 +345,15 @@ set scan_enable_value [sta::pin_case_logic_value $scan_enable_pin]
 if {$scan_enable_value in {0 1}} {
   unset_case_analysis [get_ports scan_en]
 }
+# The worst slew on a buffer's net, at its far pins too: a link round a
+# macro reached a leaf at 338 ps on sign-off's extraction while its driver
+# stood at 74 ps
 proc scan_enable_slew {inst} {
-  get_property [sta::db_to_sta_pin [$inst findITerm Y]] slew_max
+  set slew 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $slew
 }
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
