@@ -272,7 +272,7 @@ foreach iterm $macro_clock_pins {
 # again. In run r14 the slew repair with scan_en free had made it a chain
 # of 34 stages that reached the slice's last enable 3,460 ps after the port
 # (estimate), and mode shift missed setup by 1,110 ps at sign-off. Rebuilt
-# as a tree on that layout, it reaches it after 627 ps in 8 stages.
+# as a tree on that layout, it reaches it after 565 ps in 8 stages.
 source $flow/lib/scan_enable_tree.tcl
 
 # Setup, slew and load, then hold with a margin; hold buffers are counted
