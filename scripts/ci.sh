@@ -92,6 +92,7 @@ step "coverage of every level" make -s coverage
 step "coverage fails on a bad input" bash tests/cases/coverage_bad.sh
 step "routing check fails on a bad input" bash tests/cases/check_route_bad.sh
 step "crossing budget check fails on a bad input" bash tests/cases/crossing_budgets_bad.sh
+step "scan enable tree stops on an inverted sink" make -s script LEVEL=phu_endpoint SCRIPT=tests/cases/scan_enable_inverted.tcl
 
 echo
 if [ -n "$failures" ]; then
