@@ -248,7 +248,7 @@ set parting_cache {}
 # gains 0.95 of the launch flop's and loses 1.05 of the capture flop's.
 # Hops inside one leaf kept 11.6 ps of hold slack at the least against the
 # repair's margin of 10 ps, and of the hops whose loss came to 5 to 10 ps
-# one in four missed that margin (run r14s), so a loss up to
+# one in five missed that margin (run r14s), so a loss up to
 # hold_headroom is taken as met.
 set hold_headroom 8.0
 proc hold_shortfall {leaf arrival next_leaf next_arrival} {
