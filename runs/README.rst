@@ -13,7 +13,9 @@ hold-buffer check (cells without taps and fill). The r11 rows are the workspace 
 832f8b5, every level rebuilt from its new outline. From r12 on the routed rows are on the flow's
 own extraction, which it did not read back before (run r12), and hold is repaired at SS and FF; the
 r13 endpoint's extraction was refused, so its routed row is on the global routes' estimate. Scratch
-run r12i (the denser grid) has no row, since it changed no timing that was read.
+run r12i (the denser grid) has no row, since it changed no timing that was read. Nor has scratch
+run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
+and four-thread routed figures are in its record.
 
 =================== ============ ============ ========== =========== =========== ===== =============
 run                 stage        level        WNS (ps)   TNS (ps)    overflow    DRC   cell area um2

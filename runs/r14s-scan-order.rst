@@ -118,10 +118,31 @@ flops in the slice, 6 at the top), and every chain keeps its ports, first flop a
 The longest hop of a chain, gate to gate, is 343.0 um in the slice against 308.4 um in r14;
 where these hops lie was not traced.
 
+The slice routed
+----------------
+
+The slice's route stage ran on both clock-stage layouts with four router threads instead of
+the flow's eight, so neither matches a flow run (r14 itself routed with no violation):
+
+============================== ==================== ====================
+route stage of the slice       leaf by leaf         by subtree (flow)
+============================== ==================== ====================
+detailed route                 987 violations,      0 violations,
+                               12.4 minutes         3.3 minutes
+routed ECO                     34.9 minutes         1.2 minutes
+router violations after it     143                  0
+routed WNS / hold WNS          -148.6 / -1.0 ps     -99.6 / -1.9 ps
+                               (estimate: the       (extracted)
+                               extractor refused)
+============================== ==================== ====================
+
+On the subtree order's extraction the worst ends are now configuration inputs (inject_first[4],
+-99.6 ps) and the window's resume data. Bank 0's write data miss by 82.5 ps (low half) and 59.4
+ps (high half), bank 1's by 18.0 ps, and banks 2 and 3 meet.
+
 What was not run
 ----------------
 
-No detailed route, extraction or sign-off ran on these layouts, so the effect on the slice's
-routed setup (bank 0's write data) is not known. The endpoint's router violations with the
-subtree order, the concern of run r13, were not measured. The reorder takes about two minutes
-of the slice's clock stage.
+No sign-off ran on these layouts, and the route stage ran at four threads only. The endpoint's
+router violations with the subtree order, the concern of run r13, were not measured. The
+reorder takes about two minutes of the slice's clock stage.
