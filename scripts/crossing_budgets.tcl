@@ -1,10 +1,10 @@
-# Each partition port's share of its crossing, timed flat, against the partition budgets
+# Every partition port timed flat against its budget: the partition's share and what the outside asks
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set title "CROSSING BUDGETS"
 
-# A budget file that can't be read stops the check before the design is loaded
+# Constraints that can't be read stop the check before the design is loaded
 proc refuse {text} {
   global title
   puts "FAIL crossing_budgets/budgets: $text"
@@ -12,94 +12,131 @@ proc refuse {text} {
   exit 1
 }
 
-# Port budgets of a partition for one mode, in ps: a list of {patterns input output} in the
-# order of the file, where input and output are {least most} or empty
-proc read_budgets {file mode} {
-  if {![file isfile $file]} {
-    refuse "no budget file $file"
+# One set_input_delay or set_output_delay of a partition's constraints, kept as
+# {side extreme ps direction patterns}
+proc record_delay {side args} {
+  global delays
+  set ports [lindex $args end]
+  if {[lindex $ports 0] ne "ports"} {
+    error "set_${side}_delay names no ports: [lindex $args end]"
   }
-  set channel [open $file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-
-  # Entries under [[timing.port]]; other tables are passed over
-  set entries {}
-  set entry ""
-  set number 0
-  foreach line $lines {
-    incr number
-    set text [string trim [regsub {\s#.*$} $line ""]]
-    if {$text eq "" || [string index $text 0] eq "#"} {
-      continue
-    }
-    if {[string index $text 0] eq "\["} {
-      if {$entry ne ""} {
-        lappend entries $entry
+  set extremes {}
+  set values {}
+  set words [lrange $args 0 end-1]
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    switch -- $word {
+      -max {
+        lappend extremes max
       }
-      set entry [expr {$text eq "\[\[timing.port\]\]" ? [dict create line $number] : ""}]
-      continue
-    }
-    if {$entry eq ""} {
-      continue
-    }
-    if {![regexp {^([a-z_]+)\s*=\s*(.*)$} $text -> key value]} {
-      refuse "$file line $number: '$text' is no key and value"
-    }
-    switch -- $key {
-      name -
-      modes {
-        if {[regexp {^"([^"]*)"$} $value -> item]} {
-          dict set entry $key [list $item]
-        } elseif {[regexp {^\[\s*("[^"]*"\s*(,\s*"[^"]*"\s*)*)\]$} $value -> items]} {
-          dict set entry $key [regexp -all -inline {[^",\s]+} $items]
-        } else {
-          refuse "$file line $number: $key is no string or list of strings: $value"
-        }
+      -min {
+        lappend extremes min
       }
-      input_ns -
-      output_ns {
-        if {![regexp {^\[\s*(\S+)\s*,\s*(\S+)\s*\]$} $value -> least most]
-            || ![string is double -strict $least] || ![string is double -strict $most]} {
-          refuse "$file line $number: $key is no pair of numbers: $value"
-        }
-        dict set entry $key [list [expr {$least * 1000.0}] [expr {$most * 1000.0}]]
+      -clock -
+      -reference_pin {
+        incr index
       }
-      driver -
-      load_ff -
-      optional -
-      against {}
+      -add_delay {}
       default {
-        refuse "$file line $number: $key of a timing.port entry is not read here"
+        if {![string is double -strict $word]} {
+          error "set_${side}_delay: '$word' is not read here"
+        }
+        lappend values $word
       }
     }
   }
-  if {$entry ne ""} {
-    lappend entries $entry
+  if {[llength $values] != 1} {
+    error "set_${side}_delay on [lindex $ports 2] has [llength $values] delays"
   }
+  if {![llength $extremes]} {
+    set extremes {min max}
+  }
+  foreach extreme $extremes {
+    lappend delays [list $side $extreme [lindex $values 0] {*}[lrange $ports 1 2]]
+  }
+}
 
-  set budgets {}
-  foreach entry $entries {
-    if {![dict exists $entry name]} {
-      refuse "$file: the timing.port entry of line [dict get $entry line] has no name"
+# Port delays of a partition's constraints for this mode, in the order set. The file is sourced in
+# an interpreter of its own in which get_ports returns its patterns and every other tool command
+# does nothing.
+proc read_budgets {file} {
+  global delays
+  if {![file isfile $file]} {
+    refuse "no constraints $file"
+  }
+  set delays {}
+  set reader [interp create]
+  $reader eval {
+    proc unknown {args} {
+      return ""
     }
-    if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} {
+    proc get_ports {args} {
+      set direction *
+      set patterns {}
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word eq "-filter"} {
+          incr index
+          if {![regexp {^direction\s*==\s*(input|output)$} [string trim [lindex $args $index]] -> direction]} {
+            error "get_ports -filter [lindex $args $index] is not read here"
+          }
+        } elseif {$word ne "-quiet"} {
+          lappend patterns {*}$word
+        }
+      }
+      list ports $direction $patterns
+    }
+    proc all_inputs {} {
+      list ports input *
+    }
+    proc all_outputs {} {
+      list ports output *
+    }
+  }
+  $reader alias set_input_delay record_delay input
+  $reader alias set_output_delay record_delay output
+  if {[catch {$reader eval [list source $file]} message]} {
+    interp delete $reader
+    refuse "$file: $message"
+  }
+  interp delete $reader
+  if {![llength $delays]} {
+    refuse "$file sets no port delay"
+  }
+  return $delays
+}
+
+# Budget of a port on one side as {group least most}, from the last delay of each extreme that
+# names it. The group is the patterns of the one that sets the most, and of the one that sets
+# the least where they differ.
+proc port_budget {module side port} {
+  global budgets
+  set found [dict create min {} max {}]
+  foreach delay $budgets($module) {
+    lassign $delay delay_side extreme value direction patterns
+    if {$delay_side ne $side || $direction ni [list * $side]} {
       continue
     }
-    set input [expr {[dict exists $entry input_ns] ? [dict get $entry input_ns] : {}}]
-    set output [expr {[dict exists $entry output_ns] ? [dict get $entry output_ns] : {}}]
-    lappend budgets [list [dict get $entry name] $input $output]
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        dict set found $extreme [list $value [join $patterns ,]]
+        break
+      }
+    }
   }
-  if {![llength $budgets]} {
-    refuse "$file has no timing.port entry for mode $mode"
+  lassign [dict get $found max] most group
+  lassign [dict get $found min] least least_group
+  if {$least_group ne $group} {
+    append group + $least_group
   }
-  return $budgets
+  list $group $least $most
 }
 
 set modules {phu_slice phu_endpoint}
 foreach module $modules {
   set variable BUDGETS_$module
-  set file [expr {[info exists ::env($variable)] ? $::env($variable) : "signoff/$module.toml"}]
-  set budgets($module) [read_budgets $file $mode]
+  set file [expr {[info exists ::env($variable)] ? $::env($variable) : "constraints/$module.$mode.sdc"}]
+  set budgets($module) [read_budgets $file]
   set budget_file($module) $file
 }
 
@@ -413,14 +450,34 @@ proc output_at_pin {driver outside figures edge extreme} {
   expr {$start + ($internal + $ohms_up * $load_outside) * $ratio}
 }
 
+# Time at an output pin by which the outside needs it (max) or until which it needs it held (min),
+# with the load that sets it: each outside load's required time less the wire's delay from the pin
+proc output_required_at_pin {outside at_pin edge extreme} {
+  set found ""
+  foreach load $outside {
+    set end [timed $load arrival_${extreme}_$edge]
+    set required [timed $load required_${extreme}_$edge]
+    if {$end eq "" || $required eq ""} {
+      continue
+    }
+    set at [expr {$required - ($end - $at_pin)}]
+    if {$found eq "" || ($extreme eq "max" ? $at < [lindex $found 0] : $at > [lindex $found 0])} {
+      set found [list $at $load]
+    }
+  }
+  return $found
+}
+
 # Latest (max) or earliest (min) arrival at an input pin that its loads accept, with the load
-# that sets it: the load's required time less the wire's share inside the partition
+# that sets it and the arrival at the pin itself: the load's required time, and its arrival,
+# less the wire's share inside the partition
 proc input_at_pin {driver inside figures instance edge extreme} {
   set start [timed $driver arrival_${extreme}_$edge]
   if {$start eq ""} {
     return ""
   }
   set found ""
+  set arrival ""
   foreach load $inside {
     set end [timed $load arrival_${extreme}_$edge]
     set required [timed $load required_${extreme}_$edge]
@@ -434,6 +491,13 @@ proc input_at_pin {driver inside figures instance edge extreme} {
     if {$found eq "" || ($extreme eq "max" ? $at_pin < [lindex $found 0] : $at_pin > [lindex $found 0])} {
       set found [list $at_pin $load]
     }
+    set reached [expr {$end - ($end - $start) * $part}]
+    if {$arrival eq "" || ($extreme eq "max" ? $reached > $arrival : $reached < $arrival)} {
+      set arrival $reached
+    }
+  }
+  if {$found ne ""} {
+    lappend found $arrival
   }
   return $found
 }
@@ -462,13 +526,24 @@ proc path_outside {instance side leaf edge extreme} {
   expr {[string match $instance/* $name] ? "" : $name}
 }
 
+# The common part of the clock paths of the worst path through a pin, which varies only once, as
+# the flat timer counts it. Required times at pins already hold it, arrivals don't.
+proc common_path {through edge kind} {
+  set ends [find_timing_paths -${edge}_through $through -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 1]
+  if {![llength $ends]} {
+    return 0.0
+  }
+  expr {abs([[lindex $ends 0] check_crpr]) * 1e12}
+}
+
 set partitions {u_slice0 phu_slice u_slice1 phu_slice u_slice2 phu_slice u_slice3 phu_slice u_endpoint phu_endpoint}
 set loops 0
 
-# Mean clock arrival of each partition: its rising-edge registers, halfway between early and
-# late, without SRAMs and clock gates, as the partitions' own port budgets count it
+# Reference of each partition's port delays, as its constraints pick it: of its rising-edge
+# registers without SRAMs and clock gates, the one whose clock lies nearest their mean, each
+# taken halfway between early and late
 set macros [lmap lib $::env(MACRO_LIB_FILES) {file rootname [file tail $lib]}]
-set sums {}
+set registers {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set instance [level_of [get_full_name $pin]]
   if {$instance eq "top"} {
@@ -489,16 +564,43 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   if {$gate || $early eq "" || $late eq ""} {
     continue
   }
-  dict incr sums $instance,count
-  dict set sums $instance,sum [expr {([dict exists $sums $instance,sum] ? [dict get $sums $instance,sum] : 0.0) + ($early + $late) / 2.0}]
+  dict lappend registers $instance [list [expr {($early + $late) / 2.0}] $early $late [get_full_name $pin]]
 }
+
+# A partition's own timing has its reference's clock late for setup and early for hold, and its
+# capturing registers the other way round, where flat the top's part of the tree varies as well.
+# Each side of a crossing is therefore counted from the reference with the top's part of the
+# tree at the extreme that the flat timer gives the partition's own registers there.
 foreach {instance module} $partitions {
-  if {![dict exists $sums $instance,count]} {
+  if {![dict exists $registers $instance]} {
     give_up "no clocked register in $instance"
   }
-  set mean($instance) [expr {[dict get $sums $instance,sum] / [dict get $sums $instance,count]}]
-  puts [format "figure crossing_budgets %s %s mean clock %s %.1f ps over %d registers" $mode $corner \
-    $instance $mean($instance) [dict get $sums $instance,count]]
+  set times [dict get $registers $instance]
+  set mean($instance) [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap time $times {list [expr {abs([lindex $time 0] - $mean($instance))}] {*}$time}]] 0]
+  lassign $nearest distance middle early late name
+
+  # Spread of early and late above the partition, at the first cell on its clock pin
+  set spread ""
+  foreach leaf [net_pins [get_pins $instance/clk]] {
+    if {![string match $instance/* [get_full_name $leaf]] || ![$leaf is_load]} {
+      continue
+    }
+    set leaf_early [timed $leaf arrival_min_rise]
+    set leaf_late [timed $leaf arrival_max_rise]
+    if {$leaf_early ne "" && $leaf_late ne "" && ($spread eq "" || $leaf_late - $leaf_early < $spread)} {
+      set spread [expr {$leaf_late - $leaf_early}]
+    }
+  }
+  if {$spread eq ""} {
+    give_up "the clock reaches no cell at $instance/clk"
+  }
+  set reference($instance,input,setup) [expr {$late - $spread}]
+  set reference($instance,input,hold) [expr {$early + $spread}]
+  set reference($instance,output,setup) $late
+  set reference($instance,output,hold) $early
+  puts [format "figure crossing_budgets %s %s reference %s %s early %.1f late %.1f ps, mean of %d registers %.1f ps, spread above the partition %.1f ps" \
+    $mode $corner $instance $name $early $late [llength $times] $mean($instance) $spread]
 }
 
 # Port nets of each partition from its parasitics
@@ -510,10 +612,16 @@ foreach module $modules {
 set kinds [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 
 # Every pin of every partition copy. Worst figures by group, side and kind are kept as
-# {slack share limit budget pin leaf edge}; pins without a timed path are listed by port.
+# {slack share limit budget pin leaf edge}, also by partition copy, and by group, side, kind and
+# partition copy what the outside asks as {ps pin leaf edge} and the worst slack of the crossing
+# through a pin as {ps pin leaf edge}; pins without a timed path are listed by port.
 set worst {}
 set counts {}
 set elmore_cache {}
+set outside_asks {}
+set crossings {}
+set place_shares {}
+set budget_of {}
 foreach {instance module} $partitions {
   foreach pin [get_pins $instance/*] {
     set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -545,32 +653,15 @@ foreach {instance module} $partitions {
       continue
     }
 
-    # Budget: the first entry that names the port
-    set group ""
-    foreach budget $budgets($module) {
-      lassign $budget patterns input output
-      foreach pattern $patterns {
-        if {[string match $pattern $port]} {
-          set group [join $patterns ,]
-          break
-        }
-      }
-      if {$group ne ""} {
-        break
-      }
-    }
-    if {$group eq ""} {
-      report_item 0 budgets/$module/$port "no timing.port entry of $budget_file($module) names this port in mode $mode"
+    # Budget: the last delays of the constraints that name the port
+    lassign [port_budget $module $side $port] group least most
+    if {$group eq "" || $least eq ""} {
+      report_item 0 budgets/$module/$port "$budget_file($module) sets no [expr {$group eq "" ? "-max" : "-min"}] $side delay on this port"
       continue
     }
     set key $module/$group/$side
     dict incr counts $key,pins
-    set budget [expr {$side eq "output" ? $output : $input}]
-    if {![llength $budget]} {
-      report_item 0 budgets/$module/$port "its entry in $budget_file($module) has no ${side}_ns"
-      continue
-    }
-    lassign $budget least most
+    dict set budget_of $key [list $least $most]
     if {$driver eq "" || ($side eq "output" ? [llength $outside] == 0 : [llength $inside] == 0)} {
       dict lappend counts $key,untimed $port
       continue
@@ -614,21 +705,41 @@ foreach {instance module} $partitions {
     }
     set figures [dict get $elmore_cache $module/$port]
 
-    # Share and slack at each edge; the worse edge counts
+    # Share and slack at each edge, and what the outside asks of the pin; the worse edge counts
     foreach kind $kinds {
       set extreme [expr {$kind eq "setup" ? "max" : "min"}]
+      set start $reference($instance,$side,$kind)
       set found ""
+      set asked ""
       foreach edge {rise fall} {
         if {$side eq "output"} {
           set at_pin [output_at_pin $driver $outside $figures $edge $extreme]
           set leaf $driver
+          set needed ""
+          set margin ""
+          if {$at_pin ne ""} {
+            lassign [output_required_at_pin $outside $at_pin $edge $extreme] needed through
+          }
+          if {$needed ne ""} {
+            set margin [expr {$kind eq "setup" ? $needed - $at_pin : $at_pin - $needed}]
+            set needed [expr {$kind eq "setup" ? $start + $period - $uncertainty(setup) - $needed : $start + $uncertainty(hold) - $needed}]
+          }
         } else {
-          lassign [input_at_pin $driver $inside $figures $instance $edge $extreme] at_pin leaf
+          lassign [input_at_pin $driver $inside $figures $instance $edge $extreme] at_pin leaf reached
+          set needed [expr {$at_pin eq "" ? "" : $reached - $start}]
+          set margin [expr {$at_pin eq "" ? "" : ($kind eq "setup" ? $at_pin - $reached : $reached - $at_pin)}]
+          set through $leaf
+        }
+        if {$margin ne "" && (![dict exists $crossings $key $kind $instance] || $margin < [lindex [dict get $crossings $key $kind $instance] 0])} {
+          dict set crossings $key $kind $instance [list $margin $instance/$port $through $edge]
+        }
+        if {$needed ne "" && ($asked eq "" || ($kind eq "setup" ? $needed > [lindex $asked 0] : $needed < [lindex $asked 0]))} {
+          set asked [list $needed $instance/$port $through $edge]
         }
         if {$at_pin eq ""} {
           continue
         }
-        set after [expr {$at_pin - $mean($instance)}]
+        set after [expr {$at_pin - $start}]
         switch -- $side,$kind {
           output,setup {
             set share $after
@@ -655,6 +766,12 @@ foreach {instance module} $partitions {
           set found [list $slack $share $limit [expr {$kind eq "setup" ? $most : $least}] $instance/$port $leaf $edge]
         }
       }
+      if {$asked ne ""} {
+        if {![dict exists $outside_asks $key $kind $instance]
+            || ($kind eq "setup" ? [lindex $asked 0] > [lindex [dict get $outside_asks $key $kind $instance] 0] : [lindex $asked 0] < [lindex [dict get $outside_asks $key $kind $instance] 0])} {
+          dict set outside_asks $key $kind $instance $asked
+        }
+      }
       if {$found eq ""} {
         dict lappend counts $key,untimed,$kind $port
         continue
@@ -662,6 +779,9 @@ foreach {instance module} $partitions {
       dict incr counts $key,timed,$kind
       if {![dict exists $worst $key,$kind] || [lindex $found 0] < [lindex [dict get $worst $key,$kind] 0]} {
         dict set worst $key,$kind $found
+      }
+      if {![dict exists $place_shares $key $kind $instance] || [lindex $found 0] < [lindex [dict get $place_shares $key $kind $instance] 0]} {
+        dict set place_shares $key $kind $instance $found
       }
     }
   }
@@ -694,10 +814,24 @@ foreach key [lsort $keys] {
       continue
     }
     incr judged
+    set side [lindex [split $key /] end]
+    foreach instance [lsort [dict keys [dict get $place_shares $key $kind]]] {
+      lassign [dict get $place_shares $key $kind $instance] slack share limit budget at leaf edge
+      set common [expr {$side eq "input" ? [common_path $leaf $edge $kind] : 0.0}]
+      puts [format "figure crossing_budgets %s %s share %s %s %s %.1f ps, slack %.1f ps at %s" $mode $corner $key $kind $instance \
+        [expr {$share + $common}] [expr {$slack - $common}] $at]
+    }
     lassign [dict get $worst $key,$kind] slack share limit budget at leaf edge
+
+    # An input's share counts from its loads' required times, which hold the common clock path
+    # of the crossing; the partition's own timing has none.
+    if {$side eq "input"} {
+      set common [common_path $leaf $edge $kind]
+      set share [expr {$share + $common}]
+      set slack [expr {$slack - $common}]
+    }
     set extreme [expr {$kind eq "setup" ? "max" : "min"}]
     set instance [lindex [split $at /] 0]
-    set side [lindex [split $key /] end]
     set away [path_outside $instance $side $leaf $edge $extreme]
     if {$away ne ""} {
       report_item 0 $key/$kind/$mode/$corner [format "the worst pin %s (slack %.1f ps) lies on a path through the partition, at %s, which no one budget judges" $at $slack $away]
@@ -707,6 +841,45 @@ foreach key [lsort $keys] {
     report_item [expr {$slack >= 0}] $key/$kind/$mode/$corner \
       [format "share %.1f ps, %s %.1f ps (budget %.1f ps), slack %.1f ps at %s, %d of %d pins timed%s" \
         $share $relation $limit $budget $slack $at $timed $pins $note]
+  }
+}
+
+# What the outside asks of each group at each place, and the budget against the worst place.
+# For setup that is the latest arrival at an input and the output delay that the outside needs,
+# for hold the earliest arrival at an input and the output delay that the outside allows, each
+# in ps after the partition's reference.
+foreach key [lsort [dict keys $outside_asks]] {
+  lassign [dict get $budget_of $key] least most
+  foreach kind $kinds {
+    if {![dict exists $outside_asks $key $kind]} {
+      continue
+    }
+    incr judged
+    set worst_ask ""
+    foreach instance [lsort [dict keys [dict get $outside_asks $key $kind]]] {
+      lassign [dict get $outside_asks $key $kind $instance] value at through edge
+      set common 0.0
+      if {[lindex [split $key /] end] eq "input"} {
+        set common [common_path $through $edge $kind]
+      }
+      set value [expr {$kind eq "setup" ? $value - $common : $value + $common}]
+      if {[dict exists $crossings $key $kind $instance]} {
+        lassign [dict get $crossings $key $kind $instance] margin pin
+        puts [format "figure crossing_budgets %s %s crossing %s %s %s slack %.1f ps at %s" \
+          $mode $corner $key $kind $instance $margin $pin]
+      }
+      puts [format "figure crossing_budgets %s %s asked %s %s %s %.1f ps at %s, %.1f ps of common clock path given back" \
+        $mode $corner $key $kind $instance $value $at $common]
+      if {$worst_ask eq "" || ($kind eq "setup" ? $value > [lindex $worst_ask 0] : $value < [lindex $worst_ask 0])} {
+        set worst_ask [list $value $at]
+      }
+    }
+    lassign $worst_ask value at
+    set budget [expr {$kind eq "setup" ? $most : $least}]
+    set margin [expr {$kind eq "setup" ? $budget - $value : $value - $budget}]
+    report_item [expr {$margin >= 0}] $key/$kind/outside/$mode/$corner \
+      [format "asked %.1f ps at %s, budget %.1f ps %s, margin %.1f ps" $value $at $budget \
+        [expr {$kind eq "setup" ? "at least that" : "at most that"}] $margin]
   }
 }
 if {!$judged} {
