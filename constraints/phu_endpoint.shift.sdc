@@ -17,14 +17,59 @@ set_load 17 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# tester through the top, 45% of the period on every port
-set inputs [get_ports -filter "direction == input" {rec* cmt* cfg_* rst_n scan_en scan_in*}]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max 2250 $inputs
-set_input_delay {*}$outside -min -8 $inputs
-set_output_delay {*}$outside -max 2250 $outputs
-set_output_delay {*}$outside -min -8 $outputs
+# The tester drives the top's ports, so every port has 45% of the period
+# (2250 ps) as its latest delay wherever the outside asked for less flat in
+# run r14. The earliest delays are those of mode func, since the same paths
+# hold in this mode, and the scan ports' are measured in this mode
+# (partition budget document, section Measured budgets).
 
-# The reset leaves the top's reset register in this mode too, so it
-# changes no earlier than in mode func
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+# records from and commits to each slice, west edge, as in mode func
+set record_earliest {171 52 80 96}
+set record_credit_earliest {124 80 118 77}
+set commit_earliest {102 4 86 1}
+set commit_credit_earliest {128 60 153 62}
+foreach slice {0 1 2 3} {
+  set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
+  set_input_delay {*}$outside -max 2250 $record_inputs
+  set_input_delay {*}$outside -min [lindex $record_earliest $slice] $record_inputs
+  set record_credit [get_ports rec${slice}_slice_credit]
+  set_output_delay {*}$outside -max 2250 $record_credit
+  set_output_delay {*}$outside -min [lindex $record_credit_earliest $slice] $record_credit
+
+  set commit_outputs [get_ports "cmt${slice}_slice_valid cmt${slice}_slice_data*"]
+  set_output_delay {*}$outside -max 2250 $commit_outputs
+  set_output_delay {*}$outside -min [lindex $commit_earliest $slice] $commit_outputs
+  set commit_credit [get_ports cmt${slice}_slice_credit]
+  set_input_delay {*}$outside -max 2250 $commit_credit
+  set_input_delay {*}$outside -min [lindex $commit_credit_earliest $slice] $commit_credit
+}
+
+# shader record and commit ports through the top's port buffers, east edge
+set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
+set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
+set_input_delay {*}$outside -max 2250 $shader_inputs
+set_input_delay {*}$outside -min 1 $shader_inputs
+set_output_delay {*}$outside -max 2250 $shader_outputs
+set_output_delay {*}$outside -min -31 $shader_outputs
+
+# configuration to the slices and the top's steering, status from the slices
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set config_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$outside -max 2250 $config_inputs
+set_input_delay {*}$outside -min 85 $config_inputs
+set_output_delay {*}$outside -max 2250 $config_outputs
+set_output_delay {*}$outside -min 44 $config_outputs
+
+# reset from the top's reset register
+set_input_delay {*}$outside -max 2250 [get_ports rst_n]
+set_input_delay {*}$outside -min 300 [get_ports rst_n]
+
+# scan from and to the top. The top's scan_en reaches the endpoint late, so
+# its budget exceeds 45% (r14: latest 3209.0 ps, earliest 524.9 ps; scan_in
+# earliest 45.3 ps; scan_out 17.7 ps).
+set_input_delay {*}$outside -max 3210 [get_ports scan_en]
+set_input_delay {*}$outside -min 524 [get_ports scan_en]
+set_input_delay {*}$outside -max 2250 [get_ports scan_in*]
+set_input_delay {*}$outside -min 45 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
+set_output_delay {*}$outside -min 17 [get_ports scan_out*]
