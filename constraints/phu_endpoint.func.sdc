@@ -22,7 +22,7 @@ set_load 17 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every budget is what the outside asked of the port flat in run r14: inputs
+# Every budget is what the outside asked of the port flat in run r16c: inputs
 # their latest arrival at SS and earliest at SS or FF, outputs the time that
 # the outside needs after the pin and the earliest time at which it lets the
 # pin change (partition budget document, section Measured budgets). The slice
@@ -30,22 +30,22 @@ set outside [at_mean_arrival clk]
 # further away than slices 1 and 3.
 
 # records from and commits to each slice, west edge. The records land in the
-# record queues' landing registers. The crossings from slices 0, 2 and 3 are
-# 120.9, 82.3 and 37.5 ps short flat (partition budget document, section
-# Crossings that do not fit).
-# (r14, slices 0 to 3: records latest 618.0, 275.9, 563.5 and 523.4 ps,
-# earliest 171.8, 53.0, 80.8 and 96.3 ps)
-set record_latest {619 276 564 524}
-set record_earliest {171 52 80 96}
-# (r14: 415.3, 359.6, 452.5 and 365.7 ps after the pin, 124.1, 80.1, 118.4 and 77.8 ps)
-set record_credit_latest {416 360 453 366}
-set record_credit_earliest {124 80 118 77}
-# (r14: 495.3, 245.0, 526.8 and 245.3 ps after the pin, 103.0, 4.6, 86.6 and 1.3 ps)
-set commit_latest {496 246 527 246}
-set commit_earliest {102 4 86 1}
-# (r14: latest 275.7, 138.3, 345.3 and 141.2 ps, earliest 128.2, 60.7, 153.8 and 62.5 ps)
-set commit_credit_latest {276 139 346 142}
-set commit_credit_earliest {128 60 153 62}
+# record queues' landing registers. Slice 0's crossing meets flat by 7.9 ps but
+# does not fit as budgets (partition budget document, section Crossings that do
+# not fit).
+# (r16c, slices 0 to 3: records latest 456.7, 186.1, 414.6 and 396.7 ps,
+# earliest 156.0, 58.0, 75.4 and 83.9 ps)
+set record_latest {457 187 415 397}
+set record_earliest {155 57 75 83}
+# (r16c: 410.8, 375.3, 415.5 and 372.7 ps after the pin, 110.1, 69.8, 102.1 and 71.4 ps)
+set record_credit_latest {411 376 416 373}
+set record_credit_earliest {110 69 102 71}
+# (r16c: 446.9, 247.6, 468.6 and 248.0 ps after the pin, 53.8, -0.7, 74.1 and -4.1 ps)
+set commit_latest {447 248 469 249}
+set commit_earliest {53 -1 74 -5}
+# (r16c: latest 301.3, 139.4, 324.1 and 133.2 ps, earliest 136.3, 69.8, 151.7 and 65.9 ps)
+set commit_credit_latest {302 140 325 134}
+set commit_credit_earliest {136 69 151 65}
 foreach slice {0 1 2 3} {
   set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
   set_input_delay {*}$outside -max [lindex $record_latest $slice] $record_inputs
@@ -63,29 +63,29 @@ foreach slice {0 1 2 3} {
 }
 
 # shader record and commit ports through the top's port buffers, east edge
-# (r14: inputs latest 467.0 ps, earliest 1.2 ps; outputs 588.9 ps after the
-# pin, -30.0 ps)
+# (r16c: inputs latest 445.9 ps, earliest 4.5 ps; outputs 571.1 ps after the
+# pin, -34.3 ps)
 set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
 set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
-set_input_delay {*}$outside -max 468 $shader_inputs
-set_input_delay {*}$outside -min 1 $shader_inputs
-set_output_delay {*}$outside -max 589 $shader_outputs
-set_output_delay {*}$outside -min -31 $shader_outputs
+set_input_delay {*}$outside -max 446 $shader_inputs
+set_input_delay {*}$outside -min 4 $shader_inputs
+set_output_delay {*}$outside -max 572 $shader_outputs
+set_output_delay {*}$outside -min -35 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
-# (r14: inputs latest 519.6 ps, earliest 85.5 ps; outputs 560.4 ps after the
-# pin, 44.9 ps)
+# (r16c: inputs latest 381.2 ps, earliest 78.6 ps; outputs 459.7 ps after the
+# pin, 32.0 ps)
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$outside -max 520 $config_inputs
-set_input_delay {*}$outside -min 85 $config_inputs
-set_output_delay {*}$outside -max 561 $config_outputs
-set_output_delay {*}$outside -min 44 $config_outputs
+set_input_delay {*}$outside -max 382 $config_inputs
+set_input_delay {*}$outside -min 78 $config_inputs
+set_output_delay {*}$outside -max 460 $config_outputs
+set_output_delay {*}$outside -min 31 $config_outputs
 
 # reset from the top's reset register at the die centre
-# (r14: latest 560.1 ps, earliest 300.8 ps)
-set_input_delay {*}$outside -max 561 [get_ports rst_n]
-set_input_delay {*}$outside -min 300 [get_ports rst_n]
+# (r16c: latest 493.7 ps, earliest 283.2 ps)
+set_input_delay {*}$outside -max 494 [get_ports rst_n]
+set_input_delay {*}$outside -min 283 [get_ports rst_n]
 
 # scan from the top. scan_en is held at 0 above, so these have no path in this
 # mode and keep the budgets of the plan.

@@ -19,15 +19,15 @@ set outside [at_mean_arrival clk]
 
 # The tester drives the top's ports, so every port has 45% of the period
 # (2250 ps) as its latest delay wherever the outside asked for less flat in
-# run r14. The earliest delays are those of mode func, since the same paths
+# run r16c. The earliest delays are those of mode func, since the same paths
 # hold in this mode, and the scan ports' are measured in this mode
 # (partition budget document, section Measured budgets).
 
 # records from and commits to each slice, west edge, as in mode func
-set record_earliest {171 52 80 96}
-set record_credit_earliest {124 80 118 77}
-set commit_earliest {102 4 86 1}
-set commit_credit_earliest {128 60 153 62}
+set record_earliest {155 57 75 83}
+set record_credit_earliest {110 69 102 71}
+set commit_earliest {53 -1 74 -5}
+set commit_credit_earliest {136 69 151 65}
 foreach slice {0 1 2 3} {
   set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
   set_input_delay {*}$outside -max 2250 $record_inputs
@@ -48,28 +48,28 @@ foreach slice {0 1 2 3} {
 set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
 set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
 set_input_delay {*}$outside -max 2250 $shader_inputs
-set_input_delay {*}$outside -min 1 $shader_inputs
+set_input_delay {*}$outside -min 4 $shader_inputs
 set_output_delay {*}$outside -max 2250 $shader_outputs
-set_output_delay {*}$outside -min -31 $shader_outputs
+set_output_delay {*}$outside -min -35 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
-set_input_delay {*}$outside -min 85 $config_inputs
+set_input_delay {*}$outside -min 78 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 44 $config_outputs
+set_output_delay {*}$outside -min 31 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
-set_input_delay {*}$outside -min 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 283 [get_ports rst_n]
 
-# scan from and to the top. The top's scan_en reaches the endpoint late, so
-# its budget exceeds 45% (r14: latest 3209.0 ps, earliest 524.9 ps; scan_in
-# earliest 45.3 ps; scan_out 17.7 ps).
-set_input_delay {*}$outside -max 3210 [get_ports scan_en]
-set_input_delay {*}$outside -min 524 [get_ports scan_en]
-set_input_delay {*}$outside -max 2250 [get_ports scan_in*]
-set_input_delay {*}$outside -min 45 [get_ports scan_in*]
+# scan from and to the top. The top's scan_en and scan_in reach the endpoint
+# late, so their budgets exceed 45% (r16c: latest 3411.2 and 2354.5 ps,
+# earliest 581.7 and 46.9 ps; scan_out 2148.1 ps after the pin, -8.9 ps).
+set_input_delay {*}$outside -max 3412 [get_ports scan_en]
+set_input_delay {*}$outside -min 581 [get_ports scan_en]
+set_input_delay {*}$outside -max 2355 [get_ports scan_in*]
+set_input_delay {*}$outside -min 46 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
-set_output_delay {*}$outside -min 17 [get_ports scan_out*]
+set_output_delay {*}$outside -min -9 [get_ports scan_out*]

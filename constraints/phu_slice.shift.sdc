@@ -26,57 +26,58 @@ set outside [at_mean_arrival clk]
 
 # The tester drives the top's ports, so every port has 45% of the period
 # (2250 ps) as its latest delay wherever the outside asked for less flat in
-# run r14. The earliest delays are those of mode func, since the same paths
+# run r16c. The earliest delays are those of mode func, since the same paths
 # hold in this mode, and the scan ports' are measured in this mode
 # (partition budget document, section Measured budgets).
 
 # suspend from the top's steering, west edge
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
 set_input_delay {*}$outside -max 2250 $suspend_inputs
-set_input_delay {*}$outside -min 29 $suspend_inputs
+set_input_delay {*}$outside -min 32 $suspend_inputs
 set_output_delay {*}$outside -max 2250 [get_ports sus_credit]
-set_output_delay {*}$outside -min 1 [get_ports sus_credit]
+set_output_delay {*}$outside -min -4 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
 set_output_delay {*}$outside -max 2250 $resume_outputs
-set_output_delay {*}$outside -min -12 $resume_outputs
+set_output_delay {*}$outside -min -44 $resume_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rsm_credit*]
-set_input_delay {*}$outside -min 66 [get_ports rsm_credit*]
+set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
 
 # records to the endpoint, east edge
 set record_outputs [get_ports {rec_valid rec_data*}]
 set_output_delay {*}$outside -max 2250 $record_outputs
-set_output_delay {*}$outside -min 23 $record_outputs
+set_output_delay {*}$outside -min 19 $record_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rec_credit]
-set_input_delay {*}$outside -min 103 [get_ports rec_credit]
+set_input_delay {*}$outside -min 100 [get_ports rec_credit]
 
 # commits from the endpoint, east edge
 set commit_inputs [get_ports {cmt_valid cmt_data*}]
 set_input_delay {*}$outside -max 2250 $commit_inputs
-set_input_delay {*}$outside -min 33 $commit_inputs
+set_input_delay {*}$outside -min 18 $commit_inputs
 set_output_delay {*}$outside -max 2250 [get_ports cmt_credit]
-set_output_delay {*}$outside -min 29 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
-set_input_delay {*}$outside -min 66 $config_inputs
+set_input_delay {*}$outside -min 54 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 73 $config_outputs
+set_output_delay {*}$outside -min 57 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
-set_input_delay {*}$outside -min 185 [get_ports rst_n]
+set_input_delay {*}$outside -min 173 [get_ports rst_n]
 
 # scan from and to the top. The top's scan_en and scan_in reach the slices
-# late, so their budgets exceed 45% (r14: latest 3001.9 and 2737.4 ps at slice
-# 1 and 3, earliest 376.2 and 147.0 ps at slice 2 and 3; scan_out 2745.1 ps
-# after the pin at slice 2, 95.9 ps at slice 3).
-set_input_delay {*}$outside -max 3002 [get_ports scan_en]
-set_input_delay {*}$outside -min 376 [get_ports scan_en]
-set_input_delay {*}$outside -max 2738 [get_ports scan_in*]
-set_input_delay {*}$outside -min 146 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2746 [get_ports scan_out*]
-set_output_delay {*}$outside -min 95 [get_ports scan_out*]
+# late, so their budgets exceed 45%, and scan_en's the whole period (r16c:
+# latest 5047.1 and 2740.6 ps at slice 3 and 0, earliest 1156.7 and 116.1 ps
+# at slice 0 and 3; scan_out 2460.5 ps after the pin at slice 0, 83.5 ps at
+# slice 3).
+set_input_delay {*}$outside -max 5048 [get_ports scan_en]
+set_input_delay {*}$outside -min 1156 [get_ports scan_en]
+set_input_delay {*}$outside -max 2741 [get_ports scan_in*]
+set_input_delay {*}$outside -min 116 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2461 [get_ports scan_out*]
+set_output_delay {*}$outside -min 83 [get_ports scan_out*]
