@@ -12,10 +12,12 @@ which it may change. An output's ``-max`` is the time that the outside needs aft
 ``-min`` the hold that the outside asks, as SDC counts it: the pin must not change before the
 reference's edge plus the hold uncertainty less that figure.
 
-Since run r14 (commit e5bb27f) every budget is what the flat unit measured at the pin. Before, the
-setup budgets came from placements with ideal clocks and every hold budget was -8 ps, and the
-crossing check of run r14 found 18 of 20 groups over their setup share and 3 over their hold
-share with them.
+Every budget is what the flat unit measured at the pin in run r16c, whose top was rebuilt on run
+r16's endpoint and run r14's slice (commits 3851799 and 525e079). Run r14 (commit e5bb27f) gave the
+first measured budgets, but its top joined the partitions through chains of BUFx2 and BUFx3 cells,
+so its figures asked 724 ps after the slice's record outputs, more than the 693 ps that the budgets
+share. Before r14 the setup budgets came from placements with ideal clocks and every hold budget
+was -8 ps.
 
 Measured budgets
 ----------------
@@ -34,25 +36,25 @@ part inside the partition computed from the partition's own parasitics.
 
 A partition's own timing has the reference's clock late for setup and early for hold, for inputs
 and outputs alike, and its capturing registers the other way round. Flat, the top's part of the
-tree varies as well, by 24 ps at SS and 17 ps at FF between the early and late arrival at a
+tree varies as well, by 24 ps at SS and 16 to 18 ps at FF between the early and late arrival at a
 partition's clock pin. We therefore count an input's latest arrival from the reference's late
 arrival less that spread, since the capturing register sees the top's part early, and an input's
 earliest arrival from the reference's early arrival plus the spread. An output counts from the
 reference's late (setup) or early (hold) arrival, which share the top's part with the launching
-register. The flat timer gives back the common part of the two clock paths once, 15.2 ps at SS and
-10.4 ps at FF between the levels. The outside's required times at an output already hold it, and
+register. The flat timer gives back the common part of the two clock paths once, 15.1 ps at SS and
+10.3 ps at FF between the levels. The outside's required times at an output already hold it, and
 an input's arrival does not, so we give back that of the worst path through an input pin. An
 input's share counts without it, as in the partition's own timing. The check picks each copy's
 reference again flat, by the same rule as the constraints, so it may take another register than
-the partition's own run, at the same arrival within a few ps.
+the partition's own run, at the same arrival within a few ps. The references of run r16c are these:
 
 ======== ============ ============== ============== ============== ============== ==============
 corner   partition    reference      early ps       late ps        mean ps        spread above
 ======== ============ ============== ============== ============== ============== ==============
-SS       slices       window entry   528.1 - 528.9  598.5 - 601.6  563.5 - 564.8  23.8 - 24.0
-SS       endpoint     record packer  512.5          583.0          547.8          24.5
-FF       slices       window entry   358.5 - 359.7  405.4 - 406.6  382.0 - 383.1  17.4 - 17.6
-FF       endpoint     record packer  347.2          392.9          370.0          17.0
+SS       slices       window entry   528.1 - 528.6  598.0 - 598.7  563.1 - 563.6  23.7 - 23.9
+SS       endpoint     record packer  513.7          586.5          550.1          24.0
+FF       slices       window entry   358.5 - 359.0  405.3 - 405.7  381.9 - 382.4  17.4 - 17.6
+FF       endpoint     record packer  342.1          388.0          365.1          16.4
 ======== ============ ============== ============== ============== ============== ==============
 
 Each ``-max`` is the measured latest figure at SS, and each ``-min`` the earliest at SS or FF, both
@@ -60,21 +62,26 @@ moved outward to the next whole ps. The slice is one design for four places, so 
 budgets covers the worst place. The endpoint's slice links (``rec<s>_slice_*`` and
 ``cmt<s>_slice_*``) each serve one slice, so they carry one budget for each slice. No budget is
 kinder to its partition than the measurement, and none keeps a margin of its own. A later layout
-of the top or of a sender that moves these arrivals shows in the check (section Check on run r14).
+of the top or of a sender that moves these arrivals shows in the check (section Check on run r16c).
 
-Here is slice 0's record bit 188 at SS, the flat timing check's worst crossing of run r14. It leaves
-slice 0's register at its late clock of 598.7 ps, reaches the slice's pin 90.4 ps later (689.1 ps),
-and crosses slice 1 on the top's six buffers, which take 488.6 ps to the endpoint's pin (1177.7 ps).
-That is 618.0 ps after the endpoint's reference late less the spread, with the common path given
-back, and the endpoint's ``rec0_slice_*`` inputs get 619 ps. At FF the earliest bit of the same
-group reaches the endpoint 171.8 ps after its reference, so the old hold budget of -8 ps asked for
-some 180 ps of hold delay that no flat path needs. Run r14's endpoint carries three hold buffers and
-its input buffer (137.0 ps) on this bit.
+Here is slice 0's record bit 0 at SS, the latest bit of the group at the endpoint in run r16c. It
+leaves slice 0's register at its late clock of 597.7 ps, passes the slice's hold buffer and output
+inverter, and crosses slice 1 on five inverters and buffers of the top, reaching the endpoint's pin
+at about 1034 ps. The endpoint's reference is late at 586.5 ps, less the spread of 24.0 ps, so the
+pin is reached 471.8 ps after it, or 456.7 ps with the common path of 15.1 ps given back, and the
+endpoint's ``rec0_slice_*`` inputs get 457 ps. Run r14's top took 488.6 ps across slice 1 on six
+buffers, and the same group's budget was 619 ps. At FF the earliest bit of the group reaches the
+endpoint 156.0 ps after its reference, so these pins need no hold delay. Run r16's endpoint was laid
+out with the old hold budget of -8 ps and still carries the delay that it asked for: on bit 340 its
+input buffer and four hold buffers take about 185 ps between the top's last inverter and the
+landing flop.
 
 Mode func
 ---------
 
-.. list-table:: Budgets of phu_slice in mode func (ps, run r14, worst place)
+The last column gives run r14's budgets (``-max``, ``-min``) for comparison.
+
+.. list-table:: Budgets of phu_slice in mode func (ps, run r16c, worst place)
    :header-rows: 1
 
    * - ports
@@ -82,73 +89,73 @@ Mode func
      - partner
      - ``-max``
      - ``-min``
-     - before r14
+     - r14
    * - ``sus_valid``, ``sus_data``, ``sus_port``
      - in
      - top steering
-     - 490 (slice 3)
-     - 29 (slice 2)
-     - 465, -8
+     - 403 (slice 1)
+     - 32 (slice 0)
+     - 490, 29
    * - ``sus_credit``
      - out
      - top steering
-     - 332 (slice 3)
-     - 1 (slice 0)
-     - 533, -8
+     - 388 (slice 1)
+     - -4 (slice 2)
+     - 332, 1
    * - ``rsm_valid``, ``rsm_data``, ``rsm_port``, ``rsm_error``
      - out
      - top resume queues
-     - 572 (slice 0)
-     - -12 (slice 2)
-     - 553, -8
+     - 533 (slice 3)
+     - -44 (slice 0)
+     - 572, -12
    * - ``rsm_credit``
      - in
      - top resume queues
-     - 435 (slice 3)
-     - 66 (slice 2)
-     - 420, -8
+     - 341 (slice 3)
+     - 85 (slice 0)
+     - 435, 66
    * - ``rec_valid``, ``rec_data``
      - out
      - endpoint
-     - 724 (slice 0)
-     - 23 (slice 1)
-     - 583, -8
+     - 599 (slice 0)
+     - 19 (slice 1)
+     - 724, 23
    * - ``rec_credit``
      - in
      - endpoint
-     - 349 (slice 2)
-     - 103 (slice 1)
-     - 570, -8
+     - 344 (slice 0)
+     - 100 (slice 3)
+     - 349, 103
    * - ``cmt_valid``, ``cmt_data``
      - in
      - endpoint
-     - 410 (slice 2)
-     - 33 (slice 3)
-     - 523, -8
+     - 359 (slice 0)
+     - 18 (slice 3)
+     - 410, 33
    * - ``cmt_credit``
      - out
      - endpoint
-     - 456 (slice 2)
-     - 29 (slice 1)
-     - 543, -8
+     - 412 (slice 2)
+     - 35 (slice 1)
+     - 456, 29
    * - ``cfg_inject_*``
      - in
      - endpoint
-     - 463 (slice 0)
-     - 66 (slice 1)
-     - 570, -8
+     - 299 (slice 0)
+     - 54 (slice 3)
+     - 463, 66
    * - ``cfg_*_count``
      - out
      - endpoint
-     - 618 (slice 2)
-     - 73 (slice 3)
-     - 533, -8
+     - 483 (slice 2)
+     - 57 (slice 3)
+     - 618, 73
    * - ``rst_n``
      - in
      - top reset register
-     - 484 (slice 3)
-     - 185 (slice 0)
-     - 612, 30
+     - 432 (slice 3)
+     - 173 (slice 0)
+     - 484, 185
    * - ``scan_en``, ``scan_in``
      - in
      - top
@@ -162,7 +169,7 @@ Mode func
      - -8
      - 493, -8
 
-.. list-table:: Budgets of phu_endpoint in mode func (ps, run r14; slices 0, 1, 2, 3 where four)
+.. list-table:: Budgets of phu_endpoint in mode func (ps, run r16c; slices 0, 1, 2, 3 where four)
    :header-rows: 1
 
    * - ports
@@ -170,61 +177,61 @@ Mode func
      - partner
      - ``-max``
      - ``-min``
-     - before r14
+     - r14
    * - ``rec<s>_slice_valid``, ``rec<s>_slice_data``
      - in
      - slice s
-     - 619, 276, 564, 524
-     - 171, 52, 80, 96
-     - 537, -8
+     - 457, 187, 415, 397
+     - 155, 57, 75, 83
+     - 619, 276, 564, 524; 171, 52, 80, 96
    * - ``rec<s>_slice_credit``
      - out
      - slice s
-     - 416, 360, 453, 366
-     - 124, 80, 118, 77
-     - 550, -8
+     - 411, 376, 416, 373
+     - 110, 69, 102, 71
+     - 416, 360, 453, 366; 124, 80, 118, 77
    * - ``cmt<s>_slice_valid``, ``cmt<s>_slice_data``
      - out
      - slice s
-     - 496, 246, 527, 246
-     - 102, 4, 86, 1
-     - 553, -8
+     - 447, 248, 469, 249
+     - 53, -1, 74, -5
+     - 496, 246, 527, 246; 102, 4, 86, 1
    * - ``cmt<s>_slice_credit``
      - in
      - slice s
-     - 276, 139, 346, 142
-     - 128, 60, 153, 62
-     - 530, -8
+     - 302, 140, 325, 134
+     - 136, 69, 151, 65
+     - 276, 139, 346, 142; 128, 60, 153, 62
    * - ``cfg_*_count``
      - in
      - slices
-     - 520
-     - 85
-     - 530, -8
+     - 382
+     - 78
+     - 520, 85
    * - ``cfg_slice_enable``, ``cfg_inject_*``
      - out
      - top steering, slices
-     - 561
-     - 44
-     - 583, -8
+     - 460
+     - 31
+     - 561, 44
    * - ``rst_n``
      - in
      - top reset register
-     - 561
-     - 300
-     - 658, 30
+     - 494
+     - 283
+     - 561, 300
    * - ``rec<p>_credit``, ``cmt<p>_valid``, ``cmt<p>_data``
      - in
      - shader, through the top's port buffers
-     - 468
-     - 1
-     - 430, -8
+     - 446
+     - 4
+     - 468, 1
    * - ``rec<p>_valid``, ``rec<p>_data``, ``cmt<p>_ready``
      - out
      - shader, through the top's port buffers
-     - 589
-     - -31
-     - 430, -8
+     - 572
+     - -35
+     - 589, -31
    * - ``scan_en``, ``scan_in``
      - in
      - top
@@ -251,76 +258,63 @@ A crossing fits when the sender's share, the budget of the sender's output and t
 share fit in 693 ps, which is the same as the receiver's input budget and its share. With the
 measured budgets every figure of a crossing is a measurement. The check also gives the flat slack
 of the worst path through each group's pins at each place, which equals the flat timing check's
-figure for the same crossing. The shares below are run r14's at SS, of the worst bit of each group
-at each place, in ps.
+figure for the same crossing. In run r16c every crossing meets setup flat at SS, and five do not
+fit as budgets. Their shares below are r16c's at SS, of the worst bit of each group at each place,
+in ps.
 
 ============================= ======== ========= ======== ========= ======== ===============
 crossing                      sender   output    input    receiver  sum      flat slack of
                               share    budget    budget   share              the worst bit
 ============================= ======== ========= ======== ========= ======== ===============
-records, slice 0 to endpoint  129.7    723.6     618.0    234.9     853      -120.9
-records, slice 2 to endpoint  127.0    654.0     563.5    236.1     800      -82.3
-records, slice 3 to endpoint  130.5    616.1     523.4    241.8     765      -37.5
-status counts, slice 0 to     125.2    614.9     519.6    250.2     770      -38.3
+records, slice 0 to endpoint  129.5    598.3     456.7    249.5     728      7.9
+suspend, top to slice 3       top      top       402.0    302.2     704      50.0
+suspend, top to slice 1       top      top       402.3    297.1     699      69.5
+shader inputs of the endpoint top      top       445.9    280.7     727      1.4
+shader outputs of the         171.2    571.1     top      top       742      17.1
 endpoint
-status counts, slice 2 to     121.0    617.2     519.6    250.2     770      -29.8
-endpoint
-suspend, top to slice 3       top      top       489.3    313.4     803      -29.3
-suspend, top to slice 1       top      top       454.4    301.9     756      -0.7
-shader inputs of the endpoint top      top       467.0    289.8     757      -11.4
-shader outputs of the         171.6    588.9     top      top       761      -3.7
-endpoint
-resumes, slice 0 and 2 to top 146.2    571.5     top      top       718      32.4
 ============================= ======== ========= ======== ========= ======== ===============
 
-The sum takes the larger of the two sides. Where the flat slack is better than the sum shows, the
-latest bit of a group and the bit with the longest path inside the partition are different bits,
-and a budget holds every bit of its group to both. The resumes meet flat but not as budgets: the
-need of 571.5 ps comes from slice 0 and the share of 146.2 ps from slice 2, and the slice is one
-design. Every other crossing meets flat and as budgets: the configuration with 29.4 ps, the
-commits with 47.1 ps, the credits and the reset with 45.4 ps or more.
+The sum takes the larger of the two sides. Each of these meets flat because the latest bit of a
+group and the bit with the longest path inside the partition are different bits, while a budget
+holds every bit of its group to both. Slice 0's latest record bit at the endpoint is bit 0, the
+endpoint's longest record path starts at bit 290, and the flat worst is bit 132. The slice is one
+design, so its budgets also pair one place's need with another place's share. Its record outputs
+take 131.3 ps inside at slice 2 against the 94 ps that slice 0's need leaves, and its suspend
+inputs 309.6 ps at slice 0 against the 290 ps left by slice 1's arrival. Every other crossing fits,
+the records from slices 2 and 3 by 20.6 and 23.0 ps, the resumes from slice 2 by 30.2 ps and the
+rest by 40 ps or more.
 
-The records from slices 0, 2 and 3 and the status counts from slices 0 and 2 do not fit in the
-layout. On slice 0's record bit 188 the slice's part is 90.4 ps, the top's six buffers and their
-wires 488.6 ps, the endpoint's hold and input buffers 137.0 ps and its setup time 22.7 ps, with
-75.1 ps of clock between the two registers after the common path. The top's first three buffers
-are BUFx2 and BUFx3 cells driving 19 to 22 fF, and the first four switch with slews of 95 to 128
-ps. What would close these crossings, largest first:
+In run r14 the records from slices 0, 2 and 3 were 120.9, 82.3 and 37.5 ps short flat and the
+status counts from slices 0 and 2 38.3 and 29.8 ps. The rebuilt top closed them: slice 0's records
+now cross slice 1 on five inverters and buffers in about 315 ps, where r14's six buffers took 488.6
+ps, and the status counts fit by 76.1 ps. What would close the rest, largest first:
 
-* the endpoint's hold buffers on the records, 111.1 ps of the 137.0 ps on bit 188, which the
-  measured hold budgets (171, 52, 80 and 96 ps) no longer ask for. This alone leaves slice 0's
-  records some 10 ps short on run r14's wires.
-* repeaters on the top's record and status buses sized and spaced for the 154 um across slice 1
-  or 3, in place of what the repair at the global routes left. The plan keeps no repeater on a
-  slice, so they stand in the channels at either end.
-* a stronger driver at the slice's record and status pins (a BUFx12f drives bit 188 now), which
-  the slice's budgets of 724 and 618 ps ask for in any case.
-
-The suspend crossings into slices 1 and 3 fail by 0.7 and 29.3 ps flat, behind the top's grant
-fan-out to its steering multiplexers, which is the top's own share. As budgets they fail by more,
-since the slice's worst share is ``sus_valid`` (313.4 ps at slice 3) and its latest bit
-``sus_data[341]``. The endpoint's shader ports fail by 11.4 and 3.7 ps flat, with the top's port
-budgets of 357 ps and the port buffers outside, and as budgets the endpoint's shader inputs take
-289.8 ps inside (``cmt0_valid``) against 225 ps left by the latest bit. The status counts also
-fail at the endpoint as budgets, whose ``cfg_*_count`` inputs take 250.2 ps inside
-(``cfg_corrected_count[21]``) against 173 ps. Each partition's own sign-off will show these as
-misses at its pins until the worst bits inside get shorter or the groups are split by bit.
+* the hold buffers behind the partitions' input pins. Run r16's endpoint and run r14's slice were
+  laid out with the hold budget of -8 ps, which the measured hold budgets (155 ps for slice 0's
+  records, 32 ps for the suspend inputs) no longer ask for. On slice 0's record bit 340 the
+  endpoint's input buffer and four hold buffers take about 185 ps. The next layout of each
+  partition on these constraints shows what is left of the shares.
+* splitting the groups by bit, so that a budget follows the bits that set it. The records' latest
+  bits and their longest paths inside are not the same bits at either end.
+* the endpoint's shader outputs, 171.2 ps inside (``rec0_data[0]``) against the 121 ps that the
+  top's port budgets of 357 ps and its port buffers leave. These outputs meet flat by 17.1 ps.
 
 Hold
 ----
 
 Every ``-min`` is now the measured earliest arrival or hold of its group, at SS or FF, counted as
 above. Where the earliest arrival lies after the reference, the partition needs no hold delay at
-that pin: slice 0's records reach the endpoint no earlier than 171.8 ps after the reference (FF),
-slice 1's 53.0 ps, and the reset no earlier than 185.8 ps at the slices. The short crossings keep
-small figures, such as the shader inputs (1.2 ps) and the slices' resume outputs (-11.8 ps at
-slice 2, whose path to the top's resume queue is short), and the partitions' hold repair still
-covers those. Flat, every crossing holds at FF by 11.1 ps or more (the shader inputs).
+that pin: slice 0's records reach the endpoint no earlier than 156.0 ps after the reference (FF),
+slice 1's 58.0 ps, and the reset no earlier than 173.1 ps at the slices. The short crossings keep
+small figures, such as the shader inputs (4.5 ps) and the slices' resume outputs (-43.1 ps at
+slice 0, whose path to the top's resume queue is short), and the partitions' hold repair still
+covers those. Flat, every crossing of run r16c holds by 12.4 ps or more (slice 0's resumes at FF),
+where r14's held by 11.1 ps.
 
 The old budgets kept 16 ps between two levels' mean arrivals and asked every input for the
 partition's whole hold window, the capturing register's late clock against the reference's early
 one (about 46 ps at SS). Measured, the top's part of that window comes out of the arrival itself.
-Since the budgets hold only while the taps and the top's wires stay as in run r14, the flat timing
+Since the budgets hold only while the taps and the top's wires stay as in run r16c, the flat timing
 check remains the judge of hold across the levels.
 
 Mode shift
@@ -329,25 +323,28 @@ Mode shift
 In mode shift the clock is 5 ns and ``scan_en`` is timed as data. The tester drives the top's
 ports, which take 40% of the period (2000 ps) both ways. A partition's ports keep 45% (2250 ps) as
 their ``-max`` wherever the outside asked for less, which every functional port did (the latest,
-the shader outputs, asked 2231.9 ps). The ``-min`` of the functional ports are those of mode func,
-since the same paths hold in both modes. The scan ports are measured in this mode.
+the shader outputs, asked 2214.1 ps in run r16c). The ``-min`` of the functional ports are those of
+mode func, since the same paths hold in both modes. The scan ports are measured in this mode.
 
 ============ ======== ============================= ============================= ==============
-level        port     ``-max`` ps                   ``-min`` ps                   before r14
+level        port     ``-max`` ps                   ``-min`` ps                   r14
 ============ ======== ============================= ============================= ==============
-phu_slice    scan_en  3002 (slice 1)                376 (slice 2)                 2250, -8
-phu_slice    scan_in  2738 (slice 3)                146 (slice 3)                 2250, -8
-phu_slice    scan_out 2746 (slice 2)                95 (slice 3)                  2250, -8
-phu_endpoint scan_en  3210                          524                           2250, -8
-phu_endpoint scan_in  2250 (asked 2162.7)           45                            2250, -8
-phu_endpoint scan_out 2250 (asked 2248.6)           17                            2250, -8
+phu_slice    scan_en  5048 (slice 3)                1156 (slice 0)                3002, 376
+phu_slice    scan_in  2741 (slice 0)                116 (slice 3)                 2738, 146
+phu_slice    scan_out 2461 (slice 0)                83 (slice 3)                  2746, 95
+phu_endpoint scan_en  3412                          581                           3210, 524
+phu_endpoint scan_in  2355                          46                            2250, 45
+phu_endpoint scan_out 2250 (asked 2148.1)           -9                            2250, 17
 ============ ======== ============================= ============================= ==============
 
-The shift crossing of ``scan_en`` does not fit. The top's buffer chain delivers it to slice 1
-3001.9 ps after the slice's reference, and the slice's own distribution to its scan flops and
-clock gates takes 3865.3 ps of the 4979 ps, so the crossing is 1888.3 ps short, the flat shift
-check's worst miss. A buffer tree for ``scan_en`` in each partition (the flow leaves the net alone
-in mode func, where it is a constant) and a shorter chain at the top would close it. A multicycle
+The shift crossing of ``scan_en`` does not fit. In run r16c the top's repair drives it through a
+chain of 35 inverters and buffers, most of which also feed 10 to 30 of the top's own scan loads,
+and the slices hang at the far end. It reaches slice 3 5047.1 ps after the slice's reference, past
+the 5 ns period, where r14's chain of 16 buffers took 3001.9 ps, so the slice's ``scan_en``
+budget is 5048 ps. The slice's own distribution to its scan flops and clock gates takes 3860.1 ps
+of the 4979 ps, so the crossing is 3928.2 ps short, the flat shift check's worst miss (r14: 1888.3
+ps). A buffer tree for ``scan_en`` at the top and in each partition (the flow leaves the net alone
+in mode func, where it is a constant) would close it. A multicycle
 path on ``scan_en``, which the tester holds for several cycles around capture, would need a
 testbench assertion first. The endpoint's and the slices' ``scan_en`` to ``scan_out`` gates make
 paths through the partitions, which the check names and no one budget judges.
@@ -387,33 +384,36 @@ and record inputs, 583 ps for the slice's record outputs) for run r14. The landi
 take the fan-out out of these windows, which left every input of run r11 short. Most of the 80 ps
 of hold delay was asked by the hold budget of -8 ps, which the measured budgets above replace.
 
-Check on run r14
-----------------
+Check on run r16c
+-----------------
 
-``make crossing-budgets`` on the sign-off outputs of run r14 with these budgets judges each group
+``make crossing-budgets`` on the sign-off outputs of run r16c with these budgets judges each group
 twice. The outside's side passes at every group, mode and corner, since the budgets are its
-measurements. The partition's side fails where a crossing does not fit, flat or as a budget:
+measurements. The partition's side fails where a crossing does not fit as a budget, and in mode
+shift where it does not fit flat either:
 
 ======== ====== ======================================================= ==========================
 mode     corner partition side over its budget                          worst slack
 ======== ====== ======================================================= ==========================
-func     SS     endpoint ``rec0``, ``rec2``, ``rec3`` record inputs     -160.9, -107.1, -72.8 ps
-func     SS     slice record outputs                                    -161.5 ps
-func     SS     slice suspend inputs                                    -110.4 ps
-func     SS     endpoint ``cfg_*_count`` inputs                         -77.2 ps
-func     SS     slice ``cfg_*_count`` outputs                           -50.2 ps
-func     SS     endpoint shader inputs and outputs                      -64.8, -67.6 ps
-func     SS     slice resume outputs                                    -25.2 ps
-both     FF     endpoint shader outputs, hold                           -1.3 ps
-shift    SS     slice ``scan_en``                                       -1888.3 ps
+func     SS     endpoint shader outputs                                 -50.2 ps
+func     SS     slice record outputs                                    -37.3 ps
+func     SS     endpoint shader inputs                                  -33.7 ps
+func     SS     slice suspend inputs                                    -19.6 ps
+func     SS     endpoint ``rec0`` record inputs                         -13.5 ps
+both     FF     slice resume outputs, hold                              -23.4 ps
+both     FF     endpoint shader outputs, hold                           -0.4 ps
+shift    SS     slice ``scan_en``                                       -3929.1 ps
 shift    SS     ``scan_en`` to ``scan_out`` through the slice and the   not judged
                 endpoint
 ======== ====== ======================================================= ==========================
 
-Every other group passes on the partition's side, hold at SS and FF in both modes included. The
-shader outputs' hold misses as a budget only: the outside allows -30.0 ps at ``rec3_valid``, while
-``rec0_data[285]`` changes 37.7 ps after the reference, and flat that crossing holds by 30.0 ps.
-Each run's log in ``build/flat`` holds every figure above, by group and place.
+Every other group passes on the partition's side, the status counts, the resumes' setup and the
+records at the endpoint from slices 2 and 3 included, which failed on run r14. The two hold misses
+are misses as budgets only. The slices' resume outputs may change 43.1 ps before the reference at
+slice 0 (SS), while slice 3's ``rsm_data[438]`` changes 28.6 ps after it at FF, and flat the
+resumes hold by 12.4 ps or more. The endpoint's shader outputs miss by 0.4 ps at ``rec1_data[50]``
+and hold by 30.7 ps flat. Each run's log in ``build/flat`` holds every figure above, by group and
+place.
 
 Where they stand
 ----------------
