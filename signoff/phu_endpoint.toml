@@ -24,38 +24,75 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# Partition budgets, against the endpoint's mean clock arrival, as derived
-# in the partition budget document: setup from the first placement of every
-# level, hold from the levels' mean clock arrivals measured in run r11.
-# The slice links come first, since the shader ports share their prefixes.
+# Partition budgets, against the endpoint's mean clock arrival, as measured
+# flat in run r16c, with one budget for each slice on the slice links
+# (partition budget document, section Measured budgets). They follow the
+# endpoint's constraints. The slice links come first, since the shader ports
+# share their prefixes.
 [[timing.port]]
-name = ["rec*_slice_*"]
+name = ["rec0_slice_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.537]
-output_ns = [-0.008, 0.550]
+input_ns = [0.155, 0.457]
+output_ns = [0.110, 0.411]
 
 [[timing.port]]
-name = ["cmt*_slice_*"]
+name = ["rec1_slice_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.530]
-output_ns = [-0.008, 0.553]
+input_ns = [0.057, 0.187]
+output_ns = [0.069, 0.376]
+
+[[timing.port]]
+name = ["rec2_slice_*"]
+modes = ["func"]
+input_ns = [0.075, 0.415]
+output_ns = [0.102, 0.416]
+
+[[timing.port]]
+name = ["rec3_slice_*"]
+modes = ["func"]
+input_ns = [0.083, 0.397]
+output_ns = [0.071, 0.373]
+
+[[timing.port]]
+name = ["cmt0_slice_*"]
+modes = ["func"]
+input_ns = [0.136, 0.302]
+output_ns = [0.053, 0.447]
+
+[[timing.port]]
+name = ["cmt1_slice_*"]
+modes = ["func"]
+input_ns = [0.069, 0.140]
+output_ns = [-0.001, 0.248]
+
+[[timing.port]]
+name = ["cmt2_slice_*"]
+modes = ["func"]
+input_ns = [0.151, 0.325]
+output_ns = [0.074, 0.469]
+
+[[timing.port]]
+name = ["cmt3_slice_*"]
+modes = ["func"]
+input_ns = [0.065, 0.134]
+output_ns = [-0.005, 0.249]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["func"]
-input_ns = [-0.008, 0.430]
-output_ns = [-0.008, 0.430]
+input_ns = [0.004, 0.446]
+output_ns = [-0.035, 0.572]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.530]
-output_ns = [-0.008, 0.583]
+input_ns = [0.078, 0.382]
+output_ns = [0.031, 0.460]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.030, 0.658]
+input_ns = [0.283, 0.494]
 
 [[timing.port]]
 name = ["*"]
@@ -66,9 +103,84 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["rec0_slice_*"]
+modes = ["shift"]
+input_ns = [0.155, 2.25]
+output_ns = [0.110, 2.25]
+
+[[timing.port]]
+name = ["rec1_slice_*"]
+modes = ["shift"]
+input_ns = [0.057, 2.25]
+output_ns = [0.069, 2.25]
+
+[[timing.port]]
+name = ["rec2_slice_*"]
+modes = ["shift"]
+input_ns = [0.075, 2.25]
+output_ns = [0.102, 2.25]
+
+[[timing.port]]
+name = ["rec3_slice_*"]
+modes = ["shift"]
+input_ns = [0.083, 2.25]
+output_ns = [0.071, 2.25]
+
+[[timing.port]]
+name = ["cmt0_slice_*"]
+modes = ["shift"]
+input_ns = [0.136, 2.25]
+output_ns = [0.053, 2.25]
+
+[[timing.port]]
+name = ["cmt1_slice_*"]
+modes = ["shift"]
+input_ns = [0.069, 2.25]
+output_ns = [-0.001, 2.25]
+
+[[timing.port]]
+name = ["cmt2_slice_*"]
+modes = ["shift"]
+input_ns = [0.151, 2.25]
+output_ns = [0.074, 2.25]
+
+[[timing.port]]
+name = ["cmt3_slice_*"]
+modes = ["shift"]
+input_ns = [0.065, 2.25]
+output_ns = [-0.005, 2.25]
+
+[[timing.port]]
+name = ["rec*", "cmt*"]
+modes = ["shift"]
+input_ns = [0.004, 2.25]
+output_ns = [-0.035, 2.25]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.078, 2.25]
+output_ns = [0.031, 2.25]
+
+[[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.030, 2.25]
+input_ns = [0.283, 2.25]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.581, 3.412]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.046, 2.355]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.009, 2.25]
 
 [[timing.port]]
 name = ["*"]

@@ -23,43 +23,43 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# Partition budgets, against the slice's mean clock arrival, as derived in the
-# partition budget document: setup from the first placement of every level,
-# hold from the levels' mean clock arrivals measured in run r11.
+# Partition budgets, against the slice's mean clock arrival, as measured flat
+# in run r16c at the worst of the four places (partition budget document,
+# section Measured budgets). They follow the slice's constraints.
 [[timing.port]]
 name = ["sus_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.465]
-output_ns = [-0.008, 0.533]
+input_ns = [0.032, 0.403]
+output_ns = [-0.004, 0.388]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.420]
-output_ns = [-0.008, 0.553]
+input_ns = [0.085, 0.341]
+output_ns = [-0.044, 0.533]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.570]
-output_ns = [-0.008, 0.583]
+input_ns = [0.100, 0.344]
+output_ns = [0.019, 0.599]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.523]
-output_ns = [-0.008, 0.543]
+input_ns = [0.018, 0.359]
+output_ns = [0.035, 0.412]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [-0.008, 0.570]
-output_ns = [-0.008, 0.533]
+input_ns = [0.054, 0.299]
+output_ns = [0.057, 0.483]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.030, 0.612]
+input_ns = [0.173, 0.432]
 
 [[timing.port]]
 name = ["*"]
@@ -70,9 +70,54 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["sus_*"]
+modes = ["shift"]
+input_ns = [0.032, 2.25]
+output_ns = [-0.004, 2.25]
+
+[[timing.port]]
+name = ["rsm_*"]
+modes = ["shift"]
+input_ns = [0.085, 2.25]
+output_ns = [-0.044, 2.25]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["shift"]
+input_ns = [0.100, 2.25]
+output_ns = [0.019, 2.25]
+
+[[timing.port]]
+name = ["cmt_*"]
+modes = ["shift"]
+input_ns = [0.018, 2.25]
+output_ns = [0.035, 2.25]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.054, 2.25]
+output_ns = [0.057, 2.25]
+
+[[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.030, 2.25]
+input_ns = [0.173, 2.25]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [1.156, 5.048]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.116, 2.741]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.083, 2.461]
 
 [[timing.port]]
 name = ["*"]
