@@ -17,14 +17,59 @@ set_load 17 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# tester through the top, 45% of the period on every port
-set inputs [get_ports -filter "direction == input" {rec* cmt* cfg_* rst_n scan_en scan_in*}]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max 2250 $inputs
-set_input_delay {*}$outside -min -8 $inputs
-set_output_delay {*}$outside -max 2250 $outputs
-set_output_delay {*}$outside -min -8 $outputs
+# The tester drives the top's ports, so every port has 45% of the period
+# (2250 ps) as its latest delay wherever the outside asked for less flat in
+# run r16c. The earliest delays are those of mode func, since the same paths
+# hold in this mode, and the scan ports' are measured in this mode
+# (partition budget document, section Measured budgets).
 
-# The reset leaves the top's reset register in this mode too, so it
-# changes no earlier than in mode func
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+# records from and commits to each slice, west edge, as in mode func
+set record_earliest {155 57 75 83}
+set record_credit_earliest {110 69 102 71}
+set commit_earliest {53 -1 74 -5}
+set commit_credit_earliest {136 69 151 65}
+foreach slice {0 1 2 3} {
+  set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
+  set_input_delay {*}$outside -max 2250 $record_inputs
+  set_input_delay {*}$outside -min [lindex $record_earliest $slice] $record_inputs
+  set record_credit [get_ports rec${slice}_slice_credit]
+  set_output_delay {*}$outside -max 2250 $record_credit
+  set_output_delay {*}$outside -min [lindex $record_credit_earliest $slice] $record_credit
+
+  set commit_outputs [get_ports "cmt${slice}_slice_valid cmt${slice}_slice_data*"]
+  set_output_delay {*}$outside -max 2250 $commit_outputs
+  set_output_delay {*}$outside -min [lindex $commit_earliest $slice] $commit_outputs
+  set commit_credit [get_ports cmt${slice}_slice_credit]
+  set_input_delay {*}$outside -max 2250 $commit_credit
+  set_input_delay {*}$outside -min [lindex $commit_credit_earliest $slice] $commit_credit
+}
+
+# shader record and commit ports through the top's port buffers, east edge
+set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
+set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
+set_input_delay {*}$outside -max 2250 $shader_inputs
+set_input_delay {*}$outside -min 4 $shader_inputs
+set_output_delay {*}$outside -max 2250 $shader_outputs
+set_output_delay {*}$outside -min -35 $shader_outputs
+
+# configuration to the slices and the top's steering, status from the slices
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set config_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$outside -max 2250 $config_inputs
+set_input_delay {*}$outside -min 78 $config_inputs
+set_output_delay {*}$outside -max 2250 $config_outputs
+set_output_delay {*}$outside -min 31 $config_outputs
+
+# reset from the top's reset register
+set_input_delay {*}$outside -max 2250 [get_ports rst_n]
+set_input_delay {*}$outside -min 283 [get_ports rst_n]
+
+# scan from and to the top. The top's scan_en and scan_in reach the endpoint
+# late, so their budgets exceed 45% (r16c: latest 3411.2 and 2354.5 ps,
+# earliest 581.7 and 46.9 ps; scan_out 2148.1 ps after the pin, -8.9 ps).
+set_input_delay {*}$outside -max 3412 [get_ports scan_en]
+set_input_delay {*}$outside -min 581 [get_ports scan_en]
+set_input_delay {*}$outside -max 2355 [get_ports scan_in*]
+set_input_delay {*}$outside -min 46 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
+set_output_delay {*}$outside -min -9 [get_ports scan_out*]

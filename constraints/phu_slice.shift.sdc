@@ -24,14 +24,60 @@ set_load 11 [get_ports sus_credit]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# tester through the top, 45% of the period on every port
-set inputs [get_ports -filter "direction == input" {sus_* rsm_* rec_* cmt_* cfg_* rst_n scan_en scan_in*}]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max 2250 $inputs
-set_input_delay {*}$outside -min -8 $inputs
-set_output_delay {*}$outside -max 2250 $outputs
-set_output_delay {*}$outside -min -8 $outputs
+# The tester drives the top's ports, so every port has 45% of the period
+# (2250 ps) as its latest delay wherever the outside asked for less flat in
+# run r16c. The earliest delays are those of mode func, since the same paths
+# hold in this mode, and the scan ports' are measured in this mode
+# (partition budget document, section Measured budgets).
 
-# The reset leaves the top's reset register in this mode too, so it
-# changes no earlier than in mode func
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+# suspend from the top's steering, west edge
+set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
+set_input_delay {*}$outside -max 2250 $suspend_inputs
+set_input_delay {*}$outside -min 32 $suspend_inputs
+set_output_delay {*}$outside -max 2250 [get_ports sus_credit]
+set_output_delay {*}$outside -min -4 [get_ports sus_credit]
+
+# resume to the top's resume queues, west edge
+set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
+set_output_delay {*}$outside -max 2250 $resume_outputs
+set_output_delay {*}$outside -min -44 $resume_outputs
+set_input_delay {*}$outside -max 2250 [get_ports rsm_credit*]
+set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
+
+# records to the endpoint, east edge
+set record_outputs [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$outside -max 2250 $record_outputs
+set_output_delay {*}$outside -min 19 $record_outputs
+set_input_delay {*}$outside -max 2250 [get_ports rec_credit]
+set_input_delay {*}$outside -min 100 [get_ports rec_credit]
+
+# commits from the endpoint, east edge
+set commit_inputs [get_ports {cmt_valid cmt_data*}]
+set_input_delay {*}$outside -max 2250 $commit_inputs
+set_input_delay {*}$outside -min 18 $commit_inputs
+set_output_delay {*}$outside -max 2250 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
+
+# configuration from and status to the endpoint
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set config_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$outside -max 2250 $config_inputs
+set_input_delay {*}$outside -min 54 $config_inputs
+set_output_delay {*}$outside -max 2250 $config_outputs
+set_output_delay {*}$outside -min 57 $config_outputs
+
+# reset from the top's reset register
+set_input_delay {*}$outside -max 2250 [get_ports rst_n]
+set_input_delay {*}$outside -min 173 [get_ports rst_n]
+
+# scan from and to the top. The top's scan_en and scan_in reach the slices
+# late, so their budgets exceed 45%, and scan_en's the whole period (r16c:
+# latest 5047.1 and 2740.6 ps at slice 3 and 0, earliest 1156.7 and 116.1 ps
+# at slice 0 and 3; scan_out 2460.5 ps after the pin at slice 0, 83.5 ps at
+# slice 3).
+set_input_delay {*}$outside -max 5048 [get_ports scan_en]
+set_input_delay {*}$outside -min 1156 [get_ports scan_en]
+set_input_delay {*}$outside -max 2741 [get_ports scan_in*]
+set_input_delay {*}$outside -min 116 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2461 [get_ports scan_out*]
+set_output_delay {*}$outside -min 83 [get_ports scan_out*]
