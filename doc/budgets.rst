@@ -329,22 +329,26 @@ mode func, since the same paths hold in both modes. The scan ports are measured 
 ============ ======== ============================= ============================= ==============
 level        port     ``-max`` ps                   ``-min`` ps                   r14
 ============ ======== ============================= ============================= ==============
-phu_slice    scan_en  5048 (slice 3)                1156 (slice 0)                3002, 376
+phu_slice    scan_en  2700 (r16c: 5048 at slice 3) -8 (r16c: 1156 at slice 0)    3002, 376
 phu_slice    scan_in  2741 (slice 0)                116 (slice 3)                 2738, 146
 phu_slice    scan_out 2461 (slice 0)                83 (slice 3)                  2746, 95
-phu_endpoint scan_en  3412                          581                           3210, 524
+phu_endpoint scan_en  2700 (r16c: 3412)            -8 (r16c: 581)                3210, 524
 phu_endpoint scan_in  2355                          46                            2250, 45
 phu_endpoint scan_out 2250 (asked 2148.1)           -9                            2250, 17
 ============ ======== ============================= ============================= ==============
 
-The shift crossing of ``scan_en`` does not fit. In run r16c the top's repair drives it through a
-chain of 35 inverters and buffers, most of which also feed 10 to 30 of the top's own scan loads,
-and the slices hang at the far end. It reaches slice 3 5047.1 ps after the slice's reference, past
-the 5 ns period, where r14's chain of 16 buffers took 3001.9 ps, so the slice's ``scan_en``
-budget is 5048 ps. The slice's own distribution to its scan flops and clock gates takes 3860.1 ps
-of the 4979 ps, so the crossing is 3928.2 ps short, the flat shift check's worst miss (r14: 1888.3
-ps). A buffer tree for ``scan_en`` at the top and in each partition (the flow leaves the net alone
-in mode func, where it is a constant) would close it. A multicycle
+The shift crossing of ``scan_en`` did not fit in run r16c. There the top's repair drove it through
+a chain of 35 inverters and buffers, most of which also fed 10 to 30 of the top's own scan loads,
+and the slices hung at the far end. It reached slice 3 5047.1 ps after the slice's reference, past
+the 5 ns period, where r14's chain of 16 buffers took 3001.9 ps. The slice's own distribution to its
+scan flops and clock gates took 3860.1 ps of the rest, so the crossing was 3928.2 ps short, the flat
+shift check's worst miss (r14: 1888.3 ps). Since then the clock stage of every level builds a
+balanced buffer tree for ``scan_en`` (specification, section Scan and clock gating), which run r14's slice and top
+measured at 565 ps from the slice's port to its last enable and 320 to 340 ps from the top's port to
+the partition pins. Until a layout with these trees is measured, the partitions' ``scan_en`` budget
+is the top's 45% and those 340 ps, rounded up to 2700 ps, with the plan's -8 ps as its ``-min``.
+These two figures are the only budgets not taken from a measurement, and they are kinder than
+r16c's, which came from the chain that the tree replaces. A multicycle
 path on ``scan_en``, which the tester holds for several cycles around capture, would need a
 testbench assertion first. The endpoint's and the slices' ``scan_en`` to ``scan_out`` gates make
 paths through the partitions, which the check names and no one budget judges.

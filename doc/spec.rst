@@ -594,6 +594,18 @@ rest of the slice holds fewer than 4,560 flops.
 Clock gates are ``ICGx`` cells behind ``phu_clock_gate``, with their scan enable tied to
 ``scan_en``. There is one gate for each window entry, each queue entry and each pipeline stage.
 
+In mode func ``scan_en`` is a constant, so no timing repair buffers it, and the repair of slew
+strung it into a serial chain of 34 stages in the slice (3.5 ns in mode shift, run r14). The clock
+stage of each level therefore builds a balanced buffer tree for it once the clock tree and its
+gate copies stand: leaves of at most 32 loads within 30 um, groups of 8 above them, BUFx12f
+repeaters on long links, every net of it held against later repair. The tree reaches the slice's
+last enable 565 ps after its port at SS, and the partition pins 320 to 340 ps after the top's.
+
+After the clock tree the chains are stitched again by clock subtree. Flops whose clock nets meet
+four tree levels above their leaf follow each other, so that a hop crosses little unshared clock
+and needs little hold delay, and each group is ordered by wire. The endpoint, whose leaves overlap
+along a narrow column, keeps placement's order in stretches of 96 flops.
+
 Floorplan
 ---------
 
