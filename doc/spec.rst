@@ -531,8 +531,10 @@ endpoint   a leaf buffer's input at SS, a clock       47.5     38.7     38.0
            gate's clock pin at TT and FF
 ========== ========================================== ======== ======== ========
 
-The margin in the slice is 2.7 ps. A longer drop, or a slice pin farther from its root buffer,
-needs a repeater in the drop.
+The margin in the slice is 2.7 ps. In run r17 the four slices' root buffers saw 100.1 to 104.6 ps
+at SS (and one 100.6 ps at TT), over the limit, at the ends of the same drops. Since then the four
+drop buffers are ``BUFx16f_ASAP7_75t_SL``, the next size up, which drives the 156 um drop and the
+slice's pin wire with a sharper edge; every other buffer of the tree stays a ``BUFx12``.
 
 Hold budget
 ~~~~~~~~~~~

@@ -7,6 +7,12 @@ source [file join $flow lib htree.tcl]
 # layers' table, and keep two tracks' space to their neighbours. Pins
 # below M6 are reached at the default width.
 set htree_cell BUFx12_ASAP7_75t_SL
+
+# The drops to the slices run about 156 um on M7 into the middle of each
+# slice. Behind a BUFx12 the slices' root buffers saw 100.1 to 104.6 ps of
+# transition at SS in run r17, over the clock path's 100 ps, so the drops
+# take the next size up.
+set drop_cell BUFx16f_ASAP7_75t_SL
 create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 
 # The top's registers are clocked this long after their tap, as a
@@ -25,7 +31,7 @@ set register_tree_skew 20
 set tap_tolerance 15
 
 proc level_clock_tree {} {
-  global platform level htree_cell partition_insertion delay_cell register_tree_skew tap_tolerance
+  global platform level htree_cell drop_cell partition_insertion delay_cell register_tree_skew tap_tolerance
   global clock_buffers clock_root_buffer clock_max_skew
   set block [ord::get_db_block]
   set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
@@ -95,8 +101,8 @@ proc level_clock_tree {} {
     set south_y [lindex [htree_location $south_pin] 1]
     set drop_length [expr {$drop_length + ($north_y - $south_y) / 4}]
     set arm_end($column) $arm_x
-    set north [htree_buffer htree_${column}_north $htree_cell $arm_x [expr {$centre_y + $row_height}]]
-    set south [htree_buffer htree_${column}_south $htree_cell $arm_x [expr {$centre_y - $row_height}]]
+    set north [htree_buffer htree_${column}_north $drop_cell $arm_x [expr {$centre_y + $row_height}]]
+    set south [htree_buffer htree_${column}_south $drop_cell $arm_x [expr {$centre_y - $row_height}]]
     lappend vertical_nets [htree_net htree_[$quadrant($column,north) getName] $north [list $north_pin]]
     lappend vertical_nets [htree_net htree_[$quadrant($column,south) getName] $south [list $south_pin]]
     lappend arm_loads [$north findITerm A] [$south findITerm A]

@@ -23,3 +23,9 @@ puts "figure $level routing layers of [llength $free_nets] signal nets freed for
 
 # Area counts for little at the top (see its placement repair)
 repair_beyond_estimate
+
+# Hold on the routed top is repaired to 10 ps. At 5 ps four of its
+# suspend inputs missed hold at FF by up to 0.9 ps in flat timing on
+# sign-off's extraction (run r17), where the flow read +6.9 ps through the
+# partitions' views and its own extraction.
+set hold_margin 10
