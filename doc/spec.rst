@@ -532,9 +532,10 @@ endpoint   a leaf buffer's input at SS, a clock       47.5     38.7     38.0
 ========== ========================================== ======== ======== ========
 
 The margin in the slice is 2.7 ps. In run r17 the four slices' root buffers saw 100.1 to 104.6 ps
-at SS (and one 100.6 ps at TT), over the limit, at the ends of the same drops. Since then the four
-drop buffers are ``BUFx16f_ASAP7_75t_SL``, the next size up, which drives the 156 um drop and the
-slice's pin wire with a sharper edge; every other buffer of the tree stays a ``BUFx12``.
+at SS (and one 100.6 ps at TT), over the limit, at the ends of the same drops. The wire sets that edge,
+not its driver: one drop had 2,091 ohm and 16.7 fF at 0.16 um. Since then the four drops are 0.288
+um wide on M7 (the next width but one in the layer's table, rule ``htree_drop``), which about halves
+their resistance; their buffers stay ``BUFx12``.
 
 Hold budget
 ~~~~~~~~~~~

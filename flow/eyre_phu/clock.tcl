@@ -7,13 +7,15 @@ source [file join $flow lib htree.tcl]
 # layers' table, and keep two tracks' space to their neighbours. Pins
 # below M6 are reached at the default width.
 set htree_cell BUFx12_ASAP7_75t_SL
-
-# The drops to the slices run about 156 um on M7 into the middle of each
-# slice. Behind a BUFx12 the slices' root buffers saw 100.1 to 104.6 ps of
-# transition at SS in run r17, over the clock path's 100 ps, so the drops
-# take the next size up.
-set drop_cell BUFx16f_ASAP7_75t_SL
 create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
+
+# The drops to the slices run about 156 um on M7 over the slice to its pin
+# in the middle, where no repeater can stand. Their wire sets the edge: in
+# run r17 one had 2,091 ohm and 16.7 fF at 0.16 um, and the slices' root
+# buffers saw 100.1 to 104.6 ps at SS, over the clock path's 100 ps. The
+# drops take the next width but one on M7, 0.288 um, which about halves
+# their resistance.
+create_ndr -name htree_drop -width {M6 0.16 M7 0.288} -spacing {M6:M7 0.128}
 
 # The top's registers are clocked this long after their tap, as a
 # partition's registers are after its pin: the slice's clock stage writes
@@ -31,7 +33,7 @@ set register_tree_skew 20
 set tap_tolerance 15
 
 proc level_clock_tree {} {
-  global platform level htree_cell drop_cell partition_insertion delay_cell register_tree_skew tap_tolerance
+  global platform level htree_cell partition_insertion delay_cell register_tree_skew tap_tolerance
   global clock_buffers clock_root_buffer clock_max_skew
   set block [ord::get_db_block]
   set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
@@ -92,6 +94,7 @@ proc level_clock_tree {} {
   # Arms on M6 to the slice columns, and drops on M7 from each arm's end
   # to the pins of its two slices. The drops' mean length sets where the
   # strip branches start.
+  set drop_nets {}
   set arm_loads {}
   set drop_length 0.0
   foreach column {west east} {
@@ -101,10 +104,10 @@ proc level_clock_tree {} {
     set south_y [lindex [htree_location $south_pin] 1]
     set drop_length [expr {$drop_length + ($north_y - $south_y) / 4}]
     set arm_end($column) $arm_x
-    set north [htree_buffer htree_${column}_north $drop_cell $arm_x [expr {$centre_y + $row_height}]]
-    set south [htree_buffer htree_${column}_south $drop_cell $arm_x [expr {$centre_y - $row_height}]]
-    lappend vertical_nets [htree_net htree_[$quadrant($column,north) getName] $north [list $north_pin]]
-    lappend vertical_nets [htree_net htree_[$quadrant($column,south) getName] $south [list $south_pin]]
+    set north [htree_buffer htree_${column}_north $htree_cell $arm_x [expr {$centre_y + $row_height}]]
+    set south [htree_buffer htree_${column}_south $htree_cell $arm_x [expr {$centre_y - $row_height}]]
+    lappend drop_nets [htree_net htree_[$quadrant($column,north) getName] $north [list $north_pin]]
+    lappend drop_nets [htree_net htree_[$quadrant($column,south) getName] $south [list $south_pin]]
     lappend arm_loads [$north findITerm A] [$south findITerm A]
   }
 
@@ -131,6 +134,11 @@ proc level_clock_tree {} {
   foreach net $htree_nets {
     $net setNonDefaultRule [$block findNonDefaultRule htree]
   }
+  foreach net $drop_nets {
+    $net setNonDefaultRule [$block findNonDefaultRule htree_drop]
+  }
+  set vertical_nets [concat $vertical_nets $drop_nets]
+  set htree_nets [concat $htree_nets $drop_nets]
   route_nets_on_layers M7 [get_nets [lmap net $vertical_nets {$net getName}]]
   route_nets_on_layers M6 [get_nets [lmap net $horizontal_nets {$net getName}]]
 
