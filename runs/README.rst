@@ -13,7 +13,10 @@ hold-buffer check (cells without taps and fill). The r11 rows are the workspace 
 832f8b5, every level rebuilt from its new outline. From r12 on the routed rows are on the flow's
 own extraction, which it did not read back before (run r12), and hold is repaired at SS and FF; the
 r13 endpoint's extraction was refused, so its routed row is on the global routes' estimate. Scratch
-run r12i (the denser grid) has no row, since it changed no timing that was read. Nor has scratch
+run r12i (the denser grid) has no row, since it changed no timing that was read. The r16 rows are its
+third step, r16c, the top on r16's endpoint and r14's slice, routed after the tap ECO; the r17 rows
+(file ``r17-budgets-and-trees.rst``) are the workspace build of commit 3dd97ea, the top's routed row
+after its tap ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
 and four-thread routed figures are in its record.
 
@@ -78,6 +81,14 @@ r14-hold-and-taps   clock tree   phu_endpoint -53.2      -68,401                
 r14-hold-and-taps   routed       phu_endpoint -62.0      -76,945     403         0     6,537
 r14-hold-and-taps   clock tree   eyre_phu     +0.8       0                             11,969
 r14-hold-and-taps   routed       eyre_phu     -132.5     -24,736     1,681       0     13,818
+r16-top-repair      clock tree   eyre_phu     -13.5      -37                           11,993
+r16-top-repair      routed       eyre_phu     +3.2       0           1,490       0     13,291
+r17-budgets-and-... clock tree   phu_slice    -44.7      -28,624                       16,484
+r17-budgets-and-... routed       phu_slice    -39.4      -23,856     423         0     16,924
+r17-budgets-and-... clock tree   phu_endpoint -18.3      -15,822                       6,211
+r17-budgets-and-... routed       phu_endpoint -33.7      -17,302     491         0     6,186
+r17-budgets-and-... clock tree   eyre_phu     -2.7       -15                           12,071
+r17-budgets-and-... routed       eyre_phu     +1.9       0           1,465       0     13,169
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
