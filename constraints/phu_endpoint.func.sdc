@@ -22,30 +22,30 @@ set_load 17 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every budget is what the outside asked of the port flat in run r17: inputs
+# Every budget is what the outside asked of the port flat in run r16c: inputs
 # their latest arrival at SS and earliest at SS or FF, outputs the time that
 # the outside needs after the pin and the earliest time at which it lets the
-# pin change. Each then moves 5 ps against the endpoint, so that the next
-# layout of the top or the slices can move these figures a little without
-# leaving the budgets (partition budget document, section Measured budgets).
-# The slice links have one budget for each slice, since slices 0 and 2 lie a
-# slice further away than slices 1 and 3.
+# pin change (partition budget document, section Measured budgets). The slice
+# links have one budget for each slice, since slices 0 and 2 lie a slice
+# further away than slices 1 and 3.
 
 # records from and commits to each slice, west edge. The records land in the
-# record queues' landing registers.
-# (r17, slices 0 to 3: records latest 519.0, 197.8, 482.3 and 513.8 ps,
-# earliest 150.8, 48.9, 69.5 and 76.6 ps)
-set record_latest {525 203 488 519}
-set record_earliest {145 43 64 71}
-# (r17: 341.1, 359.3, 342.8 and 306.2 ps after the pin, 72.9, 55.9, 69.9 and 33.9 ps)
-set record_credit_latest {347 365 348 312}
-set record_credit_earliest {67 50 64 28}
-# (r17: 457.8, 245.8, 450.5 and 239.4 ps after the pin, 59.3, -13.0, 49.1 and -12.0 ps)
-set commit_latest {463 251 456 245}
-set commit_earliest {54 -19 44 -18}
-# (r17: latest 313.0, 164.4, 337.5 and 164.9 ps, earliest 139.8, 77.4, 158.8 and 77.6 ps)
-set commit_credit_latest {319 170 343 170}
-set commit_credit_earliest {134 72 153 72}
+# record queues' landing registers. Slice 0's crossing meets flat by 7.9 ps but
+# does not fit as budgets (partition budget document, section Crossings that do
+# not fit).
+# (r16c, slices 0 to 3: records latest 456.7, 186.1, 414.6 and 396.7 ps,
+# earliest 156.0, 58.0, 75.4 and 83.9 ps)
+set record_latest {457 187 415 397}
+set record_earliest {155 57 75 83}
+# (r16c: 410.8, 375.3, 415.5 and 372.7 ps after the pin, 110.1, 69.8, 102.1 and 71.4 ps)
+set record_credit_latest {411 376 416 373}
+set record_credit_earliest {110 69 102 71}
+# (r16c: 446.9, 247.6, 468.6 and 248.0 ps after the pin, 53.8, -0.7, 74.1 and -4.1 ps)
+set commit_latest {447 248 469 249}
+set commit_earliest {53 -1 74 -5}
+# (r16c: latest 301.3, 139.4, 324.1 and 133.2 ps, earliest 136.3, 69.8, 151.7 and 65.9 ps)
+set commit_credit_latest {302 140 325 134}
+set commit_credit_earliest {136 69 151 65}
 foreach slice {0 1 2 3} {
   set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
   set_input_delay {*}$outside -max [lindex $record_latest $slice] $record_inputs
@@ -63,29 +63,29 @@ foreach slice {0 1 2 3} {
 }
 
 # shader record and commit ports through the top's port buffers, east edge
-# (r17: inputs latest 430.4 ps, earliest 8.9 ps; outputs 600.5 ps after the
-# pin, -20.4 ps)
+# (r16c: inputs latest 445.9 ps, earliest 4.5 ps; outputs 571.1 ps after the
+# pin, -34.3 ps)
 set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
 set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
-set_input_delay {*}$outside -max 436 $shader_inputs
-set_input_delay {*}$outside -min 3 $shader_inputs
-set_output_delay {*}$outside -max 606 $shader_outputs
-set_output_delay {*}$outside -min -26 $shader_outputs
+set_input_delay {*}$outside -max 446 $shader_inputs
+set_input_delay {*}$outside -min 4 $shader_inputs
+set_output_delay {*}$outside -max 572 $shader_outputs
+set_output_delay {*}$outside -min -35 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
-# (r17: inputs latest 453.9 ps, earliest 82.5 ps; outputs 488.2 ps after the
-# pin, 26.3 ps)
+# (r16c: inputs latest 381.2 ps, earliest 78.6 ps; outputs 459.7 ps after the
+# pin, 32.0 ps)
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$outside -max 459 $config_inputs
-set_input_delay {*}$outside -min 77 $config_inputs
-set_output_delay {*}$outside -max 494 $config_outputs
-set_output_delay {*}$outside -min 21 $config_outputs
+set_input_delay {*}$outside -max 382 $config_inputs
+set_input_delay {*}$outside -min 78 $config_inputs
+set_output_delay {*}$outside -max 460 $config_outputs
+set_output_delay {*}$outside -min 31 $config_outputs
 
 # reset from the top's reset register at the die centre
-# (r17: latest 418.0 ps, earliest 254.4 ps)
-set_input_delay {*}$outside -max 424 [get_ports rst_n]
-set_input_delay {*}$outside -min 249 [get_ports rst_n]
+# (r16c: latest 493.7 ps, earliest 283.2 ps)
+set_input_delay {*}$outside -max 494 [get_ports rst_n]
+set_input_delay {*}$outside -min 283 [get_ports rst_n]
 
 # scan from the top. scan_en is held at 0 above, so these have no path in this
 # mode and keep the budgets of the plan.

@@ -19,16 +19,15 @@ set outside [at_mean_arrival clk]
 
 # The tester drives the top's ports, so every port has 45% of the period
 # (2250 ps) as its latest delay wherever the outside asked for less flat in
-# run r17, with the margin of 5 ps. The earliest delays are those of mode
-# func, since the same paths hold in this mode, and the scan ports' are
-# measured in this mode with the same margin (partition budget document,
-# section Measured budgets).
+# run r16c. The earliest delays are those of mode func, since the same paths
+# hold in this mode, and the scan ports' are measured in this mode
+# (partition budget document, section Measured budgets).
 
 # records from and commits to each slice, west edge, as in mode func
-set record_earliest {145 43 64 71}
-set record_credit_earliest {67 50 64 28}
-set commit_earliest {54 -19 44 -18}
-set commit_credit_earliest {134 72 153 72}
+set record_earliest {155 57 75 83}
+set record_credit_earliest {110 69 102 71}
+set commit_earliest {53 -1 74 -5}
+set commit_credit_earliest {136 69 151 65}
 foreach slice {0 1 2 3} {
   set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
   set_input_delay {*}$outside -max 2250 $record_inputs
@@ -49,29 +48,33 @@ foreach slice {0 1 2 3} {
 set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
 set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
 set_input_delay {*}$outside -max 2250 $shader_inputs
-set_input_delay {*}$outside -min 3 $shader_inputs
+set_input_delay {*}$outside -min 4 $shader_inputs
 set_output_delay {*}$outside -max 2250 $shader_outputs
-set_output_delay {*}$outside -min -26 $shader_outputs
+set_output_delay {*}$outside -min -35 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
-set_input_delay {*}$outside -min 77 $config_inputs
+set_input_delay {*}$outside -min 78 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 21 $config_outputs
+set_output_delay {*}$outside -min 31 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
-set_input_delay {*}$outside -min 249 [get_ports rst_n]
+set_input_delay {*}$outside -min 283 [get_ports rst_n]
 
-# scan from and to the top, through the scan enable tree. scan_en and
-# scan_out keep 2250 ps, since the outside asked less.
-# (r17: scan_en latest 2125.2 ps, earliest 45.5 ps; scan_in latest 2374.3 ps,
-# earliest 67.0 ps; scan_out 2165.0 ps after the pin, -13.0 ps)
-set_input_delay {*}$outside -max 2250 [get_ports scan_en]
-set_input_delay {*}$outside -min 40 [get_ports scan_en]
-set_input_delay {*}$outside -max 2380 [get_ports scan_in*]
-set_input_delay {*}$outside -min 61 [get_ports scan_in*]
+# scan from and to the top. The top's scan_in reaches the endpoint after its
+# 45% (r16c: latest 2354.5 ps, earliest 46.9 ps; scan_out 2148.1 ps after the
+# pin, -8.9 ps). r16c's scan_en, 3411.2 ps at the latest and 581.7 ps at the
+# earliest, came through the top's chain of buffers and inverters, which the
+# scan enable tree replaces; until a layout with that tree is measured,
+# scan_en keeps the top's 45% and the tree's 320 to 340 ps to the partition
+# pins, as estimated on run r14's top, rounded up to 2700 ps, and the plan's
+# -8 ps.
+set_input_delay {*}$outside -max 2700 [get_ports scan_en]
+set_input_delay {*}$outside -min -8 [get_ports scan_en]
+set_input_delay {*}$outside -max 2355 [get_ports scan_in*]
+set_input_delay {*}$outside -min 46 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
-set_output_delay {*}$outside -min -19 [get_ports scan_out*]
+set_output_delay {*}$outside -min -9 [get_ports scan_out*]

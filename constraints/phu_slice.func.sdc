@@ -29,64 +29,64 @@ set_load 11 [get_ports sus_credit]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every budget is what the outside asked of the port flat in run r17, at the
+# Every budget is what the outside asked of the port flat in run r16c, at the
 # worst of the four places: inputs their latest arrival at SS and earliest at
 # SS or FF, outputs the time that the outside needs after the pin and the
-# earliest time at which it lets the pin change. Each then moves 5 ps against
-# the slice, so that the next layout of the top or the endpoint can move these
-# figures a little without leaving the budgets (partition budget document,
+# earliest time at which it lets the pin change (partition budget document,
 # section Measured budgets).
 
 # suspend from the top's steering, west edge, into the suspend queue's landing register
-# (r17: latest 468.9 ps at slice 3, earliest 39.3 ps at slice 2)
+# (r16c: latest 402.3 ps at slice 1, earliest 32.4 ps at slice 0)
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
-set_input_delay {*}$outside -max 474 $suspend_inputs
-set_input_delay {*}$outside -min 34 $suspend_inputs
-# (r17: 308.0 ps after the pin at slice 1, -21.6 ps at slice 0)
-set_output_delay {*}$outside -max 314 [get_ports sus_credit]
-set_output_delay {*}$outside -min -27 [get_ports sus_credit]
+set_input_delay {*}$outside -max 403 $suspend_inputs
+set_input_delay {*}$outside -min 32 $suspend_inputs
+# (r16c: 387.2 ps after the pin at slice 1, -3.9 ps at slice 2)
+set_output_delay {*}$outside -max 388 [get_ports sus_credit]
+set_output_delay {*}$outside -min -4 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
-# (r17: 472.0 ps after the pin at slice 1, -48.2 ps at slice 2)
+# (r16c: 532.7 ps after the pin at slice 3, -43.1 ps at slice 0)
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
-set_output_delay {*}$outside -max 478 $resume_outputs
-set_output_delay {*}$outside -min -54 $resume_outputs
-# (r17: latest 285.7 ps at slice 3, earliest 95.5 ps at slice 2)
-set_input_delay {*}$outside -max 291 [get_ports rsm_credit*]
-set_input_delay {*}$outside -min 90 [get_ports rsm_credit*]
+set_output_delay {*}$outside -max 533 $resume_outputs
+set_output_delay {*}$outside -min -44 $resume_outputs
+# (r16c: latest 340.5 ps at slice 3, earliest 85.1 ps at slice 0)
+set_input_delay {*}$outside -max 341 [get_ports rsm_credit*]
+set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
 
-# records to the endpoint, east edge
-# (r17: 555.0 ps after the pin at slice 3, -28.3 ps at slice 1)
+# records to the endpoint, east edge. Slice 0's cross slice 1 on the top's wires
+# and set the budget, which leaves the slice 94 ps of the cycle, less than its
+# share (partition budget document, section Crossings that do not fit).
+# (r16c: 598.3 ps after the pin at slice 0, 19.7 ps at slice 1)
 set record_outputs [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 561 $record_outputs
-set_output_delay {*}$outside -min -34 $record_outputs
-# (r17: latest 337.7 ps at slice 0, earliest 101.0 ps at slice 3)
-set_input_delay {*}$outside -max 343 [get_ports rec_credit]
-set_input_delay {*}$outside -min 95 [get_ports rec_credit]
+set_output_delay {*}$outside -max 599 $record_outputs
+set_output_delay {*}$outside -min 19 $record_outputs
+# (r16c: latest 343.5 ps at slice 0, earliest 100.1 ps at slice 3)
+set_input_delay {*}$outside -max 344 [get_ports rec_credit]
+set_input_delay {*}$outside -min 100 [get_ports rec_credit]
 
 # commits from the endpoint, east edge, into the commit queue's landing register
-# (r17: latest 366.0 ps at slice 0, earliest 38.3 ps at slice 1)
+# (r16c: latest 358.7 ps at slice 0, earliest 18.9 ps at slice 3)
 set commit_inputs [get_ports {cmt_valid cmt_data*}]
-set_input_delay {*}$outside -max 372 $commit_inputs
-set_input_delay {*}$outside -min 33 $commit_inputs
-# (r17: 409.5 ps after the pin at slice 2, 10.3 ps at slice 1)
-set_output_delay {*}$outside -max 415 [get_ports cmt_credit]
-set_output_delay {*}$outside -min 5 [get_ports cmt_credit]
+set_input_delay {*}$outside -max 359 $commit_inputs
+set_input_delay {*}$outside -min 18 $commit_inputs
+# (r16c: 411.5 ps after the pin at slice 2, 35.8 ps at slice 1)
+set_output_delay {*}$outside -max 412 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
-# (r17: inputs latest 321.0 ps at slice 2, earliest 69.6 ps at slice 1; outputs
-# 477.5 ps after the pin at slice 0, 27.5 ps at slice 3)
+# (r16c: inputs latest 298.0 ps at slice 0, earliest 54.1 ps at slice 3; outputs
+# 482.2 ps after the pin at slice 2, 57.8 ps at slice 3)
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$outside -max 327 $config_inputs
-set_input_delay {*}$outside -min 64 $config_inputs
+set_input_delay {*}$outside -max 299 $config_inputs
+set_input_delay {*}$outside -min 54 $config_inputs
 set_output_delay {*}$outside -max 483 $config_outputs
-set_output_delay {*}$outside -min 22 $config_outputs
+set_output_delay {*}$outside -min 57 $config_outputs
 
 # reset from the top's reset register at the die centre
-# (r17: latest 351.9 ps at slice 3, earliest 159.0 ps at slice 0)
-set_input_delay {*}$outside -max 357 [get_ports rst_n]
-set_input_delay {*}$outside -min 153 [get_ports rst_n]
+# (r16c: latest 431.6 ps at slice 3, earliest 173.1 ps at slice 0)
+set_input_delay {*}$outside -max 432 [get_ports rst_n]
+set_input_delay {*}$outside -min 173 [get_ports rst_n]
 
 # scan from the top. scan_en is held at 0 above, so these have no path in this
 # mode and keep the budgets of the plan.

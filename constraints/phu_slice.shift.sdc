@@ -26,58 +26,61 @@ set outside [at_mean_arrival clk]
 
 # The tester drives the top's ports, so every port has 45% of the period
 # (2250 ps) as its latest delay wherever the outside asked for less flat in
-# run r17, with the margin of 5 ps. The earliest delays are those of mode
-# func, since the same paths hold in this mode, and the scan ports' are
-# measured in this mode with the same margin (partition budget document,
-# section Measured budgets).
+# run r16c. The earliest delays are those of mode func, since the same paths
+# hold in this mode, and the scan ports' are measured in this mode
+# (partition budget document, section Measured budgets).
 
 # suspend from the top's steering, west edge
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
 set_input_delay {*}$outside -max 2250 $suspend_inputs
-set_input_delay {*}$outside -min 34 $suspend_inputs
+set_input_delay {*}$outside -min 32 $suspend_inputs
 set_output_delay {*}$outside -max 2250 [get_ports sus_credit]
-set_output_delay {*}$outside -min -27 [get_ports sus_credit]
+set_output_delay {*}$outside -min -4 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
 set_output_delay {*}$outside -max 2250 $resume_outputs
-set_output_delay {*}$outside -min -54 $resume_outputs
+set_output_delay {*}$outside -min -44 $resume_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rsm_credit*]
-set_input_delay {*}$outside -min 90 [get_ports rsm_credit*]
+set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
 
 # records to the endpoint, east edge
 set record_outputs [get_ports {rec_valid rec_data*}]
 set_output_delay {*}$outside -max 2250 $record_outputs
-set_output_delay {*}$outside -min -34 $record_outputs
+set_output_delay {*}$outside -min 19 $record_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rec_credit]
-set_input_delay {*}$outside -min 95 [get_ports rec_credit]
+set_input_delay {*}$outside -min 100 [get_ports rec_credit]
 
 # commits from the endpoint, east edge
 set commit_inputs [get_ports {cmt_valid cmt_data*}]
 set_input_delay {*}$outside -max 2250 $commit_inputs
-set_input_delay {*}$outside -min 33 $commit_inputs
+set_input_delay {*}$outside -min 18 $commit_inputs
 set_output_delay {*}$outside -max 2250 [get_ports cmt_credit]
-set_output_delay {*}$outside -min 5 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
-set_input_delay {*}$outside -min 64 $config_inputs
+set_input_delay {*}$outside -min 54 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 22 $config_outputs
+set_output_delay {*}$outside -min 57 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
-set_input_delay {*}$outside -min 153 [get_ports rst_n]
+set_input_delay {*}$outside -min 173 [get_ports rst_n]
 
-# scan from and to the top, through the scan enable tree
-# (r17: scan_en latest 2246.0 ps at slice 0, earliest 92.5 ps at slice 1;
-# scan_in latest 2616.7 ps at slice 0, earliest 113.4 ps at slice 3;
-# scan_out 2487.9 ps after the pin at slice 0, 63.3 ps at slice 1)
-set_input_delay {*}$outside -max 2252 [get_ports scan_en]
-set_input_delay {*}$outside -min 87 [get_ports scan_en]
-set_input_delay {*}$outside -max 2622 [get_ports scan_in*]
-set_input_delay {*}$outside -min 108 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2493 [get_ports scan_out*]
-set_output_delay {*}$outside -min 58 [get_ports scan_out*]
+# scan from and to the top. The top's scan_in reaches the slices after its
+# 45% (r16c: latest 2740.6 ps at slice 0, earliest 116.1 ps at slice 3;
+# scan_out 2460.5 ps after the pin at slice 0, 83.5 ps at slice 3). r16c's
+# scan_en, 5047.1 ps at the latest and 1156.7 ps at the earliest, came
+# through the top's chain of 35 buffers and inverters, which the scan enable
+# tree replaces; until a layout with that tree is measured, scan_en keeps
+# the top's 45% and the tree's 320 to 340 ps to the partition pins, as
+# estimated on run r14's top, rounded up to 2700 ps, and the plan's -8 ps.
+set_input_delay {*}$outside -max 2700 [get_ports scan_en]
+set_input_delay {*}$outside -min -8 [get_ports scan_en]
+set_input_delay {*}$outside -max 2741 [get_ports scan_in*]
+set_input_delay {*}$outside -min 116 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2461 [get_ports scan_out*]
+set_output_delay {*}$outside -min 83 [get_ports scan_out*]

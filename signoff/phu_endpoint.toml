@@ -25,74 +25,74 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition budgets, against the endpoint's mean clock arrival, as measured
-# flat in run r17 with a margin of 5 ps, with one budget for each slice on the
-# slice links (partition budget document, section Measured budgets). They
-# follow the endpoint's constraints. The slice links come first, since the
-# shader ports share their prefixes.
+# flat in run r16c, with one budget for each slice on the slice links
+# (partition budget document, section Measured budgets). They follow the
+# endpoint's constraints. The slice links come first, since the shader ports
+# share their prefixes.
 [[timing.port]]
 name = ["rec0_slice_*"]
 modes = ["func"]
-input_ns = [0.145, 0.525]
-output_ns = [0.067, 0.347]
+input_ns = [0.155, 0.457]
+output_ns = [0.110, 0.411]
 
 [[timing.port]]
 name = ["rec1_slice_*"]
 modes = ["func"]
-input_ns = [0.043, 0.203]
-output_ns = [0.050, 0.365]
+input_ns = [0.057, 0.187]
+output_ns = [0.069, 0.376]
 
 [[timing.port]]
 name = ["rec2_slice_*"]
 modes = ["func"]
-input_ns = [0.064, 0.488]
-output_ns = [0.064, 0.348]
+input_ns = [0.075, 0.415]
+output_ns = [0.102, 0.416]
 
 [[timing.port]]
 name = ["rec3_slice_*"]
 modes = ["func"]
-input_ns = [0.071, 0.519]
-output_ns = [0.028, 0.312]
+input_ns = [0.083, 0.397]
+output_ns = [0.071, 0.373]
 
 [[timing.port]]
 name = ["cmt0_slice_*"]
 modes = ["func"]
-input_ns = [0.134, 0.319]
-output_ns = [0.054, 0.463]
+input_ns = [0.136, 0.302]
+output_ns = [0.053, 0.447]
 
 [[timing.port]]
 name = ["cmt1_slice_*"]
 modes = ["func"]
-input_ns = [0.072, 0.170]
-output_ns = [-0.019, 0.251]
+input_ns = [0.069, 0.140]
+output_ns = [-0.001, 0.248]
 
 [[timing.port]]
 name = ["cmt2_slice_*"]
 modes = ["func"]
-input_ns = [0.153, 0.343]
-output_ns = [0.044, 0.456]
+input_ns = [0.151, 0.325]
+output_ns = [0.074, 0.469]
 
 [[timing.port]]
 name = ["cmt3_slice_*"]
 modes = ["func"]
-input_ns = [0.072, 0.170]
-output_ns = [-0.018, 0.245]
+input_ns = [0.065, 0.134]
+output_ns = [-0.005, 0.249]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["func"]
-input_ns = [0.003, 0.436]
-output_ns = [-0.026, 0.606]
+input_ns = [0.004, 0.446]
+output_ns = [-0.035, 0.572]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.077, 0.459]
-output_ns = [0.021, 0.494]
+input_ns = [0.078, 0.382]
+output_ns = [0.031, 0.460]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.249, 0.424]
+input_ns = [0.283, 0.494]
 
 [[timing.port]]
 name = ["*"]
@@ -105,82 +105,82 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rec0_slice_*"]
 modes = ["shift"]
-input_ns = [0.145, 2.25]
-output_ns = [0.067, 2.25]
+input_ns = [0.155, 2.25]
+output_ns = [0.110, 2.25]
 
 [[timing.port]]
 name = ["rec1_slice_*"]
 modes = ["shift"]
-input_ns = [0.043, 2.25]
-output_ns = [0.050, 2.25]
+input_ns = [0.057, 2.25]
+output_ns = [0.069, 2.25]
 
 [[timing.port]]
 name = ["rec2_slice_*"]
 modes = ["shift"]
-input_ns = [0.064, 2.25]
-output_ns = [0.064, 2.25]
+input_ns = [0.075, 2.25]
+output_ns = [0.102, 2.25]
 
 [[timing.port]]
 name = ["rec3_slice_*"]
 modes = ["shift"]
-input_ns = [0.071, 2.25]
-output_ns = [0.028, 2.25]
+input_ns = [0.083, 2.25]
+output_ns = [0.071, 2.25]
 
 [[timing.port]]
 name = ["cmt0_slice_*"]
 modes = ["shift"]
-input_ns = [0.134, 2.25]
-output_ns = [0.054, 2.25]
+input_ns = [0.136, 2.25]
+output_ns = [0.053, 2.25]
 
 [[timing.port]]
 name = ["cmt1_slice_*"]
 modes = ["shift"]
-input_ns = [0.072, 2.25]
-output_ns = [-0.019, 2.25]
+input_ns = [0.069, 2.25]
+output_ns = [-0.001, 2.25]
 
 [[timing.port]]
 name = ["cmt2_slice_*"]
 modes = ["shift"]
-input_ns = [0.153, 2.25]
-output_ns = [0.044, 2.25]
+input_ns = [0.151, 2.25]
+output_ns = [0.074, 2.25]
 
 [[timing.port]]
 name = ["cmt3_slice_*"]
 modes = ["shift"]
-input_ns = [0.072, 2.25]
-output_ns = [-0.018, 2.25]
+input_ns = [0.065, 2.25]
+output_ns = [-0.005, 2.25]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["shift"]
-input_ns = [0.003, 2.25]
-output_ns = [-0.026, 2.25]
+input_ns = [0.004, 2.25]
+output_ns = [-0.035, 2.25]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.077, 2.25]
-output_ns = [0.021, 2.25]
+input_ns = [0.078, 2.25]
+output_ns = [0.031, 2.25]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.249, 2.25]
+input_ns = [0.283, 2.25]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.040, 2.25]
+input_ns = [-0.008, 2.7]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.061, 2.38]
+input_ns = [0.046, 2.355]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.019, 2.25]
+output_ns = [-0.009, 2.25]
 
 [[timing.port]]
 name = ["*"]

@@ -24,43 +24,42 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition budgets, against the slice's mean clock arrival, as measured flat
-# in run r17 at the worst of the four places with a margin of 5 ps (partition
-# budget document, section Measured budgets). They follow the slice's
-# constraints.
+# in run r16c at the worst of the four places (partition budget document,
+# section Measured budgets). They follow the slice's constraints.
 [[timing.port]]
 name = ["sus_*"]
 modes = ["func"]
-input_ns = [0.034, 0.474]
-output_ns = [-0.027, 0.314]
+input_ns = [0.032, 0.403]
+output_ns = [-0.004, 0.388]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["func"]
-input_ns = [0.090, 0.291]
-output_ns = [-0.054, 0.478]
+input_ns = [0.085, 0.341]
+output_ns = [-0.044, 0.533]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["func"]
-input_ns = [0.095, 0.343]
-output_ns = [-0.034, 0.561]
+input_ns = [0.100, 0.344]
+output_ns = [0.019, 0.599]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
-input_ns = [0.033, 0.372]
-output_ns = [0.005, 0.415]
+input_ns = [0.018, 0.359]
+output_ns = [0.035, 0.412]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.064, 0.327]
-output_ns = [0.022, 0.483]
+input_ns = [0.054, 0.299]
+output_ns = [0.057, 0.483]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.153, 0.357]
+input_ns = [0.173, 0.432]
 
 [[timing.port]]
 name = ["*"]
@@ -73,52 +72,52 @@ load_ff = 5.0
 [[timing.port]]
 name = ["sus_*"]
 modes = ["shift"]
-input_ns = [0.034, 2.25]
-output_ns = [-0.027, 2.25]
+input_ns = [0.032, 2.25]
+output_ns = [-0.004, 2.25]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["shift"]
-input_ns = [0.090, 2.25]
-output_ns = [-0.054, 2.25]
+input_ns = [0.085, 2.25]
+output_ns = [-0.044, 2.25]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["shift"]
-input_ns = [0.095, 2.25]
-output_ns = [-0.034, 2.25]
+input_ns = [0.100, 2.25]
+output_ns = [0.019, 2.25]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["shift"]
-input_ns = [0.033, 2.25]
-output_ns = [0.005, 2.25]
+input_ns = [0.018, 2.25]
+output_ns = [0.035, 2.25]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.064, 2.25]
-output_ns = [0.022, 2.25]
+input_ns = [0.054, 2.25]
+output_ns = [0.057, 2.25]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.153, 2.25]
+input_ns = [0.173, 2.25]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.087, 2.252]
+input_ns = [-0.008, 2.7]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.108, 2.622]
+input_ns = [0.116, 2.741]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.058, 2.493]
+output_ns = [0.083, 2.461]
 
 [[timing.port]]
 name = ["*"]
