@@ -317,6 +317,23 @@ one (about 46 ps at SS). Measured, the top's part of that window comes out of th
 Since the budgets hold only while the taps and the top's wires stay as in run r16c, the flat timing
 check remains the judge of hold across the levels.
 
+Measured again on run r17
+-------------------------
+
+Run r17 built every level on these budgets. Flat, it meets setup in both modes, and its layouts ask
+other figures of many pins than r16c's did (the crossing check's ``outside`` items): the records
+from slice 3 arrive 513.8 ps after the endpoint's reference against a budget of 397 ps, for
+example. Run r18 took every budget from r17's measurement, 5 ps less kind to the partition so that
+small changes of the other levels would stay inside it. Every level came out worse on the flow's
+extraction: the endpoint's shader outputs from -33.7 to -81.6 ps, the slice's resume outputs from
+-39.4 to -50.0 ps, and the top's repair on its global routes left -175.8 ps. The outside figures of
+an output hold the receiver's hold buffers: r17's top padded the endpoint's shader outputs and the
+slices' resumes (the top's own check counts 14,528 hold buffers), so their measured need after the
+pin grew by that delay, and the sender's share shrank by as much. Budgets taken from each other's
+layouts in turn move the padding back and forth. They need a rule for which side pads each crossing,
+with the outside's figures measured without the hold buffers that the rule leaves to the partition,
+and were set back to r16c's for run r19.
+
 Mode shift
 ----------
 
