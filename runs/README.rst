@@ -16,7 +16,9 @@ r13 endpoint's extraction was refused, so its routed row is on the global routes
 run r12i (the denser grid) has no row, since it changed no timing that was read. The r16 rows are its
 third step, r16c, the top on r16's endpoint and r14's slice, routed after the tap ECO; the r17 rows
 (file ``r17-budgets-and-trees.rst``) are the workspace build of commit 3dd97ea, the top's routed row
-after its tap ECO. Nor has scratch
+after its tap ECO. The r18 rows are the build of commit 401cfe8, stopped before the top's tap ECO. The
+r19 row is the build of commit 2acb25b (file ``r19-drops-and-hold-margin.rst``), whose partitions
+are r17's byte for byte. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
 and four-thread routed figures are in its record.
 
@@ -89,6 +91,10 @@ r17-budgets-and-... clock tree   phu_endpoint -18.3      -15,822                
 r17-budgets-and-... routed       phu_endpoint -33.7      -17,302     491         0     6,186
 r17-budgets-and-... clock tree   eyre_phu     -2.7       -15                           12,071
 r17-budgets-and-... routed       eyre_phu     +1.9       0           1,465       0     13,169
+r18-budgets-again   routed       phu_slice    -50.0      -19,638     396         0     16,620
+r18-budgets-again   routed       phu_endpoint -81.6      -93,940     274         0     6,152
+r18-budgets-again   routed       eyre_phu     -40.6      -95         3,450       0     12,872
+r19-drops-and-hold  routed       eyre_phu     +0.1       0           2,717       0     13,085
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
