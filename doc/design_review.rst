@@ -9,7 +9,10 @@ same way. The changes to the clock arrangement and the outline made after the RT
 the same way, against their scripts and the outputs of runs r10 and r11 (DR-24 to DR-28), and the
 changes after run r11 (landing registers, budgets, east channel, tap ECO, scan stitching and hold
 repair at both corners) against their scripts, RTL and runs r11 and r12, with small simulations of
-the queues (DR-29 to DR-35).
+the queues (DR-29 to DR-35). The changes after run r14 (the scan enable tree, the scan order by
+clock subtree, the partition budgets from flat measurements, the top's wide drops, its hold margin
+and repair without the crosstalk cures) were read against their scripts and the layouts, sign-off
+extractions and logs of runs r14, r17 and r19 (DR-36 to DR-39).
 
 The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
 the fix. Results of those runs are kept with the run records.
@@ -361,3 +364,58 @@ that is still needed, or the reason for none.
      - low
      - Repair aims at 560 ps, and the text and the comment were corrected.
      - the top's placement repair (run r13)
+   * - DR-36
+     - In mode shift the partitions' ``scan_en`` budget of 2700 ps is built from the top's port at
+       45% of the period (2250 ps) plus the tree's 340 ps, but the top's ports have 40% (2000 ps),
+       so the derivation gives about 2340 ps. Run r17's top, with the tree, measured 2246.0 ps at
+       slice 0. The slice's ``scan_en`` to ``scan_out[6]`` path misses at sign-off by 392.1 ps (run
+       r19) with 2700 and 2461 ps as its budgets. With r17's figure it gains 454 ps and would meet
+       by about 62 ps, near the +60.8 ps of flat timing. The figure was set back with the functional
+       budgets, although the reason for that (the receivers' hold buffers in the measured outputs)
+       does not hold for an input, and the budget document still says that no layout with the tree
+       has been measured.
+     - medium
+     - Open. The ``-max`` should be run r19's measurement at the slice and the endpoint (r17: 2246.0
+       ps), with the derivation corrected in the partition budget document.
+     - the slice's slack check in mode shift and ``make crossing-budgets`` (mode shift)
+   * - DR-37
+     - The ``htree_drop`` rule (0.288 um on M7) does not reduce the drops' resistance in sign-off's
+       extraction. Slice 0's drop has 2,090.8 ohm and 16.7 fF at 0.16 um (run r17) and 2,137.7 ohm
+       and 16.8 fF at 0.288 um (run r19). Its straight M7 run comes to 12.52 ohm/um in r17
+       (155.7 um, 1,949.9 ohm) and 12.53 ohm/um in r19 (144.5 um, 1,811.3 ohm), so the extraction
+       prices M7 at the same resistance for both widths. With a jog at y = 318 um the wide route's total came out
+       47 ohm higher. The other three drops agree within 2%. The specification, section Clocking,
+       says that the rule about halves the drops' resistance, and run r19's record says that the
+       wider wire carried more capacitance, but neither R nor C changed.
+     - low
+     - Open. The rule does not help the edge at the slices' root buffers, which stays over the
+       limit (106.4 ps in r19). What did change since r14 lies inside the slice (DR-38).
+     - ``make clock-slew`` on sign-off's extraction
+   * - DR-38
+     - The top's drops are the same in runs r14, r17 and r19 (2,069 to 2,138 ohm, 15.5 to 16.8 fF
+       each on sign-off's extraction at SS). The edge at the slices' root buffers was 92.1 to 97.3
+       ps in r14 and is 101.3 to 106.4 ps in r19. The slice's own net from its ``clk`` pin to
+       ``clkbuf_0_clk`` did change. In r14 the buffer sat 25 um from the pin over about 55 um of
+       M4 and M5 (1,150.7 ohm, 5.8 fF). In r17 and r19 it sits 12.8 um east of the pin (76.9 to
+       89.7 um at y = 150.6 um) but is reached over about 68 um of M4 and M5, which runs 19 um north
+       before it comes back (1,406.8 ohm, 6.8 fF). In r14 this wire already took the edge from 83.0
+       to 88.4 ps at the slices' pins to 92.1 to 97.3 ps at the buffers, about 9 ps. The 100 ps
+       limit is derived from one buffer for every 160 um of the top's tree, which leaves out this
+       part of the slice, and 156 um drops ended at 2.7 ps from the limit in r14.
+     - medium
+     - Open. The slice's clock stage should place ``clkbuf_0_clk`` next to the pin and route the
+       pin's net straight out of the slot along the pin's M5 track. The specification should budget
+       the edge at the slice's pin.
+     - ``make clock-slew`` at SS, TT and FF
+   * - DR-39
+     - The routed top's hold margin went from 5 to 10 ps on every end to fix four suspend inputs
+       that were 0.9 ps short flat at FF (run r17). In run r19 sign-off's setup of the top misses by
+       3.7 ps on three of those inputs (``sus0_data[257]``), flat hold at FF is +1.8 ps at worst,
+       and the top's hold buffers rose from 9.41% to 10.17% of its cells, against a limit of under
+       7%.
+       The flow's timer through the partitions' views read 7.8 ps more hold at those inputs than
+       flat timing (r17), and the whole-level margin covers that gap with only 1.8 ps left.
+     - low
+     - Open. The margin should apply only at the crossings where views and flat timing disagree,
+       so that the suspend inputs keep their setup and the other ends lose no hold buffers.
+     - the top's slack check and ``make flat-timing`` at SS and FF
