@@ -66,14 +66,12 @@ set_input_delay {*}$outside -min 283 [get_ports rst_n]
 
 # scan from and to the top. The top's scan_in reaches the endpoint after its
 # 45% (r16c: latest 2354.5 ps, earliest 46.9 ps; scan_out 2148.1 ps after the
-# pin, -8.9 ps). r16c's scan_en, 3411.2 ps at the latest and 581.7 ps at the
-# earliest, came through the top's chain of buffers and inverters, which the
-# scan enable tree replaces; until a layout with that tree is measured,
-# scan_en keeps the top's 45% and the tree's 320 to 340 ps to the partition
-# pins, as estimated on run r14's top, rounded up to 2700 ps, and the plan's
-# -8 ps.
-set_input_delay {*}$outside -max 2700 [get_ports scan_en]
-set_input_delay {*}$outside -min -8 [get_ports scan_en]
+# pin, -8.9 ps). r16c's scan_en, 3411.2 ps at the latest, came through the
+# top's chain of buffers and inverters, which the scan enable tree replaces;
+# scan_en's budget is measured on the tree instead, and keeps 45% where the
+# tree asked less (r19: latest 2129.9 ps, earliest 49.3 ps).
+set_input_delay {*}$outside -max 2250 [get_ports scan_en]
+set_input_delay {*}$outside -min 49 [get_ports scan_en]
 set_input_delay {*}$outside -max 2355 [get_ports scan_in*]
 set_input_delay {*}$outside -min 46 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2250 [get_ports scan_out*]

@@ -73,13 +73,12 @@ set_input_delay {*}$outside -min 173 [get_ports rst_n]
 # scan from and to the top. The top's scan_in reaches the slices after its
 # 45% (r16c: latest 2740.6 ps at slice 0, earliest 116.1 ps at slice 3;
 # scan_out 2460.5 ps after the pin at slice 0, 83.5 ps at slice 3). r16c's
-# scan_en, 5047.1 ps at the latest and 1156.7 ps at the earliest, came
-# through the top's chain of 35 buffers and inverters, which the scan enable
-# tree replaces; until a layout with that tree is measured, scan_en keeps
-# the top's 45% and the tree's 320 to 340 ps to the partition pins, as
-# estimated on run r14's top, rounded up to 2700 ps, and the plan's -8 ps.
-set_input_delay {*}$outside -max 2700 [get_ports scan_en]
-set_input_delay {*}$outside -min -8 [get_ports scan_en]
+# scan_en, 5047.1 ps at the latest, came through the top's chain of 35
+# buffers and inverters, which the scan enable tree replaces; scan_en's
+# budget is measured on the tree instead (r19: latest 2257.8 ps at slice 0,
+# earliest 114.7 ps at slice 1).
+set_input_delay {*}$outside -max 2258 [get_ports scan_en]
+set_input_delay {*}$outside -min 114 [get_ports scan_en]
 set_input_delay {*}$outside -max 2741 [get_ports scan_in*]
 set_input_delay {*}$outside -min 116 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2461 [get_ports scan_out*]

@@ -346,10 +346,10 @@ mode func, since the same paths hold in both modes. The scan ports are measured 
 ============ ======== ============================= ============================= ==============
 level        port     ``-max`` ps                   ``-min`` ps                   r14
 ============ ======== ============================= ============================= ==============
-phu_slice    scan_en  2700 (r16c: 5048 at slice 3) -8 (r16c: 1156 at slice 0)    3002, 376
+phu_slice    scan_en  2258 (r19, slice 0)        114 (r19 at FF, slice 1)      3002, 376
 phu_slice    scan_in  2741 (slice 0)                116 (slice 3)                 2738, 146
 phu_slice    scan_out 2461 (slice 0)                83 (slice 3)                  2746, 95
-phu_endpoint scan_en  2700 (r16c: 3412)            -8 (r16c: 581)                3210, 524
+phu_endpoint scan_en  2250 (r19: 2129.9)          49 (r19 at FF)                3210, 524
 phu_endpoint scan_in  2355                          46                            2250, 45
 phu_endpoint scan_out 2250 (asked 2148.1)           -9                            2250, 17
 ============ ======== ============================= ============================= ==============
@@ -362,10 +362,12 @@ scan flops and clock gates took 3860.1 ps of the rest, so the crossing was 3928.
 shift check's worst miss (r14: 1888.3 ps). Since then the clock stage of every level builds a
 balanced buffer tree for ``scan_en`` (specification, section Scan and clock gating), which run r14's slice and top
 measured at 565 ps from the slice's port to its last enable and 320 to 340 ps from the top's port to
-the partition pins. Until a layout with these trees is measured, the partitions' ``scan_en`` budget
-is the top's 45% and those 340 ps, rounded up to 2700 ps, with the plan's -8 ps as its ``-min``.
-These two figures are the only budgets not taken from a measurement, and they are kinder than
-r16c's, which came from the chain that the tree replaces. A multicycle
+the partition pins. Its budgets are measured on run r19's trees: ``scan_en`` reaches the slices
+2250.5 to 2257.8 ps and the endpoint 2129.9 ps after their references at SS, and no earlier than
+114.7 and 49.3 ps at FF. The endpoint keeps 45% as its ``-max``, as the functional ports do. Until
+then the budget had been the top's ports' share taken as 45% in place of their 40%, plus the tree's
+estimated 340 ps (2700 ps), which left the slice's path from ``scan_en`` to ``scan_out`` 392.1 ps
+short at sign-off in run r19 (design review, DR-36). A multicycle
 path on ``scan_en``, which the tester holds for several cycles around capture, would need a
 testbench assertion first. The endpoint's and the slices' ``scan_en`` to ``scan_out`` gates make
 paths through the partitions, which the check names and no one budget judges.

@@ -532,10 +532,13 @@ endpoint   a leaf buffer's input at SS, a clock       47.5     38.7     38.0
 ========== ========================================== ======== ======== ========
 
 The margin in the slice is 2.7 ps. In run r17 the four slices' root buffers saw 100.1 to 104.6 ps
-at SS (and one 100.6 ps at TT), over the limit, at the ends of the same drops. The wire sets that edge,
-not its driver: one drop had 2,091 ohm and 16.7 fF at 0.16 um. Since then the four drops are 0.288
-um wide on M7 (the next width but one in the layer's table, rule ``htree_drop``), which about halves
-their resistance; their buffers stay ``BUFx12``.
+at SS (and one 100.6 ps at TT), over the limit, at the ends of the same drops. Since run r19 the four
+drops are 0.288 um wide on M7 (rule ``htree_drop``), but sign-off's extraction prices M7 at the
+same 12.5 ohm/um for both widths (2,137.7 ohm for slice 0's drop, against 2,090.8 ohm at 0.16 um
+in r17), and the edge stayed over the limit (106.4 ps in r19). The drops have not changed since
+r14; the slice's own net from its ``clk`` pin to ``clkbuf_0_clk`` has, from about 55 um of M4 and
+M5 (1,150.7 ohm) in r14 to about 68 um (1,406.8 ohm) since r17, and the limit's derivation above
+leaves that net out (design review, DR-37 and DR-38).
 
 Hold budget
 ~~~~~~~~~~~

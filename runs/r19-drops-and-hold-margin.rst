@@ -54,9 +54,11 @@ top global-route overflow         1,465                2,717
 Flat timing now meets at SS and FF in both modes, and the clock targets meet. The higher hold
 margin cost three of the top's suspend inputs 3.7 ps of setup at sign-off, which flat timing does
 not see (+0.9 ps), and 0.8 points of hold buffers. The wide drops did not sharpen the edge at the
-slices' root buffers: the wider wire carries more capacitance for its lower resistance, and the
-worst edge grew by 1.8 ps. The cause left is the drop's length over the slice, from the centre
-channel to the clock pin in the slice's middle, where no repeater can stand.
+slices' root buffers, and the worst edge grew by 1.8 ps: sign-off's extraction prices M7 at the
+same 12.5 ohm/um for both widths (slice 0's drop 2,137.7 ohm and 16.8 fF, against 2,090.8 ohm and
+16.7 fF in r17). The drops are as in r14; what changed since r14 is the slice's own net from its
+clock pin to ``clkbuf_0_clk``, from about 55 um (1,150.7 ohm) to about 68 um (1,406.8 ohm), which
+the outside review by reading found (design review, DR-37 and DR-38).
 
 The crossing check finds 4 groups over their share on the partitions' side in mode func (the
 slice's record outputs by 3.6 ps and resume outputs' hold by 23.0 ps, the endpoint's shader inputs

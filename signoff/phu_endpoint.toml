@@ -170,7 +170,7 @@ input_ns = [0.283, 2.25]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [-0.008, 2.7]
+input_ns = [0.049, 2.25]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -107,7 +107,7 @@ input_ns = [0.173, 2.25]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [-0.008, 2.7]
+input_ns = [0.114, 2.258]
 
 [[timing.port]]
 name = ["scan_in*"]

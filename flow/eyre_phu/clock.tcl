@@ -10,11 +10,10 @@ set htree_cell BUFx12_ASAP7_75t_SL
 create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 
 # The drops to the slices run about 156 um on M7 over the slice to its pin
-# in the middle, where no repeater can stand. Their wire sets the edge: in
-# run r17 one had 2,091 ohm and 16.7 fF at 0.16 um, and the slices' root
-# buffers saw 100.1 to 104.6 ps at SS, over the clock path's 100 ps. The
-# drops take the next width but one on M7, 0.288 um, which about halves
-# their resistance.
+# in the middle, where no repeater can stand. In run r17 the slices' root
+# buffers saw 100.1 to 104.6 ps at SS, over the clock path's 100 ps, and
+# the drops take the next width but one on M7, 0.288 um. Sign-off's
+# extraction prices both widths alike (run r19), so the rule gained no edge.
 create_ndr -name htree_drop -width {M6 0.16 M7 0.288} -spacing {M6:M7 0.128}
 
 # The top's registers are clocked this long after their tap, as a
