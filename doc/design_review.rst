@@ -375,9 +375,11 @@ that is still needed, or the reason for none.
        does not hold for an input, and the budget document still says that no layout with the tree
        has been measured.
      - medium
-     - Open. The ``-max`` should be run r19's measurement at the slice and the endpoint (r17: 2246.0
-       ps), with the derivation corrected in the partition budget document.
-     - the slice's slack check in mode shift and ``make crossing-budgets`` (mode shift)
+     - The budgets are run r19's measurement on the trees (slice 2258 and 114 ps, endpoint 2250 and
+       49 ps), and the partition budget document says so. On r19's layouts sign-off's slack check
+       then meets in mode shift at the slice and the endpoint, and their paths from ``scan_en`` to
+       ``scan_out`` meet.
+     - the partitions' slack checks in mode shift on run r19
    * - DR-37
      - The ``htree_drop`` rule (0.288 um on M7) does not reduce the drops' resistance in sign-off's
        extraction. Slice 0's drop has 2,090.8 ohm and 16.7 fF at 0.16 um (run r17) and 2,137.7 ohm

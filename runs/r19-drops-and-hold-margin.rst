@@ -65,6 +65,21 @@ slice's record outputs by 3.6 ps and resume outputs' hold by 23.0 ps, the endpoi
 by 0.8 ps and shader outputs' hold by 6.7 ps), the ``scan_en`` to ``scan_out`` paths through the
 partitions, and 65 items where the layouts ask other figures than the budgets.
 
+Mode shift with measured scan_en budgets
+----------------------------------------
+
+Sign-off's partitions missed in mode shift only on their paths from ``scan_en`` to ``scan_out``
+(slice -392.1 ps, endpoint -121.4 ps), whose input budget of 2700 ps was an estimate (design
+review, DR-36). Commit 3de6016 sets it to r19's measurement on the trees, and sign-off's slack
+check on r19's unchanged layouts then meets in mode shift at both partitions:
+
+::
+
+    phu_slice    OPEN slack 33 of 36 items passed (output_setup/func/SS -12.1 ps,
+                 output_hold/func/FF and /shift/FF -6.8 ps; output_setup/shift passes)
+    phu_endpoint OPEN slack 27 of 30 items passed (setup/func/SS -1.6 ps, output_hold/func/FF and
+                 /shift/FF -3.4 ps; output_setup/shift and hold/shift pass)
+
 What was not run
 ----------------
 
