@@ -80,8 +80,25 @@ check on r19's unchanged layouts then meets in mode shift at both partitions:
     phu_endpoint OPEN slack 27 of 30 items passed (setup/func/SS -1.6 ps, output_hold/func/FF and
                  /shift/FF -3.4 ps; output_setup/shift and hold/shift pass)
 
+Whole sign-off of the endpoint
+------------------------------
+
+The endpoint's whole sign-off ran on r19's layout (without --record, with the constraints of commit
+e1e5c65, so scan_en's shift budget was still 2700 ps). Every check passes but slack and record:
+
+::
+
+    PASS lock, placement, size, structure, design, lvs, equiv, grid, crossings, parasitics,
+         electrical, corners, routing, power, rtl, ir, coverage, bench, gatesim, drc, mutants,
+         exceptions, clocks, constrained, sdc, goals
+    OPEN slack        23 of 30 items passed (setup/func/SS -1.6 ps, output_hold/func/FF -3.4 ps,
+                      and the shift misses that the measured scan_en budget removed)
+    FAIL record       8 of 17 items passed (the figures differ from run r11's record, such as
+                      synth_cells 22513 against 21056 and the latencies 8 and 13 against 6 and 12)
+    SIGNOFF FAIL phu_endpoint (not signed off): 26 passed; failed: record; open: slack
+
 What was not run
 ----------------
 
-No whole sign-off, so DRC, LVS, IR, the clocks, sdc and constrained checks, equivalence and the
-record check were not judged on r19. The scan shift simulation passed through all 20 chains.
+No whole sign-off of the slice or the top, so their DRC, LVS, IR, clocks, sdc and constrained
+checks and the record check were not judged on r19. The scan shift simulation passed through all 20 chains.
