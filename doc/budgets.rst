@@ -346,10 +346,10 @@ mode func, since the same paths hold in both modes. The scan ports are measured 
 ============ ======== ============================= ============================= ==============
 level        port     ``-max`` ps                   ``-min`` ps                   r14
 ============ ======== ============================= ============================= ==============
-phu_slice    scan_en  2258 (r19, slice 0)        114 (r19 at FF, slice 1)      3002, 376
+phu_slice    scan_en  2258 (r19, slice 0)           114 (r19 at FF, slice 1)      3002, 376
 phu_slice    scan_in  2741 (slice 0)                116 (slice 3)                 2738, 146
 phu_slice    scan_out 2461 (slice 0)                83 (slice 3)                  2746, 95
-phu_endpoint scan_en  2250 (r19: 2129.9)          49 (r19 at FF)                3210, 524
+phu_endpoint scan_en  2250 (r19: 2129.9)            49 (r19 at FF)                3210, 524
 phu_endpoint scan_in  2355                          46                            2250, 45
 phu_endpoint scan_out 2250 (asked 2148.1)           -9                            2250, 17
 ============ ======== ============================= ============================= ==============
