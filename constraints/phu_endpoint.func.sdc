@@ -28,6 +28,15 @@ set outside [at_mean_arrival clk]
 # pin change (partition budget document, section Measured budgets). The slice
 # links have one budget for each slice, since slices 0 and 2 lie a slice
 # further away than slices 1 and 3.
+# The outputs' figures in brackets count from the reference's clock late at
+# SS and early at FF, as measured; the partition's own timer captures an
+# output at the reference's early clock for setup and its late clock for
+# hold, apart from the launching register below the tree's root buffer.
+# Each output budget therefore counts from the reference with its path
+# below the root at that other extreme, which is r16c's late less early
+# arrival of the reference less that of the root (at least 37 ps at SS and
+# 24 ps at FF): -max is r16c's figure less 37 ps and -min r16c's figure
+# plus 24 ps (section Outputs and the reference's own variation).
 
 # records from and commits to each slice, west edge. The records land in the
 # record queues' landing registers. Slice 0's crossing meets flat by 7.9 ps but
@@ -38,11 +47,11 @@ set outside [at_mean_arrival clk]
 set record_latest {457 187 415 397}
 set record_earliest {155 57 75 83}
 # (r16c: 410.8, 375.3, 415.5 and 372.7 ps after the pin, 110.1, 69.8, 102.1 and 71.4 ps)
-set record_credit_latest {411 376 416 373}
-set record_credit_earliest {110 69 102 71}
+set record_credit_latest {374 339 379 336}
+set record_credit_earliest {134 93 126 95}
 # (r16c: 446.9, 247.6, 468.6 and 248.0 ps after the pin, 53.8, -0.7, 74.1 and -4.1 ps)
-set commit_latest {447 248 469 249}
-set commit_earliest {53 -1 74 -5}
+set commit_latest {410 211 432 212}
+set commit_earliest {77 23 98 19}
 # (r16c: latest 301.3, 139.4, 324.1 and 133.2 ps, earliest 136.3, 69.8, 151.7 and 65.9 ps)
 set commit_credit_latest {302 140 325 134}
 set commit_credit_earliest {136 69 151 65}
@@ -69,8 +78,8 @@ set shader_inputs [get_ports {rec?_credit cmt?_valid cmt?_data*}]
 set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
 set_input_delay {*}$outside -max 446 $shader_inputs
 set_input_delay {*}$outside -min 4 $shader_inputs
-set_output_delay {*}$outside -max 572 $shader_outputs
-set_output_delay {*}$outside -min -35 $shader_outputs
+set_output_delay {*}$outside -max 535 $shader_outputs
+set_output_delay {*}$outside -min -11 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
 # (r16c: inputs latest 381.2 ps, earliest 78.6 ps; outputs 459.7 ps after the
@@ -79,8 +88,8 @@ set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 382 $config_inputs
 set_input_delay {*}$outside -min 78 $config_inputs
-set_output_delay {*}$outside -max 460 $config_outputs
-set_output_delay {*}$outside -min 31 $config_outputs
+set_output_delay {*}$outside -max 423 $config_outputs
+set_output_delay {*}$outside -min 55 $config_outputs
 
 # reset from the top's reset register at the die centre
 # (r16c: latest 493.7 ps, earliest 283.2 ps)

@@ -22,11 +22,14 @@ set outside [at_mean_arrival clk]
 # run r16c. The earliest delays are those of mode func, since the same paths
 # hold in this mode, and the scan ports' are measured in this mode
 # (partition budget document, section Measured budgets).
+# The outputs' earliest delays are r16c's figures plus 24 ps, as in mode func,
+# and so are the scan outputs' (section Outputs and the reference's own
+# variation).
 
 # records from and commits to each slice, west edge, as in mode func
 set record_earliest {155 57 75 83}
-set record_credit_earliest {110 69 102 71}
-set commit_earliest {53 -1 74 -5}
+set record_credit_earliest {134 93 126 95}
+set commit_earliest {77 23 98 19}
 set commit_credit_earliest {136 69 151 65}
 foreach slice {0 1 2 3} {
   set record_inputs [get_ports "rec${slice}_slice_valid rec${slice}_slice_data*"]
@@ -50,7 +53,7 @@ set shader_outputs [get_ports {rec?_valid rec?_data* cmt?_ready}]
 set_input_delay {*}$outside -max 2250 $shader_inputs
 set_input_delay {*}$outside -min 4 $shader_inputs
 set_output_delay {*}$outside -max 2250 $shader_outputs
-set_output_delay {*}$outside -min -35 $shader_outputs
+set_output_delay {*}$outside -min -11 $shader_outputs
 
 # configuration to the slices and the top's steering, status from the slices
 set config_inputs [get_ports -filter "direction == input" cfg_*]
@@ -58,7 +61,7 @@ set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
 set_input_delay {*}$outside -min 78 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 31 $config_outputs
+set_output_delay {*}$outside -min 55 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
@@ -75,4 +78,4 @@ set_input_delay {*}$outside -min 49 [get_ports scan_en]
 set_input_delay {*}$outside -max 2355 [get_ports scan_in*]
 set_input_delay {*}$outside -min 46 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2250 [get_ports scan_out*]
-set_output_delay {*}$outside -min -9 [get_ports scan_out*]
+set_output_delay {*}$outside -min 15 [get_ports scan_out*]

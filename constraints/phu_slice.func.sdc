@@ -34,6 +34,16 @@ set outside [at_mean_arrival clk]
 # SS or FF, outputs the time that the outside needs after the pin and the
 # earliest time at which it lets the pin change (partition budget document,
 # section Measured budgets).
+# The outputs' figures in brackets count from the reference's clock late at
+# SS and early at FF, as measured; the partition's own timer captures an
+# output at the reference's early clock for setup and its late clock for
+# hold, apart from the launching register below the tree's root buffer.
+# Each output budget therefore counts from the reference with its path
+# below the root at that other extreme, which is r16c's late less early
+# arrival of the reference less that of the root (at least 41 ps at SS and
+# 26 ps at FF in every place): -max is r16c's figure less 41 ps and -min
+# r16c's figure plus 26 ps (section Outputs and the reference's own
+# variation).
 
 # suspend from the top's steering, west edge, into the suspend queue's landing register
 # (r16c: latest 402.3 ps at slice 1, earliest 32.4 ps at slice 0)
@@ -41,14 +51,14 @@ set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
 set_input_delay {*}$outside -max 403 $suspend_inputs
 set_input_delay {*}$outside -min 32 $suspend_inputs
 # (r16c: 387.2 ps after the pin at slice 1, -3.9 ps at slice 2)
-set_output_delay {*}$outside -max 388 [get_ports sus_credit]
-set_output_delay {*}$outside -min -4 [get_ports sus_credit]
+set_output_delay {*}$outside -max 347 [get_ports sus_credit]
+set_output_delay {*}$outside -min 22 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
 # (r16c: 532.7 ps after the pin at slice 3, -43.1 ps at slice 0)
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
-set_output_delay {*}$outside -max 533 $resume_outputs
-set_output_delay {*}$outside -min -44 $resume_outputs
+set_output_delay {*}$outside -max 492 $resume_outputs
+set_output_delay {*}$outside -min -18 $resume_outputs
 # (r16c: latest 340.5 ps at slice 3, earliest 85.1 ps at slice 0)
 set_input_delay {*}$outside -max 341 [get_ports rsm_credit*]
 set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
@@ -58,8 +68,8 @@ set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
 # share (partition budget document, section Crossings that do not fit).
 # (r16c: 598.3 ps after the pin at slice 0, 19.7 ps at slice 1)
 set record_outputs [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 599 $record_outputs
-set_output_delay {*}$outside -min 19 $record_outputs
+set_output_delay {*}$outside -max 558 $record_outputs
+set_output_delay {*}$outside -min 45 $record_outputs
 # (r16c: latest 343.5 ps at slice 0, earliest 100.1 ps at slice 3)
 set_input_delay {*}$outside -max 344 [get_ports rec_credit]
 set_input_delay {*}$outside -min 100 [get_ports rec_credit]
@@ -70,8 +80,8 @@ set commit_inputs [get_ports {cmt_valid cmt_data*}]
 set_input_delay {*}$outside -max 359 $commit_inputs
 set_input_delay {*}$outside -min 18 $commit_inputs
 # (r16c: 411.5 ps after the pin at slice 2, 35.8 ps at slice 1)
-set_output_delay {*}$outside -max 412 [get_ports cmt_credit]
-set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
+set_output_delay {*}$outside -max 371 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 61 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
 # (r16c: inputs latest 298.0 ps at slice 0, earliest 54.1 ps at slice 3; outputs
@@ -80,8 +90,8 @@ set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 299 $config_inputs
 set_input_delay {*}$outside -min 54 $config_inputs
-set_output_delay {*}$outside -max 483 $config_outputs
-set_output_delay {*}$outside -min 57 $config_outputs
+set_output_delay {*}$outside -max 442 $config_outputs
+set_output_delay {*}$outside -min 83 $config_outputs
 
 # reset from the top's reset register at the die centre
 # (r16c: latest 431.6 ps at slice 3, earliest 173.1 ps at slice 0)

@@ -29,25 +29,28 @@ set outside [at_mean_arrival clk]
 # run r16c. The earliest delays are those of mode func, since the same paths
 # hold in this mode, and the scan ports' are measured in this mode
 # (partition budget document, section Measured budgets).
+# The outputs' earliest delays are r16c's figures plus 26 ps, as in mode func,
+# and so are the scan outputs' (section Outputs and the reference's own
+# variation).
 
 # suspend from the top's steering, west edge
 set suspend_inputs [get_ports {sus_valid sus_data* sus_port}]
 set_input_delay {*}$outside -max 2250 $suspend_inputs
 set_input_delay {*}$outside -min 32 $suspend_inputs
 set_output_delay {*}$outside -max 2250 [get_ports sus_credit]
-set_output_delay {*}$outside -min -4 [get_ports sus_credit]
+set_output_delay {*}$outside -min 22 [get_ports sus_credit]
 
 # resume to the top's resume queues, west edge
 set resume_outputs [get_ports {rsm_valid rsm_data* rsm_port rsm_error}]
 set_output_delay {*}$outside -max 2250 $resume_outputs
-set_output_delay {*}$outside -min -44 $resume_outputs
+set_output_delay {*}$outside -min -18 $resume_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rsm_credit*]
 set_input_delay {*}$outside -min 85 [get_ports rsm_credit*]
 
 # records to the endpoint, east edge
 set record_outputs [get_ports {rec_valid rec_data*}]
 set_output_delay {*}$outside -max 2250 $record_outputs
-set_output_delay {*}$outside -min 19 $record_outputs
+set_output_delay {*}$outside -min 45 $record_outputs
 set_input_delay {*}$outside -max 2250 [get_ports rec_credit]
 set_input_delay {*}$outside -min 100 [get_ports rec_credit]
 
@@ -56,7 +59,7 @@ set commit_inputs [get_ports {cmt_valid cmt_data*}]
 set_input_delay {*}$outside -max 2250 $commit_inputs
 set_input_delay {*}$outside -min 18 $commit_inputs
 set_output_delay {*}$outside -max 2250 [get_ports cmt_credit]
-set_output_delay {*}$outside -min 35 [get_ports cmt_credit]
+set_output_delay {*}$outside -min 61 [get_ports cmt_credit]
 
 # configuration from and status to the endpoint
 set config_inputs [get_ports -filter "direction == input" cfg_*]
@@ -64,7 +67,7 @@ set config_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$outside -max 2250 $config_inputs
 set_input_delay {*}$outside -min 54 $config_inputs
 set_output_delay {*}$outside -max 2250 $config_outputs
-set_output_delay {*}$outside -min 57 $config_outputs
+set_output_delay {*}$outside -min 83 $config_outputs
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 2250 [get_ports rst_n]
@@ -81,5 +84,5 @@ set_input_delay {*}$outside -max 2258 [get_ports scan_en]
 set_input_delay {*}$outside -min 114 [get_ports scan_en]
 set_input_delay {*}$outside -max 2741 [get_ports scan_in*]
 set_input_delay {*}$outside -min 116 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2461 [get_ports scan_out*]
-set_output_delay {*}$outside -min 83 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2420 [get_ports scan_out*]
+set_output_delay {*}$outside -min 109 [get_ports scan_out*]

@@ -39,9 +39,10 @@ and outputs alike, and its capturing registers the other way round. Flat, the to
 tree varies as well, by 24 ps at SS and 16 to 18 ps at FF between the early and late arrival at a
 partition's clock pin. We therefore count an input's latest arrival from the reference's late
 arrival less that spread, since the capturing register sees the top's part early, and an input's
-earliest arrival from the reference's early arrival plus the spread. An output counts from the
+earliest arrival from the reference's early arrival plus the spread. An output counted from the
 reference's late (setup) or early (hold) arrival, which share the top's part with the launching
-register. The flat timer gives back the common part of the two clock paths once, 15.1 ps at SS and
+register, until run r20; since then it counts from the reference as the partition's own timer
+places it (section Outputs and the reference's own variation). The flat timer gives back the common part of the two clock paths once, 15.1 ps at SS and
 10.3 ps at FF between the levels. The outside's required times at an output already hold it, and
 an input's arrival does not, so we give back that of the worst path through an input pin. An
 input's share counts without it, as in the partition's own timing. The check picks each copy's
@@ -333,6 +334,53 @@ pin grew by that delay, and the sender's share shrank by as much. Budgets taken 
 layouts in turn move the padding back and forth. They need a rule for which side pads each crossing,
 with the outside's figures measured without the hold buffers that the rule leaves to the partition,
 and were set back to r16c's for run r19.
+
+Outputs and the reference's own variation
+------------------------------------------
+
+A partition's own timer captures an output at the reference's clock, early for setup and late for
+hold, and launches it from a register whose clock is late for setup and early for hold. The two
+clock paths share the partition's root, from the clock pin to the end of its root buffer (the
+slice's ``clkbuf_0_clk``, the endpoint's three delay buffers and ``clkbuf_0_clk``), and part
+below it, which the timer gives back as common path. Flat, the launching register's whole clock
+is late for setup and the receiver's early, and the reference plays no part. An input's budget
+counts from the reference's late arrival at SS, as the partition's timer launches it, so the
+reference's own variation inside the partition cancels. An output's budget counted from the same
+late arrival (setup) or early arrival (hold), while the partition's timer captures at the other
+extreme, so every output carried the reference's variation below the root a second time: about
+42 ps at SS and 26 ps at FF in the slice and 38 ps and 24 ps in the endpoint, from run r16c's
+references less the flow's figures for the root.
+
+This is where the flow and sign-off parted at the outputs. On run r19's endpoint, output
+``rec2_data[20]`` missed setup by 33.7 ps on the flow's timer (capture at the reference's clock
+early, 304.4 ps, launch late, 353.6 ps) and passed by 2.3 ps at sign-off, whose timer derates
+both clock paths alike; flat, the same bit meets setup by 111.3 ps at SS. The slice's record
+outputs missed by 39.4 ps on the flow's timer and 12.1 ps at sign-off, and meet flat by 33.8 ps or
+more.
+
+Since run r20 each output counts from the reference's early arrival at SS plus the root's spread
+of early and late (setup), and from its late arrival less the root's spread (hold), both flat:
+the top's part and the root as the launching register sees them, the rest as the partition's timer
+captures. The budgets are run r16c's measurements moved by that difference, the smallest of every
+place and corner: each output ``-max`` less 41 ps in the slice and 37 ps in the endpoint, each
+output ``-min`` plus 26 ps and 24 ps. The inputs keep their figures. The check judges both sides
+with the same references, and prints each partition's root and its spread.
+
+================================= ================== ================== ==================
+partition, corner                 reference late     root's end,        moved by
+                                  less early (r16c)  late less early
+================================= ================== ================== ==================
+slices, SS                        69.4 to 70.6       about 28 (r19)     41 ps
+slices, FF                        46.3 to 47.2       about 20 (r19)     26 ps
+endpoint, SS                      72.8               34.8 (r19)         37 ps
+endpoint, FF                      45.9               21.8 (r19)         24 ps
+================================= ================== ================== ==================
+
+The root's spread holds the top's part above the partition (24.0 and 16.4 ps at the endpoint,
+23.7 to 23.9 and 17.4 to 17.6 ps at the slices); the partition's own part of it is about 11 ps at
+SS in the endpoint, whose root holds three delay buffers, and about 4 ps in the slice. Where the
+launching register shares more of its clock with the reference than the root, the partition's
+timer gives back more than flat does, so the flat timing check stays the judge of every crossing.
 
 Mode shift
 ----------

@@ -539,6 +539,37 @@ proc common_path {through edge kind} {
 set partitions {u_slice0 phu_slice u_slice1 phu_slice u_slice2 phu_slice u_slice3 phu_slice u_endpoint phu_endpoint}
 set loops 0
 
+# Output pin at the end of a partition's root: from the first cell on its clock pin, on through
+# each cell whose output drives exactly one cell, to the first that drives more
+proc root_end {instance} {
+  set cells {}
+  foreach leaf [net_pins [get_pins $instance/clk]] {
+    if {[string match $instance/* [get_full_name $leaf]] && [$leaf is_load]} {
+      lappend cells $leaf
+    }
+  }
+  if {[llength $cells] != 1} {
+    give_up "the clock pin of $instance reaches [llength $cells] cells, not one root"
+  }
+  set input [lindex $cells 0]
+  while 1 {
+    set output [get_pins -quiet -of_objects [$input instance] -filter "direction == output"]
+    if {[llength $output] != 1} {
+      give_up "no single output on the root cell [get_full_name [$input instance]] of $instance"
+    }
+    set loads {}
+    foreach leaf [net_pins $output] {
+      if {[$leaf is_load]} {
+        lappend loads $leaf
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $output
+    }
+    set input [lindex $loads 0]
+  }
+}
+
 # Reference of each partition's port delays, as its constraints pick it: of its rising-edge
 # registers without SRAMs and clock gates, the one whose clock lies nearest their mean, each
 # taken halfway between early and late
@@ -597,10 +628,16 @@ foreach {instance module} $partitions {
   }
   set reference($instance,input,setup) [expr {$late - $spread}]
   set reference($instance,input,hold) [expr {$early + $spread}]
-  set reference($instance,output,setup) $late
-  set reference($instance,output,hold) $early
-  puts [format "figure crossing_budgets %s %s reference %s %s early %.1f late %.1f ps, mean of %d registers %.1f ps, spread above the partition %.1f ps" \
-    $mode $corner $instance $name $early $late [llength $times] $mean($instance) $spread]
+  # An output is captured in the partition's own timing at the reference's clock early for setup
+  # and late for hold, apart from the launching register below the partition's root buffer: it
+  # counts from the reference's early (setup) or late (hold) arrival with the part above the end
+  # of the root, the top's part included, at the other extreme
+  set root [root_end $instance]
+  set root_spread [expr {[timed $root arrival_max_rise] - [timed $root arrival_min_rise]}]
+  set reference($instance,output,setup) [expr {$early + $root_spread}]
+  set reference($instance,output,hold) [expr {$late - $root_spread}]
+  puts [format "figure crossing_budgets %s %s reference %s %s early %.1f late %.1f ps, mean of %d registers %.1f ps, spread above the partition %.1f ps, to the end of its root %s %.1f ps" \
+    $mode $corner $instance $name $early $late [llength $times] $mean($instance) $spread [get_full_name $root] $root_spread]
 }
 
 # Port nets of each partition from its parasitics

@@ -33,61 +33,61 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = ["rec0_slice_*"]
 modes = ["func"]
 input_ns = [0.155, 0.457]
-output_ns = [0.110, 0.411]
+output_ns = [0.134, 0.374]
 
 [[timing.port]]
 name = ["rec1_slice_*"]
 modes = ["func"]
 input_ns = [0.057, 0.187]
-output_ns = [0.069, 0.376]
+output_ns = [0.093, 0.339]
 
 [[timing.port]]
 name = ["rec2_slice_*"]
 modes = ["func"]
 input_ns = [0.075, 0.415]
-output_ns = [0.102, 0.416]
+output_ns = [0.126, 0.379]
 
 [[timing.port]]
 name = ["rec3_slice_*"]
 modes = ["func"]
 input_ns = [0.083, 0.397]
-output_ns = [0.071, 0.373]
+output_ns = [0.095, 0.336]
 
 [[timing.port]]
 name = ["cmt0_slice_*"]
 modes = ["func"]
 input_ns = [0.136, 0.302]
-output_ns = [0.053, 0.447]
+output_ns = [0.077, 0.410]
 
 [[timing.port]]
 name = ["cmt1_slice_*"]
 modes = ["func"]
 input_ns = [0.069, 0.140]
-output_ns = [-0.001, 0.248]
+output_ns = [0.023, 0.211]
 
 [[timing.port]]
 name = ["cmt2_slice_*"]
 modes = ["func"]
 input_ns = [0.151, 0.325]
-output_ns = [0.074, 0.469]
+output_ns = [0.098, 0.432]
 
 [[timing.port]]
 name = ["cmt3_slice_*"]
 modes = ["func"]
 input_ns = [0.065, 0.134]
-output_ns = [-0.005, 0.249]
+output_ns = [0.019, 0.212]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["func"]
 input_ns = [0.004, 0.446]
-output_ns = [-0.035, 0.572]
+output_ns = [-0.011, 0.535]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
 input_ns = [0.078, 0.382]
-output_ns = [0.031, 0.460]
+output_ns = [0.055, 0.423]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -106,61 +106,61 @@ load_ff = 5.0
 name = ["rec0_slice_*"]
 modes = ["shift"]
 input_ns = [0.155, 2.25]
-output_ns = [0.110, 2.25]
+output_ns = [0.134, 2.25]
 
 [[timing.port]]
 name = ["rec1_slice_*"]
 modes = ["shift"]
 input_ns = [0.057, 2.25]
-output_ns = [0.069, 2.25]
+output_ns = [0.093, 2.25]
 
 [[timing.port]]
 name = ["rec2_slice_*"]
 modes = ["shift"]
 input_ns = [0.075, 2.25]
-output_ns = [0.102, 2.25]
+output_ns = [0.126, 2.25]
 
 [[timing.port]]
 name = ["rec3_slice_*"]
 modes = ["shift"]
 input_ns = [0.083, 2.25]
-output_ns = [0.071, 2.25]
+output_ns = [0.095, 2.25]
 
 [[timing.port]]
 name = ["cmt0_slice_*"]
 modes = ["shift"]
 input_ns = [0.136, 2.25]
-output_ns = [0.053, 2.25]
+output_ns = [0.077, 2.25]
 
 [[timing.port]]
 name = ["cmt1_slice_*"]
 modes = ["shift"]
 input_ns = [0.069, 2.25]
-output_ns = [-0.001, 2.25]
+output_ns = [0.023, 2.25]
 
 [[timing.port]]
 name = ["cmt2_slice_*"]
 modes = ["shift"]
 input_ns = [0.151, 2.25]
-output_ns = [0.074, 2.25]
+output_ns = [0.098, 2.25]
 
 [[timing.port]]
 name = ["cmt3_slice_*"]
 modes = ["shift"]
 input_ns = [0.065, 2.25]
-output_ns = [-0.005, 2.25]
+output_ns = [0.019, 2.25]
 
 [[timing.port]]
 name = ["rec*", "cmt*"]
 modes = ["shift"]
 input_ns = [0.004, 2.25]
-output_ns = [-0.035, 2.25]
+output_ns = [-0.011, 2.25]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.078, 2.25]
-output_ns = [0.031, 2.25]
+output_ns = [0.055, 2.25]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -180,7 +180,7 @@ input_ns = [0.046, 2.355]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.009, 2.25]
+output_ns = [0.015, 2.25]
 
 [[timing.port]]
 name = ["*"]

@@ -30,31 +30,31 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = ["sus_*"]
 modes = ["func"]
 input_ns = [0.032, 0.403]
-output_ns = [-0.004, 0.388]
+output_ns = [0.022, 0.347]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["func"]
 input_ns = [0.085, 0.341]
-output_ns = [-0.044, 0.533]
+output_ns = [-0.018, 0.492]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["func"]
 input_ns = [0.100, 0.344]
-output_ns = [0.019, 0.599]
+output_ns = [0.045, 0.558]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["func"]
 input_ns = [0.018, 0.359]
-output_ns = [0.035, 0.412]
+output_ns = [0.061, 0.371]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
 input_ns = [0.054, 0.299]
-output_ns = [0.057, 0.483]
+output_ns = [0.083, 0.442]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -73,31 +73,31 @@ load_ff = 5.0
 name = ["sus_*"]
 modes = ["shift"]
 input_ns = [0.032, 2.25]
-output_ns = [-0.004, 2.25]
+output_ns = [0.022, 2.25]
 
 [[timing.port]]
 name = ["rsm_*"]
 modes = ["shift"]
 input_ns = [0.085, 2.25]
-output_ns = [-0.044, 2.25]
+output_ns = [-0.018, 2.25]
 
 [[timing.port]]
 name = ["rec_*"]
 modes = ["shift"]
 input_ns = [0.100, 2.25]
-output_ns = [0.019, 2.25]
+output_ns = [0.045, 2.25]
 
 [[timing.port]]
 name = ["cmt_*"]
 modes = ["shift"]
 input_ns = [0.018, 2.25]
-output_ns = [0.035, 2.25]
+output_ns = [0.061, 2.25]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.054, 2.25]
-output_ns = [0.057, 2.25]
+output_ns = [0.083, 2.25]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -117,7 +117,7 @@ input_ns = [0.116, 2.741]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.083, 2.461]
+output_ns = [0.109, 2.420]
 
 [[timing.port]]
 name = ["*"]
