@@ -14,21 +14,21 @@ eyre_phu,setup_slack_ns,-0.098655
 eyre_phu,synth_cells,36360
 eyre_phu,timed_endpoints,118211
 eyre_phu,wire_length_um,1.90756e+06
-phu_endpoint,bench_commit_to_resume_cycles,12
+phu_endpoint,bench_commit_to_resume_cycles,13
 phu_endpoint,bench_handoffs_per_cycle,2
-phu_endpoint,bench_suspend_to_record_cycles,6
-phu_endpoint,cell_area_um2,6222.69
+phu_endpoint,bench_suspend_to_record_cycles,8
+phu_endpoint,cell_area_um2,5989.03
 phu_endpoint,core_area_um2,8760.6
 phu_endpoint,die_area_um2,8760.6
 phu_endpoint,excepted_endpoints,0
 phu_endpoint,exceptions,1
-phu_endpoint,hold_slack_ns,-0.06979
+phu_endpoint,hold_slack_ns,0.003632
 phu_endpoint,period_ns,0.714
-phu_endpoint,power_mw,18.5519
-phu_endpoint,setup_slack_ns,-0.048174
-phu_endpoint,synth_cells,21056
-phu_endpoint,timed_endpoints,63532
-phu_endpoint,wire_length_um,192054
+phu_endpoint,power_mw,22.6721
+phu_endpoint,setup_slack_ns,0.007899
+phu_endpoint,synth_cells,22523
+phu_endpoint,timed_endpoints,65055
+phu_endpoint,wire_length_um,168050
 phu_slice,bench_commit_to_resume_cycles,12
 phu_slice,bench_handoffs_per_cycle,2
 phu_slice,bench_suspend_to_record_cycles,6
