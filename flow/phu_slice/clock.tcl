@@ -1,39 +1,59 @@
-# phu_slice clock: the level's tree from its clock pin, with the tree's
-# root buffer moved onto the pin.
+# phu_slice clock: the level's tree from its clock pin, with the record
+# output registers' clock gates hung one level nearer the root.
 #
-# The builder put the root buffer clkbuf_0_clk about 13 um east of the
-# pin, and the router took the pin's net round a detour of about 68 um
-# of M4 and M5 (1,406.8 ohm in sign-off's extraction of run r19). Driven
-# from the top's H-tree drop, that wire gave the root buffer's input
-# 101.3 to 106.4 ps of transition at SS against the constraints' 100 ps
-# (design review, DR-38). On the pin, the drop drives a via stack and
-# the root buffer, a BUFx12, drives the longer wire to the tree's first
-# branches. The detailed placement after the repairs legalizes it.
+# The record outputs cross the top to the endpoint, the slice's longest
+# crossing. Their 380 registers (u_record_output) sit on four copies of
+# the record gate at leaves of the tree, and came out 13 ps after the
+# level's mean clock arrival (run r20: 414.4 to 420.4 ps late at SS
+# against a mean of 386.2 ps), which the outputs' budget does not leave:
+# the flow's timer gave rec_data[192] -27.6 ps on a path of 111.5 ps that
+# is already a SDFHx4, an INVx4 and a BUFx16f. The same registers' inputs
+# had 278.1 ps of setup slack and 41.0 ps of hold slack, so each gate is
+# fed from the input of the buffer that drove it, about 35 ps earlier at
+# SS.
+#
+# Run r20 also moved the tree's root buffer onto the clock pin, against
+# the clock-path slew at its input. The edge there got worse (111.2 ps
+# against 106.4), since it comes from the top's drop, and the flat
+# insertion rose from 630.6 to 670.4 ps, over the 650 ps target, so the
+# root stays where the tree builder puts it.
 proc level_clock_tree {} {
   global clock_max_skew clock_buffers clock_root_buffer level
   build_clock_tree_copying_gates $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
   set block [ord::get_db_block]
-  set pin [$block findBTerm clk]
-  set box [[lindex [$pin getBPins] 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set roots {}
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend roots [$iterm getInst]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *u_record_output*u_record_gate*u_icg $name]} {
+      continue
     }
+    set clock_iterm [$inst findITerm CLK]
+    set leaf_net [$clock_iterm getNet]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "level_clock_tree: the clock gate $name of $level hangs on no clock buffer"
+    }
+    set feed [[$driver findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    set left [llength [$leaf_net getITerms]]
+    puts [format "figure %s record gate %s fed from %s, ahead of %s (%d pins left on its net)" \
+      $level $name [$feed getName] [$driver getName] [expr {$left - 1}]]
+    # A buffer that drove the gate alone is taken out with its net
+    if {$left == 1} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf_net
+    }
+    incr moved
   }
-  if {[llength $roots] != 1} {
-    error "level_clock_tree: the clock pin of $level drives [llength $roots] cells, not the one root buffer"
+  if {$moved == 0} {
+    error "level_clock_tree: no record output gate found in $level"
   }
-  set root [lindex $roots 0]
-  set master [$root getMaster]
-  lassign [$root getLocation] old_x old_y
-  set x [expr {$pin_x - [$master getWidth] / 2}]
-  set y [expr {$pin_y - [$master getHeight] / 2}]
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  puts [format "figure %s clock root %s moved from (%.3f, %.3f) to the pin at (%.3f, %.3f) um" \
-    $level [$root getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
-    [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
 }
