@@ -43,3 +43,14 @@ set resume_band_share 0.6
 
 # Routing
 set signal_layers M2-M7
+
+# Hold buffers. The top pads its die ports and the crossings into its
+# resume queues, where the repair took BUFx2 and BUFx4 of RVT (run r20:
+# 17,326 of them, 11.4% of the top's cell area). HB4xp67 of RVT gives 37.8
+# ps at FF for 0.102 um2 where BUFx2 gives 16.7 ps for 0.073 um2, 1.6 times
+# the delay for the area, so the top's clock, route and tap ECO stages
+# leave the hold repair the RVT hold cells in place of the RVT buffers.
+proc use_hold_cells_by_delay {} {
+  set_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
+  unset_dont_use HB*xp67_ASAP7_75t_R
+}
