@@ -17,6 +17,13 @@ create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 # extraction prices both widths alike (run r19), so the rule gained no edge.
 create_ndr -name htree_drop -width {M6 0.16 M7 0.288} -spacing {M6:M7 0.128}
 
+# The drops' drivers are BUFx24. Run r20 put the slice's root buffer on its
+# pin and the edge there was still 108.0 to 111.2 ps at SS: it is the
+# drop's, a 156 um wire of about 2,100 ohm and 17 fF driven by a BUFx12
+# with some 25 fF on it. The larger driver takes its own part of the edge
+# down; the tap ECO pads the other taps to whatever the drops then take.
+set htree_drop_cell BUFx24_ASAP7_75t_SL
+
 # The top's registers are clocked this long after their tap, as a
 # partition's registers are after its pin: the slice's clock stage writes
 # its mean insertion, and the endpoint's tree is padded to the same.
@@ -33,7 +40,7 @@ set register_tree_skew 20
 set tap_tolerance 15
 
 proc level_clock_tree {} {
-  global platform level htree_cell partition_insertion delay_cell register_tree_skew tap_tolerance
+  global platform level htree_cell htree_drop_cell partition_insertion delay_cell register_tree_skew tap_tolerance
   global clock_buffers clock_root_buffer clock_max_skew
   set block [ord::get_db_block]
   set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
@@ -104,8 +111,8 @@ proc level_clock_tree {} {
     set south_y [lindex [htree_location $south_pin] 1]
     set drop_length [expr {$drop_length + ($north_y - $south_y) / 4}]
     set arm_end($column) $arm_x
-    set north [htree_buffer htree_${column}_north $htree_cell $arm_x [expr {$centre_y + $row_height}]]
-    set south [htree_buffer htree_${column}_south $htree_cell $arm_x [expr {$centre_y - $row_height}]]
+    set north [htree_buffer htree_${column}_north $htree_drop_cell $arm_x [expr {$centre_y + $row_height}]]
+    set south [htree_buffer htree_${column}_south $htree_drop_cell $arm_x [expr {$centre_y - $row_height}]]
     lappend drop_nets [htree_net htree_[$quadrant($column,north) getName] $north [list $north_pin]]
     lappend drop_nets [htree_net htree_[$quadrant($column,south) getName] $south [list $south_pin]]
     lappend arm_loads [$north findITerm A] [$south findITerm A]
