@@ -257,26 +257,45 @@ proc eco_round {choice round} {
     $net setDoNotTouch 1
   }
 
-  # The router's result depends on the thread count, so the count is pinned
+  # The router's result depends on the thread count, so the count is pinned.
+  # Where it leaves violations, the nets that they name lose their wires
+  # and are routed once more (run r21: one on a drop's wide M7 beside the
+  # new pads, on a net that the round had not touched).
   set_thread_count 8
   set route_start [clock seconds]
-  detailed_route \
-    -output_drc $results/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] end] \
-    -verbose 1
-  set violations 0
-  if {[file exists $results/route_drc.rpt]} {
-    set report [open $results/route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-      if {[string match violation* $line]} {
-        incr violations
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    detailed_route \
+      -output_drc $results/route_drc.rpt \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] end] \
+      -verbose 1
+    set violations 0
+    set named {}
+    if {[file exists $results/route_drc.rpt]} {
+      set report [open $results/route_drc.rpt]
+      foreach line [split [read $report] "\n"] {
+        if {[string match violation* $line]} {
+          incr violations
+        }
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend named $name
+        }
+      }
+      close $report
+    }
+    puts [format "figure %s tap ECO round %d detailed route %d violations in %.1f minutes" $level $round $violations \
+      [expr {([clock seconds] - $route_start) / 60.0}]]
+    if {!$violations} {
+      break
+    }
+    foreach name [lsort -unique $named] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco round $round net $name routed again"
       }
     }
-    close $report
   }
-  puts [format "figure %s tap ECO round %d detailed route %d violations in %.1f minutes" $level $round $violations \
-    [expr {([clock seconds] - $route_start) / 60.0}]]
   if {$violations} {
     error "eco_round: $violations router violations after round $round"
   }
