@@ -17,12 +17,12 @@ create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 # extraction prices both widths alike (run r19), so the rule gained no edge.
 create_ndr -name htree_drop -width {M6 0.16 M7 0.288} -spacing {M6:M7 0.128}
 
-# The drops' drivers are BUFx24. Run r20 put the slice's root buffer on its
-# pin and the edge there was still 108.0 to 111.2 ps at SS: it is the
-# drop's, a 156 um wire of about 2,100 ohm and 17 fF driven by a BUFx12
-# with some 25 fF on it. The larger driver takes its own part of the edge
-# down; the tap ECO pads the other taps to whatever the drops then take.
-set htree_drop_cell BUFx24_ASAP7_75t_SL
+# The drops' drivers are BUFx12 like the rest of the tree. BUFx24 drivers
+# (run r21) took the slices' taps about 12.5 ps earlier at SS and 10 ps at
+# FF. The endpoint's branch then lay 10 ps before them at SS and 13 ps at
+# FF, and no pad brought it within the tap ECO's 12 ps at both corners
+# (12.1 ps at SS after four rounds, so the stage stopped).
+set htree_drop_cell $htree_cell
 
 # The top's registers are clocked this long after their tap, as a
 # partition's registers are after its pin: the slice's clock stage writes
