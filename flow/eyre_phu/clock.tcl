@@ -2,7 +2,6 @@
 # register tree below the west region's tap
 
 source [file join $flow lib htree.tcl]
-use_hold_cells_by_delay
 
 # H-tree wires on M6 and M7 are 0.16 um wide, the next width in the
 # layers' table, and keep two tracks' space to their neighbours. Pins

@@ -11,7 +11,6 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFHx*_ASAP7_75t_L
 unset_dont_use HB*xp67_ASAP7_75t_L
-use_hold_cells_by_delay
 source $::env(LAYOUT_HOOKS)
 buffer_for_limits_only
 

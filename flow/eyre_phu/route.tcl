@@ -23,7 +23,6 @@ puts "figure $level routing layers of [llength $free_nets] signal nets freed for
 
 # Area counts for little at the top (see its placement repair)
 repair_beyond_estimate
-use_hold_cells_by_delay
 
 # Hold on the routed top is repaired to 10 ps. At 5 ps four of its
 # suspend inputs missed hold at FF by up to 0.9 ps in flat timing on

@@ -48,9 +48,17 @@ set signal_layers M2-M7
 # resume queues, where the repair took BUFx2 and BUFx4 of RVT (run r20:
 # 17,326 of them, 11.4% of the top's cell area). HB4xp67 of RVT gives 37.8
 # ps at FF for 0.102 um2 where BUFx2 gives 16.7 ps for 0.073 um2, 1.6 times
-# the delay for the area, so the top's clock, route and tap ECO stages
-# leave the hold repair the RVT hold cells in place of the RVT buffers.
-proc use_hold_cells_by_delay {} {
+# the delay for the area, so hold repair at the top takes the RVT hold
+# cells in place of the RVT buffers (run r21: 4.88%). Only hold repair:
+# with them free for every repair (run r21), slew and load repair put
+# HB1xp67 cells on long nets, eight pins came to 331 to 418 ps against 320
+# at sign-off, and the top's scan outputs missed setup in mode shift by
+# 180 ps behind four of them.
+proc hold_cells_on {} {
   set_dont_use [get_lib_cells BUF*_ASAP7_75t_R]
   unset_dont_use HB*xp67_ASAP7_75t_R
+}
+proc hold_cells_off {} {
+  unset_dont_use BUF*_ASAP7_75t_R
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 }

@@ -296,7 +296,14 @@ foreach inst [$block getInsts] {
 # Ports hold from 8 ps before the mean arrival, so every register away
 # from the mean needs delay on its inputs: hold repair may add more
 # buffers than its default share.
+# A level may keep cells for hold repair alone (the top's hold cells)
+if {[llength [info procs hold_cells_on]]} {
+  hold_cells_on
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+if {[llength [info procs hold_cells_off]]} {
+  hold_cells_off
+}
 set hold_cells 0
 set hold_area 0.0
 foreach inst [$block getInsts] {

@@ -7,10 +7,18 @@
 # them, and new cells need room, so the repair runs before the fill
 source $::env(LAYOUT_HOOKS)
 set eco_start [clock seconds]
-repair_routed_layout $platform/rcx_patterns.rules $hold_margin [list \
+set eco_route_args [list \
   -output_drc $results/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] end]]
+# A level that keeps cells for hold repair alone repairs hold in a pass of
+# its own
+if {[llength [info procs hold_cells_on]]} {
+  repair_routed_layout_hold_apart $platform/rcx_patterns.rules $hold_margin $eco_route_args \
+    hold_cells_on hold_cells_off
+} else {
+  repair_routed_layout $platform/rcx_patterns.rules $hold_margin $eco_route_args
+}
 puts [format "figure %s routed ECO in %.1f minutes, wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
   $level [expr {([clock seconds] - $eco_start) / 60.0}] [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [area_figures]]
