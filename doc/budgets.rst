@@ -378,9 +378,18 @@ endpoint, FF                      45.9               21.8 (r19)         24 ps
 
 The root's spread holds the top's part above the partition (24.0 and 16.4 ps at the endpoint,
 23.7 to 23.9 and 17.4 to 17.6 ps at the slices); the partition's own part of it is about 11 ps at
-SS in the endpoint, whose root holds three delay buffers, and about 4 ps in the slice. Where the
-launching register shares more of its clock with the reference than the root, the partition's
-timer gives back more than flat does, so the flat timing check stays the judge of every crossing.
+SS in the endpoint, whose root holds three delay buffers, and about 4 ps in the slice, both from
+the flow's clock paths of run r19 and not measured flat. Where the launching register shares more
+of its clock with the reference than the root, the partition's timer gives back more than flat
+does, so the flat timing check stays the judge of every crossing.
+
+Run r20 built every level on these budgets. Sign-off's slack check passes at both partitions, and
+the endpoint's whole sign-off with them gives SIGNOFF PASS. But a budget that the partition's flow
+does not meet is no longer caught at sign-off, whose timer is the kinder one: the slice's record
+outputs came out about 50 ps later than in r19 in its slow view, 27.6 ps short of the new budget on
+the flow's timer, and the record crossing missed flat by 18.2 ps. Their registers are clocked 13 ps
+after the slice's mean on an output path with nothing more to give, so the slice's clock stage now
+feeds their gates one level nearer the root (run r21).
 
 Mode shift
 ----------

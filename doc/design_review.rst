@@ -407,7 +407,13 @@ that is still needed, or the reason for none.
      - medium
      - Open. The slice's clock stage should place ``clkbuf_0_clk`` next to the pin and route the
        pin's net straight out of the slot along the pin's M5 track. The specification should budget
-       the edge at the slice's pin.
+       the edge at the slice's pin. Run r20 put the root buffer on the pin, but the legalizer left it
+       11.7 um east of it and the router ran the net round a detour again: 108.0 to 111.2 ps at SS.
+       Run r21 drove the drops with BUFx24: the slices' taps moved 12.5 ps earlier at SS and 10 ps
+       at FF, and the tap ECO found no pad for the endpoint's branch within 12 ps at both corners.
+       Both were taken back. In r21 the tree builder put the root 30 um south of the pin, reached
+       straight down the pin's M5 track, and no clock tree pin is over 100 ps at any corner (88.2 ps
+       at worst); nothing in the flow holds the pin's net to that route.
      - ``make clock-slew`` at SS, TT and FF
    * - DR-39
      - The routed top's hold margin went from 5 to 10 ps on every end to fix four suspend inputs

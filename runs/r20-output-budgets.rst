@@ -67,11 +67,11 @@ its flow still left them 27.6 ps short of the new budget. The record output regi
 no more to give; their inputs have 278.1 ps of setup slack. So the record crossing misses flat by
 18.2 ps, and the top's own timing of it through the views by 20.1 ps.
 
-The root buffer on the pin gained nothing at its input: the edge there comes from the top's drop,
-108.0 to 111.2 ps against r19's 101.3 to 106.4, and ``clock_macro_6_pin`` came to 112.9 ps. The
-root's new place lengthened the tree's first branches (``clkbuf_2_1_0_clk`` 61.6 ps), the slice's
-mean insertion rose from 337.2 to 351.9 ps and the flat insertion to 670.4 ps, over 650. DR-38's
-cause was wrong: the slew is the drop's.
+The root buffer on the pin gained nothing at its input: the legalizer left it 11.7 um east of the
+pin (88.6 um against 76.9 um), the router took the pin's net round a detour again, and the edge
+there was 108.0 to 111.2 ps against r19's 101.3 to 106.4; ``clock_macro_6_pin`` came to 112.9 ps.
+The tree's first branches grew (``clkbuf_2_1_0_clk`` 61.6 ps) and the flat insertion rose to
+670.4 ps, over 650; the slice's tree itself also changed with the new placement (run r21).
 
 The top's hold buffers grew from 10.17 to 11.44%: 566.9 um2 of them (6,429 cells) pad the
 endpoint's shader outputs to the die's ports, 558.7 um2 the slices' resume data into the top's

@@ -13,10 +13,12 @@
 # SS.
 #
 # Run r20 also moved the tree's root buffer onto the clock pin, against
-# the clock-path slew at its input. The edge there got worse (111.2 ps
-# against 106.4), since it comes from the top's drop, and the flat
-# insertion rose from 630.6 to 670.4 ps, over the 650 ps target, so the
-# root stays where the tree builder puts it.
+# the clock-path slew at its input. The legalizer left it 11.7 um east of
+# the pin, the router ran the pin's net round a detour again, the edge
+# there was 108.0 to 111.2 ps at SS, and the flat insertion rose to 670.4
+# ps, over the 650 ps target. So the root stays where the tree builder
+# puts it: in run r21 30 um south of the pin, reached straight down the
+# pin's M5 track, and no pin of the clock tree was over 100 ps.
 proc level_clock_tree {} {
   global clock_max_skew clock_buffers clock_root_buffer level
   build_clock_tree_copying_gates $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
