@@ -218,12 +218,26 @@ proc set_pads {branch masters} {
 # One round: new pads legalized with every other cell held, their nets
 # and the branch wire routed again, the rows filled
 proc eco_round {choice round} {
-  global block results signal_layers level
+  global block results signal_layers level branch_vt
   remove_fillers
   global_route -start_incremental
   set touched {}
   dict for {branch masters} $choice {
     lappend touched {*}[set_pads $branch $masters]
+  }
+  # The branch's driver in the threshold voltage of this round; the cells
+  # of one size share their footprint and pins, so its wires stand
+  foreach branch {west east} {
+    set driver [$block findInst htree_${branch}_branch]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[dict get $branch_vt $branch]]
+    if {[[$driver getMaster] getName] ne [$master getName]} {
+      $driver setDoNotTouch 0
+      if {![$driver swapMaster $master]} {
+        error "eco_round: htree_${branch}_branch cannot take [$master getName]"
+      }
+      $driver setDoNotTouch 1
+      puts [format "eco round %d branch driver htree_%s_branch %s" $round $branch [$master getName]]
+    }
   }
   set held {}
   foreach inst [$block getInsts] {
@@ -314,27 +328,101 @@ proc report_taps {measured round} {
     [spread $taps slow] [spread $taps fast]]
 }
 
-# Rounds until the taps lie within the tolerance at both corners
+# Rounds until the taps lie within the tolerance at both corners. Where a
+# branch lies less than one pad early (run r22: 11 ps at SS and 12 at FF,
+# where the quickest pad adds 22 ps at SS), pads alone overshoot or fall
+# short by about half a pad. Each branch then tries its driver, a BUFx12
+# of SLVT, in LVT and in RVT with no pad (about 8 and 17 ps more at SS),
+# and keeps, branch by branch, what brought its tap nearest the slices'.
+proc within {measured} {
+  global tap_tolerance
+  expr {max([spread [flat_taps $measured] slow], [spread [flat_taps $measured] fast]) <= $tap_tolerance}
+}
+
+# How far a branch's tap lies from the mean of the slices' taps, the worse corner deciding
+proc branch_miss {measured branch} {
+  set taps [flat_taps $measured]
+  set miss 0.0
+  foreach corner {slow fast} {
+    set times {}
+    dict for {name arrival} $taps {
+      if {[string match u_slice* $name]} {
+        lappend times [dict get $arrival $corner]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set miss [expr {max($miss, abs([dict get $taps [branch_tap $branch] $corner] - $target))}]
+  }
+  return $miss
+}
+
 file delete -force {*}[glob -nocomplain $results/eco_taps_*.log]
+set branch_vt {west SL east SL}
 set measured [measure_taps $results/route.def 0]
 report_taps $measured 0
 set round 0
-while {max([spread [flat_taps $measured] slow], [spread [flat_taps $measured] fast]) > $tap_tolerance} {
+while {![within $measured]} {
   incr round
   if {$round > $rounds} {
-    error "tap ECO: the taps are not within $tap_tolerance ps after $rounds rounds"
+    break
   }
   set choice {}
   foreach branch {west east} {
     dict set choice $branch [list [choose_pad $measured $branch]]
   }
   if {[dict get $choice west] eq $chain(west) && [dict get $choice east] eq $chain(east)} {
-    error "tap ECO: round $round would keep the pads of round [expr {$round - 1}], and the taps are not within $tap_tolerance ps"
+    break
   }
   eco_round $choice $round
+  set last_choice $choice
   write_def $results/eco_round.def
   set measured [measure_taps $results/eco_round.def $round]
   report_taps $measured $round
+}
+if {![within $measured]} {
+  # The fine phase: each configuration measured, then the best of each branch
+  if {![info exists last_choice]} {
+    set last_choice {west {} east {}}
+  }
+  set options [list [list pads $last_choice vt {west SL east SL} measured $measured]]
+  foreach vt {L R} {
+    incr round
+    set branch_vt [list west $vt east $vt]
+    eco_round {west {} east {}} $round
+    write_def $results/eco_round.def
+    set measured [measure_taps $results/eco_round.def $round]
+    report_taps $measured $round
+    lappend options [list pads {west {} east {}} vt $branch_vt measured $measured]
+    if {[within $measured]} {
+      break
+    }
+  }
+  if {![within $measured]} {
+    set best_pads {}
+    set best_vt {}
+    foreach branch {west east} {
+      set best ""
+      foreach option $options {
+        set miss [branch_miss [dict get $option measured] $branch]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss [dict get $option pads $branch] [dict get $option vt $branch]]
+        }
+      }
+      dict set best_pads $branch [lindex $best 1]
+      dict set best_vt $branch [lindex $best 2]
+      puts [format "eco fine %s branch: pads {%s}, driver in %s, %.1f ps from the slices' taps" \
+        $branch [lindex $best 1] [lindex $best 2] [lindex $best 0]]
+    }
+    incr round
+    set branch_vt $best_vt
+    eco_round $best_pads $round
+    write_def $results/eco_round.def
+    set measured [measure_taps $results/eco_round.def $round]
+    report_taps $measured $round
+  }
+  if {![within $measured]} {
+    error "tap ECO: the taps are not within $tap_tolerance ps after $round rounds, pads and the branch drivers' threshold voltages tried"
+  }
 }
 file delete -force $results/eco_round.def $results/eco_taps.spef
 
