@@ -58,4 +58,40 @@ proc level_clock_tree {} {
   if {$moved == 0} {
     error "level_clock_tree: no record output gate found in $level"
   }
+
+  # Leaf buffers whose registers see a slow edge take the next size up.
+  # In run r21 sign-off found two register clock pins at 69.0 ps at TT
+  # against the limit of 60 (u_window.entry[34].data[153]), behind a BUFx4
+  # leaf whose sinks saw 77.6 ps at SS on the routed extraction; the tree
+  # builder's estimate had put its largest edge at a register at 70.0 ps.
+  # A leaf over 55 ps at SS on the placement's estimate is upsized until it
+  # is under or the largest size is reached.
+  set_propagated_clock [all_clocks]
+  set sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  set upsized 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+      if {[get_property $pin slew_max] <= 55.0} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr upsized
+    }
+  }
+  puts "figure $level clock leaves upsized for the edge at their registers: $upsized"
 }
