@@ -540,7 +540,8 @@ set partitions {u_slice0 phu_slice u_slice1 phu_slice u_slice2 phu_slice u_slice
 set loops 0
 
 # Output pin at the end of a partition's root: from the first cell on its clock pin, on through
-# each cell whose output drives exactly one cell, to the first that drives more
+# each cell whose output drives exactly one cell, to the first that drives more. Empty where the
+# pin reaches more than one cell, as before a clock tree is built.
 proc root_end {instance} {
   set cells {}
   foreach leaf [net_pins [get_pins $instance/clk]] {
@@ -549,7 +550,7 @@ proc root_end {instance} {
     }
   }
   if {[llength $cells] != 1} {
-    give_up "the clock pin of $instance reaches [llength $cells] cells, not one root"
+    return ""
   }
   set input [lindex $cells 0]
   while 1 {
@@ -633,11 +634,17 @@ foreach {instance module} $partitions {
   # counts from the reference's early (setup) or late (hold) arrival with the part above the end
   # of the root, the top's part included, at the other extreme
   set root [root_end $instance]
-  set root_spread [expr {[timed $root arrival_max_rise] - [timed $root arrival_min_rise]}]
+  if {$root eq ""} {
+    set root_spread $spread
+    set root_name $instance/clk
+  } else {
+    set root_spread [expr {[timed $root arrival_max_rise] - [timed $root arrival_min_rise]}]
+    set root_name [get_full_name $root]
+  }
   set reference($instance,output,setup) [expr {$early + $root_spread}]
   set reference($instance,output,hold) [expr {$late - $root_spread}]
   puts [format "figure crossing_budgets %s %s reference %s %s early %.1f late %.1f ps, mean of %d registers %.1f ps, spread above the partition %.1f ps, to the end of its root %s %.1f ps" \
-    $mode $corner $instance $name $early $late [llength $times] $mean($instance) $spread [get_full_name $root] $root_spread]
+    $mode $corner $instance $name $early $late [llength $times] $mean($instance) $spread $root_name $root_spread]
 }
 
 # Port nets of each partition from its parasitics
