@@ -18,7 +18,11 @@ third step, r16c, the top on r16's endpoint and r14's slice, routed after the ta
 (file ``r17-budgets-and-trees.rst``) are the workspace build of commit 3dd97ea, the top's routed row
 after its tap ECO. The r18 rows are the build of commit 401cfe8, stopped before the top's tap ECO. The
 r19 row is the build of commit 2acb25b (file ``r19-drops-and-hold-margin.rst``), whose partitions
-are r17's byte for byte. Nor has scratch
+are r17's byte for byte. The r20 rows are the build of commit 8733427; r21's (file
+``r21-record-gates-and-hold-cells.rst``) that of commit 4c5a751, whose endpoint is r20's byte for
+byte; the r22-r23 rows (file ``r22-r23-hold-cells-and-leaves.rst``) are run r23, the build of
+commit d3049d3, whose endpoint is r20's again. The top's WNS in these rows is after its tap ECO,
+its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
 and four-thread routed figures are in its record.
 
@@ -95,6 +99,14 @@ r18-budgets-again   routed       phu_slice    -50.0      -19,638     396        
 r18-budgets-again   routed       phu_endpoint -81.6      -93,940     274         0     6,152
 r18-budgets-again   routed       eyre_phu     -40.6      -95         3,450       0     12,872
 r19-drops-and-hold  routed       eyre_phu     +0.1       0           2,717       0     13,085
+r20-output-budgets  routed       phu_slice    -27.6      -7,045      781         0     16,998
+r20-output-budgets  routed       phu_endpoint -7.4       -9          247         0     6,122
+r20-output-budgets  routed       eyre_phu     +0.1       0           3,485       0     13,121
+r21-record-gates... routed       phu_slice    -11.3      -11         826         0     16,919
+r21-record-gates... routed       eyre_phu     +0.3       0           3,433       0     12,205
+r22-r23-hold-cel... routed       phu_slice    -6.0       -6          968         0     16,897
+r22-r23-hold-cel... routed       phu_endpoint -7.4       -9          247         0     6,122
+r22-r23-hold-cel... routed       eyre_phu     +6.0       0           3,445       0     12,731
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
