@@ -406,9 +406,15 @@ its lead to the root buffer. It then tries each buffer from x2 to x12 in each Vt
 pad of each strip branch, just ahead of its tap, and keeps the one that brings the tap nearest the
 slices' mean tap at the worse of the two corners. The pad is placed with every other cell held, only
 the touched nets are routed again, and the taps are measured once more. The rounds stop when the
-taps lie within 12 ps at both corners, which leaves 3 ps of the 15 for drift, and the ECO stops with
-an error after four rounds, or when a round would keep the same pads. Because the pads clock the
-west region and the endpoint later, hold is then repaired once more at both corners.
+taps lie within 12 ps at both corners, which leaves 3 ps of the 15 for drift. Where four rounds of
+pads do not get there, as when a branch lacks less than the quickest pad's delay (run r22: 11 ps at
+SS and 12 at FF, against 22 and 14 for a ``BUFx6f``), the branches try their drivers, each a
+``BUFx12`` of SLVT, in LVT and then in RVT with no pad, one round each, and each branch keeps the
+pad or driver that brought its tap nearest the slices' in a last round. The cells of one size share
+their footprint, so a driver's wires stand. The ECO stops with an error when none of that brings
+the taps within 12 ps. In run r22 both drivers in LVT brought them to 4.7 ps at SS and 10.7 ps at
+FF. Because the pads and slower drivers clock the west region and the endpoint later, hold is then
+repaired once more at both corners.
 
 ============================================== ====================== ======================
 tap ECO, run r14                               SS                     FF
