@@ -12,7 +12,10 @@ repair at both corners) against their scripts, RTL and runs r11 and r12, with sm
 the queues (DR-29 to DR-35). The changes after run r14 (the scan enable tree, the scan order by
 clock subtree, the partition budgets from flat measurements, the top's wide drops, its hold margin
 and repair without the crosstalk cures) were read against their scripts and the layouts, sign-off
-extractions and logs of runs r14, r17 and r19 (DR-36 to DR-39).
+extractions and logs of runs r14, r17 and r19 (DR-36 to DR-39). The changes after run r19 (output
+budgets counted as the partition's own timer places the reference, the tap ECO's fine phase, the
+top's hold cells for hold repair alone and the slice's clock stage) were read against their scripts
+and the logs, layouts and reports of runs r20 to r23 (DR-40 to DR-42).
 
 The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
 the fix. Results of those runs are kept with the run records.
@@ -427,3 +430,57 @@ that is still needed, or the reason for none.
      - Open. The margin should apply only at the crossings where views and flat timing disagree,
        so that the suspend inputs keep their setup and the other ends lose no hold buffers.
      - the top's slack check and ``make flat-timing`` at SS and FF
+   * - DR-40
+     - The endpoint's outputs are moved by 37 ps (``-max``) and 24 ps (``-min``), which the partition
+       budget document derives from run r19's root of three delay buffers (34.8 ps at SS and 21.8 ps
+       at FF, late less early, at the end of ``clkbuf_0_clk``). Since run r20 the root holds five
+       (``clock_root_delay5927`` to ``clock_root_delay5931``). The crossing check prints the
+       endpoint's reference at 74.9, 74.4 and 72.9 ps late less early at SS in runs r20, r21 and r23
+       and the root's end at 41.6, 41.1 and 39.6 ps, so the reference varies by 33.3 ps below the
+       root. At FF it is 47.8, 47.7 and 46.8 ps against 27.7, 27.6 and 26.7 ps, which leaves 20.1 ps.
+       The endpoint's own timer agrees: on r20's ``rec1_data[11]`` it gives back 15.3 ps of common
+       path at SS, the root's part inside the partition (41.6 less the 26.5 ps above it, 15.1 ps),
+       where the budget document takes about 11 ps. An output whose launching register shares only the
+       root with the reference is therefore given 3.7 ps more setup at SS and 3.9 ps more hold at FF
+       by the endpoint's budgets than flat timing gives it, and the endpoint can meet its budgets
+       while the crossing misses flat. The slices' 26 ps at FF was also more than the variation in
+       run r21 at slice 0 (46.9 less 21.0 ps, 25.9 ps) and slice 3 (46.4 less 20.8 ps, 25.6 ps).
+     - medium
+     - Open. The endpoint's outputs should move by 33 ps and 20 ps from run r16c's figures, for the
+       root that it has had since r20, and the slices' ``-min`` by 25 ps. The crossing check should
+       fail wherever a partition's constraints move an output by more than the reference's printed
+       spread less that of the root. Both changes need the partitions' sign-off to run again.
+     - the crossing check's reference lines in mode func at SS and FF (runs r20, r21 and r23), and
+       the endpoint's slack check
+   * - DR-41
+     - The tap ECO's pad rounds are meant to stop when the new choice would keep the pads in place,
+       but ``chain`` holds the pads' instance names (``htree_west_pad0``) and the choice holds
+       masters (``BUFx6f_ASAP7_75t_SL``), so the test never holds. In
+       run r22 rounds 2, 3 and 4 chose BUFx6f_ASAP7_75t_SL for both branches again, placed and
+       routed the same pads once more and measured the same 13.2 ps at SS and 3.1 ps at FF each
+       time. The loop then leaves with ``round`` at 5, so the first round of the fine phase is
+       numbered 6 and the last figure reads "after 6 rounds" where five ran.
+     - low
+     - Open. The test should compare the masters of the chain's pads with the choice, so that a
+       repeated choice goes straight to the fine phase (three rounds of placement, routing and
+       measurement fewer in r22), and ``round`` should count only rounds that run.
+     - the tap ECO's log of the next top run
+   * - DR-42
+     - The top keeps its RVT hold cells for hold repair alone, but setup repair repairs hold as well,
+       and the top's two setup repairs ahead of the routed ECO run outside ``hold_cells_on`` and
+       ``hold_cells_off``, so their hold buffers are BUFx2 and BUFx4 of RVT. In run r23 the clock
+       stage's setup repair inserted 311 hold buffers ahead of the stage's own hold repair, whose
+       figure counts only its 4,071 cells. The repair at global route, whose comment leaves hold to
+       the routed ECO, inserted 968, 25, 506 and 2,511 hold buffers (4,010) and stopped at its
+       buffer limit, while setup on the global routes went from -74.4 to -206.7 ps and hold from
+       -38.4 to -231.2 ps. The routed top holds 3,180 BUFx2 and 1,125 BUFx4 of RVT named ``hold``
+       (299 of them already in the clock stage's layout) beside 6,187 RVT hold cells. No later
+       repair replaces them, since the routed hold pass only adds cells and sizes for setup. They
+       are the 3,337 BUFx2 and 2,032 BUFx4 of RVT that run r22's record left untraced (r22: 337 from
+       the clock stage and 5,039 from the global routes).
+     - medium
+     - Open. The hold part of those two setup repairs should be turned off, or given the hold cells
+       alone, through a layout hook. Running them between ``hold_cells_on`` and ``hold_cells_off``
+       would let setup buffering take the hold cells too, which run r21 showed on long nets.
+     - the top's clock and route stage logs (hold buffers inserted during setup repair), the
+       netlist's ``hold`` cells by type, and the top's own hold-buffer check
