@@ -461,10 +461,10 @@ that is still needed, or the reason for none.
        time. The loop then leaves with ``round`` at 5, so the first round of the fine phase is
        numbered 6 and the last figure reads "after 6 rounds" where five ran.
      - low
-     - Open. The test should compare the masters of the chain's pads with the choice, so that a
-       repeated choice goes straight to the fine phase (three rounds of placement, routing and
-       measurement fewer in r22), and ``round`` should count only rounds that run.
-     - the tap ECO's log of the next top run
+     - Fixed after run r23: the loop compares each choice with the last one it applied, goes to the
+       fine phase when they are equal, and counts only the rounds that run. Run r23's taps needed
+       no round, so its layout is the same with the fix.
+     - the tap ECO's log of the next top run that needs pads
    * - DR-42
      - The top keeps its RVT hold cells for hold repair alone, but setup repair repairs hold as well,
        and the top's two setup repairs ahead of the routed ECO run outside ``hold_cells_on`` and

@@ -361,18 +361,16 @@ set branch_vt {west SL east SL}
 set measured [measure_taps $results/route.def 0]
 report_taps $measured 0
 set round 0
-while {![within $measured]} {
-  incr round
-  if {$round > $rounds} {
-    break
-  }
+set last_choice {west {} east {}}
+while {![within $measured] && $round < $rounds} {
   set choice {}
   foreach branch {west east} {
     dict set choice $branch [list [choose_pad $measured $branch]]
   }
-  if {[dict get $choice west] eq $chain(west) && [dict get $choice east] eq $chain(east)} {
+  if {$choice eq $last_choice} {
     break
   }
+  incr round
   eco_round $choice $round
   set last_choice $choice
   write_def $results/eco_round.def
@@ -381,9 +379,6 @@ while {![within $measured]} {
 }
 if {![within $measured]} {
   # The fine phase: each configuration measured, then the best of each branch
-  if {![info exists last_choice]} {
-    set last_choice {west {} east {}}
-  }
   set options [list [list pads $last_choice vt {west SL east SL} measured $measured]]
   foreach vt {L R} {
     incr round
