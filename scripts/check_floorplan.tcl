@@ -428,10 +428,12 @@ proc is_scan_flop {master} {
   regexp {^SDF} [$master getName]
 }
 
-# The scan inputs that a net reaches, through buffers, inverters and lockup latches
+# The scan inputs that a net reaches, through buffers, inverters and lockup latches. Repair
+# can string many of them on a chain's ends (run r23: 13 cells from the last flop to
+# scan_out[48]), so the walk goes 40 cells deep.
 proc scan_sinks {net depth} {
   set found {}
-  if {$net eq "NULL" || $depth > 12} {
+  if {$net eq "NULL" || $depth > 40} {
     return $found
   }
   foreach bterm [$net getBTerms] {
