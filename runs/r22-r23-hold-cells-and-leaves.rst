@@ -66,3 +66,24 @@ The slices' ``clock_macro_6_pin``, which clocks one SRAM from a feed chosen near
 arrival, went from 88.2 ps (r21) to 111.5 ps. The leaf upsizing changes the arrivals that the feed
 choice reads, which may have moved the feed; this was not traced. The feed choice does not look at
 the edge that it leaves at the pin.
+
+Whole sign-off of the slice
+---------------------------
+
+The slice's whole sign-off of run r21 passed every check but clocks: two register clock pins at
+69.0 ps at TT against 60 (``u_window.entry[34].data[153]``, behind a BUFx4 leaf). On r23, with the
+leaves upsized, the first whole run failed clocks only on the pending row that nothing failed under
+any more; with that row gone, the second run with ``--record`` signs the slice off:
+
+::
+
+    PASS size, structure, placement, design, crossings, lvs, grid, electrical, parasitics,
+         slack, corners, equiv, rtl, coverage, bench, power, macros, ir, routing, gatesim,
+         exceptions, clocks, constrained, sdc, drc, mutants, goals
+    N/A  rebuilt, frozen, lock, antenna, levels, faults, record (15 figures written)
+    figures: synth_cells=59371 cell_area_um2=16725 power_mw=106.93 setup_slack_ns=0.013119
+             hold_slack_ns=0.002163
+    SIGNOFF PASS phu_slice: 27 passed
+
+The run was made in the work tree of commit d3049d3, beside which the locked limits are not found,
+so its lock check had nothing to compare; ``signoff lock`` passes in the project.

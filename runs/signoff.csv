@@ -29,18 +29,18 @@ phu_endpoint,setup_slack_ns,0.007899
 phu_endpoint,synth_cells,22523
 phu_endpoint,timed_endpoints,65055
 phu_endpoint,wire_length_um,168050
-phu_slice,bench_commit_to_resume_cycles,12
+phu_slice,bench_commit_to_resume_cycles,13
 phu_slice,bench_handoffs_per_cycle,2
-phu_slice,bench_suspend_to_record_cycles,6
-phu_slice,cell_area_um2,17231.1
-phu_slice,core_area_um2,46470.8
-phu_slice,die_area_um2,46470.8
+phu_slice,bench_suspend_to_record_cycles,8
+phu_slice,cell_area_um2,16725.2
+phu_slice,core_area_um2,46340.6
+phu_slice,die_area_um2,46340.6
 phu_slice,excepted_endpoints,0
 phu_slice,exceptions,1
-phu_slice,hold_slack_ns,-0.044576
+phu_slice,hold_slack_ns,0.002163
 phu_slice,period_ns,0.714
-phu_slice,power_mw,103.069
-phu_slice,setup_slack_ns,-0.116061
-phu_slice,synth_cells,59722
-phu_slice,timed_endpoints,159840
-phu_slice,wire_length_um,1.28742e+06
+phu_slice,power_mw,106.927
+phu_slice,setup_slack_ns,0.013119
+phu_slice,synth_cells,59371
+phu_slice,timed_endpoints,160230
+phu_slice,wire_length_um,1.33776e+06
