@@ -56,11 +56,10 @@ eight pins up to 417.6 ps, mode shift -179.9 ps at the top), and the top's hold 
 the last slew repair; a third pass of slew repair was written and not built in time (commits
 159add1 and f9a83a4).
 
-Flat hold at FF now misses at the die's inputs: the top's own timing through the views holds them
-by 10 ps and more, since its constraints count the ports from the mean of the top's registers,
-while flat timing counts them from the mean of all the unit's registers. With RVT buffers (r19)
-the padding came out longer than asked and flat hold met by 1.8 ps; with the hold cells it comes
-out as asked. The top's hold repair does not yet see the flat reference.
+Flat hold at FF now misses at the die's inputs, which the top's own timing through the views holds
+by 10 ps and more. Its constraints count the ports from the mean of the top's registers, flat timing
+from the mean of all the unit's registers, which is the likely cause; that, and why the RVT buffers
+of r19 met flat hold by 1.8 ps at the same ports, was not traced.
 
 The slices' ``clock_macro_6_pin``, which clocks one SRAM from a feed chosen near the mean
 arrival, went from 88.2 ps (r21) to 111.5 ps. The leaf upsizing changes the arrivals that the feed
