@@ -76,9 +76,14 @@ FLOW_COMMON := flow/lib/load.tcl
 FLOORPLAN_DEPS_eyre_phu := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 PLACE_DEPS_eyre_phu     := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_slow.lib)
 
-# The endpoint and the top pad their clock trees to the slice's insertion
+# The endpoint pads its clock tree to the slice's insertion as its clock
+# stage estimates it. The top pads its own to the routed slice's, and
+# counts its die ports from the mean clock arrival over every level's
+# registers: the partitions' views give both at each corner.
 CLOCK_DEPS_phu_endpoint := $(BUILD)/phu_slice/clock_insertion.tcl
-CLOCK_DEPS_eyre_phu     := $(BUILD)/phu_slice/clock_insertion.tcl
+PARTITION_CLOCKS        := $(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(BUILD)/$(level)/$(level)_$(corner)_clock.tcl))
+CLOCK_DEPS_eyre_phu     := $(PARTITION_CLOCKS)
+ROUTE_DEPS_eyre_phu     := $(PARTITION_CLOCKS)
 
 .PHONY: all synth floorplan place outline clean FORCE
 all: place
@@ -175,6 +180,7 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.md5
 	  $$(call run_layout,$(BUILD)/$(1)/views_fast.log,flow/lib/views.tcl)
 
 $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(1).lef
+$(BUILD)/$(1)/$(1)_slow_clock.tcl $(BUILD)/$(1)/$(1)_fast_clock.tcl: $(BUILD)/$(1)/$(1).lef
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
@@ -277,7 +283,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/clock_insertion.tcl: $(BUILD)/$(1)/cts.odb
 
 $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.def $(call sdc_deps,$(1)) $(FLOW_COMMON) flow/lib/route.tcl flow/lib/eco.tcl $(LAYOUT_HOOKS) \
-    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) FORCE
+    flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) $$(ROUTE_DEPS_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(if $(ECO_$(1)),route.def,final.def): $(BUILD)/$(1)/route.md5
@@ -319,7 +325,7 @@ TAP_MEASURE := openroad -no_init -no_splash -exit -threads 4
 
 $(BUILD)/$(TOP)/eco.md5: $(BUILD)/$(TOP)/route.def $(call sdc_deps,$(TOP)) $(FLOW_COMMON) flow/lib/htree.tcl \
     flow/$(TOP)/setup.tcl flow/$(TOP)/route.tcl $(ECO_$(TOP)) \
-    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_fast.lib) FORCE
+    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_fast.lib) $(PARTITION_CLOCKS) FORCE
 	$(stamp)
 
 $(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/eco.md5

@@ -24,13 +24,18 @@ create_ndr -name htree_drop -width {M6 0.16 M7 0.288} -spacing {M6:M7 0.128}
 set htree_drop_cell $htree_cell
 
 # The top's registers are clocked this long after their tap, as a
-# partition's registers are after its pin: the slice's clock stage writes
-# its mean insertion, and the endpoint's tree is padded to the same.
-# With 300 here the top's mean arrival lay 70 ps before the partitions',
-# and the ports that the constraints time from it missed hold by up to
-# 72 ps at the endpoint's commit pins (scratch run r09c).
-source [file dirname $results]/phu_slice/clock_insertion.tcl
-set partition_insertion $clock_insertion
+# partition's registers are after its pin. With 300 here the top's mean
+# arrival lay 70 ps before the partitions', and the ports that the
+# constraints time from it missed hold by up to 72 ps at the endpoint's
+# commit pins (scratch run r09c). Up to run r23 the figure was the slice
+# clock stage's own estimate, 357.3 ps, taken with the port's driving
+# cell ahead of its pin and before routing, where the routed slice's
+# registers lie 342.7 ps behind an ideal edge at the pin (its views): the
+# top's registers came 14.6 ps (SS) and 21.6 ps (FF) after the unit's mean
+# in flat timing. The figure is therefore the routed slice's, from its
+# slow view.
+source [file dirname $results]/phu_slice/phu_slice_slow_clock.tcl
+set partition_insertion $view_clock(mean)
 set delay_cell BUFx4_ASAP7_75t_SL
 
 # The tree above the clock gates is held to 20 ps, since at the level's

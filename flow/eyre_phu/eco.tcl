@@ -7,6 +7,7 @@ read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+level_port_reference 0
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFHx*_ASAP7_75t_L
@@ -29,6 +30,7 @@ source $flow/$level/route.tcl
 read_spef $results/route.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+level_port_reference 1
 puts [format "figure %s before the tap ECO routed wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
   $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
@@ -449,6 +451,7 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+level_port_reference 1
 report_checks -path_delay max -group_path_count 5 -format end > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $results/route_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/route_timing.rpt

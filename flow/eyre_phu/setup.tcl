@@ -62,3 +62,116 @@ proc hold_cells_off {} {
   unset_dont_use BUF*_ASAP7_75t_R
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 }
+
+# Die ports. The top's constraints count its ports from the mean clock
+# arrival at the top's own registers, as its sign-off does, where the
+# unit's neighbours see the mean over the registers of every level, as
+# flat timing counts it. In run r23 the top's registers came 14.6 ps (SS)
+# and 21.6 ps (FF) after that mean, and flat hold missed by 11.4 ps at 457
+# die inputs that the top's own timing held by 10 ps and more. Once the
+# tree stands, the flow therefore counts the die inputs' hold and the die
+# outputs' setup from the earlier of the two means, at the worse corner:
+# it reads the constraints again with those budgets moved by the
+# difference. A partition's registers count at its clock pin's arrival
+# here plus their mean arrival behind an ideal edge at the pin, which its
+# views write for each corner.
+proc unit_reference_shift {} {
+  global results level
+  set block [ord::get_db_block]
+  set corners [expr {[info exists ::fast_corner] && $::fast_corner ? {slow fast} : {slow}}]
+  set top_registers [llength [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]]
+  set shift 0.0
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+    set top_mean [mean_clock_arrival clk $corner]
+    set registers $top_registers
+    set sum [expr {$top_mean * $top_registers}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        continue
+      }
+      set partition [$master getName]
+      set view_clock(registers) ""
+      set view_clock(mean) ""
+      source [file dirname $results]/$partition/${partition}_${corner}_clock.tcl
+      set pin [get_pins [$inst getName]/clk]
+      with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "unit_reference_shift: no rising clock arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + (($early + $late) / 2.0 + $view_clock(mean)) * $view_clock(registers)}]
+      incr registers $view_clock(registers)
+    }
+    set difference [expr {$sum / $registers - $top_mean}]
+    puts [format "figure %s unit mean clock arrival at %s %.1f ps over %d registers, the top's %.1f ps over %d, difference %.1f ps" \
+      $level $corner [expr {$sum / $registers}] $registers $top_mean $top_registers $difference]
+    set shift [expr {min($shift, $difference)}]
+  }
+  return $shift
+}
+
+# The delay of a set_input_delay or set_output_delay call moved by shift,
+# where the call carries the flag given (-min or -max)
+proc shifted_budget {words flag shift} {
+  if {$flag ni $words} {
+    return $words
+  }
+  set out {}
+  set value_follows 0
+  set moved 0
+  foreach word $words {
+    if {$value_follows} {
+      set value_follows 0
+    } elseif {$word in {-clock -reference_pin}} {
+      set value_follows 1
+    } elseif {!$moved && [string is double -strict $word]} {
+      set word [expr {$word + $shift}]
+      set moved 1
+    }
+    lappend out $word
+  }
+  if {!$moved} {
+    error "shifted_budget: no delay in: $words"
+  }
+  return $out
+}
+
+# Measured on this session's parasitics, or as the last measuring stage
+# wrote it
+proc level_constraints {measure} {
+  global results level
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  if {$measure} {
+    set ::unit_reference_shift [unit_reference_shift]
+    set channel [open $results/unit_reference.tcl w]
+    puts $channel [format "set ::unit_reference_shift %.1f" $::unit_reference_shift]
+    close $channel
+  } else {
+    source $results/unit_reference.tcl
+  }
+  puts [format "figure %s die inputs' hold and die outputs' setup counted %.1f ps before the top's mean clock arrival" \
+    $level [expr {-$::unit_reference_shift}]]
+  if {$::unit_reference_shift >= 0} {
+    return
+  }
+  rename ::set_input_delay ::set_input_delay_of_constraints
+  rename ::set_output_delay ::set_output_delay_of_constraints
+  proc ::set_input_delay {args} {
+    ::set_input_delay_of_constraints {*}[shifted_budget $args -min $::unit_reference_shift]
+  }
+  proc ::set_output_delay {args} {
+    ::set_output_delay_of_constraints {*}[shifted_budget $args -max [expr {-$::unit_reference_shift}]]
+  }
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  rename ::set_input_delay {}
+  rename ::set_output_delay {}
+  rename ::set_input_delay_of_constraints ::set_input_delay
+  rename ::set_output_delay_of_constraints ::set_output_delay
+  set_propagated_clock [all_clocks]
+  if {$failed} {
+    error $message
+  }
+}

@@ -257,6 +257,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+level_port_reference 1
 
 set clock_cells [expr {[llength [get_cells *]] - [llength $cells_before]}]
 report_clock_skew -digits 1

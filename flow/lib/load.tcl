@@ -40,6 +40,16 @@ if {[info exists partitions]} {
   }
 }
 
+# Once the clock tree stands and the constraints are read, a level may move
+# its port budgets by a procedure of its own, level_constraints, told whether
+# this session's parasitics are fit to measure the clock by (the top counts
+# its die ports from the mean clock arrival over every level's registers).
+proc level_port_reference {measure} {
+  if {[llength [info procs ::level_constraints]]} {
+    level_constraints $measure
+  }
+}
+
 # Cells, macros and utilization as the layout stands: cells and macros
 # over the core, taps included
 proc area_figures {} {

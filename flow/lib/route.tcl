@@ -6,6 +6,7 @@ read_db $results/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+level_port_reference 0
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFHx*_ASAP7_75t_L
@@ -128,6 +129,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 # after the mean), so they are read again
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+level_port_reference 1
 report_checks -path_delay max -group_path_count 5 -format end > $results/route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $results/route_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/route_timing.rpt

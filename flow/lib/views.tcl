@@ -127,3 +127,14 @@ set channel [open $results/$level.lef w]
 puts -nonewline $channel [join $out "\n"]
 close $channel
 write_timing_model -library_name ${level}_$::env(CORNER) $results/${level}_$::env(CORNER).lib
+
+# The registers' number and their mean clock arrival at this corner behind
+# an ideal edge at the clock pin, which the top counts into the unit's mean
+# clock arrival (proc unit_reference_shift in the top's settings)
+set registers [llength [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]]
+set channel [open $results/${level}_$::env(CORNER)_clock.tcl w]
+puts $channel "set view_clock(registers) $registers"
+puts $channel [format "set view_clock(mean) %.1f" [mean_clock_arrival clk]]
+close $channel
+puts [format "figure %s views at %s: %d registers, mean clock arrival %.1f ps behind the pin" \
+  $level $::env(CORNER) $registers [mean_clock_arrival clk]]
