@@ -50,10 +50,12 @@ proc repair_routed_layout {rules hold_margin route_args} {
     -route_args $route_args
 }
 
-# The same in two passes, for a level whose hold cells are for hold alone:
-# setup, slew and load first, with no hold repair; then hold, with the
-# commands in hold_on and hold_off around it, and setup repair in that
-# pass by sizing alone and no slew or load repair
+# The same in three passes, for a level whose hold cells are for hold
+# alone: setup, slew and load first, with no hold repair; then hold, with
+# the commands in hold_on and hold_off around it, and setup repair in that
+# pass by sizing alone and no slew or load repair; then setup, slew and
+# load once more, for the nets that the hold cells loaded (run r23: six
+# pins of the top over the slew limit at sign-off)
 proc repair_routed_layout_hold_apart {rules hold_margin route_args hold_on hold_off} {
   repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rules] \
     -route_args $route_args
@@ -61,6 +63,8 @@ proc repair_routed_layout_hold_apart {rules hold_margin route_args hold_on hold_
   repair_routed_timing -hold_margin $hold_margin -skip_design -repair_args {-skip_buffering} \
     -extract_args [list -ext_model_file $rules] -route_args $route_args
   uplevel #0 $hold_off
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rules] \
+    -route_args $route_args
 }
 
 # Repair that buffers for the limits alone: no buffers that sharpen edges
