@@ -93,6 +93,13 @@ proc ungated_leaf {net} {
 # registers their slew.
 set macro_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set macro_feed_levels 6
+# Where the register leaf lies far from the pin, repeaters split the wire
+# between the two buffers into pieces of at most this length (um). In run
+# r23 the slices' bank 0 low SRAM lay 125 um from its nearest register
+# leaf, and the buffer at its pin saw 111.5 ps at SS against the clock
+# path's 100 ps (flat clock slew check); run r21, whose placement put a
+# leaf nearer, passed at 88.2 ps.
+set macro_wire_limit 60.0
 set leaf_drivers {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
   set register_iterm [sta::sta_to_db_pin $pin]
@@ -146,16 +153,33 @@ foreach iterm $macro_clock_pins {
 
   set first [odb::dbInst_create $block $macro_clock_buffer clock_macro_${macro_index}_feed]
   set second [odb::dbInst_create $block $macro_clock_buffer clock_macro_${macro_index}_pin]
-  set between [odb::dbNet_create $block clknet_macro_${macro_index}_wire]
   set leaf [odb::dbNet_create $block clknet_macro_${macro_index}]
-  $between setSigType CLOCK
   $leaf setSigType CLOCK
-  $first setLocation {*}[$leaf_driver getLocation]
+  lassign [$leaf_driver getLocation] feed_x feed_y
+  $first setLocation $feed_x $feed_y
   $second setLocation $x $y
   $first setPlacementStatus PLACED
   $second setPlacementStatus PLACED
-  [$first findITerm Y] connect $between
-  [$second findITerm A] connect $between
+  set length [ord::dbu_to_microns [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
+  set pieces [expr {max(1, int(ceil($length / $macro_wire_limit)))}]
+  set driver $first
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set between [odb::dbNet_create $block clknet_macro_${macro_index}_wire[expr {$piece > 1 ? $piece - 1 : ""}]]
+    $between setSigType CLOCK
+    [$driver findITerm Y] connect $between
+    if {$piece < $pieces} {
+      set driver [odb::dbInst_create $block $macro_clock_buffer clock_macro_${macro_index}_repeater$piece]
+      $driver setLocation [expr {round($feed_x + ($x - $feed_x) * $piece / double($pieces))}] \
+        [expr {round($feed_y + ($y - $feed_y) * $piece / double($pieces))}]
+      $driver setPlacementStatus PLACED
+      [$driver findITerm A] connect $between
+    } else {
+      [$second findITerm A] connect $between
+    }
+  }
+  if {$pieces > 1} {
+    puts [format "%s clock pin %.1f um from its register leaf: %d repeaters" [[$iterm getInst] getName] $length [expr {$pieces - 1}]]
+  }
   [$second findITerm Y] connect $leaf
   $iterm connect $leaf
   lappend macro_chains [list $iterm $first $feeds]
