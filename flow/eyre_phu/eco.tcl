@@ -427,7 +427,6 @@ file delete -force $results/eco_round.def $results/eco_taps.spef
 # stage's last hold repair, so hold is repaired once more at both corners
 if {$round} {
   remove_fillers
-  set hold_margin 10
   source $flow/lib/eco.tcl
   filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect

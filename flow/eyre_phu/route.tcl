@@ -24,8 +24,17 @@ puts "figure $level routing layers of [llength $free_nets] signal nets freed for
 # Area counts for little at the top (see its placement repair)
 repair_beyond_estimate
 
-# Hold on the routed top is repaired to 10 ps. At 5 ps four of its
-# suspend inputs missed hold at FF by up to 0.9 ps in flat timing on
-# sign-off's extraction (run r17), where the flow read +6.9 ps through the
-# partitions' views and its own extraction.
-set hold_margin 10
+# Margins on the routed top. Hold was repaired to 10 ps from run r17 on:
+# at 5 ps four of its suspend inputs missed hold at FF by up to 0.9 ps in
+# flat timing on sign-off's extraction, where the flow read +6.9 ps
+# through the partitions' views and its own extraction. Sign-off's
+# extraction gives the H-tree's 0.16 um wires the resistance of the
+# layer's default width (12.5 ohm/um on M7, where the flow's extraction
+# gives 3.1), which slows the edge at the west tap buffer's input more
+# than at the slices' pins: in run r24 sign-off put the top's registers
+# 12.4 ps later against slice 3's pin than the flow did, a path from the
+# top into slice 3 that the flow held at +4.0 ps missed setup by 11.4 ps
+# at sign-off, and a path from slice 0 into the top missed hold at FF by
+# 2.3 ps behind the flow's 10 ps (runs/r24-unit-reference.rst).
+set hold_margin 15
+set setup_margin 20
