@@ -56,16 +56,18 @@ proc repair_routed_layout {rules hold_margin route_args} {
 # pass by sizing alone and no slew or load repair; then setup, slew and
 # load once more, for the nets that the hold cells loaded (run r23: six
 # pins of the top over the slew limit at sign-off). Setup is repaired to
-# setup_margin in every pass.
-proc repair_routed_layout_hold_apart {rules hold_margin route_args hold_on hold_off {setup_margin 0}} {
-  repair_routed_timing -skip_hold -setup_margin $setup_margin -extract_args [list -ext_model_file $rules] \
-    -route_args $route_args
+# setup_margin in every pass, and slew to slew_margin (percent) inside the
+# limits.
+proc repair_routed_layout_hold_apart {rules hold_margin route_args hold_on hold_off {setup_margin 0} {slew_margin 0}} {
+  set design_args [list -slew_margin $slew_margin]
+  repair_routed_timing -skip_hold -setup_margin $setup_margin -design_args $design_args \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
   uplevel #0 $hold_on
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design \
     -repair_args {-skip_buffering} -extract_args [list -ext_model_file $rules] -route_args $route_args
   uplevel #0 $hold_off
-  repair_routed_timing -skip_hold -setup_margin $setup_margin -extract_args [list -ext_model_file $rules] \
-    -route_args $route_args
+  repair_routed_timing -skip_hold -setup_margin $setup_margin -design_args $design_args \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # Repair that buffers for the limits alone: no buffers that sharpen edges
