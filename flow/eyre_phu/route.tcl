@@ -27,14 +27,15 @@ repair_beyond_estimate
 # Margins on the routed top. Hold was repaired to 10 ps from run r17 on:
 # at 5 ps four of its suspend inputs missed hold at FF by up to 0.9 ps in
 # flat timing on sign-off's extraction, where the flow read +6.9 ps
-# through the partitions' views and its own extraction. Sign-off's
-# extraction gives the H-tree's 0.16 um wires the resistance of the
-# layer's default width (12.5 ohm/um on M7, where the flow's extraction
-# gives 3.1), which slows the edge at the west tap buffer's input more
-# than at the slices' pins: in run r24 sign-off put the top's registers
-# 12.4 ps later against slice 3's pin than the flow did, a path from the
-# top into slice 3 that the flow held at +4.0 ps missed setup by 11.4 ps
-# at sign-off, and a path from slice 0 into the top missed hold at FF by
-# 2.3 ps behind the flow's 10 ps (runs/r24-unit-reference.rst).
+# through the partitions' views and its own extraction. In run r24 a path
+# from slice 0 into the top missed hold at FF by 2.3 ps at sign-off behind
+# the flow's 10 ps, since sign-off clocks the top's registers later
+# against the partitions' pins than the flow does (see the crossings'
+# setup allowance in the top's settings); at 15 ps (run r25) sign-off's
+# hold passed (+1.9 ps). Slew is repaired to 10% inside the limits, as in
+# the clock stage: in runs r24 and r25 one pin the flow held within 320 ps
+# was 337 and 328 ps at sign-off. A setup margin of 20 ps over the whole
+# top (run r25) passed sign-off's setup (+15.7 ps) but took 10,300 more
+# cells, and its hold buffers to 10.5% of the top's cell area.
 set hold_margin 15
-set setup_margin 20
+set slew_margin 10

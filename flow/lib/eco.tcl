@@ -12,13 +12,16 @@ set eco_route_args [list \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] end]]
 # A level that keeps cells for hold repair alone repairs hold in a pass of
-# its own, and may ask for setup slack beyond 0 (setup_margin, ps)
-if {![info exists setup_margin]} {
-  set setup_margin 0
+# its own, and may ask for setup slack beyond 0 (setup_margin, ps) and for
+# slew inside the limits (slew_margin, percent)
+foreach {name value} {setup_margin 0 slew_margin 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
 }
 if {[llength [info procs hold_cells_on]]} {
   repair_routed_layout_hold_apart $platform/rcx_patterns.rules $hold_margin $eco_route_args \
-    hold_cells_on hold_cells_off $setup_margin
+    hold_cells_on hold_cells_off $setup_margin $slew_margin
 } else {
   repair_routed_layout $platform/rcx_patterns.rules $hold_margin $eco_route_args
 }
