@@ -39,3 +39,11 @@ repair_beyond_estimate
 # cells, and its hold buffers to 10.5% of the top's cell area.
 set hold_margin 15
 set slew_margin 10
+
+# No setup repair on the global routes. At the top it made both setup and
+# hold worse on the global routes' own estimate in every run from r23 to
+# r26 (r26: setup -147.1 to -174.4 ps, hold -35.0 to -205.7 ps, 4,600
+# cells), and the routed repair on the extraction then met setup (+2.2 ps)
+# with 10,600 cells more, most of them hold cells: 11,836 HB1xp67 among
+# r26's 18,876 hold buffers, 10.1% of the top's cell area.
+set repair_at_global_route 0
