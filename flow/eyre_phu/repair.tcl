@@ -112,17 +112,6 @@ puts "figure eyre_phu suspend repeaters $repeaters"
 # limit is dropped again afterwards. The share is 435 ps.
 set suspend_pins [get_pins u_slice*/sus_*]
 set_max_delay 435 -to $suspend_pins
-
-# Scan outputs. In mode func the constraints hold the partitions' scan
-# outputs at 0, so no repair times the wires from them to the die's scan
-# ports, which mode shift times from scan_en. In run r24 slice 0's
-# scan_out[5] crossed the top in 440 ps through three small buffers of
-# slew repair, and flat timing missed setup in mode shift there by 28.7
-# ps. Repair here times those wires as mode func's outputs, from the
-# chains' last flops through each partition's view, which asks them for
-# about 220 ps; the constraints hold the pins again afterwards.
-set scan_out_pins [get_pins {u_slice*/scan_out* u_endpoint/scan_out*}]
-unset_case_analysis $scan_out_pins
 # The top's cells fill about a quarter of the area beside the partitions
 # (11,691 of 46,395 um2 in run r16), so area counts for little here. At
 # the repair's own price of area the links between the partitions kept
@@ -134,5 +123,4 @@ source $::env(LAYOUT_HOOKS)
 repair_beyond_estimate
 repair_setup_in_place
 unset_path_exceptions -to $suspend_pins
-set_case_analysis 0 $scan_out_pins
 detailed_placement

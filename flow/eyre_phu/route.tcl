@@ -27,23 +27,22 @@ repair_beyond_estimate
 # Margins on the routed top. Hold was repaired to 10 ps from run r17 on:
 # at 5 ps four of its suspend inputs missed hold at FF by up to 0.9 ps in
 # flat timing on sign-off's extraction, where the flow read +6.9 ps
-# through the partitions' views and its own extraction. In run r24 a path
-# from slice 0 into the top missed hold at FF by 2.3 ps at sign-off behind
-# the flow's 10 ps, since sign-off clocks the top's registers later
-# against the partitions' pins than the flow does (see the crossings'
-# setup allowance in the top's settings); at 15 ps (run r25) sign-off's
-# hold passed (+1.9 ps). Slew is repaired to 10% inside the limits, as in
-# the clock stage: in runs r24 and r25 one pin the flow held within 320 ps
-# was 337 and 328 ps at sign-off. A setup margin of 20 ps over the whole
-# top (run r25) passed sign-off's setup (+15.7 ps) but took 10,300 more
-# cells, and its hold buffers to 10.5% of the top's cell area.
+# through the partitions' views and its own extraction. Sign-off's
+# extraction gives the H-tree's 0.16 um wires the resistance of the
+# layer's default width (12.5 ohm/um on M7, where the flow's extraction
+# gives 3.1), which slows the edge at the end of the 177 um west branch
+# and the west tap buffer by 22.5 ps at SS (61.4 ps against 38.9): in run
+# r24 sign-off put the top's registers 12.4 ps later against slice 3's
+# pin than the flow did, a path from the top into slice 3 that the flow
+# held at +4.0 ps missed setup by 11.4 ps at sign-off, and a path from
+# slice 0 into the top missed hold at FF by 2.3 ps behind the flow's 10
+# ps. Setup is therefore repaired to 20 ps and hold to 15 ps (run r25:
+# sign-off's slack passed, +15.7 / +1.9 ps, and every flat check), at the
+# cost of 10,300 more cells than r24, and hold buffers of 10.5% of the
+# top's cell area. Slew is repaired to 10% inside the limits, as in the
+# clock stage: in runs r24 and r25 one pin that the flow held within 320
+# ps was 337 and 328 ps at sign-off. Runs r26 and r27 tried narrower
+# means, and they were taken back (runs/r24-r28-unit-reference.rst).
 set hold_margin 15
+set setup_margin 20
 set slew_margin 10
-
-# No setup repair on the global routes. At the top it made both setup and
-# hold worse on the global routes' own estimate in every run from r23 to
-# r26 (r26: setup -147.1 to -174.4 ps, hold -35.0 to -205.7 ps, 4,600
-# cells), and the routed repair on the extraction then met setup (+2.2 ps)
-# with 10,600 cells more, most of them hold cells: 11,836 HB1xp67 among
-# r26's 18,876 hold buffers, 10.1% of the top's cell area.
-set repair_at_global_route 0

@@ -137,19 +137,6 @@ proc shifted_budget {words flag shift} {
   return $out
 }
 
-# Crossings into the partitions. Sign-off's extraction gives the H-tree's
-# 0.16 um wires the resistance of the layer's default width (12.5 ohm/um
-# on M7, where the flow's extraction gives 3.1), and the slow edge that
-# this leaves at the end of the 177 um west branch slows the west tap
-# buffer by 22.5 ps at SS (61.4 ps against 38.9). In run r24 sign-off put
-# the top's registers 12.4 ps later against slice 3's pin than the flow
-# did, and a path from the top into slice 3 that the flow held at +4.0 ps
-# missed setup by 11.4 ps. The flow therefore checks setup at the
-# partitions' clock pins with this much more uncertainty than the
-# constraints' 21 ps (set_clock_uncertainty on those pins takes the
-# clock's place there).
-set crossing_setup_uncertainty [expr {21.0 + 15.0}]
-
 # Measured on this session's parasitics, or as the last measuring stage
 # wrote it
 proc level_constraints {measure} {
@@ -170,7 +157,6 @@ proc level_constraints {measure} {
   if {$::unit_reference_shift < 0} {
     read_shifted_constraints
   }
-  set_clock_uncertainty -setup $::crossing_setup_uncertainty [get_pins {u_slice*/clk u_endpoint/clk}]
 }
 
 # The constraints read again with the die inputs' hold and the die
