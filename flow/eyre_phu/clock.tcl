@@ -43,6 +43,10 @@ set delay_cell BUFx4_ASAP7_75t_SL
 set register_tree_skew 20
 set tap_tolerance 15
 
+# This session is the clock stage, which writes down the die ports'
+# reference for the later stages (level_constraints in the settings)
+set clock_stage 1
+
 proc level_clock_tree {} {
   global platform level htree_cell htree_drop_cell partition_insertion delay_cell register_tree_skew tap_tolerance
   global clock_buffers clock_root_buffer clock_max_skew

@@ -39,10 +39,17 @@ repair_beyond_estimate
 # ps. Setup is therefore repaired to 20 ps and hold to 15 ps (run r25:
 # sign-off's slack passed, +15.7 / +1.9 ps, and every flat check), at the
 # cost of 10,300 more cells than r24, and hold buffers of 10.5% of the
-# top's cell area. Slew is repaired to 10% inside the limits, as in the
-# clock stage: in runs r24 and r25 one pin that the flow held within 320
-# ps was 337 and 328 ps at sign-off. Runs r26 and r27 tried narrower
-# means, and they were taken back (runs/r24-r29-unit-reference.rst).
+# top's cell area. Runs r26 and r27 tried narrower means, and they were
+# taken back (runs/r24-r29-unit-reference.rst).
 set hold_margin 15
 set setup_margin 20
-set slew_margin 10
+
+# Slew on the routed top is held 10% inside the kit's 320 ps, as the clock
+# stage's repair does: in runs r24 and r25 one pin that the flow held
+# within 320 ps was 337 and 328 ps at sign-off. A slew margin alone does
+# not serve here, since the routed repair calls slew repair only where a
+# limit is broken (run r28 came out as r25), so the flow sets the tighter
+# limit itself; the constraints keep the kit's. (Run r29's try of it
+# started its route stage from a stale die port reference, and its
+# result does not judge it.)
+set_max_transition 288 [current_design]

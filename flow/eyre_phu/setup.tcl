@@ -146,9 +146,16 @@ proc level_constraints {measure} {
   }
   if {$measure} {
     set ::unit_reference_shift [unit_reference_shift]
-    set channel [open $results/unit_reference.tcl w]
-    puts $channel [format "set ::unit_reference_shift %.1f" $::unit_reference_shift]
-    close $channel
+    # Only the clock stage writes the figure down; the later stages start
+    # from it and measure again in their own session alone. Run r30's
+    # route stage started from the figure that r29's stopped tap ECO had
+    # left (11.2 ps against the clock stage's 3.6) and ended 248.5 ps short
+    # of setup where r28's, the same layout, met it.
+    if {[info exists ::clock_stage]} {
+      set channel [open $results/unit_reference.tcl w]
+      puts $channel [format "set ::unit_reference_shift %.1f" $::unit_reference_shift]
+      close $channel
+    }
   } else {
     source $results/unit_reference.tcl
   }
