@@ -32,15 +32,15 @@ phu_endpoint,wire_length_um,168050
 phu_slice,bench_commit_to_resume_cycles,13
 phu_slice,bench_handoffs_per_cycle,2
 phu_slice,bench_suspend_to_record_cycles,8
-phu_slice,cell_area_um2,16725.2
+phu_slice,cell_area_um2,16696.8
 phu_slice,core_area_um2,46340.6
 phu_slice,die_area_um2,46340.6
 phu_slice,excepted_endpoints,0
 phu_slice,exceptions,1
-phu_slice,hold_slack_ns,0.002163
+phu_slice,hold_slack_ns,0.004955
 phu_slice,period_ns,0.714
-phu_slice,power_mw,106.927
-phu_slice,setup_slack_ns,0.013119
+phu_slice,power_mw,107.279
+phu_slice,setup_slack_ns,0.009269
 phu_slice,synth_cells,59371
 phu_slice,timed_endpoints,160230
-phu_slice,wire_length_um,1.33776e+06
+phu_slice,wire_length_um,1.30182e+06
