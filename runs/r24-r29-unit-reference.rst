@@ -123,34 +123,52 @@ Runs
                    +23.4 / +15.4 ps, 98,726 cells; taps 13.3 ps apart at SS before the tap ECO, one
                    round of pads (BUFx6f of SLVT on both early branches), 11.4 / 2.0 ps; flow
                    routed +7.5 / +3.6 ps; hold buffers 10.61% (20,744): FAIL
-                   RESULTS_R31
+                   sign-off --only: PASS slack (setup +24.1 ps, hold +1.8 ps), electrical (nothing
+                   over any limit; the check fails only on the pending row, which r31 closes),
+                   parasitics
+         flat      setup func +8.6 ps, shift +108.4 ps; hold SS +3.6 ps; hold FF -1.1 ps on 4 die
+                   suspend inputs into the steering's skid registers (sus2_data[422])
+         clock     taps at SS 16.1 ps apart (FAIL: u_endpoint/clk 234.0 ps and htree_tap_west/A
+                   233.2 ps behind their pads, the slices 217.8 to 219.5 ps), at FF 6.7 ps; skew 64.5
+                   / 54.0 ps; insertion 623.1 / 428.2 ps; clock slew passes everywhere (the top's
+                   worst 99.6 ps at clkbuf_1_1_0_htree_tap_west_net/A)
+         budgets   crossing budgets: 86 items fail, 358 pass (the scan paths through a partition
+                   that no one budget judges, and the resume outputs' hold, as before)
+         own       hold buffers 0.82% / 1.22% / 10.61%; SLVT 23.2% / 13.6% / 17.4%
 
 What it shows
 -------------
 
 Counting the die's ports from the unit's mean and padding the top's register tree to the routed
 slice's insertion removed the flat misses at the die's ports, which r23 had at 457 ends. The SRAM
-feed repeaters cleared the last clock slew misses (worst 73.8 ps in the slices at SS). With the
-top's routed repair at 20 ps of setup and 15 ps of hold, every flat check passes, and the top's
-sign-off slack passes; what covers the gap between the flow's and sign-off's extraction of the
-H-tree is margin, and the margin costs the top 10,300 cells and takes its hold buffers to 10.5%,
-over the specification's 7%.
+feed repeaters cleared the last clock slew misses (worst 73.8 ps in the slices at SS), and the
+slice signs off with them. With the top's routed repair at 20 ps of setup and 15 ps of hold, the
+top's sign-off slack passes (r25, r31), and the flow's own 288 ps slew limit, once its route stage
+started from the clock stage's reference, left no pin over the kit's limit at sign-off (r31). What
+covers the gap between the flow's and sign-off's extraction of the H-tree is margin, and the margin
+costs the top 10,300 cells and takes its hold buffers over the specification's 7%.
+
+r25 and r31 differ in the slew limit alone, and each misses elsewhere: r25 one pin over the slew
+limit at sign-off, r31 the taps at SS (16.1 ps) and flat hold at FF (-1.1 ps on four die inputs).
+r31's taps lay 13.3 ps apart at SS before the tap ECO in the flow's extraction, outside its 12 ps
+aim; the pads that took them to 11.4 ps there came out 16.1 ps apart in sign-off's, which prices
+the wide wires after the pads otherwise. r25 needed no pad.
 
 Two narrower means were tried and taken back: checking setup at the partitions' pins alone (r26)
 saved no hold buffers, and leaving out the global routes' repair (r27) saved them in the route
 stage but unbalanced the taps, whose tree the router lays with the signals (pending
-clock_corridors). A slew margin in the routed repair (r28) did not act, and a tighter slew limit
-(r29) broke setup.
+clock_corridors). A slew margin in the routed repair (r28) did not act. r29 and r30 showed that the
+route stage started from whatever reference the last measuring stage had left.
 
 What is open, and the next step
 -------------------------------
 
-* The top's hold buffers (10.48%): most of them pad the slices' resume outputs into the resume
+* The top's hold buffers (10.61% on r31): most of them pad the slices' resume outputs into the resume
   queues, at the top, while the slice's own hold buffers are 0.78% of its area. The next step is a
   partition budget that has the slice pad its resume outputs (a larger minimum output delay on
   ``rsm_*``), which needs the slice built and signed off again.
-* One pin over the slew limit at the top (327.8 ps against 320), after three attempts (a third
-  routed pass, r24; a slew margin, r28; a tighter limit, r29).
+* The tap ECO judges pads on the flow's extraction, which prices the H-tree's wide wires at their
+  width; sign-off prices them at the default width, and r31's pads overshot there (16.1 ps at SS).
 * The flow prices the H-tree's wide wires at their width and sign-off at the default width; the
   top's flow covers the difference with margin, not with a model of sign-off's extraction. Routing
   the H-tree first and keeping it (pending clock_corridors) would also keep the taps from moving
@@ -158,4 +176,4 @@ What is open, and the next step
 * Flat mode shift passes on r25 (+51.6 ps), but no repair times the wires from the partitions'
   scan outputs to the die's scan ports (r24: -28.7 ps); the placement-time timing of r26 was taken
   back with r26's other changes and is not built.
-* Flat hold at FF passes with no slack to spare (0.0 ps on r25).
+* Flat hold at FF: 0.0 ps on r25, -1.1 ps on four die inputs on r31.
