@@ -442,10 +442,21 @@ registers came out 374 ps deep at its clock stage in run r09 with one gate per w
 347.8 ps with the gates copied next to their registers (r11), and on extracted wires a level's mean
 lies about 35 ps later than the clock stage's estimate. The budget is therefore 215 ps from the pin
 to the taps, 385 ps from a tap to its level's mean register, and 50 ps for the latest register or
-SRAM after that mean, 650 ps in all. The endpoint and the top pad their trees at the root to the
-slice's mean insertion, which the slice's clock stage measures and writes for them (353.2 ps on the
-estimate in run r14). In run r14 the endpoint took four delay buffers and the top three, and the
-three levels' registers are clocked at about the same time after their taps.
+SRAM after that mean, 650 ps in all. The endpoint pads its tree at the root to the slice's mean
+insertion, which the slice's clock stage measures and writes for it (353.2 ps on the estimate in
+run r14). The top pads its register tree below the west tap to the routed slice's mean insertion
+behind an ideal edge at its pin, which the slice's slow view writes (340.2 ps in run r31). Padded to
+the clock stage's figure (357.3 ps in run r23, taken with the port's driving cell and before
+routing), the top's registers came 14.6 ps (SS) and 21.6 ps (FF) after the mean over every level's
+registers in flat timing, and flat hold missed at 457 of the die's inputs; in run r31 the top took
+one delay buffer below its tap (338.9 ps).
+
+The die's ports count from that mean over every level's registers, as flat timing counts them, but
+the top's constraints, which its sign-off reads alone, count them from its own registers. Once its
+tree stands, the top's flow therefore measures both means (each partition's registers at its pin's
+arrival plus their mean from its views) and reads its constraints again with the die inputs' hold
+and the die outputs' setup counted from the earlier of the two. The clock stage writes the figure
+down for the later stages (run r31: 3.6 ps at the clock stage, 14.0 ps on the routed top).
 
 The figures below are flat on sign-off's extraction, late arrivals with the 5% derate, from the flat
 clock check of run r14. Insertion is the latest arrival at any register or SRAM clock pin, and skew
@@ -480,7 +491,10 @@ Inside a slice the tree builder clocks the registers from the slice's pin, and t
 pins are taken off before it runs. Each is then driven by two buffers of its own, one beside the
 register leaf buffer nearest to the pin and one at the pin, fed from the net one to six levels
 above that leaf, whichever clocks the pin nearest the slice's mean register arrival. The SRAMs lie
-up to 130 um from the nearest register leaf, so a far one is fed from a higher level. Joined to a
+up to 130 um from the nearest register leaf, so a far one is fed from a higher level, and the wire
+between its two buffers is split by BUFx12 repeaters into pieces of at most 60 um: with one
+buffer driving bank 0's 125 um, the buffer at its pin saw 111.5 ps at SS (run r23), and with two
+repeaters the slices' worst clock pin sees 73.4 ps (run r31). Joined to a
 register leaf instead, as until run r10, three 25 fF pins and their wires hung on one leaf buffer,
 and the SRAMs were clocked about 280 ps after the slice's mean. That set the flat insertion
 (814 ps at SS) and skew (234 ps), and gave the SRAM write data its hold buffers.
