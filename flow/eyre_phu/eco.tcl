@@ -35,12 +35,22 @@ puts [format "figure %s before the tap ECO routed wns %.1f ps tns %.1f ps, hold 
   $level [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# The flat clock check reads a slice's tap at its root buffer's input,
-# which lay 5.3 ps after the slice's clock pin at SS and 5.5 ps at FF in
-# run r11; the top's view of the slice ends at the pin. The endpoint's
-# root buffer sits on its pin. Taps within 12 ps leave 3 ps of the
-# specification's 15 for a change of those leads.
-set partition_lead {phu_slice {slow 5.3 fast 5.5} phu_endpoint {slow 0.0 fast 0.0}}
+# The flat clock check reads a partition's tap at the cells that its pin
+# drives, its root buffer, where the top's view of it ends at the pin; the
+# partition's views write that lead for each corner. Until run r31 it was
+# a constant of run r11 (5.3 ps at SS, 5.5 at FF for the slice), where
+# r31's slices had 0.6 ps: its tap ECO found the taps 13.3 ps apart at SS
+# that flat timing put 8.0 apart, padded both early branches, and flat
+# timing then found 16.1 ps. Taps within 12 ps leave 3 ps of the
+# specification's 15 for the rest.
+set partition_lead {}
+foreach partition $partitions {
+  foreach corner {slow fast} {
+    source [file dirname $results]/$partition/${partition}_${corner}_clock.tcl
+    dict set partition_lead $partition $corner $view_clock(lead)
+  }
+}
+puts "figure $level partition leads to their root buffers: $partition_lead"
 set tap_tolerance 12.0
 set rounds 4
 

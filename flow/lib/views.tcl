@@ -132,9 +132,17 @@ write_timing_model -library_name ${level}_$::env(CORNER) $results/${level}_$::en
 # an ideal edge at the clock pin, which the top counts into the unit's mean
 # clock arrival (proc unit_reference_shift in the top's settings)
 set registers [llength [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]]
+# and the clock's lead from the pin to the cells that it drives (the
+# root buffer), where the flat clock check reads a partition's tap; the
+# top's tap ECO adds it to the arrival at the pin
+set lead 0.0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+  set lead [expr {max($lead, [get_property $pin arrival_max_rise])}]
+}
 set channel [open $results/${level}_$::env(CORNER)_clock.tcl w]
 puts $channel "set view_clock(registers) $registers"
 puts $channel [format "set view_clock(mean) %.1f" [mean_clock_arrival clk]]
+puts $channel [format "set view_clock(lead) %.1f" $lead]
 close $channel
-puts [format "figure %s views at %s: %d registers, mean clock arrival %.1f ps behind the pin" \
-  $level $::env(CORNER) $registers [mean_clock_arrival clk]]
+puts [format "figure %s views at %s: %d registers, mean clock arrival %.1f ps behind the pin, lead to the root %.1f ps" \
+  $level $::env(CORNER) $registers [mean_clock_arrival clk] $lead]
