@@ -15,7 +15,11 @@ and repair without the crosstalk cures) were read against their scripts and the 
 extractions and logs of runs r14, r17 and r19 (DR-36 to DR-39). The changes after run r19 (output
 budgets counted as the partition's own timer places the reference, the tap ECO's fine phase, the
 top's hold cells for hold repair alone and the slice's clock stage) were read against their scripts
-and the logs, layouts and reports of runs r20 to r23 (DR-40 to DR-42).
+and the logs, layouts and reports of runs r20 to r23 (DR-40 to DR-42). The changes after run r23 (the
+die's ports counted from the unit's mean clock arrival, the top's register tree padded to the routed
+slice's insertion, the repeaters on the slices' SRAM clock feeds and the top's routed margins and
+slew limit) were read against their scripts and the flow logs, layouts and flat outputs of runs r24
+to r31 (DR-43 to DR-45).
 
 The last column names the testbench run (by its ``+test`` argument) or the flow step that covers
 the fix. Results of those runs are kept with the run records.
@@ -484,3 +488,70 @@ that is still needed, or the reason for none.
        would let setup buffering take the hold cells too, which run r21 showed on long nets.
      - the top's clock and route stage logs (hold buffers inserted during setup repair), the
        netlist's ``hold`` cells by type, and the top's own hold-buffer check
+   * - DR-43
+     - The route stage and the tap ECO repair the die's ports against a reference that the layout
+       then moves. The route stage starts from the clock stage's figure, which run r31 wrote at 3.6 ps
+       (FF, on placement estimates). Its routed repair ended at +15.4 ps of hold on that reference,
+       and the same stage then measured 9.2 ps on the routed layout, where hold read +9.2 ps. The tap
+       ECO measured 9.2 ps before its pads, and its hold pass ended at +8.4 ps on it. The pads took
+       the figure to 14.0 ps, and the top's last timing read +3.6 ps at its worst hold ends, the die's
+       suspend inputs into the steering's skid registers (``skid_data[457]`` +3.60 ps,
+       ``skid_data[422]`` +3.82 ps). No hold repair saw 10.4 ps of the die inputs' reference. Flat
+       hold at FF misses by 1.1 ps at ``sus2_data[422]`` and three more suspend inputs. Run r25 had
+       no pads and lost 6.3 ps the same way (3.6 against 9.9 ps), and its suspend inputs came to
+       +0.2 ps in flat hold at FF. The run record's statement that the new reference removed the flat
+       misses at the die's ports holds for r24 and r25 only.
+     - medium
+     - Open. The route stage should measure the reference on its extraction before the routed
+       repair, and the tap ECO again after its pads and before its hold pass. Two things stand in the
+       way. In the tap ECO's hold pass the repair kept 6.3 ps at some ends where more hold would have
+       cost the 20 ps setup margin, so a later reference alone may not clear the suspend inputs. The
+       collapse of runs r29 and r30, whose route stages started from 9.9 and 11.2 ps, is not traced
+       either. Their global routes read -233.8 ps of setup and -220.0 ps of hold before any repair,
+       against -117.6 and -51.6 ps in r28 and r31 with the same clock stage figures, and a move of 6
+       to 8 ps in the die ports' budgets cannot give that on the same routes.
+     - the top's route and tap ECO logs (the figure each repair starts from against the one measured
+       after it), and flat hold at FF
+   * - DR-44
+     - The views write each partition's mean register arrival behind an ideal edge at its clock pin,
+       since they drop the driving cells and ``clk`` has no transition of its own. At the top the
+       slices' pins see a real edge, and the flat clock slew check reads 73.2 ps at slice 0's
+       ``clkbuf_0_clk/A`` at SS (run r31). Timed with r25's routed slice and the flow's extraction,
+       the slice's mean register lies 340.3 ps behind the pin with an ideal edge (its slow view
+       writes 340.2 ps), and 352.5 and 354.0 ps behind it with 60 and 70 ps at the pin. At FF the figures are
+       217.8, 225.9 and 226.8 ps. The slices hold 122,392 of the unit's 154,973 registers, so from the
+       slices alone the flow puts the unit's mean 9.6 to 10.9 ps early at SS and 6.4 to 7.1 ps at FF.
+       At r31's clock stage the flow read the unit's mean 3.6 ps before the top's at FF and counted
+       the die inputs' hold from there in the clock and route stages. With the pins' edge the unit's
+       mean lay 2.8 to 3.5 ps after the top's at FF and 12.2 to 13.5 ps after it at SS, and the die
+       inputs' setup and the die outputs' hold, which the flow never moves, were counted from the
+       top's own mean, 12 to 13 ps ahead of the unit's at SS. The same ideal-edge figure (340.2 ps) sets the top's register tree pad, 12 to
+       14 ps short of the slices' registers at SS.
+     - low
+     - Open. The views should write the mean behind the edge that the top gives the pin (a
+       transition on ``clk`` in the views' session, from the top's clock stage). Taken alone that
+       would move the top's registers later still, while in flat timing they already come 7.5 ps
+       (SS) and 11.9 ps (FF) after the slices' on run r31 (DR-45), partly because sign-off's
+       extraction slows the H-tree's west branch. The two gaps have to be modelled together, which
+       needs the slice's views written again and the top rebuilt.
+     - the views' figure lines, the top's clock stage figure of the unit's mean, and the flat clock
+       check's arrivals by level at SS and FF
+   * - DR-45
+     - The top's register tree is padded to the slice's slow view alone. In flat timing on run r31
+       the top's registers lie 367.2 ps behind the west tap at SS and 245.3 ps at FF, and the slices'
+       374.3 and 239.0 ps behind their pins, so the top's tree is 7.1 ps shallower at SS and 6.3 ps
+       deeper at FF. With the west tap 14.6 ps (SS) and 5.6 ps (FF) after the slices' pins, the top's
+       registers come 7.5 ps after the slices' at SS and 11.9 ps at FF, where hold binds. The flow's
+       clock stage figures show the same swing (taking every partition pin at one arrival, the top
+       comes 3.4 ps before the slices at SS and 3.8 ps after them at FF). Every crossing from a slice
+       into the top needs that much more hold at FF than with the trees matched there (in r27, 12,992
+       of the top's 20,212 hold buffers lead into the resume queues). The die inputs lose about as
+       much, since the top's registers come 10.5 ps after the unit's mean at FF and 6.3 ps at SS, and
+       run r31's flat hold misses at FF alone (-1.1 ps at four die inputs, +3.6 ps at SS).
+     - low
+     - Open. The pad should be chosen from both corners' figures, which the views already write,
+       with a pad cell whose delay scales from SS to FF as the slices' trees do, or else matched at
+       FF, where the resume crossings and the die inputs need hold. Matched at FF, the top's
+       registers would come about 9 ps earlier at SS, and the crossings from the slices into the top
+       would lose that much setup there, which a top run and flat timing have to show.
+     - the flat clock check's arrivals by level at SS and FF, and flat hold at FF
