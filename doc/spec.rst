@@ -431,8 +431,12 @@ taps apart after, flat clock check             11.6 ps                4.5 ps
 Note that a pad cannot match both corners. The endpoint's branch lacked 13.5 ps at SS and 14.5 ps
 at FF, nearly all of it wire delay, while a buffer is about 1.6 times slower at SS than at FF. The
 ECO takes the cell whose worse corner is nearest, so the padded taps lie late at SS and early at FF.
-The ECO's lead for a slice is still run r11's, 5.3 ps at SS and 5.5 ps at FF, 2 ps more than run
-r14 shows, which is why its 9.6 ps at SS reads as 11.6 ps in the flat check.
+Up to run r31 the ECO's lead for a slice was run r11's, 5.3 ps at SS and 5.5 ps at FF, 2 ps more
+than run r14 shows, which is why its 9.6 ps at SS read as 11.6 ps in the flat check. By run r31
+the slice's root buffer lay 0.6 ps behind its pin: the ECO found 13.3 ps where flat timing found
+8.0, padded both early branches, and left the taps 16.1 ps apart. Each partition's views now write
+the lead for each corner (the slice 1.4 ps at SS and 1.6 at FF behind an ideal edge), and with it
+run r32 needed no pad (8.6 ps at SS, 9.0 at FF in the flat check).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~

@@ -1,15 +1,16 @@
-r24 to r29, with r30 and r31: the die's ports against the unit's mean, the SRAM clock feeds, the top's routed margins
+r24 to r29, with r30 to r32: the die's ports against the unit's mean, the SRAM clock feeds, the top's routed margins
 =================================================================================================================
 
 Runs: one build folder, eight threads, each run starting from the one before and rerunning the
 stages whose inputs changed. r24 is the build of commit 3c122d4 (every level again, as the flow
 library changed; the slice and the endpoint came out byte for byte as r23's), r25 of 03e893e (the
 slice again, with its SRAM clock feeds repeated, and the top), r26 of 96194b6, r27 of 817d73f, r28
-of 7d06675, r29 of 426af15, r30 of ff8856d and r31 of 2be46ab, whose layouts the landing commit
-builds (r26 to r31 the top alone). Sign-off's parasitics, slack and electrical checks ran with
-``--only`` on the tops of r24, r25, r27 and r31; flat timing, the clock targets and the clock slew
-ran on r24, r25 and r31 (the crossing budgets on r24 and r31), reading the partitions' sign-off
-extractions of the same layouts. The slice's whole sign-off ran on r25's slice, which r26 to r31
+of 7d06675, r29 of 426af15, r30 of ff8856d, r31 of 2be46ab and r32 of 0e95dae, whose layouts the
+landing commit builds (r26 to r32 the top alone; r32 wrote the partitions' views again, their
+layouts unchanged). Sign-off's parasitics, slack and electrical checks ran with ``--only`` on the
+tops of r24, r25, r27, r31 and r32; flat timing, the clock targets and the clock slew ran on r24,
+r25, r31 and r32 (the crossing budgets on r24, r31 and r32), reading the partitions' sign-off
+extractions of the same layouts. The slice's whole sign-off ran on r25's slice, which r26 to r32
 keep.
 
 Causes found
@@ -136,6 +137,22 @@ Runs
                    that no one budget judges, and the resume outputs' hold, as before)
          own       hold buffers 0.82% / 1.22% / 10.61%; SLVT 23.2% / 13.6% / 17.4%
 
+    r32  eyre_phu  the partitions' views write the lead from their pin to their root buffer, where
+                   flat timing reads their taps (slice 1.4 ps at SS, 1.6 at FF; endpoint 0.0), and
+                   the tap ECO adds it in place of run r11's 5.3 / 5.5 ps (commit 0e95dae). The
+                   route stage came out as r31's, byte for byte in its figures (+14.3 / +9.2 ps);
+                   the tap ECO found the taps 9.4 / 9.8 ps apart and added no pad; flow routed
+                   +14.3 / +9.2 ps; hold buffers 10.61% (20,744): FAIL
+                   sign-off --only: PASS slack (setup +26.5 ps, hold +7.6 ps), electrical (13 of 13),
+                   parasitics
+         flat      every check passes: setup func +8.6 ps, shift +112.3 ps; hold SS +13.4 ps, FF
+                   +3.9 ps
+         clock     taps 8.6 / 9.0 ps; skew 64.5 / 54.0 ps; insertion 623.1 / 428.2 ps; clock slew
+                   passes everywhere (the top's worst 99.6 ps at
+                   clkbuf_1_1_0_htree_tap_west_net/A)
+         budgets   crossing budgets: 80 items fail, 364 pass
+         own       hold buffers 0.82% / 1.22% / 10.61%; SLVT 23.2% / 13.6% / 17.4%
+
 What it shows
 -------------
 
@@ -148,11 +165,14 @@ started from the clock stage's reference, left no pin over the kit's limit at si
 covers the gap between the flow's and sign-off's extraction of the H-tree is margin, and the margin
 costs the top 10,300 cells and takes its hold buffers over the specification's 7%.
 
-r25 and r31 differ in the slew limit alone, and each misses elsewhere: r25 one pin over the slew
+r25 and r31 differ in the slew limit alone, and each missed elsewhere: r25 one pin over the slew
 limit at sign-off, r31 the taps at SS (16.1 ps) and flat hold at FF (-1.1 ps on four die inputs).
-r31's taps lay 13.3 ps apart at SS before the tap ECO in the flow's extraction, outside its 12 ps
-aim; the pads that took them to 11.4 ps there came out 16.1 ps apart in sign-off's, which prices
-the wide wires after the pads otherwise. r25 needed no pad.
+r31's tap ECO added run r11's lead of 5.3 ps to the slices' pins, where their root buffers now lie
+0.6 ps behind them in flat timing: it found 13.3 ps where flat timing found 8.0, padded both early
+branches, and the pads put the taps 16.1 ps apart and the top's registers later against the die's
+inputs. With the lead from the slice's views (r32) the same layout needed no pad, and every flat
+check, the clock checks and the top's sign-off slack and electrical checks pass. The top's hold
+buffers (10.61%) are the one target of these that r32 misses.
 
 Two narrower means were tried and taken back: checking setup at the partitions' pins alone (r26)
 saved no hold buffers, and leaving out the global routes' repair (r27) saved them in the route
@@ -163,12 +183,16 @@ route stage started from whatever reference the last measuring stage had left.
 What is open, and the next step
 -------------------------------
 
-* The top's hold buffers (10.61% on r31): most of them pad the slices' resume outputs into the resume
+* The top's hold buffers (10.61% on r31 and r32): most of them pad the slices' resume outputs into the resume
   queues, at the top, while the slice's own hold buffers are 0.78% of its area. The next step is a
   partition budget that has the slice pad its resume outputs (a larger minimum output delay on
   ``rsm_*``), which needs the slice built and signed off again.
-* The tap ECO judges pads on the flow's extraction, which prices the H-tree's wide wires at their
-  width; sign-off prices them at the default width, and r31's pads overshot there (16.1 ps at SS).
+* The outside review by reading (design review, DR-43 to DR-45) found that the routed stages
+  repair the die inputs' hold against the clock stage's reference, which the routed layout moves
+  (r31: 3.6 ps at the clock stage, 9.2 ps routed), that the views' ideal edge puts the unit's mean
+  some 10 ps early at SS, and that the top's tree, padded at the slow corner, comes after the
+  slices' at FF. r29's and r30's global routes read -233.8 / -220.0 ps before any repair against
+  r28's -117.6 / -51.6 ps, more than their stale references can explain; that was not traced.
 * The flow prices the H-tree's wide wires at their width and sign-off at the default width; the
   top's flow covers the difference with margin, not with a model of sign-off's extraction. Routing
   the H-tree first and keeping it (pending clock_corridors) would also keep the taps from moving
@@ -176,4 +200,4 @@ What is open, and the next step
 * Flat mode shift passes on r25 (+51.6 ps), but no repair times the wires from the partitions'
   scan outputs to the die's scan ports (r24: -28.7 ps); the placement-time timing of r26 was taken
   back with r26's other changes and is not built.
-* Flat hold at FF: 0.0 ps on r25, -1.1 ps on four die inputs on r31.
+* Flat hold at FF passes on r32 by 3.9 ps (r25 0.0 ps, r31 -1.1 ps).
