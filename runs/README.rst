@@ -23,8 +23,8 @@ are r17's byte for byte. The r20 rows are the build of commit 8733427; r21's (fi
 byte; the r22-r23 rows (file ``r22-r23-hold-cells-and-leaves.rst``) are run r23, the build of
 commit d3049d3, whose endpoint is r20's again. The r24-r29 rows (file
 ``r24-r29-unit-reference.rst``) are runs r25, the build of commit 03e893e with the slice's SRAM feed
-repeaters, and r31, the build of commit 2be46ab, whose slice is r25's and whose endpoint is r20's
-byte for byte; r25's top row has no overflow, since later runs in the same folder overwrote its log.
+repeaters, r31, the build of commit 2be46ab, and r32, the build of commit 0e95dae, whose slices are
+r25's and whose endpoints are r20's byte for byte; r25's top row has no overflow, since later runs in the same folder overwrote its log.
 The top's WNS in these rows is after its tap ECO,
 its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
@@ -114,6 +114,7 @@ r22-r23-hold-cel... routed       eyre_phu     +6.0       0           3,445      
 r24-r29-unit-re... routed       phu_slice    -9.2       -36         715         0     16,869
 r24-r29-unit-re... routed       eyre_phu     +8.3       0                       0     13,592
 r24-r29-unit-re... routed       eyre_phu     +7.5       0           3,421       0     13,663
+r24-r29-unit-re... routed       eyre_phu     +14.3      0           3,421       0     13,663
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
