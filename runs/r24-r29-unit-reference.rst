@@ -153,6 +153,22 @@ Runs
          budgets   crossing budgets: 80 items fail, 364 pass
          own       hold buffers 0.82% / 1.22% / 10.61%; SLVT 23.2% / 13.6% / 17.4%
 
+Whole sign-off of the top
+-------------------------
+
+The top's whole sign-off ran on run r32's layout, without --record, with the slice's whole run of
+r25 and the endpoint's of r20 beside it. It was stopped unfinished at the session's end, 73 minutes
+in, while its drc check ran; drc, levels, goals and faults did not run. Excerpts:
+
+::
+
+    PASS lock, size, structure, design, equiv, bench, crossings, grid, coverage, rtl, gatesim,
+         placement, power, lvs, parasitics, electrical, corners, slack, mutants, macros,
+         exceptions, clocks, constrained, sdc, routing
+    N/A  frozen, rebuilt, antenna
+    OPEN ir  drop/VDD: 20.331 % (at most 2), 142 mV at u_endpoint (378.215, 307.26)
+             drop/VSS: 10.935 % (at most 2), 76.5 mV at u_slice0 (80.437, 452.958)
+
 What it shows
 -------------
 
