@@ -1,7 +1,9 @@
 // Commit decoder: checks each lane commit and sends it to its slice.
 // A commit of an old epoch, or to a slice whose record credits were not loaded since the reset,
 // is dropped and reported as stale. The others meet a round robin over the four commit ports
-// for each slice, which sends one a cycle while the slice holds a commit credit.
+// for each slice, which takes one a cycle while the slice holds a commit credit or its commit
+// buffer has room, so that a slice that is busy for a while holds back few of the ports' commits
+// for other slices. Each slice gets one commit a cycle, from its buffer first.
 module phu_commit_decoder (
   input  wire         clk,
   input  wire         reset_n,
@@ -59,6 +61,12 @@ module phu_commit_decoder (
     for (s = 0; s < 4; s = s + 1) begin : g_slice
       wire [1:0]  winner;
       wire [48:0] chosen;
+      wire        requested;
+      wire        can_send;
+      wire        send;
+      wire        buffer_empty;
+      wire        buffer_full;
+      wire [48:0] buffer_head;
       reg  [48:0] data;
       wire        data_clk;
       reg         valid;
@@ -71,19 +79,35 @@ module phu_commit_decoder (
       end
 
       assign winner = round_robin(request[4*s +: 4], last_grant);
-      assign slice_grant[s] = request[4*s +: 4] != 4'd0 && commit_credit != 3'd0;
+      assign requested = request[4*s +: 4] != 4'd0;
+      assign can_send = commit_credit != 3'd0;
+      assign slice_grant[s] = requested && (can_send && buffer_empty || !buffer_full);
       assign grant[4*s +: 4] = slice_grant[s] ? (4'd1 << winner) : 4'd0;
       assign chosen = {lane_data[53*winner + 52], lane_data[53*winner + 10 +: 40], lane_data[53*winner +: 8]};
+      assign send = can_send && (requested || !buffer_empty);
+
+      // a grant that cannot go to the slice at once waits in the buffer
+      phu_commit_buffer u_buffer (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .scan_en   (scan_en),
+        .push      (slice_grant[s] && !(can_send && buffer_empty)),
+        .push_data (chosen),
+        .pop       (can_send && !buffer_empty),
+        .empty     (buffer_empty),
+        .full      (buffer_full),
+        .head_data (buffer_head)
+      );
 
       phu_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (slice_grant[s]),
+        .enable      (send),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
       );
 
       always @(posedge data_clk)
-        data <= chosen;
+        data <= buffer_empty ? chosen : buffer_head;
 
       assign slice_data[49*s +: 49] = data;
 
@@ -95,10 +119,10 @@ module phu_commit_decoder (
           last_grant <= 2'd3;
           commit_credit <= 3'd4;
         end else begin
-          valid <= slice_grant[s];
+          valid <= send;
           if (slice_grant[s])
             last_grant <= winner;
-          commit_credit <= commit_credit - {2'd0, slice_grant[s]} + {2'd0, credit_pulse[s]};
+          commit_credit <= commit_credit - {2'd0, send} + {2'd0, credit_pulse[s]};
         end
       end
     end
