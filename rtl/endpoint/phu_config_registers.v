@@ -15,7 +15,6 @@ module phu_config_registers (
   input  wire [87:0]  config_data,
 
   // register reads for the record ports
-  input  wire [39:0]  read_address,
   output wire [127:0] read_value,
 
   // stale commits from the decoder
@@ -185,15 +184,15 @@ module phu_config_registers (
   always @(posedge clk)
     stale_count <= stale_count_next;
 
-  // Register reads. Each record port takes its reply value from a register, so that it does not
-  // wait for the read multiplexer, which sits far away by the status inputs. We load that
-  // register with the value that SLICE_ENABLE and STALE_COMMITS hold after the same edge, so a
-  // reply carries their value of the cycle in which it is sent. The slices' counts reach the reply
-  // one cycle after they reach their input registers.
+  // Register reads. Each record port takes its reply value from a register, loaded once in the
+  // cycle after the commit port accepted the read, so a reply that waits for a record credit keeps
+  // the value that it read. We load SLICE_ENABLE and STALE_COMMITS as they stand after that edge.
+  // The slices' counts reach the reply one cycle after they reach their input registers.
   genvar r;
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_read
-      wire [9:0] address = (config_valid[r] && config_read[r]) ? config_address[10*r +: 10] : read_address[10*r +: 10];
+      wire [9:0] address = config_address[10*r +: 10];
+      wire       read_load = config_valid[r] && config_read[r];
       reg  [7:0] value;
       reg  [7:0] value_held;
 
@@ -218,7 +217,8 @@ module phu_config_registers (
       end
 
       always @(posedge clk)
-        value_held <= value;
+        if (read_load)
+          value_held <= value;
 
       assign read_value[32*r +: 32] = {24'd0, value_held};
     end

@@ -98,7 +98,6 @@ module phu_endpoint (
   wire [39:0]  config_address;
   wire [87:0]  config_data;
   wire [3:0]   reply_sent;
-  wire [39:0]  read_address;
   wire [127:0] read_value;
   wire [3:0]   credit_load;
   wire [31:0]  credit_value;
@@ -138,7 +137,6 @@ module phu_endpoint (
     .slice_credit    (rec0_slice_credit),
     .read_request    (config_valid[0] && config_read[0]),
     .read_address_in (config_address[9:0]),
-    .read_address    (read_address[9:0]),
     .read_value      (read_value[31:0]),
     .reply_sent      (reply_sent[0]),
     .credit_load     (credit_load[0]),
@@ -153,6 +151,7 @@ module phu_endpoint (
   phu_commit_port u_commit_port0 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .reset_early_n  (rst_n),
     .scan_en        (scan_en),
     .cmt_valid      (cmt0_valid),
     .cmt_ready      (cmt0_ready),
@@ -180,7 +179,6 @@ module phu_endpoint (
     .slice_credit    (rec1_slice_credit),
     .read_request    (config_valid[1] && config_read[1]),
     .read_address_in (config_address[19:10]),
-    .read_address    (read_address[19:10]),
     .read_value      (read_value[63:32]),
     .reply_sent      (reply_sent[1]),
     .credit_load     (credit_load[1]),
@@ -195,6 +193,7 @@ module phu_endpoint (
   phu_commit_port u_commit_port1 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .reset_early_n  (rst_n),
     .scan_en        (scan_en),
     .cmt_valid      (cmt1_valid),
     .cmt_ready      (cmt1_ready),
@@ -222,7 +221,6 @@ module phu_endpoint (
     .slice_credit    (rec2_slice_credit),
     .read_request    (config_valid[2] && config_read[2]),
     .read_address_in (config_address[29:20]),
-    .read_address    (read_address[29:20]),
     .read_value      (read_value[95:64]),
     .reply_sent      (reply_sent[2]),
     .credit_load     (credit_load[2]),
@@ -237,6 +235,7 @@ module phu_endpoint (
   phu_commit_port u_commit_port2 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .reset_early_n  (rst_n),
     .scan_en        (scan_en),
     .cmt_valid      (cmt2_valid),
     .cmt_ready      (cmt2_ready),
@@ -264,7 +263,6 @@ module phu_endpoint (
     .slice_credit    (rec3_slice_credit),
     .read_request    (config_valid[3] && config_read[3]),
     .read_address_in (config_address[39:30]),
-    .read_address    (read_address[39:30]),
     .read_value      (read_value[127:96]),
     .reply_sent      (reply_sent[3]),
     .credit_load     (credit_load[3]),
@@ -279,6 +277,7 @@ module phu_endpoint (
   phu_commit_port u_commit_port3 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .reset_early_n  (rst_n),
     .scan_en        (scan_en),
     .cmt_valid      (cmt3_valid),
     .cmt_ready      (cmt3_ready),
@@ -329,7 +328,6 @@ module phu_endpoint (
     .config_read             (config_read),
     .config_address          (config_address),
     .config_data             (config_data),
-    .read_address            (read_address),
     .read_value              (read_value),
     .stale_drop              (stale_drop),
     .credit_load             (credit_load),

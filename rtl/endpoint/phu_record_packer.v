@@ -18,7 +18,6 @@ module phu_record_packer #(
   // read replies
   input  wire         read_request,
   input  wire [9:0]   read_address_in,
-  output reg  [9:0]   read_address,
   input  wire [31:0]  read_value,
   output wire         reply_sent,
 
@@ -36,6 +35,7 @@ module phu_record_packer #(
   wire         queue_not_empty;
   wire [379:0] queue_head;
   reg          reply_pending;
+  reg  [9:0]   read_address;
   reg          credit_pulse;
   reg  [7:0]   credit_count;
   reg          has_credit;
