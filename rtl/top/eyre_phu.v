@@ -325,6 +325,7 @@ module eyre_phu (
   phu_suspend_steering u_suspend_steering (
     .clk              (clk),
     .reset_n          (reset_n),
+    .reset_early_n    (reset_top),
     .scan_en          (scan_en),
     .cfg_slice_enable (cfg_slice_enable),
     .sus_valid        ({sus3_valid, sus2_valid, sus1_valid, sus0_valid}),

@@ -3,6 +3,7 @@
 module phu_suspend_port (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         reset_early_n,
   input  wire         scan_en,
   input  wire         port_open,
 
@@ -42,13 +43,15 @@ module phu_suspend_port (
   always @(posedge clk)
     held_valid <= held_valid_next;
 
+  // The ready closes from the early reset, one stage ahead of the logic behind the port, so no
+  // lane is taken in a cycle in which that logic is in reset.
   always @(posedge clk) begin
     if (!reset_n) begin
       skid_valid <= 1'b0;
       sus_ready <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
-      sus_ready <= !skid_valid_next && port_open;
+      sus_ready <= !skid_valid_next && port_open && reset_early_n;
     end
   end
 

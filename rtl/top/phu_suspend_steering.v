@@ -7,6 +7,7 @@
 module phu_suspend_steering (
   input  wire          clk,
   input  wire [3:0]    reset_n,
+  input  wire          reset_early_n,
   input  wire          scan_en,
   input  wire [3:0]    cfg_slice_enable,
 
@@ -51,6 +52,7 @@ module phu_suspend_steering (
       phu_suspend_port u_port (
         .clk             (clk),
         .reset_n         (reset_n[p]),
+        .reset_early_n   (reset_early_n),
         .scan_en         (scan_en),
         .port_open       (cfg_slice_enable[p] || cfg_slice_enable[PARTNER]),
         .sus_valid       (sus_valid[p]),
@@ -88,9 +90,10 @@ module phu_suspend_steering (
         partner_turn <= partner_turn_next;
       end
 
-      // home priority, or turns while the partner port has no enabled home
+      // Home priority, or turns while the partner port has no enabled home. A port whose two
+      // slices are both disabled has stopped accepting, and the lanes that it still holds go home.
       assign room_next[s] = credit_next != 3'd0;
-      assign home_request = held_valid_next[s] && enable_next[s] && room_next[s];
+      assign home_request = held_valid_next[s] && (enable_next[s] || !enable_next[PARTNER]) && room_next[s];
       assign partner_request = held_valid_next[PARTNER] && enable_next[s] && room_next[s] &&
                                !(enable_next[PARTNER] && room_next[PARTNER]);
       assign grant_home_next[s] = home_request && (enable_next[PARTNER] || !partner_request || !partner_turn_next);
