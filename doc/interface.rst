@@ -173,7 +173,8 @@ commit to resume           13      14
 A handoff is one suspend, one record, one commit and one resume. With every port offered work
 every cycle, commits returned promptly and resumes taken at once, the unit sustains two handoffs a
 cycle. Each slice's interval bank serves one access a cycle, a suspend's write or a commit's
-read. When both wait they take turns.
+read. When both wait they take turns. A request that cannot be granted yet, a commit without a
+window entry or a suspend without a free slot or record queue place, takes no turn.
 
 Where requests meet
 -------------------
@@ -202,7 +203,8 @@ or, with ``read`` = 1 as well, reads it. A configuration packet ignores the epoc
 commit port holds configuration packets apart from lane commits, so a packet can take effect
 before a lane commit that the same port accepted earlier. When several ports write one register
 in the same cycle, the lowest port wins. A write takes effect in every partition from the fifth
-edge after the one that accepted the packet. A read reply goes out on record port p of the commit
+edge after the one that accepted the packet. A reply loaded from the third edge after a write to
+SLICE_ENABLE returns the new value. A read reply goes out on record port p of the commit
 port p that carried the read, ahead of that port's lane records, as soon as the port has a credit.
 That commit port accepts nothing more until the reply is sent, and the reply takes one of the
 port's record credits, so a read must not be sent before the port's credits are loaded. The value
@@ -222,6 +224,8 @@ address   register              access reset   bits
 0x01C     STALE_COMMITS         R      0       7:0, saturating count of old-epoch and early commits
 ========= ===================== ====== ======= ==================================================
 
+The counts may lag the events still in flight in the unit and are exact once it is idle.
+
 A disabled slice takes no new suspends, and lanes already in it finish normally.
 
 Record credits. Record port p sends a record only while its credit count is above zero, and each
@@ -230,22 +234,24 @@ pulses are ignored until the shader writes RECORD_CREDITS_p with the depth of it
 for that port. The shader must first have emptied that buffer, sent the credit pulses for it and
 sent the commits for every record it received before the reset. It then writes the full depth.
 
-ECC_INJECT arms an error for the next slot word written in each selected slice. The write flips
+ECC_INJECT arms an error for the next slot word written in each selected slice, and the other
+slices keep their arms. The write flips
 the selected bits of the stored codeword, and the slice's arm is cleared.
 
-======= ============================================================
+======= ==================================================================================
 bits    field
-======= ============================================================
+======= ==================================================================================
 3:0     slice mask
 6:4     codeword: 0 to 3 for state group g, 4 for the tag codeword
 13:7    first bit to flip, within the codeword
 20:14   second bit to flip
-21      1: flip both bits; 0: flip only the first
-======= ============================================================
+21      1: flip both bits (with equal bit numbers, that bit flips once); 0: flip only the first
+======= ==================================================================================
 
 A corrected codeword resumes the lane with correct data and counts in ECC_CORRECTED_s. An
-uncorrectable codeword counts in ECC_UNCORRECTABLE_s, and the lane resumes with the data as read
-and ``rsm_error`` set. An accepted hit is still merged into such a lane. The counters count
+uncorrectable codeword counts in ECC_UNCORRECTABLE_s, and the lane resumes on the port as read,
+with the data as read and ``rsm_error`` set. An accepted hit is still merged into such a lane.
+The counters count
 codewords, so one slot word can add up to five. A new ECC_INJECT write replaces an arm that has not
 been used, a codeword number of 5 to 7 disarms without flipping anything, and a bit number past
 the end of the codeword flips nothing.
@@ -256,7 +262,8 @@ Reset
 ``rst_n`` is synchronous and active low, and must stay low for at least 4 rising edges. The top
 registers it once and each partition once more. A reset empties every slot, queue and window,
 returns every internal credit counter to its full value, sets SLICE_ENABLE to 0xF, clears the
-status counters and the record credit counts, and toggles the epoch. The slot banks' contents are
+status counters, the record credit counts and every ECC injection arm, and toggles the epoch.
+The slot banks' contents are
 not cleared, since a slot is read only after it has been written.
 
 The reset takes effect through the registers of its pipeline, so the ports close from the fourth
@@ -345,4 +352,7 @@ cfg_uncorrectable_count    in    32
 ========================== ===== ===== =====================================================
 
 Reset of the partitions. The top's reset register drives every partition's ``rst_n``, and each
-partition registers it again before use.
+partition registers it again before use. A partition's valid, ready, credit and count outputs are
+therefore 0 from the third edge at which its ``rst_n`` is sampled low up to the first edge after
+the first at which it is sampled high, and it takes inputs from that edge on. ``cfg_slice_enable``
+is 0xF in that time, and the data outputs are not cleared.
