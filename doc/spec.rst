@@ -244,15 +244,18 @@ A window entry holds the corrected 448-bit state, the 16-bit tag, the arrival po
 one bit) and an uncorrectable-error flag, 466 bits. The window also keeps an age matrix of
 N(N-1)/2 bits for N entries, one clock gate for each entry, and the mux that reads the granted entry.
 
-The window sets the size of a slice. Its flop count is 466 N + N(N-1)/2. The slice flops below add
-the estimate for the rest of the slice from section Sizes.
+The window sets the size of a slice. Its flop count is 466 N + N(N-1)/2. The slice flops below are
+synthesized counts of the whole slice at each ``RESUME_WINDOW``.
 
 ============== ============ ========== ============== ==========================
-RESUME_WINDOW  entry data   age bits   window flops   slice flops (estimate)
+RESUME_WINDOW  entry data   age bits   window flops   slice flops (synthesis)
 ============== ============ ========== ============== ==========================
-24             11,184       276        11,460         15,020
-64             29,824       2,016      31,840         35,400
-80             37,280       3,160      40,440         44,000
+24             11,184       276        11,460         17,237
+50             23,300       1,225      24,525         30,589
+64             29,824       2,016      31,840         38,059
+76             35,416       2,850      38,266         44,617
+77             35,882       2,926      38,808         45,170
+80             37,280       3,160      40,440         46,835
 ============== ============ ========== ============== ==========================
 
 At 64 entries the window, with its mux and clock gates, is about two thirds of a slice's cells. Its
@@ -604,22 +607,24 @@ Scan and clock gating
 
 Every flop is a scan flop of the ``SDFH`` family (no asynchronous reset, ``QN`` output only). The
 chains stay inside one level, and their numbering at the top pins is given in the interface
-document, section Top ports. A chain must hold fewer than 4,500 flops at any ``RESUME_WINDOW`` from
-24 to 80, so that one load takes under 4,500 x 5 ns = 22.5 us at 200 MHz.
+document, section Top ports. A chain must hold fewer than 4,500 flops, so that one load takes under
+4,500 x 5 ns = 22.5 us at 200 MHz. The slice's chains meet this up to a ``RESUME_WINDOW`` of 76,
+and from 77 entries the longest is over the limit.
 
-============ ======== ===================================== ======================
-level        chains   flops (estimate)                      longest chain
-============ ======== ===================================== ======================
-slice        10 each  15,020 to 44,000 (24 to 80 entries)   4,400 at 80 entries
-endpoint     4        about 13,000                          about 3,250
-top          6        about 22,300                          about 3,720
+============ ======== ================================================ =================================
+level        chains   flops                                            longest chain
+============ ======== ================================================ =================================
+slice        10 each  17,237 to 46,835 (synthesis, 24 to 80 entries)   3,059 at 50 entries, 4,462 at 76,
+                                                                       4,517 at 77, 4,684 at 80
+endpoint     4        about 13,000 (estimate)                          about 3,250
+top          6        about 22,300 (estimate)                          about 3,720
 all          50
-============ ======== ===================================== ======================
+============ ======== ================================================ =================================
 
 The endpoint's count is mostly its record queues (4 x 6 x 380 = 9,120, five entries and a landing register each) and its port registers. The
-top's is mostly its resume queues (8 x 4 x 465 = 14,880) and its port registers on both sides. At
-80 entries the window alone holds 40,440 flops, so the slice chains stay under 4,500 only while the
-rest of the slice holds fewer than 4,560 flops.
+top's is mostly its resume queues (8 x 4 x 465 = 14,880) and its port registers on both sides. The
+slice's counts are synthesized (section Resume window), and the stitching splits a level's flops
+evenly over its chains, so the longest slice chain holds a tenth of the slice's flops, rounded up.
 
 Clock gates are ``ICGx`` cells behind ``phu_clock_gate``, with their scan enable tied to
 ``scan_en``. There is one gate for each window entry, each queue entry and each pipeline stage.
