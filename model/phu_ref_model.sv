@@ -14,6 +14,9 @@ package phu_ref_model_pkg;
   // A register write acts from this edge after the accepting one
   localparam int CONFIG_DELAY = 5;
 
+  // A register read samples its value at this edge after the accepting one
+  localparam int READ_SAMPLE_DELAY = 2;
+
   localparam int STATE_GROUP_BITS = 112;
   localparam int STATE_CODEWORD_BITS = 120;
   localparam int TAG_CODEWORD_BITS = 24;
@@ -72,6 +75,13 @@ package phu_ref_model_pkg;
     logic [9:0]   address;
     logic [31:0]  data;
   } config_write_t;
+
+  typedef struct {
+    logic [9:0]   address;
+    longint       accepted_edge;
+    bit           sampled;
+    logic [31:0]  value;
+  } config_read_t;
 
   // FP32 compare
   function automatic bit fp32_is_nan(logic [31:0] value);
@@ -170,6 +180,7 @@ package phu_ref_model_pkg;
     int            robbed_records;
 
     config_write_t pending_writes [$];
+    config_read_t  pending_reads [4][$];
     longint        enable_edge [$];
     bit [3:0]      enable_value [$];
 
@@ -207,6 +218,8 @@ package phu_ref_model_pkg;
       in_flight.delete();
       loose_commits.delete();
       pending_writes.delete();
+      for (int p = 0; p < 4; p++)
+        pending_reads[p].delete();
       enable_edge.delete();
       enable_value.delete();
       enable_edge.push_back(reset_edge);
@@ -217,12 +230,20 @@ package phu_ref_model_pkg;
       return (count == 8'hFF) ? count : count + 8'd1;
     endfunction
 
-    // Register writes acting at this edge
+    // Register writes acting at this edge, then the reads that sample at it
     function void tick(longint now);
       while (pending_writes.size() > 0 && pending_writes[0].effect_edge <= now) begin
         config_write_t write;
         write = pending_writes.pop_front();
         apply_write(write.address, write.data, now);
+      end
+      for (int p = 0; p < 4; p++) begin
+        foreach (pending_reads[p][i]) begin
+          if (!pending_reads[p][i].sampled && now >= pending_reads[p][i].accepted_edge + READ_SAMPLE_DELAY) begin
+            pending_reads[p][i].value = sampled_value(pending_reads[p][i].address, pending_reads[p][i].accepted_edge);
+            pending_reads[p][i].sampled = 1'b1;
+          end
+        end
       end
     endfunction
 
@@ -261,6 +282,23 @@ package phu_ref_model_pkg;
       return 32'd0;
     endfunction
 
+    // A read sees every write accepted up to its own edge, before that write acts in the partitions
+    function logic [31:0] sampled_value(logic [9:0] address, longint accepted_edge);
+      logic [31:0] value;
+      value = register_value(address);
+      if (address == REG_SLICE_ENABLE) begin
+        foreach (pending_writes[i]) begin
+          if (pending_writes[i].address == REG_SLICE_ENABLE && pending_writes[i].effect_edge - CONFIG_DELAY <= accepted_edge)
+            value = {28'd0, pending_writes[i].data[3:0]};
+        end
+      end
+      return value;
+    endfunction
+
+    function int reads_waiting(int port);
+      return pending_reads[port].size();
+    endfunction
+
     // Slices enabled at any edge from first_edge to last_edge
     function bit [3:0] enables_between(longint first_edge, longint last_edge);
       bit [3:0] union_value;
@@ -272,6 +310,17 @@ package phu_ref_model_pkg;
           union_value |= enable_value[i];
       end
       return union_value;
+    endfunction
+
+    // Both slices of the port's pair disabled at some edge from first_edge to last_edge
+    function bit pair_closed_between(int port, longint first_edge, longint last_edge);
+      for (int i = 0; i < enable_edge.size(); i++) begin
+        longint until_edge;
+        until_edge = (i + 1 < enable_edge.size()) ? enable_edge[i+1] - 1 : last_edge;
+        if (enable_edge[i] <= last_edge && until_edge >= first_edge && !enable_value[i][port] && !enable_value[i][port ^ 1])
+          return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // Slices a suspend on this port may be steered to
@@ -332,6 +381,9 @@ package phu_ref_model_pkg;
         return;
       end
       allowed = allowed_slices(lane.port, enables_between(lane.accept_edge - 2, now));
+      // a lane that the port holds when its pair closes goes to its home slice
+      if (pair_closed_between(lane.port, lane.accept_edge - 2, now))
+        allowed[lane.port] = 1'b1;
       if (!allowed[port]) begin
         error_text = $sformatf("suspend on port %0d (tag %h) went to slice %0d, allowed slices %b",
                                lane.port, tag, port, allowed);
@@ -377,12 +429,22 @@ package phu_ref_model_pkg;
       in_flight.delete(tag);
     endfunction
 
-    // Register read reply on record port p
-    function void reply(int port, logic [383:0] data, logic [9:0] address, output string error_text);
+    // Register read reply on record port p, for the oldest read of commit port p
+    function void reply(int port, logic [383:0] data, output string error_text);
+      logic [9:0]  address;
       logic [31:0] expected;
+      config_read_t read;
       error_text = "";
-      expected = register_value(address);
-      if (data[9:0] != address)
+      if (pending_reads[port].size() == 0) begin
+        error_text = $sformatf("read reply on port %0d without a read", port);
+        return;
+      end
+      read = pending_reads[port].pop_front();
+      address = read.address;
+      expected = read.value;
+      if (!read.sampled)
+        error_text = $sformatf("reply on port %0d for %h sent before the edge that samples its value", port, address);
+      else if (data[9:0] != address)
         error_text = $sformatf("reply on port %0d has address %h, read was for %h", port, data[9:0], address);
       else if (data[11] != 1'b1 || data[383:44] != '0)
         error_text = $sformatf("reply on port %0d for %h is not formatted as a reply", port, address);
@@ -451,6 +513,12 @@ package phu_ref_model_pkg;
       result.resume.port = -1;
       if (data[50]) begin
         if (data[53]) begin
+          config_read_t read;
+          read.address = slot;
+          read.accepted_edge = now;
+          read.sampled = 1'b0;
+          read.value = 32'd0;
+          pending_reads[port].push_back(read);
           result.kind = CONFIG_READ;
         end else begin
           config_write_t write;

@@ -7,6 +7,13 @@ module eyre_phu_tb;
   localparam longint FP_INFINITY = 64'h7F800000;
   localparam int     INTERVAL_CLASSES = 13;
 
+  // Shader's choice of commit port
+  localparam int COMMITS_OWN     = 0;
+  localparam int COMMITS_RANDOM  = 1;
+  localparam int COMMITS_IN_TURN = 2;
+  localparam int COMMITS_FEWEST  = 3;
+  localparam int COMMITS_PARTNER = 4;
+
   // Clock and reset
   real  period_ns;
   logic clk;
@@ -145,7 +152,11 @@ module eyre_phu_tb;
   int           seen_credit_loads [4];
   int           spurious_pulses [4];
   bit           auto_commit;
-  bit           random_commit_port;
+  int           commit_port_rule;
+  int           last_commit_port;
+  int           commit_delay_least;
+  int           commit_delay_most;
+  int           release_count [4];
   logic [383:0] held_records [4][$];
   logic [63:0]  commit_queue [4][$];
   int           commit_percent [4];
@@ -157,10 +168,21 @@ module eyre_phu_tb;
   longint       previous_pulse_edge [4];
   logic [383:0] last_record [4];
 
-  // Register reads: one outstanding per commit port
-  bit           read_outstanding [4];
-  logic [9:0]   read_address [4];
-  longint       read_early_commit [4];
+  // Commits that the shader sends once their latency has passed
+  typedef struct {
+    longint      due_edge;
+    int          record_port;
+    logic [63:0] packet;
+  } delayed_commit_t;
+  delayed_commit_t delayed_commits [$];
+
+  // Register reads: a second read on a port, and a transfer behind it, before the first reply
+  longint       second_read_edge [4];
+  longint       behind_read_edge [4];
+
+  // Suspends and commits taken at the first three edges of a reset
+  int           reset_suspends [3];
+  int           reset_commits [3];
 
   // Figures
   longint       total_suspends [4];
@@ -352,16 +374,43 @@ module eyre_phu_tb;
   endfunction
 
   function automatic int commit_port_for(int record_port);
-    return random_commit_port ? random.below(4) : record_port;
+    int port;
+    case (commit_port_rule)
+      COMMITS_RANDOM:
+        return random.below(4);
+      COMMITS_IN_TURN: begin
+        last_commit_port = (last_commit_port + 1) % 4;
+        return last_commit_port;
+      end
+      COMMITS_FEWEST: begin
+        port = 0;
+        for (int q = 1; q < 4; q++)
+          if (commit_queue[q].size() < commit_queue[port].size())
+            port = q;
+        return port;
+      end
+      COMMITS_PARTNER:
+        return record_port ^ 1;
+      default:
+        return record_port;
+    endcase
+  endfunction
+
+  function automatic void delay_commit(int record_port, logic [63:0] packet);
+    delayed_commit_t commit;
+    commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
+    commit.record_port = record_port;
+    commit.packet = packet;
+    delayed_commits.push_back(commit);
   endfunction
 
   // Status
   function automatic int outstanding_work();
     int count;
-    count = model.in_flight.size() + expected_resumes.size();
+    count = model.in_flight.size() + expected_resumes.size() + delayed_commits.size();
     for (int p = 0; p < 4; p++) begin
       count += shader_buffer[p].size() + commit_queue[p].size() + suspend_queue[p].size();
-      count += read_outstanding[p];
+      count += model.reads_waiting(p);
     end
     return count;
   endfunction
@@ -411,12 +460,19 @@ module eyre_phu_tb;
     scan_in <= {scan_in[48:0], scan_in[49] ^ scan_in[48] ^ scan_in[23] ^ scan_in[22]};
   end
 
-  // rst_n passes the top's reset register and the partition's before it acts, so the ports are
-  // checked closed from the fourth edge that samples it low to the second edge after it rises.
-  function automatic bit in_closed_window();
+  // rst_n passes the top's reset register and the partition's before it acts. The readies are
+  // checked low from the third edge that samples it low and the record and resume valids from the
+  // fourth, both up to the second edge after it rises.
+  function automatic bit in_closed_window(int first_low_edge);
     if (in_reset)
-      return edge_count >= reset_low_edge + 3;
+      return edge_count >= reset_low_edge + first_low_edge - 1;
     return edge_count <= reset_high_edge + 2;
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (in_reset)
+      return $sformatf("R+%0d", edge_count - reset_low_edge);
+    return $sformatf("%0d after the release", edge_count - reset_high_edge);
   endfunction
 
   function automatic void begin_reset();
@@ -426,7 +482,8 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++) begin
       shader_loaded[p] = 1'b0;
       shader_credits[p] = 0;
-      read_outstanding[p] = 1'b0;
+      second_read_edge[p] = -1;
+      behind_read_edge[p] = -1;
       last_resume_pending[p] = 1'b0;
     end
     suspend_edge_of_tag.delete();
@@ -434,8 +491,7 @@ module eyre_phu_tb;
 
   function automatic void monitor_edge();
     string text;
-    bit    closed;
-    closed = in_closed_window();
+    int    reset_offset;
     model.tick(edge_count);
 
     for (int p = 0; p < 4; p++) begin
@@ -447,15 +503,23 @@ module eyre_phu_tb;
       end
     end
 
-    // Closed ports around reset
-    if (closed) begin
+    // Closed ports around reset, R being the first edge that samples rst_n low
+    if (in_closed_window(3)) begin
       for (int p = 0; p < 4; p++) begin
-        if (sus_ready[p] !== 1'b0 || cmt_ready[p] !== 1'b0 || rec_valid[p] !== 1'b0 || rsm_valid[p] !== 1'b0)
-          check_fail($sformatf("port %0d not closed at edge %0d of reset (sus_ready %b cmt_ready %b rec_valid %b rsm_valid %b)",
-                               p, edge_count, sus_ready[p], cmt_ready[p], rec_valid[p], rsm_valid[p]));
+        if (sus_ready[p] !== 1'b0 || cmt_ready[p] !== 1'b0)
+          check_fail($sformatf("port %0d ready at edge %0d, %s of a reset (sus_ready %b cmt_ready %b)", p, edge_count,
+                               reset_edge_name(), sus_ready[p], cmt_ready[p]));
+      end
+    end
+    if (in_closed_window(4)) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rec_valid[p] !== 1'b0 || rsm_valid[p] !== 1'b0)
+          check_fail($sformatf("port %0d not closed at edge %0d, %s of a reset (rec_valid %b rsm_valid %b)", p, edge_count,
+                               reset_edge_name(), rec_valid[p], rsm_valid[p]));
       end
       return;
     end
+    reset_offset = in_reset ? int'(edge_count - reset_low_edge) : -1;
 
     // First edge that the ports accept after reset
     if (check_first_access && !in_reset && edge_count == reset_high_edge + 3) begin
@@ -482,6 +546,8 @@ module eyre_phu_tb;
         suspend_edge_of_tag[sus_data[p][463:448]] = edge_count;
         suspend_port_of_tag[sus_data[p][463:448]] = p;
         total_suspends[p]++;
+        if (reset_offset >= 0 && reset_offset < 3)
+          reset_suspends[reset_offset]++;
         if (suspend_mode[p] == 3)
           void'(suspend_queue[p].pop_front());
         suspend_offer_valid[p] = 1'b0;
@@ -500,16 +566,17 @@ module eyre_phu_tb;
           check_fail($sformatf("record port %0d sent without a credit", p));
         shader_credits[p]--;
         if (rec_data[p][11]) begin
-          if (!read_outstanding[p]) begin
-            check_fail($sformatf("read reply on port %0d without a read", p));
-          end else begin
-            model.reply(p, rec_data[p], read_address[p], text);
-            if (text != "")
-              check_fail(text);
-            if (read_early_commit[p] >= 0 && read_early_commit[p] < edge_count - 1)
-              check_fail($sformatf("commit port %0d accepted a commit at edge %0d before its read reply", p, read_early_commit[p]));
-            read_outstanding[p] = 1'b0;
-          end
+          model.reply(p, rec_data[p], text);
+          if (text != "")
+            check_fail(text);
+          if (second_read_edge[p] >= 0 && second_read_edge[p] < edge_count - 1)
+            check_fail($sformatf("commit port %0d accepted a second read at edge %0d, before the reply to its first", p,
+                                 second_read_edge[p]));
+          if (behind_read_edge[p] >= 0 && behind_read_edge[p] < edge_count - 1)
+            check_fail($sformatf("commit port %0d took a transfer at edge %0d behind a second read, before the reply to its first",
+                                 p, behind_read_edge[p]));
+          second_read_edge[p] = -1;
+          behind_read_edge[p] = -1;
         end else begin
           if (measure_latency && suspend_edge_of_tag.exists(rec_data[p][27:12])) begin
             int latency;
@@ -560,8 +627,12 @@ module eyre_phu_tb;
         check_fail($sformatf("cmt%0d_ready unknown", p));
       if (cmt_valid[p] && cmt_ready[p] === 1'b1) begin
         commit_result_t result;
-        if (read_outstanding[p] && read_early_commit[p] < 0)
-          read_early_commit[p] = edge_count;
+        int             reads;
+        reads = model.reads_waiting(p);
+        if (reads > 1 && behind_read_edge[p] < 0)
+          behind_read_edge[p] = edge_count;
+        if (reset_offset >= 0 && reset_offset < 3)
+          reset_commits[reset_offset]++;
         result = model.commit(p, cmt_data[p], edge_count);
         if (trace)
           $display("[%0d] commit port %0d data %h kind %s", edge_count, p, cmt_data[p], result.kind.name());
@@ -570,11 +641,9 @@ module eyre_phu_tb;
         previous_commit_edge[p] = commit_edge[p];
         commit_edge[p] = edge_count;
         case (result.kind)
-          CONFIG_READ: begin
-            read_outstanding[p] = 1'b1;
-            read_address[p] = result.address;
-            read_early_commit[p] = -1;
-          end
+          CONFIG_READ:
+            if (reads == 1 && second_read_edge[p] < 0)
+              second_read_edge[p] = edge_count;
           COMMIT_RESUME:
             expected_resumes.push_back(result.resume);
           COMMIT_STALE:
@@ -687,20 +756,34 @@ module eyre_phu_tb;
       if (spurious_pulses[p] > 0) begin
         spurious_pulses[p]--;
         pulse = 1'b1;
-      end else if (shader_buffer[p].size() > 0 && random.percent(shader_percent[p])) begin
+      end else if (shader_buffer[p].size() > 0 && (release_count[p] > 0 || random.percent(shader_percent[p]))) begin
         logic [383:0] item;
         item = shader_buffer[p].pop_front();
         pulse = 1'b1;
+        if (release_count[p] > 0)
+          release_count[p]--;
         if (shader_loaded[p])
           shader_credits[p]++;
         if (!item[11]) begin
-          if (auto_commit)
-            commit_queue[commit_port_for(p)].push_back(answer_record(item));
-          else
+          if (!auto_commit)
             held_records[p].push_back(item);
+          else if (commit_delay_most > 0)
+            delay_commit(p, answer_record(item));
+          else
+            commit_queue[commit_port_for(p)].push_back(answer_record(item));
         end
       end
       rec_credit[p] <= pulse;
+    end
+
+    // Delayed commits whose time has come, in the order they were made
+    for (int i = 0; i < delayed_commits.size(); ) begin
+      if (delayed_commits[i].due_edge <= edge_count) begin
+        commit_queue[commit_port_for(delayed_commits[i].record_port)].push_back(delayed_commits[i].packet);
+        delayed_commits.delete(i);
+      end else begin
+        i++;
+      end
     end
 
     // Commit ports
@@ -756,7 +839,7 @@ module eyre_phu_tb;
     int waited;
     send_packet(port, config_packet(address, 32'd0, 1'b1));
     waited = 0;
-    while (read_outstanding[port]) begin
+    while (model.reads_waiting(port) > 0) begin
       @(negedge clk);
       waited++;
       if (waited > 2000) begin
@@ -982,7 +1065,7 @@ module eyre_phu_tb;
   task automatic wait_resumes(int limit);
     int waited;
     waited = 0;
-    while (expected_resumes.size() > 0 || commit_queue[0].size() + commit_queue[1].size() +
+    while (expected_resumes.size() > 0 || delayed_commits.size() > 0 || commit_queue[0].size() + commit_queue[1].size() +
            commit_queue[2].size() + commit_queue[3].size() > 0) begin
       @(negedge clk);
       waited++;
@@ -1147,7 +1230,7 @@ module eyre_phu_tb;
     for (int slice = 0; slice < 4; slice++)
       window_last_entry_case(slice);
 
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(100, 60, 50, 80);
     wait_edges(400);
     drain(3000);
@@ -1631,7 +1714,7 @@ module eyre_phu_tb;
     // Lanes into the slice, their records held
     drain(3000);
     auto_commit = 1'b0;
-    random_commit_port = 1'b0;
+    commit_port_rule = COMMITS_OWN;
     resume_mode[slice] = 0;
     // paced as in M6, so that every lane stays on its home slice
     for (int i = 0; i < 96; i++) begin
@@ -1710,7 +1793,7 @@ module eyre_phu_tb;
 
     // Traffic on every commit port again
     auto_commit = 1'b1;
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(80, 80, 60, 90);
     wait_edges(150);
     drain(3000);
@@ -1755,7 +1838,7 @@ module eyre_phu_tb;
     for (int cycle = 0; cycle < 7; cycle++) begin
       // Random traffic, then a reset at a random point with records outstanding
       set_random_traffic(80, 80, 60, 90);
-      random_commit_port = 1'b1;
+      commit_port_rule = COMMITS_RANDOM;
       wait_edges(100 + random.below(150));
       auto_commit = 1'b0;
       wait_edges(20 + random.below(20));
@@ -1960,7 +2043,7 @@ module eyre_phu_tb;
 
     // Enables written in traffic
     set_random_traffic(90, 90, 90, 90);
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     for (int i = 0; i < 8; i++) begin
       set_slice_enable(random.below(4), 4'(random.below(16)));
       wait_edges(40 + random.below(40));
@@ -2052,7 +2135,7 @@ module eyre_phu_tb;
     auto_commit = 1'b1;
 
     // Random intervals, commits for one slice from several ports
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(100, 90, 90, 90);
     wait_edges(600);
     drain(2000);
@@ -2319,7 +2402,7 @@ module eyre_phu_tb;
   task automatic test_random();
     start_unit(4 + random.below(4), 4 + random.below(28));
     for (int phase = 0; phase < 8; phase++) begin
-      random_commit_port = random.below(2) == 1;
+      commit_port_rule = (random.below(2) == 1) ? COMMITS_RANDOM : COMMITS_OWN;
       set_random_traffic(30 + random.below(71), 30 + random.below(71), 20 + random.below(81), 30 + random.below(71));
       if (random.percent(30))
         config_write(random.below(4), REG_SLICE_ENABLE, 32'(random.below(16)));
@@ -2362,7 +2445,10 @@ module eyre_phu_tb;
     log_record_ports = 1'b0;
     next_tag = 16'(random.next32());
     auto_commit = 1'b1;
-    random_commit_port = 1'b0;
+    commit_port_rule = COMMITS_OWN;
+    last_commit_port = 3;
+    commit_delay_least = 0;
+    commit_delay_most = 0;
     measure_latency = 1'b0;
     max_record_latency = 0;
     max_resume_latency = 0;
@@ -2370,6 +2456,10 @@ module eyre_phu_tb;
     resume_latency_samples = 0;
     resumes_matched = 0;
     stale_results = 0;
+    for (int i = 0; i < 3; i++) begin
+      reset_suspends[i] = 0;
+      reset_commits[i] = 0;
+    end
     for (int p = 0; p < 4; p++) begin
       suspend_mode[p] = 0;
       suspend_percent[p] = 100;
@@ -2390,8 +2480,9 @@ module eyre_phu_tb;
       pulse_edge[p] = -1;
       previous_pulse_edge[p] = -1;
       last_record[p] = '0;
-      read_outstanding[p] = 1'b0;
-      read_early_commit[p] = -1;
+      release_count[p] = 0;
+      second_read_edge[p] = -1;
+      behind_read_edge[p] = -1;
       last_resume_pending[p] = 1'b0;
       expect_stopped[p] = 1'b0;
       total_suspends[p] = 0;
