@@ -1102,16 +1102,26 @@ module eyre_phu_tb;
     end
   endtask
 
-  // Sustained workload
+  // Sustained workload, with every commit on its own port and then on a random port
   task automatic test_workload();
+    real own_rate;
+    real random_rate;
     real rate;
     start_unit(5, 32);
     set_traffic(1, 1, 100);
     wait_edges(300);
-    measure_rate(1600, rate);
+    measure_rate(1600, own_rate);
+    $display("rate with commits on their own ports %0.3f", own_rate);
+    commit_port_rule = COMMITS_RANDOM;
+    wait_edges(300);
+    measure_rate(1600, random_rate);
+    $display("rate with commits on random ports %0.3f", random_rate);
+    commit_port_rule = COMMITS_OWN;
+    rate = (random_rate < own_rate) ? random_rate : own_rate;
     $display("FIGURE handoffs_per_cycle %0.3f", rate);
     if (rate < 1.99)
-      check_fail($sformatf("sustained rate %0.3f handoffs a cycle, two expected", rate));
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle (own ports %0.3f, random ports %0.3f), two expected",
+                           rate, own_rate, random_rate));
 
     // Configuration packets in traffic
     config_read(0, REG_SLICE_ENABLE);
