@@ -11,7 +11,9 @@
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=errors", "+test=reset",
                  "+test=steering", "+test=interval", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=fill", "+test=window", "+test=ecc"]
+                 "+test=fill", "+test=window", "+test=ecc",
+                 "+test=commit_rate +seed=1", "+test=commit_rate +seed=2", "+test=commit_rate +seed=3",
+                 "+test=commit_rate +seed=4", "+test=commit_slices"]
   },
   "spec": "doc/spec.rst",
   "model": "model/phu_ref_model.sv",

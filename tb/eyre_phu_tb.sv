@@ -1187,6 +1187,131 @@ module eyre_phu_tb;
     drain(500);
   endtask
 
+  // Sustained rate for one way of choosing the commit port, after 400 cycles of it
+  task automatic rate_case(string name, int rule, int delay_least, int delay_most);
+    real rate;
+    commit_port_rule = rule;
+    commit_delay_least = delay_least;
+    commit_delay_most = delay_most;
+    wait_edges(400);
+    measure_rate(2000, rate);
+    $display("rate with %s %0.3f", name, rate);
+    if (rate < 1.99)
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle with %s, two expected", rate, name));
+  endtask
+
+  // Full traffic with the commits spread over the commit ports in several ways
+  task automatic test_commit_rate();
+    start_unit(5, 64);
+    set_traffic(1, 1, 100);
+    rate_case("commits on their own ports", COMMITS_OWN, 0, 1);
+    rate_case("commits on the partner's port", COMMITS_PARTNER, 0, 1);
+    rate_case("commits on random ports", COMMITS_RANDOM, 0, 1);
+    rate_case("commits on random ports 20 cycles late", COMMITS_RANDOM, 20, 20);
+    rate_case("commits on random ports 0 to 50 cycles late", COMMITS_RANDOM, 0, 50);
+    rate_case("commits on ports 0 to 3 in turn", COMMITS_IN_TURN, 0, 1);
+    rate_case("commits on the port with the fewest waiting", COMMITS_FEWEST, 0, 1);
+    commit_port_rule = COMMITS_OWN;
+    commit_delay_most = 0;
+    drain(3000);
+  endtask
+
+  // Waits until the commit port has refused its offer for the given number of edges in a row
+  task automatic wait_commit_port_stopped(int port, int quiet, int limit);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      still = (cmt_valid[port] && cmt_ready[port] !== 1'b1) ? still + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        check_fail($sformatf("commit port %0d never stopped taking commits", port));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Commits for a slice that cannot take them wait in their port while the same port's commits for
+  // other slices go on. Resume port 0 stalls, so slice 0's window fills and its commits back up
+  // into the commit ports. A port stops only with four commits for one slice waiting in it.
+  task automatic test_commit_slices();
+    longint taken;
+    longint stale_before;
+    int     waited;
+    start_unit(5, 64);
+    auto_commit = 1'b0;
+    resume_mode[0] = 0;
+
+    // 96 lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two
+    // into each other slice
+    for (int p = 0; p < 4; p++)
+      suspend_mode[p] = 3;
+    for (int i = 0; i < 96; i++) begin
+      suspend_queue[0].push_back(make_lane());
+      wait_edges(2);
+    end
+    for (int p = 1; p < 4; p++) begin
+      suspend_queue[p].push_back(make_lane());
+      suspend_queue[p].push_back(make_lane());
+    end
+    wait_records(1000);
+    for (int p = 0; p < 4; p++) begin
+      if (held_records[p].size() != ((p == 0) ? 96 : 2))
+        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? 96 : 2));
+    end
+
+    // Commit port 0 fills behind the stalled slice
+    for (int i = 0; i < 80; i++)
+      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+    wait_commit_port_stopped(0, 40, 1000);
+    $display("commit port 0 took %0d commits for slice 0 with resume port 0 stalled", commits_taken[0]);
+
+    // Three commits and four old-epoch commits for slice 0 on port 2, then one for each other slice
+    taken = commits_taken[2];
+    stale_before = stale_results;
+    for (int i = 0; i < 3; i++)
+      commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
+    for (int i = 0; i < 4; i++)
+      commit_queue[2].push_back(lane_commit({2'd0, 8'(random.next32())}, random.next32(), 8'h00, ~model.epoch, 1'b0));
+    for (int s = 1; s < 4; s++)
+      commit_queue[2].push_back(answer_record(held_records[s].pop_front()));
+    waited = 0;
+    while (commits_taken[2] < taken + 10 || checked_in_slice(1) + checked_in_slice(2) + checked_in_slice(3) > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        check_fail($sformatf("commit port 2 took %0d of its 10 commits with slice 0 stalled; its commits for slices 1 to 3 are held back",
+                             commits_taken[2] - taken));
+        break;
+      end
+    end
+    if (stale_results - stale_before != 4)
+      check_fail($sformatf("%0d of the four old-epoch commits behind the waiting ones were taken", stale_results - stale_before));
+
+    // The old-epoch commits are counted when taken, though slice 0 has not moved
+    config_read(1, REG_STALE_COMMITS);
+
+    // A fourth commit for slice 0 fills port 2's queue for it, and the port takes nothing more
+    taken = commits_taken[2];
+    commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
+    commit_queue[2].push_back(answer_record(held_records[2].pop_front()));
+    commit_queue[2].push_back(lane_commit({2'd0, 8'(random.next32())}, random.next32(), 8'h00, ~model.epoch, 1'b0));
+    wait_edges(60);
+    if (commits_taken[2] != taken + 1)
+      check_fail($sformatf("commit port 2 took %0d commits with slice 0 stalled and three of its commits waiting, 1 expected",
+                           commits_taken[2] - taken));
+
+    // Released, every commit goes on and each port's resumes keep their commit order
+    resume_mode[0] = 1;
+    wait_resumes(2000);
+    answer_held();
+    auto_commit = 1'b1;
+    drain(3000);
+    read_counters();
+  endtask
+
   // Resume stalls, partner traffic and withheld shader credits
   task automatic test_backpressure();
     real rate;
@@ -2525,6 +2650,8 @@ module eyre_phu_tb;
       "fill":         test_fill();
       "window":       test_window();
       "ecc":          test_ecc();
+      "commit_rate":  test_commit_rate();
+      "commit_slices": test_commit_slices();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
