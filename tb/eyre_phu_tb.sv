@@ -1312,6 +1312,114 @@ module eyre_phu_tb;
     read_counters();
   endtask
 
+  // A read whose reply waits for a record credit, on commit port 3, while the shader holds every
+  // record buffer of port 3 until their commits are taken. The port must go on taking the commits
+  // and writes behind the read, and the reply must leave first once a credit is back.
+  task automatic test_read_reply();
+    logic [383:0] records [$];
+    longint       first;
+    longint       taken;
+    int           freed;
+    int           waited;
+    start_unit(5, 0);
+    fork
+      load_credits(0, 16, 0);
+      load_credits(1, 16, 1);
+      load_credits(2, 16, 2);
+      load_credits(3, 4, 3);
+    join
+    wait_edges(CONFIG_DELAY + 2);
+    auto_commit = 1'b0;
+    shader_percent[3] = 0;
+    suspend_mode[3] = 3;
+
+    // Four lanes on suspend port 3 use record port 3's four credits
+    wait_edges(20);
+    first = total_records[3];
+    for (int i = 0; i < 4; i++)
+      suspend_queue[3].push_back(make_lane());
+    waited = 0;
+    while (total_records[3] < first + 4) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        check_fail($sformatf("record port 3 sent %0d of the four records", total_records[3] - first));
+        finish_bench();
+      end
+    end
+    foreach (shader_buffer[3][i])
+      records.push_back(shader_buffer[3][i]);
+
+    // With every buffer full, a write of SLICE_ENABLE, a read of it and a write behind the read.
+    // The reply must carry the first write's value, and two lanes then wait behind the reply.
+    wait_edges(1);
+    taken = commits_taken[3];
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hB, 1'b0));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    suspend_queue[3].push_back(make_lane());
+    suspend_queue[3].push_back(make_lane());
+
+    // The commits 20 cycles after their records, each buffer freed once its commit is taken
+    wait_edges(14);
+    if (commits_taken[3] != taken + 3)
+      check_fail($sformatf("commit port 3 took %0d of the write, read and write, all three expected", commits_taken[3] - taken));
+    taken = commits_taken[3];
+    foreach (records[i])
+      commit_queue[3].push_back(answer_record(records[i]));
+    freed = 0;
+    waited = 0;
+    while (commits_taken[3] < taken + 4 || checked_in_slice(3) > 0 || model.reads_waiting(3) > 0) begin
+      @(negedge clk);
+      if (commits_taken[3] - taken > freed) begin
+        release_count[3] += int'(commits_taken[3] - taken) - freed;
+        freed = int'(commits_taken[3] - taken);
+      end
+      waited++;
+      if (waited > 300) begin
+        check_fail($sformatf("commit port 3 took %0d of the four commits offered behind its read, whose reply waits for a record credit",
+                             commits_taken[3] - taken));
+        finish_bench();
+      end
+    end
+    wait_edges(10);
+    if (shader_buffer[3].size() == 0 || !shader_buffer[3][0][11])
+      check_fail("record port 3 sent a lane record ahead of the waiting read reply");
+    held_records[3].delete();
+
+    // A second read waits until the first reply is sent. One lane takes the last credit first.
+    suspend_queue[3].push_back(make_lane());
+    wait_edges(20);
+    if (shader_credits[3] != 0)
+      check_fail($sformatf("record port 3 has %0d credits left, none expected", shader_credits[3]));
+    taken = commits_taken[3];
+    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
+    wait_edges(30);
+    if (commits_taken[3] != taken + 1)
+      check_fail($sformatf("commit port 3 took %0d of two reads with no record credit, 1 expected", commits_taken[3] - taken));
+    release_count[3] = 2;
+    waited = 0;
+    while (commits_taken[3] < taken + 2 || model.reads_waiting(3) > 0) begin
+      @(negedge clk);
+      if (model.reads_waiting(3) > 0 && release_count[3] == 0 && shader_buffer[3].size() > 0)
+        release_count[3] = 1;
+      waited++;
+      if (waited > 300) begin
+        check_fail("the second read on commit port 3 got no reply");
+        finish_bench();
+      end
+    end
+
+    shader_percent[3] = 100;
+    wait_records(300);
+    held_records[3].delete();
+    answer_held();
+    auto_commit = 1'b1;
+    drain(2000);
+    read_counters();
+  endtask
+
   // Resume stalls, partner traffic and withheld shader credits
   task automatic test_backpressure();
     real rate;
@@ -2652,6 +2760,7 @@ module eyre_phu_tb;
       "ecc":          test_ecc();
       "commit_rate":  test_commit_rate();
       "commit_slices": test_commit_slices();
+      "read_reply":   test_read_reply();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
