@@ -1420,6 +1420,40 @@ module eyre_phu_tb;
     read_counters();
   endtask
 
+  // Resets of 4 to 6 edges in traffic, with every suspend and commit port offered a transfer across
+  // the start of each. The readies must be low from R+2, and a port must accept at the third edge
+  // after the release.
+  task automatic test_reset_window();
+    int depth [4];
+    check_first_access = 1'b1;
+    start_unit(4, 16);
+    commit_port_rule = COMMITS_RANDOM;
+    for (int round = 0; round < 8; round++) begin
+      set_random_traffic(80, 80, 100, 100);
+      for (int p = 0; p < 4; p++)
+        suspend_mode[p] = 1;
+      wait_edges(150 + random.below(100));
+
+      // Commits offered through the start of the reset; old-epoch ones, stale on either side of it
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 3; i++)
+          commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+      apply_reset(4 + random.below(3));
+      wait_ports_open();
+      for (int p = 0; p < 4; p++)
+        depth[p] = 16;
+      load_credits_together(depth, round, 1'b0);
+      for (int p = 0; p < 4; p++)
+        shader_percent[p] = 100;
+      wait_edges(CONFIG_DELAY + 2);
+      read_counters();
+    end
+    $display("suspends taken at R, R+1 and R+2 of 8 resets: %0d %0d %0d; commits: %0d %0d %0d", reset_suspends[0],
+             reset_suspends[1], reset_suspends[2], reset_commits[0], reset_commits[1], reset_commits[2]);
+    check_first_access = 1'b0;
+    drain(3000);
+  endtask
+
   // Resume stalls, partner traffic and withheld shader credits
   task automatic test_backpressure();
     real rate;
@@ -2761,6 +2795,7 @@ module eyre_phu_tb;
       "commit_rate":  test_commit_rate();
       "commit_slices": test_commit_slices();
       "read_reply":   test_read_reply();
+      "reset_window": test_reset_window();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
