@@ -14,7 +14,7 @@
                  "+test=fill", "+test=window", "+test=ecc",
                  "+test=commit_rate +seed=1", "+test=commit_rate +seed=2", "+test=commit_rate +seed=3",
                  "+test=commit_rate +seed=4", "+test=commit_slices", "+test=read_reply",
-                 "+test=reset_window"]
+                 "+test=reset_window", "+test=disabled_slices"]
   },
   "spec": "doc/spec.rst",
   "model": "model/phu_ref_model.sv",

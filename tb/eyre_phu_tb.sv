@@ -1454,6 +1454,65 @@ module eyre_phu_tb;
     drain(3000);
   endtask
 
+  // Ports 0 and 1 offered twelve lanes each, back to back, and a write of SLICE_ENABLE = 0xC on
+  // commit port 2 k edges later. Every lane that the ports took must give a record while both
+  // slices stay disabled for 400 cycles. The second pass starts with slice 0 disabled already, so
+  // the lanes held then have been going to slice 1.
+  task automatic test_disabled_slices();
+    longint taken;
+    longint accepted;
+    int     stuck;
+    int     waited;
+    start_unit(5, 16);
+    commit_delay_most = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 10; k++) begin
+        set_slice_enable(0, (pass == 0) ? 4'hF : 4'hE);
+        wait_edges(20);
+        suspend_mode[0] = 3;
+        suspend_mode[1] = 3;
+        accepted = total_suspends[0] + total_suspends[1];
+        for (int i = 0; i < 12; i++) begin
+          suspend_queue[0].push_back(make_lane());
+          suspend_queue[1].push_back(make_lane());
+        end
+        wait_edges(k);
+        taken = commits_taken[2];
+        commit_queue[2].push_back(config_packet(REG_SLICE_ENABLE, 32'hC, 1'b0));
+        waited = 0;
+        while (commits_taken[2] == taken) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 100) begin
+            check_fail("commit port 2 never took the write of SLICE_ENABLE");
+            finish_bench();
+          end
+        end
+        wait_edges(CONFIG_DELAY + 8);
+        expect_stopped[0] = 1'b1;
+        expect_stopped[1] = 1'b1;
+        wait_edges(400 - CONFIG_DELAY - 8);
+        stuck = 0;
+        foreach (model.in_flight[tag])
+          stuck += model.in_flight[tag].port < 2;
+        $display("%s disabled %0d edges into the burst: %0d lanes taken, %0d without a record after 400 cycles",
+                 (pass == 0) ? "slices 0 and 1" : "slice 0, then slices 0 and 1,", k,
+                 total_suspends[0] + total_suspends[1] - accepted, stuck);
+        if (stuck > 0)
+          check_fail($sformatf("%0d lanes taken on suspend ports 0 and 1 have no record 400 cycles after slices 0 and 1 were disabled %0d edges into the burst",
+                               stuck, k));
+        expect_stopped[0] = 1'b0;
+        expect_stopped[1] = 1'b0;
+        set_slice_enable(0, 4'hF);
+        wait_records(1000);
+        wait_resumes(1000);
+      end
+    end
+    commit_delay_most = 0;
+    drain(2000);
+    read_counters();
+  endtask
+
   // Resume stalls, partner traffic and withheld shader credits
   task automatic test_backpressure();
     real rate;
@@ -2796,6 +2855,7 @@ module eyre_phu_tb;
       "commit_slices": test_commit_slices();
       "read_reply":   test_read_reply();
       "reset_window": test_reset_window();
+      "disabled_slices": test_disabled_slices();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
