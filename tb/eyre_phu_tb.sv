@@ -157,6 +157,8 @@ module eyre_phu_tb;
   int           commit_delay_least;
   int           commit_delay_most;
   int           release_count [4];
+  bit           free_on_commit;
+  int           credit_returns [4];
   logic [383:0] held_records [4][$];
   logic [63:0]  commit_queue [4][$];
   int           commit_percent [4];
@@ -634,6 +636,8 @@ module eyre_phu_tb;
         if (reset_offset >= 0 && reset_offset < 3)
           reset_commits[reset_offset]++;
         result = model.commit(p, cmt_data[p], edge_count);
+        if (free_on_commit && !cmt_data[p][50])
+          credit_returns[cmt_data[p][9:8]]++;
         if (trace)
           $display("[%0d] commit port %0d data %h kind %s", edge_count, p, cmt_data[p], result.kind.name());
         void'(commit_queue[p].pop_front());
@@ -756,21 +760,29 @@ module eyre_phu_tb;
       if (spurious_pulses[p] > 0) begin
         spurious_pulses[p]--;
         pulse = 1'b1;
-      end else if (shader_buffer[p].size() > 0 && (release_count[p] > 0 || random.percent(shader_percent[p]))) begin
-        logic [383:0] item;
-        item = shader_buffer[p].pop_front();
-        pulse = 1'b1;
-        if (release_count[p] > 0)
-          release_count[p]--;
-        if (shader_loaded[p])
-          shader_credits[p]++;
-        if (!item[11]) begin
-          if (!auto_commit)
-            held_records[p].push_back(item);
-          else if (commit_delay_most > 0)
-            delay_commit(p, answer_record(item));
-          else
-            commit_queue[commit_port_for(p)].push_back(answer_record(item));
+      end else begin
+        if (shader_buffer[p].size() > 0 && (release_count[p] > 0 || random.percent(shader_percent[p]))) begin
+          logic [383:0] item;
+          item = shader_buffer[p].pop_front();
+          if (release_count[p] > 0)
+            release_count[p]--;
+          // with free_on_commit, a lane record's buffer is freed once its commit has been taken
+          if (!free_on_commit || item[11])
+            credit_returns[p]++;
+          if (!item[11]) begin
+            if (!auto_commit)
+              held_records[p].push_back(item);
+            else if (commit_delay_most > 0)
+              delay_commit(p, answer_record(item));
+            else
+              commit_queue[commit_port_for(p)].push_back(answer_record(item));
+          end
+        end
+        if (credit_returns[p] > 0) begin
+          credit_returns[p]--;
+          pulse = 1'b1;
+          if (shader_loaded[p])
+            shader_credits[p]++;
         end
       end
       rec_credit[p] <= pulse;
@@ -1200,9 +1212,11 @@ module eyre_phu_tb;
       check_fail($sformatf("sustained rate %0.3f handoffs a cycle with %s, two expected", rate, name));
   endtask
 
-  // Full traffic with the commits spread over the commit ports in several ways
+  // Full traffic with the commits spread over the commit ports in several ways. The shader frees
+  // each record's buffer only once the record's commit has been taken.
   task automatic test_commit_rate();
     start_unit(5, 64);
+    free_on_commit = 1'b1;
     set_traffic(1, 1, 100);
     rate_case("commits on their own ports", COMMITS_OWN, 0, 1);
     rate_case("commits on the partner's port", COMMITS_PARTNER, 0, 1);
@@ -1233,9 +1247,10 @@ module eyre_phu_tb;
     end
   endtask
 
-  // Commits for a slice that cannot take them wait in their port while the same port's commits for
-  // other slices go on. Resume port 0 stalls, so slice 0's window fills and its commits back up
-  // into the commit ports. A port stops only with four commits for one slice waiting in it.
+  // A commit for a slice that cannot take it yet must not hold back the same port's commits for
+  // other slices while few commits wait for that slice. Resume port 0 stalls, so 55 lanes fill
+  // slice 0's resume queue, port register and window, and its later commits wait in the unit.
+  // Once more wait than the unit has places for, a port with one of them at its head stops.
   task automatic test_commit_slices();
     longint taken;
     longint stale_before;
@@ -1262,13 +1277,13 @@ module eyre_phu_tb;
         check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? 96 : 2));
     end
 
-    // Commit port 0 fills behind the stalled slice
-    for (int i = 0; i < 80; i++)
+    // 59 commits for slice 0 on commit port 0, four of them past the full window
+    for (int i = 0; i < 59; i++)
       commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
-    wait_commit_port_stopped(0, 40, 1000);
-    $display("commit port 0 took %0d commits for slice 0 with resume port 0 stalled", commits_taken[0]);
+    wait_commits_taken(300);
+    wait_edges(40);
 
-    // Three commits and four old-epoch commits for slice 0 on port 2, then one for each other slice
+    // Three more for slice 0 on port 2, four old-epoch ones for slice 0, then one for each other slice
     taken = commits_taken[2];
     stale_before = stale_results;
     for (int i = 0; i < 3; i++)
@@ -1282,26 +1297,28 @@ module eyre_phu_tb;
       @(negedge clk);
       waited++;
       if (waited > 100) begin
-        check_fail($sformatf("commit port 2 took %0d of its 10 commits with slice 0 stalled; its commits for slices 1 to 3 are held back",
+        check_fail($sformatf("commit port 2 took %0d of its 10 commits with seven commits waiting for the stalled slice 0; its commits for slices 1 to 3 are held back",
                              commits_taken[2] - taken));
         break;
       end
     end
     if (stale_results - stale_before != 4)
       check_fail($sformatf("%0d of the four old-epoch commits behind the waiting ones were taken", stale_results - stale_before));
-
-    // The old-epoch commits are counted when taken, though slice 0 has not moved
     config_read(1, REG_STALE_COMMITS);
 
-    // A fourth commit for slice 0 fills port 2's queue for it, and the port takes nothing more
+    // Commits for slice 0 on port 0 until it stops, then port 2 must stop behind one of them
+    for (int i = 0; i < 20; i++)
+      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+    wait_commit_port_stopped(0, 40, 1000);
+    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0]);
     taken = commits_taken[2];
     commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
     commit_queue[2].push_back(answer_record(held_records[2].pop_front()));
-    commit_queue[2].push_back(lane_commit({2'd0, 8'(random.next32())}, random.next32(), 8'h00, ~model.epoch, 1'b0));
+    commit_queue[2].push_back(answer_record(held_records[3].pop_front()));
     wait_edges(60);
-    if (commits_taken[2] != taken + 1)
-      check_fail($sformatf("commit port 2 took %0d commits with slice 0 stalled and three of its commits waiting, 1 expected",
-                           commits_taken[2] - taken));
+    if (commits_taken[2] - taken > 2 || cmt_ready[2] !== 1'b0)
+      check_fail($sformatf("commit port 2 took %0d of three commits behind one for slice 0 past the limit, and cmt2_ready is %b",
+                           commits_taken[2] - taken, cmt_ready[2]));
 
     // Released, every commit goes on and each port's resumes keep their commit order
     resume_mode[0] = 1;
@@ -2785,6 +2802,7 @@ module eyre_phu_tb;
     last_commit_port = 3;
     commit_delay_least = 0;
     commit_delay_most = 0;
+    free_on_commit = 1'b0;
     measure_latency = 1'b0;
     max_record_latency = 0;
     max_resume_latency = 0;
@@ -2817,6 +2835,7 @@ module eyre_phu_tb;
       previous_pulse_edge[p] = -1;
       last_record[p] = '0;
       release_count[p] = 0;
+      credit_returns[p] = 0;
       second_read_edge[p] = -1;
       behind_read_edge[p] = -1;
       last_resume_pending[p] = 1'b0;
