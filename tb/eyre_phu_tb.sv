@@ -1402,6 +1402,8 @@ module eyre_phu_tb;
     wait_edges(10);
     if (shader_buffer[3].size() == 0 || !shader_buffer[3][0][11])
       check_fail("record port 3 sent a lane record ahead of the waiting read reply");
+
+    // The four buffers freed are those of the answered records
     held_records[3].delete();
 
     // A second read waits until the first reply is sent. One lane takes the last credit first.
@@ -1430,7 +1432,6 @@ module eyre_phu_tb;
 
     shader_percent[3] = 100;
     wait_records(300);
-    held_records[3].delete();
     answer_held();
     auto_commit = 1'b1;
     drain(2000);
