@@ -79,6 +79,7 @@ package phu_ref_model_pkg;
   typedef struct {
     logic [9:0]   address;
     longint       accepted_edge;
+    bit           held;
     bit           sampled;
     logic [31:0]  value;
   } config_read_t;
@@ -239,7 +240,8 @@ package phu_ref_model_pkg;
       end
       for (int p = 0; p < 4; p++) begin
         foreach (pending_reads[p][i]) begin
-          if (!pending_reads[p][i].sampled && now >= pending_reads[p][i].accepted_edge + READ_SAMPLE_DELAY) begin
+          if (!pending_reads[p][i].held && !pending_reads[p][i].sampled &&
+              now >= pending_reads[p][i].accepted_edge + READ_SAMPLE_DELAY) begin
             pending_reads[p][i].value = sampled_value(pending_reads[p][i].address, pending_reads[p][i].accepted_edge);
             pending_reads[p][i].sampled = 1'b1;
           end
@@ -297,6 +299,13 @@ package phu_ref_model_pkg;
 
     function int reads_waiting(int port);
       return pending_reads[port].size();
+    endfunction
+
+    function bit read_held(int port);
+      foreach (pending_reads[port][i])
+        if (pending_reads[port][i].held)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // Slices enabled at any edge from first_edge to last_edge
@@ -429,8 +438,10 @@ package phu_ref_model_pkg;
       in_flight.delete(tag);
     endfunction
 
-    // Register read reply on record port p, for the oldest read of commit port p
-    function void reply(int port, logic [383:0] data, output string error_text);
+    // Register read reply on record port p, for the oldest read of commit port p. A read taken
+    // while an earlier one waited for its reply is decoded as the reply leaves, so it reads as if
+    // accepted at the edge before the one that sees the reply.
+    function void reply(int port, logic [383:0] data, longint now, output string error_text);
       logic [9:0]  address;
       logic [31:0] expected;
       config_read_t read;
@@ -440,6 +451,10 @@ package phu_ref_model_pkg;
         return;
       end
       read = pending_reads[port].pop_front();
+      if (pending_reads[port].size() > 0 && pending_reads[port][0].held) begin
+        pending_reads[port][0].held = 1'b0;
+        pending_reads[port][0].accepted_edge = now - 1;
+      end
       address = read.address;
       expected = read.value;
       if (!read.sampled)
@@ -516,6 +531,7 @@ package phu_ref_model_pkg;
           config_read_t read;
           read.address = slot;
           read.accepted_edge = now;
+          read.held = pending_reads[port].size() > 0;
           read.sampled = 1'b0;
           read.value = 32'd0;
           pending_reads[port].push_back(read);

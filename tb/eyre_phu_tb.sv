@@ -178,10 +178,6 @@ module eyre_phu_tb;
   } delayed_commit_t;
   delayed_commit_t delayed_commits [$];
 
-  // Register reads: a second read on a port, and a transfer behind it, before the first reply
-  longint       second_read_edge [4];
-  longint       behind_read_edge [4];
-
   // Suspends and commits taken at the first three edges of a reset
   int           reset_suspends [3];
   int           reset_commits [3];
@@ -484,8 +480,6 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++) begin
       shader_loaded[p] = 1'b0;
       shader_credits[p] = 0;
-      second_read_edge[p] = -1;
-      behind_read_edge[p] = -1;
       last_resume_pending[p] = 1'b0;
     end
     suspend_edge_of_tag.delete();
@@ -568,17 +562,9 @@ module eyre_phu_tb;
           check_fail($sformatf("record port %0d sent without a credit", p));
         shader_credits[p]--;
         if (rec_data[p][11]) begin
-          model.reply(p, rec_data[p], text);
+          model.reply(p, rec_data[p], edge_count, text);
           if (text != "")
             check_fail(text);
-          if (second_read_edge[p] >= 0 && second_read_edge[p] < edge_count - 1)
-            check_fail($sformatf("commit port %0d accepted a second read at edge %0d, before the reply to its first", p,
-                                 second_read_edge[p]));
-          if (behind_read_edge[p] >= 0 && behind_read_edge[p] < edge_count - 1)
-            check_fail($sformatf("commit port %0d took a transfer at edge %0d behind a second read, before the reply to its first",
-                                 p, behind_read_edge[p]));
-          second_read_edge[p] = -1;
-          behind_read_edge[p] = -1;
         end else begin
           if (measure_latency && suspend_edge_of_tag.exists(rec_data[p][27:12])) begin
             int latency;
@@ -627,12 +613,11 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++) begin
       if (cmt_ready[p] === 1'bx)
         check_fail($sformatf("cmt%0d_ready unknown", p));
+      if (model.read_held(p) && cmt_ready[p] === 1'b1)
+        check_fail($sformatf("cmt%0d_ready high at edge %0d with a second read held behind the first reply%s", p, edge_count,
+                             cmt_valid[p] ? ", and a transfer taken" : ""));
       if (cmt_valid[p] && cmt_ready[p] === 1'b1) begin
         commit_result_t result;
-        int             reads;
-        reads = model.reads_waiting(p);
-        if (reads > 1 && behind_read_edge[p] < 0)
-          behind_read_edge[p] = edge_count;
         if (reset_offset >= 0 && reset_offset < 3)
           reset_commits[reset_offset]++;
         result = model.commit(p, cmt_data[p], edge_count);
@@ -645,9 +630,6 @@ module eyre_phu_tb;
         previous_commit_edge[p] = commit_edge[p];
         commit_edge[p] = edge_count;
         case (result.kind)
-          CONFIG_READ:
-            if (reads == 1 && second_read_edge[p] < 0)
-              second_read_edge[p] = edge_count;
           COMMIT_RESUME:
             expected_resumes.push_back(result.resume);
           COMMIT_STALE:
@@ -1331,11 +1313,13 @@ module eyre_phu_tb;
 
   // A read whose reply waits for a record credit, on commit port 3, while the shader holds every
   // record buffer of port 3 until their commits are taken. The port must go on taking the commits
-  // and writes behind the read, and the reply must leave first once a credit is back.
+  // and writes behind the read, and the reply must leave first once a credit is back. A second read
+  // is taken, but the port then takes nothing more until the first reply has left.
   task automatic test_read_reply();
     logic [383:0] records [$];
     longint       first;
     longint       taken;
+    longint       stale_before;
     int           freed;
     int           waited;
     start_unit(5, 0);
@@ -1406,26 +1390,37 @@ module eyre_phu_tb;
     // The four buffers freed are those of the answered records
     held_records[3].delete();
 
-    // A second read waits until the first reply is sent. One lane takes the last credit first.
+    // A second read is taken and held until the first reply has been sent, and the port takes
+    // nothing behind it until then. One lane takes the last credit first. Both reads are of
+    // STALE_COMMITS, and an old-epoch commit on commit port 0 while they wait must show in the
+    // second reply only.
     suspend_queue[3].push_back(make_lane());
     wait_edges(20);
     if (shader_credits[3] != 0)
       check_fail($sformatf("record port 3 has %0d credits left, none expected", shader_credits[3]));
     taken = commits_taken[3];
     commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
-    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
-    wait_edges(30);
-    if (commits_taken[3] != taken + 1)
-      check_fail($sformatf("commit port 3 took %0d of two reads with no record credit, 1 expected", commits_taken[3] - taken));
-    release_count[3] = 2;
+    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    wait_edges(20);
+    if (commits_taken[3] != taken + 2 || model.reads_waiting(3) != 2)
+      check_fail($sformatf("commit port 3 took %0d of two reads and a write with no record credit, the two reads expected",
+                           commits_taken[3] - taken));
+    stale_before = stale_results;
+    commit_queue[0].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+    wait_edges(20);
+    if (stale_results != stale_before + 1)
+      check_fail($sformatf("%0d of the old-epoch commit on commit port 0 were taken as stale", stale_results - stale_before));
+    release_count[3] = 1;
     waited = 0;
-    while (commits_taken[3] < taken + 2 || model.reads_waiting(3) > 0) begin
+    while (commits_taken[3] < taken + 3 || model.reads_waiting(3) > 0) begin
       @(negedge clk);
       if (model.reads_waiting(3) > 0 && release_count[3] == 0 && shader_buffer[3].size() > 0)
         release_count[3] = 1;
       waited++;
       if (waited > 300) begin
-        check_fail("the second read on commit port 3 got no reply");
+        check_fail($sformatf("commit port 3 has %0d reads without a reply, and took %0d of the two reads and the write",
+                             model.reads_waiting(3), commits_taken[3] - taken));
         finish_bench();
       end
     end
@@ -2837,8 +2832,6 @@ module eyre_phu_tb;
       last_record[p] = '0;
       release_count[p] = 0;
       credit_returns[p] = 0;
-      second_read_edge[p] = -1;
-      behind_read_edge[p] = -1;
       last_resume_pending[p] = 1'b0;
       expect_stopped[p] = 1'b0;
       total_suspends[p] = 0;
