@@ -7,6 +7,13 @@ module eyre_phu_tb;
   localparam longint FP_INFINITY = 64'h7F800000;
   localparam int     INTERVAL_CLASSES = 13;
 
+  // Shader's choice of commit port
+  localparam int COMMITS_OWN     = 0;
+  localparam int COMMITS_RANDOM  = 1;
+  localparam int COMMITS_IN_TURN = 2;
+  localparam int COMMITS_FEWEST  = 3;
+  localparam int COMMITS_PARTNER = 4;
+
   // Clock and reset
   real  period_ns;
   logic clk;
@@ -145,7 +152,13 @@ module eyre_phu_tb;
   int           seen_credit_loads [4];
   int           spurious_pulses [4];
   bit           auto_commit;
-  bit           random_commit_port;
+  int           commit_port_rule;
+  int           last_commit_port;
+  int           commit_delay_least;
+  int           commit_delay_most;
+  int           release_count [4];
+  bit           free_on_commit;
+  int           credit_returns [4];
   logic [383:0] held_records [4][$];
   logic [63:0]  commit_queue [4][$];
   int           commit_percent [4];
@@ -157,10 +170,17 @@ module eyre_phu_tb;
   longint       previous_pulse_edge [4];
   logic [383:0] last_record [4];
 
-  // Register reads: one outstanding per commit port
-  bit           read_outstanding [4];
-  logic [9:0]   read_address [4];
-  longint       read_early_commit [4];
+  // Commits that the shader sends once their latency has passed
+  typedef struct {
+    longint      due_edge;
+    int          record_port;
+    logic [63:0] packet;
+  } delayed_commit_t;
+  delayed_commit_t delayed_commits [$];
+
+  // Suspends and commits taken at the first three edges of a reset
+  int           reset_suspends [3];
+  int           reset_commits [3];
 
   // Figures
   longint       total_suspends [4];
@@ -352,16 +372,43 @@ module eyre_phu_tb;
   endfunction
 
   function automatic int commit_port_for(int record_port);
-    return random_commit_port ? random.below(4) : record_port;
+    int port;
+    case (commit_port_rule)
+      COMMITS_RANDOM:
+        return random.below(4);
+      COMMITS_IN_TURN: begin
+        last_commit_port = (last_commit_port + 1) % 4;
+        return last_commit_port;
+      end
+      COMMITS_FEWEST: begin
+        port = 0;
+        for (int q = 1; q < 4; q++)
+          if (commit_queue[q].size() < commit_queue[port].size())
+            port = q;
+        return port;
+      end
+      COMMITS_PARTNER:
+        return record_port ^ 1;
+      default:
+        return record_port;
+    endcase
+  endfunction
+
+  function automatic void delay_commit(int record_port, logic [63:0] packet);
+    delayed_commit_t commit;
+    commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
+    commit.record_port = record_port;
+    commit.packet = packet;
+    delayed_commits.push_back(commit);
   endfunction
 
   // Status
   function automatic int outstanding_work();
     int count;
-    count = model.in_flight.size() + expected_resumes.size();
+    count = model.in_flight.size() + expected_resumes.size() + delayed_commits.size();
     for (int p = 0; p < 4; p++) begin
       count += shader_buffer[p].size() + commit_queue[p].size() + suspend_queue[p].size();
-      count += read_outstanding[p];
+      count += model.reads_waiting(p);
     end
     return count;
   endfunction
@@ -411,12 +458,19 @@ module eyre_phu_tb;
     scan_in <= {scan_in[48:0], scan_in[49] ^ scan_in[48] ^ scan_in[23] ^ scan_in[22]};
   end
 
-  // rst_n passes the top's reset register and the partition's before it acts, so the ports are
-  // checked closed from the fourth edge that samples it low to the second edge after it rises.
-  function automatic bit in_closed_window();
+  // rst_n passes the top's reset register and the partition's before it acts. The readies are
+  // checked low from the third edge that samples it low and the record and resume valids from the
+  // fourth, both up to the second edge after it rises.
+  function automatic bit in_closed_window(int first_low_edge);
     if (in_reset)
-      return edge_count >= reset_low_edge + 3;
+      return edge_count >= reset_low_edge + first_low_edge - 1;
     return edge_count <= reset_high_edge + 2;
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (in_reset)
+      return $sformatf("R+%0d", edge_count - reset_low_edge);
+    return $sformatf("%0d after the release", edge_count - reset_high_edge);
   endfunction
 
   function automatic void begin_reset();
@@ -426,7 +480,6 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++) begin
       shader_loaded[p] = 1'b0;
       shader_credits[p] = 0;
-      read_outstanding[p] = 1'b0;
       last_resume_pending[p] = 1'b0;
     end
     suspend_edge_of_tag.delete();
@@ -434,8 +487,7 @@ module eyre_phu_tb;
 
   function automatic void monitor_edge();
     string text;
-    bit    closed;
-    closed = in_closed_window();
+    int    reset_offset;
     model.tick(edge_count);
 
     for (int p = 0; p < 4; p++) begin
@@ -447,15 +499,23 @@ module eyre_phu_tb;
       end
     end
 
-    // Closed ports around reset
-    if (closed) begin
+    // Closed ports around reset, R being the first edge that samples rst_n low
+    if (in_closed_window(3)) begin
       for (int p = 0; p < 4; p++) begin
-        if (sus_ready[p] !== 1'b0 || cmt_ready[p] !== 1'b0 || rec_valid[p] !== 1'b0 || rsm_valid[p] !== 1'b0)
-          check_fail($sformatf("port %0d not closed at edge %0d of reset (sus_ready %b cmt_ready %b rec_valid %b rsm_valid %b)",
-                               p, edge_count, sus_ready[p], cmt_ready[p], rec_valid[p], rsm_valid[p]));
+        if (sus_ready[p] !== 1'b0 || cmt_ready[p] !== 1'b0)
+          check_fail($sformatf("port %0d ready at edge %0d, %s of a reset (sus_ready %b cmt_ready %b)", p, edge_count,
+                               reset_edge_name(), sus_ready[p], cmt_ready[p]));
+      end
+    end
+    if (in_closed_window(4)) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rec_valid[p] !== 1'b0 || rsm_valid[p] !== 1'b0)
+          check_fail($sformatf("port %0d not closed at edge %0d, %s of a reset (rec_valid %b rsm_valid %b)", p, edge_count,
+                               reset_edge_name(), rec_valid[p], rsm_valid[p]));
       end
       return;
     end
+    reset_offset = in_reset ? int'(edge_count - reset_low_edge) : -1;
 
     // First edge that the ports accept after reset
     if (check_first_access && !in_reset && edge_count == reset_high_edge + 3) begin
@@ -482,6 +542,8 @@ module eyre_phu_tb;
         suspend_edge_of_tag[sus_data[p][463:448]] = edge_count;
         suspend_port_of_tag[sus_data[p][463:448]] = p;
         total_suspends[p]++;
+        if (reset_offset >= 0 && reset_offset < 3)
+          reset_suspends[reset_offset]++;
         if (suspend_mode[p] == 3)
           void'(suspend_queue[p].pop_front());
         suspend_offer_valid[p] = 1'b0;
@@ -500,16 +562,9 @@ module eyre_phu_tb;
           check_fail($sformatf("record port %0d sent without a credit", p));
         shader_credits[p]--;
         if (rec_data[p][11]) begin
-          if (!read_outstanding[p]) begin
-            check_fail($sformatf("read reply on port %0d without a read", p));
-          end else begin
-            model.reply(p, rec_data[p], read_address[p], text);
-            if (text != "")
-              check_fail(text);
-            if (read_early_commit[p] >= 0 && read_early_commit[p] < edge_count - 1)
-              check_fail($sformatf("commit port %0d accepted a commit at edge %0d before its read reply", p, read_early_commit[p]));
-            read_outstanding[p] = 1'b0;
-          end
+          model.reply(p, rec_data[p], edge_count, text);
+          if (text != "")
+            check_fail(text);
         end else begin
           if (measure_latency && suspend_edge_of_tag.exists(rec_data[p][27:12])) begin
             int latency;
@@ -558,11 +613,16 @@ module eyre_phu_tb;
     for (int p = 0; p < 4; p++) begin
       if (cmt_ready[p] === 1'bx)
         check_fail($sformatf("cmt%0d_ready unknown", p));
+      if (model.read_held(p) && cmt_ready[p] === 1'b1)
+        check_fail($sformatf("cmt%0d_ready high at edge %0d with a second read held behind the first reply%s", p, edge_count,
+                             cmt_valid[p] ? ", and a transfer taken" : ""));
       if (cmt_valid[p] && cmt_ready[p] === 1'b1) begin
         commit_result_t result;
-        if (read_outstanding[p] && read_early_commit[p] < 0)
-          read_early_commit[p] = edge_count;
+        if (reset_offset >= 0 && reset_offset < 3)
+          reset_commits[reset_offset]++;
         result = model.commit(p, cmt_data[p], edge_count);
+        if (free_on_commit && !cmt_data[p][50])
+          credit_returns[cmt_data[p][9:8]]++;
         if (trace)
           $display("[%0d] commit port %0d data %h kind %s", edge_count, p, cmt_data[p], result.kind.name());
         void'(commit_queue[p].pop_front());
@@ -570,11 +630,6 @@ module eyre_phu_tb;
         previous_commit_edge[p] = commit_edge[p];
         commit_edge[p] = edge_count;
         case (result.kind)
-          CONFIG_READ: begin
-            read_outstanding[p] = 1'b1;
-            read_address[p] = result.address;
-            read_early_commit[p] = -1;
-          end
           COMMIT_RESUME:
             expected_resumes.push_back(result.resume);
           COMMIT_STALE:
@@ -687,20 +742,42 @@ module eyre_phu_tb;
       if (spurious_pulses[p] > 0) begin
         spurious_pulses[p]--;
         pulse = 1'b1;
-      end else if (shader_buffer[p].size() > 0 && random.percent(shader_percent[p])) begin
-        logic [383:0] item;
-        item = shader_buffer[p].pop_front();
-        pulse = 1'b1;
-        if (shader_loaded[p])
-          shader_credits[p]++;
-        if (!item[11]) begin
-          if (auto_commit)
-            commit_queue[commit_port_for(p)].push_back(answer_record(item));
-          else
-            held_records[p].push_back(item);
+      end else begin
+        if (shader_buffer[p].size() > 0 && (release_count[p] > 0 || random.percent(shader_percent[p]))) begin
+          logic [383:0] item;
+          item = shader_buffer[p].pop_front();
+          if (release_count[p] > 0)
+            release_count[p]--;
+          // with free_on_commit, a lane record's buffer is freed once its commit has been taken
+          if (!free_on_commit || item[11])
+            credit_returns[p]++;
+          if (!item[11]) begin
+            if (!auto_commit)
+              held_records[p].push_back(item);
+            else if (commit_delay_most > 0)
+              delay_commit(p, answer_record(item));
+            else
+              commit_queue[commit_port_for(p)].push_back(answer_record(item));
+          end
+        end
+        if (credit_returns[p] > 0) begin
+          credit_returns[p]--;
+          pulse = 1'b1;
+          if (shader_loaded[p])
+            shader_credits[p]++;
         end
       end
       rec_credit[p] <= pulse;
+    end
+
+    // Delayed commits whose time has come, in the order they were made
+    for (int i = 0; i < delayed_commits.size(); ) begin
+      if (delayed_commits[i].due_edge <= edge_count) begin
+        commit_queue[commit_port_for(delayed_commits[i].record_port)].push_back(delayed_commits[i].packet);
+        delayed_commits.delete(i);
+      end else begin
+        i++;
+      end
     end
 
     // Commit ports
@@ -756,7 +833,7 @@ module eyre_phu_tb;
     int waited;
     send_packet(port, config_packet(address, 32'd0, 1'b1));
     waited = 0;
-    while (read_outstanding[port]) begin
+    while (model.reads_waiting(port) > 0) begin
       @(negedge clk);
       waited++;
       if (waited > 2000) begin
@@ -982,7 +1059,7 @@ module eyre_phu_tb;
   task automatic wait_resumes(int limit);
     int waited;
     waited = 0;
-    while (expected_resumes.size() > 0 || commit_queue[0].size() + commit_queue[1].size() +
+    while (expected_resumes.size() > 0 || delayed_commits.size() > 0 || commit_queue[0].size() + commit_queue[1].size() +
            commit_queue[2].size() + commit_queue[3].size() > 0) begin
       @(negedge clk);
       waited++;
@@ -1019,16 +1096,26 @@ module eyre_phu_tb;
     end
   endtask
 
-  // Sustained workload
+  // Sustained workload, with every commit on its own port and then on a random port
   task automatic test_workload();
+    real own_rate;
+    real random_rate;
     real rate;
     start_unit(5, 32);
     set_traffic(1, 1, 100);
     wait_edges(300);
-    measure_rate(1600, rate);
+    measure_rate(1600, own_rate);
+    $display("rate with commits on their own ports %0.3f", own_rate);
+    commit_port_rule = COMMITS_RANDOM;
+    wait_edges(300);
+    measure_rate(1600, random_rate);
+    $display("rate with commits on random ports %0.3f", random_rate);
+    commit_port_rule = COMMITS_OWN;
+    rate = (random_rate < own_rate) ? random_rate : own_rate;
     $display("FIGURE handoffs_per_cycle %0.3f", rate);
     if (rate < 1.99)
-      check_fail($sformatf("sustained rate %0.3f handoffs a cycle, two expected", rate));
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle (own ports %0.3f, random ports %0.3f), two expected",
+                           rate, own_rate, random_rate));
 
     // Configuration packets in traffic
     config_read(0, REG_SLICE_ENABLE);
@@ -1094,6 +1181,351 @@ module eyre_phu_tb;
     drain(500);
   endtask
 
+  // Sustained rate for one way of choosing the commit port, after 400 cycles of it
+  task automatic rate_case(string name, int rule, int delay_least, int delay_most);
+    real rate;
+    commit_port_rule = rule;
+    commit_delay_least = delay_least;
+    commit_delay_most = delay_most;
+    wait_edges(400);
+    measure_rate(2000, rate);
+    $display("rate with %s %0.3f", name, rate);
+    if (rate < 1.99)
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle with %s, two expected", rate, name));
+  endtask
+
+  // Full traffic with the commits spread over the commit ports in several ways. The shader frees
+  // each record's buffer only once the record's commit has been taken.
+  task automatic test_commit_rate();
+    start_unit(5, 64);
+    free_on_commit = 1'b1;
+    set_traffic(1, 1, 100);
+    rate_case("commits on their own ports", COMMITS_OWN, 0, 1);
+    rate_case("commits on the partner's port", COMMITS_PARTNER, 0, 1);
+    rate_case("commits on random ports", COMMITS_RANDOM, 0, 1);
+    rate_case("commits on random ports 20 cycles late", COMMITS_RANDOM, 20, 20);
+    rate_case("commits on random ports 0 to 50 cycles late", COMMITS_RANDOM, 0, 50);
+    rate_case("commits on ports 0 to 3 in turn", COMMITS_IN_TURN, 0, 1);
+    rate_case("commits on the port with the fewest waiting", COMMITS_FEWEST, 0, 1);
+    commit_port_rule = COMMITS_OWN;
+    commit_delay_most = 0;
+    drain(3000);
+  endtask
+
+  // Waits until the commit port has refused its offer for the given number of edges in a row
+  task automatic wait_commit_port_stopped(int port, int quiet, int limit);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      still = (cmt_valid[port] && cmt_ready[port] !== 1'b1) ? still + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        check_fail($sformatf("commit port %0d never stopped taking commits", port));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // A commit for a slice that cannot take it yet must not hold back the same port's commits for
+  // other slices while few commits wait for that slice. Resume port 0 stalls, so 55 lanes fill
+  // slice 0's resume queue, port register and window, and its later commits wait in the unit.
+  // Once more wait than the unit has places for, a port with one of them at its head stops.
+  task automatic test_commit_slices();
+    longint taken;
+    longint stale_before;
+    int     waited;
+    start_unit(5, 64);
+    auto_commit = 1'b0;
+    resume_mode[0] = 0;
+
+    // 96 lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two
+    // into each other slice
+    for (int p = 0; p < 4; p++)
+      suspend_mode[p] = 3;
+    for (int i = 0; i < 96; i++) begin
+      suspend_queue[0].push_back(make_lane());
+      wait_edges(2);
+    end
+    for (int p = 1; p < 4; p++) begin
+      suspend_queue[p].push_back(make_lane());
+      suspend_queue[p].push_back(make_lane());
+    end
+    wait_records(1000);
+    for (int p = 0; p < 4; p++) begin
+      if (held_records[p].size() != ((p == 0) ? 96 : 2))
+        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? 96 : 2));
+    end
+
+    // 59 commits for slice 0 on commit port 0, four of them past the full window
+    for (int i = 0; i < 59; i++)
+      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+    wait_commits_taken(300);
+    wait_edges(40);
+
+    // Three more for slice 0 on port 2, four old-epoch ones for slice 0, then one for each other slice
+    taken = commits_taken[2];
+    stale_before = stale_results;
+    for (int i = 0; i < 3; i++)
+      commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
+    for (int i = 0; i < 4; i++)
+      commit_queue[2].push_back(lane_commit({2'd0, 8'(random.next32())}, random.next32(), 8'h00, ~model.epoch, 1'b0));
+    for (int s = 1; s < 4; s++)
+      commit_queue[2].push_back(answer_record(held_records[s].pop_front()));
+    waited = 0;
+    while (commits_taken[2] < taken + 10 || checked_in_slice(1) + checked_in_slice(2) + checked_in_slice(3) > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        check_fail($sformatf("commit port 2 took %0d of its 10 commits with seven commits waiting for the stalled slice 0; its commits for slices 1 to 3 are held back",
+                             commits_taken[2] - taken));
+        break;
+      end
+    end
+    if (stale_results - stale_before != 4)
+      check_fail($sformatf("%0d of the four old-epoch commits behind the waiting ones were taken", stale_results - stale_before));
+    config_read(1, REG_STALE_COMMITS);
+
+    // Commits for slice 0 on port 0 until it stops, then port 2 must stop behind one of them
+    for (int i = 0; i < 20; i++)
+      commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
+    wait_commit_port_stopped(0, 40, 1000);
+    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0]);
+    taken = commits_taken[2];
+    commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
+    commit_queue[2].push_back(answer_record(held_records[2].pop_front()));
+    commit_queue[2].push_back(answer_record(held_records[3].pop_front()));
+    wait_edges(60);
+    if (commits_taken[2] - taken > 2 || cmt_ready[2] !== 1'b0)
+      check_fail($sformatf("commit port 2 took %0d of three commits behind one for slice 0 past the limit, and cmt2_ready is %b",
+                           commits_taken[2] - taken, cmt_ready[2]));
+
+    // Released, every commit goes on and each port's resumes keep their commit order
+    resume_mode[0] = 1;
+    wait_resumes(2000);
+    answer_held();
+    auto_commit = 1'b1;
+    drain(3000);
+    read_counters();
+  endtask
+
+  // A read whose reply waits for a record credit, on commit port 3, while the shader holds every
+  // record buffer of port 3 until their commits are taken. The port must go on taking the commits
+  // and writes behind the read, and the reply must leave first once a credit is back. A second read
+  // is taken, but the port then takes nothing more until the first reply has left.
+  task automatic test_read_reply();
+    logic [383:0] records [$];
+    longint       first;
+    longint       taken;
+    longint       stale_before;
+    int           freed;
+    int           waited;
+    start_unit(5, 0);
+    fork
+      load_credits(0, 16, 0);
+      load_credits(1, 16, 1);
+      load_credits(2, 16, 2);
+      load_credits(3, 4, 3);
+    join
+    wait_edges(CONFIG_DELAY + 2);
+    auto_commit = 1'b0;
+    shader_percent[3] = 0;
+    suspend_mode[3] = 3;
+
+    // Four lanes on suspend port 3 use record port 3's four credits
+    wait_edges(20);
+    first = total_records[3];
+    for (int i = 0; i < 4; i++)
+      suspend_queue[3].push_back(make_lane());
+    waited = 0;
+    while (total_records[3] < first + 4) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        check_fail($sformatf("record port 3 sent %0d of the four records", total_records[3] - first));
+        finish_bench();
+      end
+    end
+    foreach (shader_buffer[3][i])
+      records.push_back(shader_buffer[3][i]);
+
+    // With every buffer full, a write of SLICE_ENABLE, a read of it and a write behind the read.
+    // The reply must carry the first write's value, and two lanes then wait behind the reply.
+    wait_edges(1);
+    taken = commits_taken[3];
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hB, 1'b0));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    suspend_queue[3].push_back(make_lane());
+    suspend_queue[3].push_back(make_lane());
+
+    // The commits 20 cycles after their records, each buffer freed once its commit is taken
+    wait_edges(14);
+    if (commits_taken[3] != taken + 3)
+      check_fail($sformatf("commit port 3 took %0d of the write, read and write, all three expected", commits_taken[3] - taken));
+    taken = commits_taken[3];
+    foreach (records[i])
+      commit_queue[3].push_back(answer_record(records[i]));
+    freed = 0;
+    waited = 0;
+    while (commits_taken[3] < taken + 4 || checked_in_slice(3) > 0 || model.reads_waiting(3) > 0) begin
+      @(negedge clk);
+      if (commits_taken[3] - taken > freed) begin
+        release_count[3] += int'(commits_taken[3] - taken) - freed;
+        freed = int'(commits_taken[3] - taken);
+      end
+      waited++;
+      if (waited > 300) begin
+        check_fail($sformatf("commit port 3 took %0d of the four commits offered behind its read, whose reply waits for a record credit",
+                             commits_taken[3] - taken));
+        finish_bench();
+      end
+    end
+    wait_edges(10);
+    if (shader_buffer[3].size() == 0 || !shader_buffer[3][0][11])
+      check_fail("record port 3 sent a lane record ahead of the waiting read reply");
+
+    // The four buffers freed are those of the answered records
+    held_records[3].delete();
+
+    // A second read is taken and held until the first reply has been sent, and the port takes
+    // nothing behind it until then. One lane takes the last credit first. Both reads are of
+    // STALE_COMMITS, and an old-epoch commit on commit port 0 while they wait must show in the
+    // second reply only.
+    suspend_queue[3].push_back(make_lane());
+    wait_edges(20);
+    if (shader_credits[3] != 0)
+      check_fail($sformatf("record port 3 has %0d credits left, none expected", shader_credits[3]));
+    taken = commits_taken[3];
+    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    wait_edges(20);
+    if (commits_taken[3] != taken + 2 || model.reads_waiting(3) != 2)
+      check_fail($sformatf("commit port 3 took %0d of two reads and a write with no record credit, the two reads expected",
+                           commits_taken[3] - taken));
+    stale_before = stale_results;
+    commit_queue[0].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+    wait_edges(20);
+    if (stale_results != stale_before + 1)
+      check_fail($sformatf("%0d of the old-epoch commit on commit port 0 were taken as stale", stale_results - stale_before));
+    release_count[3] = 1;
+    waited = 0;
+    while (commits_taken[3] < taken + 3 || model.reads_waiting(3) > 0) begin
+      @(negedge clk);
+      if (model.reads_waiting(3) > 0 && release_count[3] == 0 && shader_buffer[3].size() > 0)
+        release_count[3] = 1;
+      waited++;
+      if (waited > 300) begin
+        check_fail($sformatf("commit port 3 has %0d reads without a reply, and took %0d of the two reads and the write",
+                             model.reads_waiting(3), commits_taken[3] - taken));
+        finish_bench();
+      end
+    end
+
+    shader_percent[3] = 100;
+    wait_records(300);
+    answer_held();
+    auto_commit = 1'b1;
+    drain(2000);
+    read_counters();
+  endtask
+
+  // Resets of 4 to 6 edges in traffic, with every suspend and commit port offered a transfer across
+  // the start of each. The readies must be low from R+2, and a port must accept at the third edge
+  // after the release.
+  task automatic test_reset_window();
+    int depth [4];
+    check_first_access = 1'b1;
+    start_unit(4, 16);
+    commit_port_rule = COMMITS_RANDOM;
+    for (int round = 0; round < 8; round++) begin
+      set_random_traffic(80, 80, 100, 100);
+      for (int p = 0; p < 4; p++)
+        suspend_mode[p] = 1;
+      wait_edges(150 + random.below(100));
+
+      // Commits offered through the start of the reset; old-epoch ones, stale on either side of it
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 3; i++)
+          commit_queue[p].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+      apply_reset(4 + random.below(3));
+      wait_ports_open();
+      for (int p = 0; p < 4; p++)
+        depth[p] = 16;
+      load_credits_together(depth, round, 1'b0);
+      for (int p = 0; p < 4; p++)
+        shader_percent[p] = 100;
+      wait_edges(CONFIG_DELAY + 2);
+      read_counters();
+    end
+    $display("suspends taken at R, R+1 and R+2 of 8 resets: %0d %0d %0d; commits: %0d %0d %0d", reset_suspends[0],
+             reset_suspends[1], reset_suspends[2], reset_commits[0], reset_commits[1], reset_commits[2]);
+    check_first_access = 1'b0;
+    drain(3000);
+  endtask
+
+  // Ports 0 and 1 offered twelve lanes each, back to back, and a write of SLICE_ENABLE = 0xC on
+  // commit port 2 k edges later. Every lane that the ports took must give a record while both
+  // slices stay disabled for 400 cycles. The second pass starts with slice 0 disabled already, so
+  // the lanes held then have been going to slice 1.
+  task automatic test_disabled_slices();
+    longint taken;
+    longint accepted;
+    int     stuck;
+    int     waited;
+    start_unit(5, 16);
+    commit_delay_most = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 10; k++) begin
+        set_slice_enable(0, (pass == 0) ? 4'hF : 4'hE);
+        wait_edges(20);
+        suspend_mode[0] = 3;
+        suspend_mode[1] = 3;
+        accepted = total_suspends[0] + total_suspends[1];
+        for (int i = 0; i < 12; i++) begin
+          suspend_queue[0].push_back(make_lane());
+          suspend_queue[1].push_back(make_lane());
+        end
+        wait_edges(k);
+        taken = commits_taken[2];
+        commit_queue[2].push_back(config_packet(REG_SLICE_ENABLE, 32'hC, 1'b0));
+        waited = 0;
+        while (commits_taken[2] == taken) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 100) begin
+            check_fail("commit port 2 never took the write of SLICE_ENABLE");
+            finish_bench();
+          end
+        end
+        wait_edges(CONFIG_DELAY + 8);
+        expect_stopped[0] = 1'b1;
+        expect_stopped[1] = 1'b1;
+        wait_edges(400 - CONFIG_DELAY - 8);
+        stuck = 0;
+        foreach (model.in_flight[tag])
+          stuck += model.in_flight[tag].port < 2;
+        $display("%s disabled %0d edges into the burst: %0d lanes taken, %0d without a record after 400 cycles",
+                 (pass == 0) ? "slices 0 and 1" : "slice 0, then slices 0 and 1,", k,
+                 total_suspends[0] + total_suspends[1] - accepted, stuck);
+        if (stuck > 0)
+          check_fail($sformatf("%0d lanes taken on suspend ports 0 and 1 have no record 400 cycles after slices 0 and 1 were disabled %0d edges into the burst",
+                               stuck, k));
+        expect_stopped[0] = 1'b0;
+        expect_stopped[1] = 1'b0;
+        set_slice_enable(0, 4'hF);
+        wait_records(1000);
+        wait_resumes(1000);
+      end
+    end
+    commit_delay_most = 0;
+    drain(2000);
+    read_counters();
+  endtask
+
   // Resume stalls, partner traffic and withheld shader credits
   task automatic test_backpressure();
     real rate;
@@ -1147,7 +1579,7 @@ module eyre_phu_tb;
     for (int slice = 0; slice < 4; slice++)
       window_last_entry_case(slice);
 
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(100, 60, 50, 80);
     wait_edges(400);
     drain(3000);
@@ -1631,7 +2063,7 @@ module eyre_phu_tb;
     // Lanes into the slice, their records held
     drain(3000);
     auto_commit = 1'b0;
-    random_commit_port = 1'b0;
+    commit_port_rule = COMMITS_OWN;
     resume_mode[slice] = 0;
     // paced as in M6, so that every lane stays on its home slice
     for (int i = 0; i < 96; i++) begin
@@ -1710,7 +2142,7 @@ module eyre_phu_tb;
 
     // Traffic on every commit port again
     auto_commit = 1'b1;
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(80, 80, 60, 90);
     wait_edges(150);
     drain(3000);
@@ -1755,7 +2187,7 @@ module eyre_phu_tb;
     for (int cycle = 0; cycle < 7; cycle++) begin
       // Random traffic, then a reset at a random point with records outstanding
       set_random_traffic(80, 80, 60, 90);
-      random_commit_port = 1'b1;
+      commit_port_rule = COMMITS_RANDOM;
       wait_edges(100 + random.below(150));
       auto_commit = 1'b0;
       wait_edges(20 + random.below(20));
@@ -1960,7 +2392,7 @@ module eyre_phu_tb;
 
     // Enables written in traffic
     set_random_traffic(90, 90, 90, 90);
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     for (int i = 0; i < 8; i++) begin
       set_slice_enable(random.below(4), 4'(random.below(16)));
       wait_edges(40 + random.below(40));
@@ -2052,7 +2484,7 @@ module eyre_phu_tb;
     auto_commit = 1'b1;
 
     // Random intervals, commits for one slice from several ports
-    random_commit_port = 1'b1;
+    commit_port_rule = COMMITS_RANDOM;
     set_random_traffic(100, 90, 90, 90);
     wait_edges(600);
     drain(2000);
@@ -2319,7 +2751,7 @@ module eyre_phu_tb;
   task automatic test_random();
     start_unit(4 + random.below(4), 4 + random.below(28));
     for (int phase = 0; phase < 8; phase++) begin
-      random_commit_port = random.below(2) == 1;
+      commit_port_rule = (random.below(2) == 1) ? COMMITS_RANDOM : COMMITS_OWN;
       set_random_traffic(30 + random.below(71), 30 + random.below(71), 20 + random.below(81), 30 + random.below(71));
       if (random.percent(30))
         config_write(random.below(4), REG_SLICE_ENABLE, 32'(random.below(16)));
@@ -2362,7 +2794,11 @@ module eyre_phu_tb;
     log_record_ports = 1'b0;
     next_tag = 16'(random.next32());
     auto_commit = 1'b1;
-    random_commit_port = 1'b0;
+    commit_port_rule = COMMITS_OWN;
+    last_commit_port = 3;
+    commit_delay_least = 0;
+    commit_delay_most = 0;
+    free_on_commit = 1'b0;
     measure_latency = 1'b0;
     max_record_latency = 0;
     max_resume_latency = 0;
@@ -2370,6 +2806,10 @@ module eyre_phu_tb;
     resume_latency_samples = 0;
     resumes_matched = 0;
     stale_results = 0;
+    for (int i = 0; i < 3; i++) begin
+      reset_suspends[i] = 0;
+      reset_commits[i] = 0;
+    end
     for (int p = 0; p < 4; p++) begin
       suspend_mode[p] = 0;
       suspend_percent[p] = 100;
@@ -2390,8 +2830,8 @@ module eyre_phu_tb;
       pulse_edge[p] = -1;
       previous_pulse_edge[p] = -1;
       last_record[p] = '0;
-      read_outstanding[p] = 1'b0;
-      read_early_commit[p] = -1;
+      release_count[p] = 0;
+      credit_returns[p] = 0;
       last_resume_pending[p] = 1'b0;
       expect_stopped[p] = 1'b0;
       total_suspends[p] = 0;
@@ -2424,6 +2864,11 @@ module eyre_phu_tb;
       "fill":         test_fill();
       "window":       test_window();
       "ecc":          test_ecc();
+      "commit_rate":  test_commit_rate();
+      "commit_slices": test_commit_slices();
+      "read_reply":   test_read_reply();
+      "reset_window": test_reset_window();
+      "disabled_slices": test_disabled_slices();
       default: check_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
