@@ -152,10 +152,12 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least 4 rising edges of
-``clk``. The top registers it once and each partition once more. The ports close from the fourth
-edge at which ``rst_n`` is sampled low, and they accept transfers again from the third edge after
-the first edge at which it is sampled high. Until then every ``ready`` and ``valid`` output is 0
-and ``rec<p>_credit`` pulses are ignored. A lane held in the unit when the reset begins is lost.
+``clk``. The top registers it once and each partition once more. Counting from the first edge at
+which ``rst_n`` is sampled low, the suspend and commit ports close from the third edge and the
+record and resume ports' ``valid`` outputs are 0 from the fourth. The ports accept transfers again
+from the third edge after the first edge at which ``rst_n`` is sampled high. A transfer accepted
+at the reset's first or second edge is lost, as is every lane held in the unit when the reset
+begins, and ``rec<p>_credit`` pulses from the first edge on are ignored until the credit load.
 
 After a reset the shader loads each record port's credits before any record can leave. For
 record port p it first empties its record buffer, sends the credit pulses and the commits for
@@ -170,7 +172,9 @@ The shader configures the unit in band, with a commit whose ``config`` bit (bit 
 give the register address and bits 41:10 the data, and with ``read`` (bit 53) the packet reads the
 register instead. The reply comes back on the record port of the same number, as a record with
 ``status`` (bit 11) at 1 and the value in bits 43:12. A write takes effect in every partition from
-the fifth edge after the packet is accepted.
+the fifth edge after the packet is accepted. The commit port goes on taking commits while a read's
+reply waits for a record credit, and the shader keeps at most one read outstanding on each commit
+port.
 
 For example, a depth of 8 for record port 0 is written with ``cmt0_data`` = 0x0004_0000_0000_2004:
 ``config`` at bit 50, the data 8 in bits 41:10, and address 0x004. The register map and the rules

@@ -128,7 +128,7 @@ An accepted suspend on port p goes to the home slice if it is enabled and has ro
 partner slice if that is enabled and has room and is not taken in that cycle by its own home
 port. When port p's home slice is disabled, ports p and p xor 1 take turns at slice p xor 1
 instead, so neither can starve the other. A port whose two slices are both disabled stops
-accepting. The slice takes a free slot, writes the interval (``t_min``, ``t_max``) to its
+accepting, and the lanes that it accepted before it closed go to its home slice. The slice takes a free slot, writes the interval (``t_min``, ``t_max``) to its
 interval bank and the protected state to the slot bank, and sends a record on record port s.
 Records of one slice leave in the order in which the slice accepted the suspends.
 
@@ -179,11 +179,13 @@ window entry or a suspend without a free slot or record queue place, takes no tu
 Where requests meet
 -------------------
 
-================================================ ===========================================================
+================================================ ===========================================================================================
 case                                             outcome
-================================================ ===========================================================
+================================================ ===========================================================================================
 suspends on ports p and p xor 1 for one slice    the home port wins; with the home slice disabled they alternate
 commits from several ports for one slice         one a cycle, round robin over the ports; order between ports is free
+commit for a slice that cannot take it yet       waits in the slice's 8-place commit buffer; the port's later commits for other slices go on
+commit for a slice whose commit buffer is full   waits at its port's head, and the port's later commits wait behind it
 suspend and commit at one interval bank          one a cycle; they alternate while both wait
 resumes of two slices for one port               they alternate while both wait; order between slices is free
 commit to a slot that is not awaiting a commit   dropped, DROP_COUNT_s counts it
@@ -192,7 +194,7 @@ old-epoch commit                                 dropped, STALE_COMMITS counts i
 commit before record credits are loaded          dropped, STALE_COMMITS counts it
 configuration packet in traffic                  takes effect as given under Configuration; lanes are unaffected
 record credit pulse in reset or before the load  ignored
-================================================ ===========================================================
+================================================ ===========================================================================================
 
 Configuration
 -------------
@@ -203,14 +205,17 @@ or, with ``read`` = 1 as well, reads it. A configuration packet ignores the epoc
 commit port holds configuration packets apart from lane commits, so a packet can take effect
 before a lane commit that the same port accepted earlier. When several ports write one register
 in the same cycle, the lowest port wins. A write takes effect in every partition from the fifth
-edge after the one that accepted the packet. A reply loaded from the third edge after a write to
-SLICE_ENABLE returns the new value. A read reply goes out on record port p of the commit
-port p that carried the read, ahead of that port's lane records, as soon as the port has a credit.
-That commit port accepts nothing more until the reply is sent, and the reply takes one of the
-port's record credits, so a read must not be sent before the port's credits are loaded. The value
-is sampled when the reply is loaded into the record port register, so a read sees an earlier write
-from the same port. Reading a write-only register
-returns zero, and an unknown address reads zero and ignores writes.
+edge after the one that accepted the packet.
+
+A read reply goes out on record port p of the commit port p that carried the read, ahead of that
+port's lane records, as soon as the port has a credit, and it takes one of the port's record
+credits. The reply carries the register's value of the cycle after the read was accepted, so a read
+accepted at least one edge after a write, on any port, returns the written value, and a write
+accepted after the read does not show in it. The commit port goes on taking lane commits and writes
+while the reply waits for a credit. A second read on that port waits for the first read's reply,
+and the port accepts nothing more until then, so the shader keeps at most one read outstanding on
+each commit port. A read must not be sent before the port's credits are loaded. Reading a
+write-only register returns zero, and an unknown address reads zero and ignores writes.
 
 ========= ===================== ====== ======= ==================================================
 address   register              access reset   bits
@@ -226,7 +231,8 @@ address   register              access reset   bits
 
 The counts may lag the events still in flight in the unit and are exact once it is idle.
 
-A disabled slice takes no new suspends, and lanes already in it finish normally.
+A disabled slice takes no new suspends, and lanes already in it finish normally. It can still take
+the lanes that its home port accepted before that port closed (section Suspend).
 
 Record credits. Record port p sends a record only while its credit count is above zero, and each
 record takes one credit. A ``rec<p>_credit`` pulse adds one. After a reset the count is zero and
@@ -235,8 +241,8 @@ for that port. The shader must first have emptied that buffer, sent the credit p
 sent the commits for every record it received before the reset. It then writes the full depth.
 
 ECC_INJECT arms an error for the next slot word written in each selected slice, and the other
-slices keep their arms. The write flips
-the selected bits of the stored codeword, and the slice's arm is cleared.
+slices keep their arms. The write flips the selected bits of the stored codeword, and the slice's
+arm is cleared.
 
 ======= ==================================================================================
 bits    field
@@ -251,8 +257,7 @@ bits    field
 A corrected codeword resumes the lane with correct data and counts in ECC_CORRECTED_s. An
 uncorrectable codeword counts in ECC_UNCORRECTABLE_s, and the lane resumes on the port as read,
 with the data as read and ``rsm_error`` set. An accepted hit is still merged into such a lane.
-The counters count
-codewords, so one slot word can add up to five. A new ECC_INJECT write replaces an arm that has not
+The counters count codewords, so one slot word can add up to five. A new ECC_INJECT write replaces an arm that has not
 been used, a codeword number of 5 to 7 disarms without flipping anything, and a bit number past
 the end of the codeword flips nothing.
 
@@ -263,17 +268,17 @@ Reset
 registers it once and each partition once more. A reset empties every slot, queue and window,
 returns every internal credit counter to its full value, sets SLICE_ENABLE to 0xF, clears the
 status counters, the record credit counts and every ECC injection arm, and toggles the epoch.
-The slot banks' contents are
-not cleared, since a slot is read only after it has been written.
+The slot banks' contents are not cleared, since a slot is read only after it has been written.
 
-The reset takes effect through the registers of its pipeline, so the ports close from the fourth
-edge at which ``rst_n`` is sampled low. From then on, and up to the second edge after the first
-edge at which it is sampled high, ``sus<p>_ready`` and ``cmt<p>_ready`` are 0, ``rec<p>_valid`` and
-``rsm<p>_valid`` are 0, and ``rec<p>_credit`` pulses are ignored. The ports accept transfers from
-the third edge after the release on.
+The reset takes effect through the registers of its pipeline. Counting from the first edge at
+which ``rst_n`` is sampled low, ``sus<p>_ready`` and ``cmt<p>_ready`` are 0 from the third edge,
+and ``rec<p>_valid`` and ``rsm<p>_valid`` from the fourth, up to the second edge after the first
+edge at which ``rst_n`` is sampled high. The ports accept transfers from the third edge after the
+release on. ``rec<p>_credit`` pulses from the reset's first edge on are ignored until the port's
+credit count is loaded again.
 
-A lane held in the unit when a reset begins is lost, and so is a transfer accepted in the first
-three edges of the reset. Commits for records sent before the reset carry the old epoch or arrive
+A lane held in the unit when a reset begins is lost, and so is a transfer accepted at the first or
+second edge of the reset. Commits for records sent before the reset carry the old epoch or arrive
 before the credit load, and are dropped.
 
 Partition ports
@@ -354,5 +359,7 @@ cfg_uncorrectable_count    in    32
 Reset of the partitions. The top's reset register drives every partition's ``rst_n``, and each
 partition registers it again before use. A partition's valid, ready, credit and count outputs are
 therefore 0 from the third edge at which its ``rst_n`` is sampled low up to the first edge after
-the first at which it is sampled high, and it takes inputs from that edge on. ``cfg_slice_enable``
-is 0xF in that time, and the data outputs are not cleared.
+the first at which it is sampled high, and it takes inputs from that edge on. The endpoint's
+``cmt<p>_ready`` is 0 from the second edge, since the pin closes it one stage ahead of the
+endpoint's own reset register. ``cfg_slice_enable`` is 0xF in that time, and the data outputs are
+not cleared.

@@ -48,7 +48,10 @@ ECC, to one of its four slot banks. The record goes to the endpoint, which packs
 the shader on record port s.
 
 The commit for a record may arrive on any commit port. The endpoint decodes its slot ID and passes
-it to slice s. At the slice's interval port the commit reads the interval back, and the distance is
+it to slice s. Each commit port keeps its lane commits in one queue, so a commit that its slice
+cannot take yet would hold back that port's commits for the other slices. The commit decoder
+therefore grants a port's head whenever its slice holds a commit credit or has room in its commit
+buffer of eight places, and the slice takes its commits from that buffer first. At the slice's interval port the commit reads the interval back, and the distance is
 compared with it while the slot bank is read. The state is corrected, the new ``t_max`` and hit kind
 are merged in when the commit is accepted, and the lane enters the resume window. The window
 resumes the oldest ready lane for each port, and the top returns it on the port where it arrived.
@@ -68,6 +71,13 @@ interval port grants a suspend only while the slice holds a credit for its recor
 endpoint, and it grants a commit only after reserving a window entry. Nothing that has passed the
 interval port can be stopped on its way to the endpoint or the window, and the pipeline behind the
 port has no stall.
+
+At two handoffs a cycle every interval bank is busy in every cycle, so a slice's commit must be
+waiting whenever its turn comes, wherever the shader sent it. Commits on random ports and with
+random latency reach a slice unevenly, and the commit buffers in the endpoint take up the surplus
+without holding back the commit ports. In a simulation of the RTL with the shader freeing each
+record buffer only once its commit was taken, eight places per slice kept 1.99 to 2.0 handoffs a
+cycle at commit latencies of 0 to 50 cycles, where six gave 1.91 to 1.97.
 
 A slice has 256 slots (four banks of 64). A slot is held from the suspend's interval grant until
 the commit's slot bank read data is registered. At half a suspend a cycle, a slice runs out of
@@ -200,8 +210,8 @@ slice      slot store              ECC encoding, the four slot banks, ECC decodi
                                    error injection
 slice      resume window           ``RESUME_WINDOW`` entries of 466 bits, age matrix, oldest ready pick
 endpoint   record packer           a 6-entry queue for each slice, record format, shader credits
-endpoint   commit decoder          slot decode, arbitration for each slice, configuration packets,
-                                   epoch check
+endpoint   commit decoder          slot decode, arbitration for each slice, an 8-place commit buffer
+                                   for each slice, configuration packets, epoch check
 endpoint   configuration           registers written and read by in-band packets, sent to the slices
                                    and the top as ordinary timed signals
 ========== ======================= ==================================================================
