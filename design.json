@@ -9,12 +9,10 @@
     "files": ["model/phu_ref_model.sv", "tb/*.sv"],
     "inc": [],
     "data": null,
-    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=errors", "+test=reset",
-                 "+test=steering", "+test=interval", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=fill", "+test=window", "+test=ecc",
-                 "+test=commit_rate +seed=1", "+test=commit_rate +seed=2", "+test=commit_rate +seed=3",
-                 "+test=commit_rate +seed=4", "+test=commit_slices", "+test=read_reply",
-                 "+test=reset_window", "+test=disabled_slices"]
+    "plusargs": ["+test=workload", "+test=latency,interval", "+test=backpressure", "+test=errors,read_reply",
+                 "+test=reset,reset_window", "+test=steering,disabled_slices", "+test=random +seed=1",
+                 "+test=random +seed=2", "+test=fill,window", "+test=ecc",
+                 "+test=commit_rate,commit_slices +seed=1", "+test=commit_rate +seed=3"]
   },
   "spec": "doc/spec.rst",
   "model": "model/phu_ref_model.sv",

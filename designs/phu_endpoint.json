@@ -10,8 +10,9 @@
     "files": ["rtl/common/phu_sram_*.v", "rtl/slice/*.v", "rtl/top/*.v", "model/phu_ref_model.sv", "tb/*.sv"],
     "inc": [],
     "data": null,
-    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=errors", "+test=reset",
-                 "+test=steering", "+test=interval", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=errors,read_reply",
+                 "+test=reset,reset_window", "+test=steering,disabled_slices", "+test=interval",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=commit_rate,commit_slices +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/phu_ref_model.sv",

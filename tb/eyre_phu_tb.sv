@@ -108,6 +108,8 @@ module eyre_phu_tb;
   phu_ref_model model;
   phu_random    random;
   string        test_name;
+  string        test_names [$];
+  int           name_start;
   int           seed;
   bit           keep_going;
   bit           trace;
@@ -2683,7 +2685,7 @@ module eyre_phu_tb;
 
   // Every single error of every codeword in every slice, and double errors at random pairs
   task automatic test_ecc();
-    watchdog_edges = 100000;
+    watchdog_edges = edge_count + 100000;
     start_unit(4, 16);
     for (int p = 0; p < 4; p++)
       suspend_mode[p] = 3;
@@ -2774,25 +2776,9 @@ module eyre_phu_tb;
     read_counters();
   endtask
 
-  initial begin
-    model = new();
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random = new(seed);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    keep_going = $test$plusargs("keep_going");
-    trace = $test$plusargs("trace");
-    error_count = 0;
-    edge_count = 0;
-    started = 1'b0;
-    in_reset = 1'b0;
-    reset_low_edge = 0;
-    reset_high_edge = 0;
-    check_first_access = 1'b0;
-    watchdog_edges = 40000;
+  // Settings that each test starts from
+  task automatic bench_defaults();
     log_record_ports = 1'b0;
-    next_tag = 16'(random.next32());
     auto_commit = 1'b1;
     commit_port_rule = COMMITS_OWN;
     last_commit_port = 3;
@@ -2841,6 +2827,27 @@ module eyre_phu_tb;
         for (int q = 0; q < 4; q++)
           last_resume_sequence[s][p][q] = -1;
     end
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    error_count = 0;
+    edge_count = 0;
+    started = 1'b0;
+    in_reset = 1'b0;
+    reset_low_edge = 0;
+    reset_high_edge = 0;
+    check_first_access = 1'b0;
+    watchdog_edges = 40000;
+    next_tag = 16'(random.next32());
+    bench_defaults();
     rst_n = 1'b0;
     sus_valid = 4'h0;
     rsm_ready = 4'h0;
@@ -2852,7 +2859,26 @@ module eyre_phu_tb;
     end
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
+    // A run may name several tests, which then follow one another
+    test_names = {};
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+    foreach (test_names[n]) begin
+      if (n > 0)
+        bench_defaults();
+      watchdog_edges = edge_count + 40000;
+      run_test(test_names[n]);
+    end
+    finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "latency":      test_latency();
       "backpressure": test_backpressure();
@@ -2869,9 +2895,8 @@ module eyre_phu_tb;
       "read_reply":   test_read_reply();
       "reset_window": test_reset_window();
       "disabled_slices": test_disabled_slices();
-      default: check_fail($sformatf("unknown test %s", test_name));
+      default: check_fail($sformatf("unknown test %s", name));
     endcase
-    finish_bench();
-  end
+  endtask
 
 endmodule
