@@ -24,7 +24,8 @@ array set chain_target {phu_slice 10 phu_endpoint 4 eyre_phu 6}
 set chain_limit 4500
 array set top_layer {phu_slice M5 phu_endpoint M5 eyre_phu M7}
 set bank_channel_least 20.0
-set bank_gap_least 18.0
+# Bank row gaps from south to north
+array set gap_least {lower_gap 32.0 bank_gap 12.0 upper_gap 26.0}
 set top_channel 12.0
 set clock_pin_reach 10.0
 set placement_tolerance 0.5
@@ -73,12 +74,14 @@ if {$level eq "phu_slice"} {
   if {[setting bank_channel] eq "" || [setting bank_channel] < $bank_channel_least} {
     lappend problems "bank channel [setting bank_channel] under $bank_channel_least um"
   }
-  if {[setting bank_gap] eq "" || [setting bank_gap] < $bank_gap_least} {
-    lappend problems "bank row gap [setting bank_gap] under $bank_gap_least um"
+  foreach name {lower_gap bank_gap upper_gap} {
+    if {[setting $name] eq "" || [setting $name] < $gap_least($name)} {
+      lappend problems "$name [setting $name] under $gap_least($name) um"
+    }
   }
 }
 set macro_halo [expr {[setting macro_halo] eq "" ? 0.0 : [setting macro_halo]}]
-set shown [lmap name {utilization macro_halo bank_channel bank_gap west_gap slice_channel endpoint_gap east_channel signal_layers} {
+set shown [lmap name {utilization macro_halo bank_channel lower_gap bank_gap upper_gap west_gap slice_channel endpoint_gap east_channel signal_layers} {
   if {[setting $name] eq ""} continue
   list $name [setting $name]
 }]
@@ -228,12 +231,14 @@ if {$level eq "phu_slice"} {
     lappend problems "[llength $rows] bank rows"
   }
   set gaps {}
-  for {set i 1} {$i < [llength $rows]} {incr i} {
+  foreach i {1 2 3} name {lower_gap bank_gap upper_gap} {
+    if {$i >= [llength $rows]} break
     set below [lindex [box_um [[lindex $rows $i-1 0] getBBox]] 3]
     set above [lindex [box_um [[lindex $rows $i 0] getBBox]] 1]
     lappend gaps [format %.1f [expr {$above - $below}]]
-    if {$above - $below < [setting bank_gap] - $placement_tolerance} {
-      lappend problems [format "gap of %.1f um between bank rows" [expr {$above - $below}]]
+    set least [expr {[setting $name] eq "" ? $gap_least($name) : max([setting $name], $gap_least($name))}]
+    if {$above - $below < $least - $placement_tolerance} {
+      lappend problems [format "%s of %.1f um" $name [expr {$above - $below}]]
     }
   }
   report_item [expr {[llength $problems] == 0}] orientation \
