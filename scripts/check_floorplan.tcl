@@ -9,13 +9,7 @@ set def_file $::env(DEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 
-proc report_item {passed name text} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts [format "%s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 # Targets by level
 array set utilization_target {phu_slice 62.0 phu_endpoint 66.0}
@@ -85,7 +79,7 @@ set shown [lmap name {utilization macro_halo bank_channel lower_gap bank_gap upp
   if {[setting $name] eq ""} continue
   list $name [setting $name]
 }]
-report_item [expr {![llength $problems]}] settings \
+report_item settings [llength $problems] problems "at most" 0 \
   "[join $shown {, }][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
 # Kit and abstracts
@@ -139,7 +133,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-report_item [expr {$unplaced == 0}] placement "[llength $cells] cells and [llength $macros] macros, $unplaced not placed"
+report_item placement $unplaced cells "at most" 0 "[llength $cells] cells and [llength $macros] macros, $unplaced not placed"
 
 # Utilization
 set core [$block getCoreArea]
@@ -149,16 +143,17 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {[info exists utilization_target($level)]} {
   set target $utilization_target($level)
-  report_item [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
-    "$text, target $target% within $utilization_tolerance points"
+  report_item utilization [format %.2f [expr {abs($utilization - $target)}]] points "at most" $utilization_tolerance \
+    "$text, target $target%"
 } else {
-  report_item 1 utilization "$text, no target at this level"
+  puts "utilization: $text, no target at this level"
 }
 
 # Macro halos
 set cell_boxes [lmap cell $cells {list $cell {*}[box_um [$cell getBBox]]}]
 set closest ""
 set closest_distance 1e9
+set inside_halo 0
 foreach macro $macros {
   lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
   foreach entry $cell_boxes {
@@ -167,6 +162,9 @@ foreach macro $macros {
       continue
     }
     set distance [expr {max($mx0 - $cx1, $cx0 - $mx1, $my0 - $cy1, $cy0 - $my1, 0.0)}]
+    if {$distance < $macro_halo - 0.001} {
+      incr inside_halo
+    }
     if {$distance < $closest_distance} {
       set closest_distance $distance
       set closest "[$cell getName] by [$macro getName]"
@@ -174,11 +172,11 @@ foreach macro $macros {
   }
 }
 if {[llength $macros] == 0} {
-  report_item 1 halo "no macros at this level"
+  report_item halo 0 cells "at most" 0 "no macros at this level"
 } elseif {$closest eq ""} {
-  report_item 1 halo "no cell within $macro_halo um of a macro"
+  report_item halo 0 cells "at most" 0 "no cell within $macro_halo um of a macro"
 } else {
-  report_item [expr {$closest_distance >= $macro_halo - 0.001}] halo [format "%s is %.2f um from it, %s um kept out" $closest $closest_distance $macro_halo]
+  report_item halo $inside_halo cells "at most" 0 [format "%s is %.2f um from it, %s um kept out" $closest $closest_distance $macro_halo]
 }
 
 # Slot bank pairs: the two macros of a bank share a row and face each other
@@ -241,10 +239,10 @@ if {$level eq "phu_slice"} {
       lappend problems [format "%s of %.1f um" $name [expr {$above - $below}]]
     }
   }
-  report_item [expr {[llength $problems] == 0}] orientation \
+  report_item orientation [llength $problems] problems "at most" 0 \
     "[llength $rows] bank rows, channels {$channels} um, row gaps {$gaps} um[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 } else {
-  report_item [expr {[llength $slot_macros] == 0}] orientation "[llength $slot_macros] slot bank macros at this level"
+  report_item orientation [llength $slot_macros] macros "at most" 0 "[llength $slot_macros] slot bank macros at this level"
 }
 
 # Top channels between partitions: the gap to the nearest neighbour east and north
@@ -269,7 +267,7 @@ if {$level eq "eyre_phu"} {
       }
     }
   }
-  report_item [expr {[llength $macros] == 5 && $widest <= $top_channel}] channels \
+  report_item channels [expr {([llength $macros] != 5) + ($widest > $top_channel)}] problems "at most" 0 \
     [format "%d partitions, widest channel between neighbours %.1f um, at most %.1f" [llength $macros] $widest $top_channel]
 }
 
@@ -328,7 +326,7 @@ proc check_side {item patterns side} {
   if {[llength $wrong]} {
     set text "[llength $wrong] of $count pins off the $side edge, such as [lrange $wrong 0 4]"
   }
-  report_item [expr {$count > 0 && ![llength $wrong]}] pins/$item $text
+  report_item pins/$item [expr {[llength $wrong] + ($count == 0)}] problems "at most" 0 $text
 }
 
 proc check_centre_clock {} {
@@ -336,7 +334,7 @@ proc check_centre_clock {} {
   set dx [expr {$x - ($::die_x0 + $::die_x1) / 2.0}]
   set dy [expr {$y - ($::die_y0 + $::die_y1) / 2.0}]
   set off [expr {hypot($dx, $dy)}]
-  report_item [expr {$layer eq "M5" && $off <= $::clock_pin_reach}] pins/clock \
+  report_item pins/clock [expr {($layer ne "M5") + ($off > $::clock_pin_reach)}] problems "at most" 0 \
     [format "clk on %s, %.1f um from the centre, at most %.1f on M5" $layer $off $::clock_pin_reach]
 }
 
@@ -361,7 +359,7 @@ proc check_order {item groups} {
     }
     set previous_low [tcl::mathfunc::min {*}$ys]
   }
-  report_item [expr {![llength $problems]}] pins/$item \
+  report_item pins/$item [llength $problems] problems "at most" 0 \
     [expr {[llength $problems] ? [join $problems ", "] : "groups in order from north to south"}]
 }
 
@@ -393,7 +391,7 @@ switch $level {
         }
       }
     }
-    report_item [expr {![llength $middle]}] pins/mid_south \
+    report_item pins/mid_south [llength $middle] pins "at most" 0 \
       [expr {[llength $middle] ? "[llength $middle] pins outside the middle half, such as [lrange $middle 0 4]" : "clock, reset and scan pins in the middle half of the south edge"}]
   }
 }
@@ -422,7 +420,7 @@ foreach layer [dict keys $wire_layers] {
   }
 }
 set wired [expr {[dict size $wire_layers] ? "signal wires on [lsort [dict keys $wire_layers]]" : "no signal wires in this DEF yet"}]
-report_item [expr {![llength $high_pins] && ![llength $high_wires]}] layers \
+report_item layers [expr {[llength $high_pins] + [llength $high_wires]}] problems "at most" 0 \
   "pins and signals at most on $top_layer($level): [llength $high_pins] pins and [llength $high_wires] wire layers above it, $wired"
 
 # Scan
@@ -482,7 +480,7 @@ foreach inst $cells {
     }
   }
 }
-report_item [expr {$flops > 0 && $scan_flops == $flops}] scan/flops "$scan_flops of $flops flops are scan flops"
+report_item scan/flops [expr {$flops - $scan_flops + ($flops == 0)}] problems "at most" 0 "$scan_flops of $flops flops are scan flops"
 
 set chains {}
 set through_blocks 0
@@ -520,12 +518,11 @@ foreach bterm [$block getBTerms] {
 set chained [tcl::mathop::+ 0 {*}$chains]
 set longest [tcl::mathfunc::max 0 {*}$chains]
 if {![llength $chains]} {
-  report_item 0 scan/chains "not stitched yet: no scan input reaches a scan flop, $scan_flops scan flops to stitch into $chain_target($level) chains"
+  report_item scan/chains 1 problems "at most" 0 "not stitched yet: no scan input reaches a scan flop, $scan_flops scan flops to stitch into $chain_target($level) chains"
 } else {
-  set passed [expr {[llength $chains] == $chain_target($level) && $longest < $chain_limit && $chained == $scan_flops && ![llength $trouble]}]
-  report_item $passed scan/chains \
+  set problems [expr {([llength $chains] != $chain_target($level)) + ($longest >= $chain_limit) + ($chained != $scan_flops) + [llength $trouble]}]
+  report_item scan/chains $problems problems "at most" 0 \
     "[llength $chains] chains (target $chain_target($level)), longest $longest flops (under $chain_limit), $chained of $scan_flops scan flops chained[expr {$through_blocks ? ", $through_blocks routed to partitions" : ""}][expr {[llength $trouble] ? ", [join $trouble {, }]" : ""}]"
 }
 
-puts [expr {$failures ? "FLOORPLAN FAIL $failures items" : "FLOORPLAN PASS"}]
-exit [expr {$failures ? 1 : 0}]
+report_verdict FLOORPLAN

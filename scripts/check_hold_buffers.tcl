@@ -15,18 +15,11 @@ set levels {phu_slice phu_endpoint eyre_phu}
 set wanted [expr {$level eq "all" ? $levels : [list $level]}]
 set failures 0
 
-proc report_item {passed name text} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts [format "%s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc hold_text {buffers buffer_area cell_area} {
-  set share [expr {$cell_area > 0 ? 100.0 * $buffer_area / $cell_area : 0.0}]
-  list $share [format "%d hold buffers, %.1f um2 of %.1f um2 of cells (%.2f%%), under %.1f%%" \
-    $buffers $buffer_area $cell_area $share $::hold_limit]
+  set share [format %.2f [expr {$cell_area > 0 ? 100.0 * $buffer_area / $cell_area : 0.0}]]
+  list $share [format "%d hold buffers, %.1f um2 of %.1f um2 of cells" $buffers $buffer_area $cell_area]
 }
 
 # Kit and abstracts
@@ -96,11 +89,11 @@ foreach def_file $def_files {
   odb::dbChip_destroy [[ord::get_db] getChip]
 
   if {$name ni $wanted} {
-    report_item 0 hold_buffers/$name "a DEF of $name where LEVEL is $level"
+    report_item inputs/$name 1 problems "at most" 0 "a DEF of $name where LEVEL is $level"
     continue
   }
   if {[info exists figures($name)]} {
-    report_item 0 hold_buffers/$name "given twice, in $def_file"
+    report_item inputs/$name 1 problems "at most" 0 "given twice, in $def_file"
     continue
   }
   set tree [expr {$drivers > 0 && $direct == 0}]
@@ -108,30 +101,32 @@ foreach def_file $def_files {
   set blocks($name) $instanced
 
   if {$clock_port eq "NULL"} {
-    report_item 0 clock_tree/$name "no clock pin clk in $def_file"
+    report_item clock_tree/$name 1 problems "at most" 0 "no clock pin clk in $def_file"
   } elseif {$tree} {
-    report_item 1 clock_tree/$name "clk drives $drivers clock buffers and nothing else"
+    report_item clock_tree/$name 0 problems "at most" 0 "clk drives $drivers clock buffers and nothing else"
   } else {
-    report_item 0 clock_tree/$name "no clock tree yet: clk drives $direct register, gate or block clock pins directly and $drivers buffers"
+    report_item clock_tree/$name 1 problems "at most" 0 "no clock tree yet: clk drives $direct register, gate or block clock pins directly and $drivers buffers"
   }
 
   lassign [hold_text $buffers $buffer_area $cell_area] share text
   if {!$tree} {
-    report_item 0 hold_buffers/$name "not measured, no clock tree yet ($buffers buffers named by hold repair so far)"
-  } elseif {$buffers == 0} {
-    # No design of this size meets hold after its clock tree without buffers, so none found means no repair ran or it names them otherwise.
-    report_item 0 hold_buffers/$name "no hold buffers found: hold repair has not run on this DEF, or names its buffers otherwise"
-  } elseif {[llength $odd_buffers]} {
-    report_item 0 hold_buffers/$name "$text: [llength $odd_buffers] named as hold buffers are no buffers, such as [lrange $odd_buffers 0 2]"
-  } else {
-    report_item [expr {$share < $hold_limit}] hold_buffers/$name $text
+    puts "hold_buffers/$name: not measured, no clock tree yet ($buffers buffers named by hold repair so far)"
+    continue
+  }
+  # No design of this size meets hold after its clock tree without buffers, so none found means no repair ran or it names them otherwise.
+  report_item hold_repair/$name $buffers buffers "at least" 1 \
+    [expr {$buffers ? "hold repair named $buffers buffers" : "no hold buffers found: hold repair has not run on this DEF, or names its buffers otherwise"}]
+  report_item hold_cells/$name [llength $odd_buffers] cells "at most" 0 \
+    [expr {[llength $odd_buffers] ? "named as hold buffers but no buffers, such as [lrange $odd_buffers 0 2]" : "every cell named as a hold buffer is a buffer"}]
+  if {$buffers} {
+    report_item hold_buffers/$name $share % under $hold_limit $text
   }
 }
 
 # Every level asked for
 foreach name $wanted {
   if {![info exists figures($name)]} {
-    report_item 0 hold_buffers/$name "no DEF of $name among: $def_files"
+    report_item inputs/$name 1 problems "at most" 0 "no DEF of $name among: $def_files"
   }
 }
 
@@ -158,13 +153,15 @@ if {$level eq "all" && [info exists figures(eyre_phu)]} {
   if {![llength $instances]} {
     lappend problems "the top instances no partition"
   }
-  lassign [hold_text $buffers $buffer_area $cell_area] share text
   if {!$tree} {
-    set text "not measured, no clock tree yet at every level ($buffers buffers named by hold repair so far)"
+    lappend problems "no clock tree yet at every level"
   }
-  report_item [expr {$tree && $share < $hold_limit && $buffers > 0 && ![llength $problems]}] hold_buffers/unit \
-    "$text, top with [join $instances {, }][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+  report_item levels/unit [llength $problems] problems "at most" 0 \
+    "top with [join $instances {, }][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+  lassign [hold_text $buffers $buffer_area $cell_area] share text
+  if {![llength $problems] && $buffers} {
+    report_item hold_buffers/unit $share % under $hold_limit $text
+  }
 }
 
-puts [expr {$failures ? "HOLD BUFFERS FAIL $failures items" : "HOLD BUFFERS PASS"}]
-exit [expr {$failures ? 1 : 0}]
+report_verdict "HOLD BUFFERS"

@@ -4,24 +4,19 @@
 #   LEVEL=phu_endpoint DIR=build/phu_endpoint openroad -no_init -exit -threads 1 scripts/check_route.tcl
 #
 # DIR holds final.def, final.spef, route_drc.rpt and route.log; BLOCK_LEFS lists the partitions'
-# abstracts for the top. Exit status 1 on any FAIL or on anything that can't be read.
+# abstracts for the top. Exit status 1 on any FAIL or on anything that can't be read, which
+# stops the check before its verdict line.
 
 set level $::env(LEVEL)
 set dir $::env(DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 
-proc report_item {passed name text} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts [format "%s %s/%s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $::level $text]
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc read_text {path} {
   if {![file readable $path]} {
-    report_item 0 inputs "$path is missing"
+    report_item inputs/$::level 1 missing "at most" 0 "$path is missing"
     exit 1
   }
   set channel [open $path]
@@ -43,7 +38,7 @@ if {[info exists ::env(BLOCK_LEFS)] && $level eq "eyre_phu"} {
   }
 }
 if {![file readable $dir/final.def]} {
-  report_item 0 inputs "$dir/final.def is missing"
+  report_item inputs/$level 1 missing "at most" 0 "$dir/final.def is missing"
   exit 1
 }
 read_def $dir/final.def
@@ -75,7 +70,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-report_item [expr {[llength $unrouted] == 0}] unrouted \
+report_item unrouted/$level [llength $unrouted] nets "at most" 0 \
   "[llength $unrouted] of $nets signal nets without wires[expr {[llength $unrouted] ? ", first [lrange $unrouted 0 4]" : ""}]"
 
 # The router's DRC report lists one violation a block of lines
@@ -85,9 +80,9 @@ foreach line [split [read_text $dir/route_drc.rpt] "\n"] {
     incr violations
   }
 }
-report_item [expr {$violations == 0}] route_drc "$violations violations in $dir/route_drc.rpt"
+report_item route_drc/$level $violations violations "at most" 0 "$violations violations in $dir/route_drc.rpt"
 
-report_item [file exists $dir/final.spef] parasitics \
+report_item parasitics/$level [expr {![file exists $dir/final.spef]}] missing "at most" 0 \
   [expr {[file exists $dir/final.spef] ? "extracted to $dir/final.spef" : "no extracted parasitics in $dir"}]
 
 # Slack on extracted wires, from the route stage's last figure
@@ -98,10 +93,10 @@ foreach line [split [read_text $dir/route.log] "\n"] {
   }
 }
 if {![regexp {routed wns (\S+) ps tns (\S+) ps, hold wns (\S+) ps tns (\S+) ps} $routed -> wns tns hold_wns hold_tns]} {
-  report_item 0 inputs "no routed slack in $dir/route.log"
+  report_item inputs/$level 1 missing "at most" 0 "no routed slack in $dir/route.log"
   exit 1
 }
-report_item [expr {$wns >= 0}] setup "routed wns $wns ps, tns $tns ps at the slow corner"
-report_item [expr {$hold_wns >= 0}] hold "routed hold wns $hold_wns ps, tns $hold_tns ps at the slow corner"
+report_item setup/$level $wns ps "at least" 0 "routed wns $wns ps, tns $tns ps at the slow corner"
+report_item hold/$level $hold_wns ps "at least" 0 "routed hold wns $hold_wns ps, tns $hold_tns ps at the slow corner"
 
-exit [expr {$failures > 0}]
+report_verdict ROUTE

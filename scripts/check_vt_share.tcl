@@ -13,13 +13,7 @@ set slvt_limit 28.0
 set levels {phu_slice phu_endpoint eyre_phu}
 set failures 0
 
-proc report_item {passed name text} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts [format "%s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc share_text {counts} {
   set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
@@ -28,7 +22,7 @@ proc share_text {counts} {
     set count [dict get $counts $flavour]
     lappend parts [format "%s %d (%.1f%%)" $label $count [expr {$total ? 100.0 * $count / $total : 0.0}]]
   }
-  list $total [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}] [join $parts ", "]
+  list $total [format %.2f [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]] [join $parts ", "]
 }
 
 # Kit and abstracts
@@ -82,11 +76,11 @@ foreach def_file $def_files {
   odb::dbChip_destroy [[ord::get_db] getChip]
 
   if {$name ni $wanted} {
-    report_item 0 slvt/$name "a DEF of $name where LEVEL is $level"
+    report_item inputs/$name 1 problems "at most" 0 "a DEF of $name where LEVEL is $level"
     continue
   }
   if {[info exists counts($name)]} {
-    report_item 0 slvt/$name "given twice, in $def_file"
+    report_item inputs/$name 1 problems "at most" 0 "given twice, in $def_file"
     continue
   }
   set counts($name) $tally
@@ -102,15 +96,15 @@ foreach def_file $def_files {
   if {[llength $unknown]} {
     lappend problems "[llength $unknown] cells of no known Vt, such as [lrange $unknown 0 2]"
   }
-  report_item [expr {$share <= $slvt_limit && ![llength $problems]}] slvt/$name \
-    [format "%s of %d cells, SLVT at most %.1f%%, %d taps and fill left out%s" $text $total $slvt_limit $left_out \
-       [expr {[llength $problems] ? ": [join $problems {, }]" : ""}]]
+  report_item cells/$name [llength $problems] problems "at most" 0 \
+    "$total cells counted, $left_out taps and fill left out[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+  report_item slvt/$name $share % "at most" $slvt_limit "$text of $total cells"
 }
 
 # Every level asked for
 foreach name $wanted {
   if {![info exists counts($name)]} {
-    report_item 0 slvt/$name "no DEF of $name among: $def_files"
+    report_item inputs/$name 1 problems "at most" 0 "no DEF of $name among: $def_files"
   }
 }
 
@@ -135,11 +129,12 @@ if {$level eq "all" && [info exists counts(eyre_phu)]} {
   if {![llength $instances]} {
     lappend problems "the top instances no partition"
   }
-  lassign [share_text $unit] total share text
-  report_item [expr {$share <= $slvt_limit && ![llength $problems]}] slvt/unit \
-    [format "%s of %d cells (top with %s), SLVT at most %.1f%%%s" $text $total [join $instances {, }] $slvt_limit \
-       [expr {[llength $problems] ? ": [join $problems {, }]" : ""}]]
+  report_item levels/unit [llength $problems] problems "at most" 0 \
+    "top with [join $instances {, }][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+  if {![llength $problems]} {
+    lassign [share_text $unit] total share text
+    report_item slvt/unit $share % "at most" $slvt_limit "$text of $total cells"
+  }
 }
 
-puts [expr {$failures ? "SLVT SHARE FAIL $failures items" : "SLVT SHARE PASS"}]
-exit [expr {$failures ? 1 : 0}]
+report_verdict "SLVT SHARE"

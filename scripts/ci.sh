@@ -25,20 +25,6 @@ step() {
   fi
 }
 
-# An own check whose miss stands in signoff/pending under its key passes as open
-own_check() {
-  local key=$1
-  shift
-  if "$@"; then
-    return 0
-  fi
-  if grep -q "^$key[[:space:]]" signoff/pending; then
-    echo "open: $key is listed in signoff/pending"
-    return 0
-  fi
-  return 1
-}
-
 step "signoff lock" signoff lock
 
 for level in $LEVELS; do
@@ -51,7 +37,7 @@ step "flow: routed netlists" make netlist-phu_slice netlist-phu_endpoint netlist
 step "flow: global route of phu_slice as placed" make grt-phu_slice
 
 for level in $LEVELS; do
-  step "routing check $level" own_check "route_$level" make -s "check-route-$level"
+  step "routing check $level" scripts/own_check.py "route_$level" "$level" make -s "check-route-$level"
 done
 
 for level in $LEVELS; do
@@ -65,24 +51,26 @@ for level in $LEVELS; do
 done
 
 for level in $LEVELS; do
-  step "floorplan check $level" own_check "floorplan_$level" \
+  step "floorplan check $level" scripts/own_check.py "floorplan_$level" "$level" \
     env LEVEL="$level" DEF="build/$level/placed.def" make -s check-floorplan
 done
 step "floorplan check fails on a bad input" bash tests/cases/check_floorplan_bad_pin.sh
+step "floorplan check fails on a bad input beside a listed item" bash tests/cases/floorplan_listed_bad.sh
 
 for level in $LEVELS; do
-  step "SLVT share $level" own_check slvt_share \
+  step "SLVT share $level" scripts/own_check.py slvt_share "$level" \
     env LEVEL="$level" DEF="build/$level/final.def" make -s check-vt-share
 done
-step "SLVT share of the unit" own_check slvt_share \
+step "SLVT share of the unit" scripts/own_check.py slvt_share unit \
   env LEVEL=all DEF="build/phu_slice/final.def build/phu_endpoint/final.def build/eyre_phu/final.def" \
   make -s check-vt-share
 step "SLVT share fails on a bad input" bash tests/cases/vt_share_bad.sh
 for level in $LEVELS; do
-  step "hold buffers $level" own_check hold_buffers \
+  step "hold buffers $level" scripts/own_check.py hold_buffers "$level" \
     env LEVEL="$level" DEF="build/$level/final.def" make -s check-hold-buffers
 done
 step "hold buffer check fails on a bad input" bash tests/cases/hold_buffers_bad.sh
+step "hold buffer check fails on the slice over its share, with the top's share listed" bash tests/cases/hold_buffers_listed_bad.sh
 
 step "scan shift through every chain" make scan
 step "scan shift fails on a broken chain" make scan-broken
@@ -91,6 +79,7 @@ step "four-state reset check fails on a bad input" tests/cases/reset_xcheck_bad.
 step "coverage of every level" make -s coverage
 step "coverage fails on a bad input" bash tests/cases/coverage_bad.sh
 step "routing check fails on a bad input" bash tests/cases/check_route_bad.sh
+step "routing check fails on the slice beyond its listed setup" bash tests/cases/route_listed_bad.sh
 step "crossing budget check fails on a bad input" bash tests/cases/crossing_budgets_bad.sh
 step "scan enable tree stops on an inverted sink" make -s script LEVEL=phu_endpoint SCRIPT=tests/cases/scan_enable_inverted.tcl
 

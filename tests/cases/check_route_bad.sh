@@ -45,37 +45,16 @@ failed=0
 
 # The wiring of the first routed signal net with two pins or more is dropped from the DEF
 make_case unrouted
-python3 - "$build/unrouted/final.def" <<'PY' || failed=1
-import re, sys
-path = sys.argv[1]
-lines = open(path).read().split("\n")
-out, in_nets, dropped, skipping = [], False, None, False
-for line in lines:
-    if line.startswith("NETS "):
-        in_nets = True
-    elif line.startswith("END NETS"):
-        in_nets = False
-    if in_nets and dropped is None and line.lstrip().startswith("+ ROUTED"):
-        dropped, skipping = True, True
-    if skipping:
-        if line.rstrip().endswith(";"):
-            out.append(" ;")
-            skipping = False
-        continue
-    out.append(line)
-if dropped is None:
-    sys.exit("no routed net found")
-open(path, "w").write("\n".join(out))
-PY
-expect_fail unrouted '^FAIL unrouted/phu_endpoint: [1-9]' || failed=1
+tests/cases/drop_first_route.py "$source_dir/final.def" "$build/unrouted/final.def" || failed=1
+expect_fail unrouted '^FAIL unrouted/phu_endpoint [1-9][0-9]* nets' || failed=1
 
 make_case drc
 printf '%s\n' '  violation type: Short' '    srcs: net1 net2' '    bbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2' \
   > "$build/drc/route_drc.rpt"
-expect_fail drc '^FAIL route_drc/phu_endpoint: 1 violations' || failed=1
+expect_fail drc '^FAIL route_drc/phu_endpoint 1 violations' || failed=1
 
 make_case no_slack
 grep -v '^figure phu_endpoint routed' "$source_dir/route.log" > "$build/no_slack/route.log"
-expect_fail no_slack '^FAIL inputs/phu_endpoint: no routed slack' || failed=1
+expect_fail no_slack '^FAIL inputs/phu_endpoint 1 missing (at most 0): no routed slack' || failed=1
 
 exit $failed

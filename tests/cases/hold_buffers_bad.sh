@@ -39,16 +39,16 @@ expect() {
     return 1
   fi
   echo "PASS hold_buffers_bad: $name"
-  grep -E '^(PASS|FAIL) ' "$build/$name.log"
+  grep -E '^(PASS|FAIL) |^hold_buffers/' "$build/$name.log"
 }
 
 failed=0
-expect no_clock_tree "$placed" 1 '^FAIL clock_tree/phu_endpoint: no clock tree yet' \
-  '^FAIL hold_buffers/phu_endpoint: not measured, no clock tree yet' || failed=1
+expect no_clock_tree "$placed" 1 '^FAIL clock_tree/phu_endpoint 1 problems (at most 0): no clock tree yet' \
+  '^hold_buffers/phu_endpoint: not measured, no clock tree yet' || failed=1
 
 if make_input hold_buffers_bad 8 && make_input hold_buffers_good 1; then
   expect hold_buffers_over "$build/hold_buffers_bad.def" 1 '^PASS clock_tree/phu_endpoint' \
-    '^FAIL hold_buffers/phu_endpoint: [0-9]* hold buffers' || failed=1
+    '^FAIL hold_buffers/phu_endpoint [0-9.]* % (under 7.0): [0-9]* hold buffers' || failed=1
   expect hold_buffers_under "$build/hold_buffers_good.def" 0 '^PASS clock_tree/phu_endpoint' \
     '^PASS hold_buffers/phu_endpoint' || failed=1
 else

@@ -20,7 +20,7 @@ IN=$placed OUT=$bad openroad -no_init -exit -threads 1 tests/cases/vt_share_swap
 
 LEVEL=phu_slice DEF=$bad openroad -no_init -exit -threads 1 scripts/check_vt_share.tcl > "$log" 2>&1
 status=$?
-if [ "$status" -ne 0 ] && grep -q '^FAIL slvt/phu_slice: SLVT' "$log"; then
+if [ "$status" -ne 0 ] && grep -q '^FAIL slvt/phu_slice [0-9.]* % (at most 28.0): SLVT' "$log"; then
   echo "PASS vt_share_bad: the check failed as it must"
   grep '^FAIL slvt/phu_slice' "$log"
   exit 0
