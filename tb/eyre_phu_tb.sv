@@ -1313,121 +1313,131 @@ module eyre_phu_tb;
     read_counters();
   endtask
 
-  // A read whose reply waits for a record credit, on commit port 3, while the shader holds every
-  // record buffer of port 3 until their commits are taken. The port must go on taking the commits
-  // and writes behind the read, and the reply must leave first once a credit is back. A second read
-  // is taken, but the port then takes nothing more until the first reply has left.
+  // A read whose reply waits for a record credit, on each commit port p in turn, while the shader
+  // holds every record buffer of port p until their commits are taken. The port must go on taking
+  // the commits and writes behind the read, and the reply must leave first once a credit is back,
+  // with the value from before the write behind it. A second read is taken, but the port then takes
+  // nothing more until the first reply has left.
   task automatic test_read_reply();
+    for (int p = 0; p < 4; p++)
+      read_reply_on_port(p);
+  endtask
+
+  task automatic read_reply_on_port(int p);
     logic [383:0] records [$];
+    logic [3:0]   partner_off;
+    int           other;
     longint       first;
     longint       taken;
     longint       stale_before;
     int           freed;
     int           waited;
+    partner_off = 4'hF ^ (4'h1 << (p ^ 1));
+    other = (p + 1) % 4;
     start_unit(5, 0);
     fork
-      load_credits(0, 16, 0);
-      load_credits(1, 16, 1);
-      load_credits(2, 16, 2);
-      load_credits(3, 4, 3);
+      load_credits(0, (p == 0) ? 4 : 16, 0);
+      load_credits(1, (p == 1) ? 4 : 16, 1);
+      load_credits(2, (p == 2) ? 4 : 16, 2);
+      load_credits(3, (p == 3) ? 4 : 16, 3);
     join
     wait_edges(CONFIG_DELAY + 2);
     auto_commit = 1'b0;
-    shader_percent[3] = 0;
-    suspend_mode[3] = 3;
+    shader_percent[p] = 0;
+    suspend_mode[p] = 3;
 
-    // Four lanes on suspend port 3 use record port 3's four credits
+    // Four lanes on suspend port p use record port p's four credits
     wait_edges(20);
-    first = total_records[3];
+    first = total_records[p];
     for (int i = 0; i < 4; i++)
-      suspend_queue[3].push_back(make_lane());
+      suspend_queue[p].push_back(make_lane());
     waited = 0;
-    while (total_records[3] < first + 4) begin
+    while (total_records[p] < first + 4) begin
       @(negedge clk);
       waited++;
       if (waited > 100) begin
-        check_fail($sformatf("record port 3 sent %0d of the four records", total_records[3] - first));
+        check_fail($sformatf("record port %0d sent %0d of the four records", p, total_records[p] - first));
         finish_bench();
       end
     end
-    foreach (shader_buffer[3][i])
-      records.push_back(shader_buffer[3][i]);
+    foreach (shader_buffer[p][i])
+      records.push_back(shader_buffer[p][i]);
 
     // With every buffer full, a write of SLICE_ENABLE, a read of it and a write behind the read.
     // The reply must carry the first write's value, and two lanes then wait behind the reply.
     wait_edges(1);
-    taken = commits_taken[3];
-    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hB, 1'b0));
-    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
-    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
-    suspend_queue[3].push_back(make_lane());
-    suspend_queue[3].push_back(make_lane());
+    taken = commits_taken[p];
+    commit_queue[p].push_back(config_packet(REG_SLICE_ENABLE, {28'd0, partner_off}, 1'b0));
+    commit_queue[p].push_back(config_packet(REG_SLICE_ENABLE, 32'h0, 1'b1));
+    commit_queue[p].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    suspend_queue[p].push_back(make_lane());
+    suspend_queue[p].push_back(make_lane());
 
     // The commits 20 cycles after their records, each buffer freed once its commit is taken
     wait_edges(14);
-    if (commits_taken[3] != taken + 3)
-      check_fail($sformatf("commit port 3 took %0d of the write, read and write, all three expected", commits_taken[3] - taken));
-    taken = commits_taken[3];
+    if (commits_taken[p] != taken + 3)
+      check_fail($sformatf("commit port %0d took %0d of the write, read and write, all three expected", p, commits_taken[p] - taken));
+    taken = commits_taken[p];
     foreach (records[i])
-      commit_queue[3].push_back(answer_record(records[i]));
+      commit_queue[p].push_back(answer_record(records[i]));
     freed = 0;
     waited = 0;
-    while (commits_taken[3] < taken + 4 || checked_in_slice(3) > 0 || model.reads_waiting(3) > 0) begin
+    while (commits_taken[p] < taken + 4 || checked_in_slice(p) > 0 || model.reads_waiting(p) > 0) begin
       @(negedge clk);
-      if (commits_taken[3] - taken > freed) begin
-        release_count[3] += int'(commits_taken[3] - taken) - freed;
-        freed = int'(commits_taken[3] - taken);
+      if (commits_taken[p] - taken > freed) begin
+        release_count[p] += int'(commits_taken[p] - taken) - freed;
+        freed = int'(commits_taken[p] - taken);
       end
       waited++;
       if (waited > 300) begin
-        check_fail($sformatf("commit port 3 took %0d of the four commits offered behind its read, whose reply waits for a record credit",
-                             commits_taken[3] - taken));
+        check_fail($sformatf("commit port %0d took %0d of the four commits offered behind its read, whose reply waits for a record credit",
+                             p, commits_taken[p] - taken));
         finish_bench();
       end
     end
     wait_edges(10);
-    if (shader_buffer[3].size() == 0 || !shader_buffer[3][0][11])
-      check_fail("record port 3 sent a lane record ahead of the waiting read reply");
+    if (shader_buffer[p].size() == 0 || !shader_buffer[p][0][11])
+      check_fail($sformatf("record port %0d sent a lane record ahead of the waiting read reply", p));
 
     // The four buffers freed are those of the answered records
-    held_records[3].delete();
+    held_records[p].delete();
 
     // A second read is taken and held until the first reply has been sent, and the port takes
     // nothing behind it until then. One lane takes the last credit first. Both reads are of
-    // STALE_COMMITS, and an old-epoch commit on commit port 0 while they wait must show in the
-    // second reply only.
-    suspend_queue[3].push_back(make_lane());
+    // STALE_COMMITS, and an old-epoch commit on another commit port while they wait must show in
+    // the second reply only.
+    suspend_queue[p].push_back(make_lane());
     wait_edges(20);
-    if (shader_credits[3] != 0)
-      check_fail($sformatf("record port 3 has %0d credits left, none expected", shader_credits[3]));
-    taken = commits_taken[3];
-    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
-    commit_queue[3].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
-    commit_queue[3].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
+    if (shader_credits[p] != 0)
+      check_fail($sformatf("record port %0d has %0d credits left, none expected", p, shader_credits[p]));
+    taken = commits_taken[p];
+    commit_queue[p].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[p].push_back(config_packet(REG_STALE_COMMITS, 32'h0, 1'b1));
+    commit_queue[p].push_back(config_packet(REG_SLICE_ENABLE, 32'hF, 1'b0));
     wait_edges(20);
-    if (commits_taken[3] != taken + 2 || model.reads_waiting(3) != 2)
-      check_fail($sformatf("commit port 3 took %0d of two reads and a write with no record credit, the two reads expected",
-                           commits_taken[3] - taken));
+    if (commits_taken[p] != taken + 2 || model.reads_waiting(p) != 2)
+      check_fail($sformatf("commit port %0d took %0d of two reads and a write with no record credit, the two reads expected",
+                           p, commits_taken[p] - taken));
     stale_before = stale_results;
-    commit_queue[0].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
+    commit_queue[other].push_back(lane_commit(10'(random.next32()), random.next32(), 8'h00, ~model.epoch, 1'b0));
     wait_edges(20);
     if (stale_results != stale_before + 1)
-      check_fail($sformatf("%0d of the old-epoch commit on commit port 0 were taken as stale", stale_results - stale_before));
-    release_count[3] = 1;
+      check_fail($sformatf("%0d of the old-epoch commit on commit port %0d were taken as stale", stale_results - stale_before, other));
+    release_count[p] = 1;
     waited = 0;
-    while (commits_taken[3] < taken + 3 || model.reads_waiting(3) > 0) begin
+    while (commits_taken[p] < taken + 3 || model.reads_waiting(p) > 0) begin
       @(negedge clk);
-      if (model.reads_waiting(3) > 0 && release_count[3] == 0 && shader_buffer[3].size() > 0)
-        release_count[3] = 1;
+      if (model.reads_waiting(p) > 0 && release_count[p] == 0 && shader_buffer[p].size() > 0)
+        release_count[p] = 1;
       waited++;
       if (waited > 300) begin
-        check_fail($sformatf("commit port 3 has %0d reads without a reply, and took %0d of the two reads and the write",
-                             model.reads_waiting(3), commits_taken[3] - taken));
+        check_fail($sformatf("commit port %0d has %0d reads without a reply, and took %0d of the two reads and the write",
+                             p, model.reads_waiting(p), commits_taken[p] - taken));
         finish_bench();
       end
     end
 
-    shader_percent[3] = 100;
+    shader_percent[p] = 100;
     wait_records(300);
     answer_held();
     auto_commit = 1'b1;
