@@ -626,7 +626,7 @@ level        chains   flops                                            longest c
 ============ ======== ================================================ =================================
 slice        10 each  17,237 to 46,835 (synthesis, 24 to 80 entries)   3,059 at 50 entries, 4,462 at 76,
                                                                        4,517 at 77, 4,684 at 80
-endpoint     4        about 13,000 (estimate)                          about 3,250
+endpoint     4        13,539 (synthesis)                               3,385
 top          6        about 22,300 (estimate)                          about 3,720
 all          50
 ============ ======== ================================================ =================================
@@ -819,11 +819,17 @@ changes no RTL and neither partition's outline; the die is 8.6 um wider, 1.60 ti
 wide. With the outlines from the placed area (run r11) the die is 386.208 by 614.520 um, 1.59 times
 taller than wide.
 
+The repairs at the commit ports after the freeze (section Lane flow) added the commit buffers,
+1,568 flops, and the endpoint's synthesized area grew from 4,459 to 5,114 um2. At its 66% the
+endpoint's outline is now 16.416 um wide, 10,088 um2, over its area goal of 8,900 um2, which rested
+on the frozen RTL. The slices' outline is unchanged, and the die is 2.16 um wider. The outlines of
+run r33 are:
+
 ============= ==================== ============
 level         outline (um)         area (um2)
 ============= ==================== ============
-die           386.208 x 614.520    237,333
-phu_slice     154.224 x 301.320     46,471
-phu_endpoint  14.256 x 614.520       8,761
+die           393.552 x 614.520    241,848
+phu_slice     153.792 x 301.320     46,341
+phu_endpoint  16.416 x 614.520      10,088
 west region   39.312 x 614.520      24,158
 ============= ==================== ============
