@@ -25,6 +25,8 @@ commit d3049d3, whose endpoint is r20's again. The r24-r29 rows (file
 ``r24-r29-unit-reference.rst``) are runs r25, the build of commit 03e893e with the slice's SRAM feed
 repeaters, r31, the build of commit 2be46ab, and r32, the build of commit 0e95dae, whose slices are
 r25's and whose endpoints are r20's byte for byte; r25's top row has no overflow, since later runs in the same folder overwrote its log.
+The r33 rows (file ``r33-port-repairs.rst``) are the build of commit 22e8d2c in a new folder, whose
+slice is r25's byte for byte; their overflow is the route stage's congestion report's.
 The top's WNS in these rows is after its tap ECO,
 its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
@@ -111,10 +113,12 @@ r21-record-gates... routed       eyre_phu     +0.3       0           3,433      
 r22-r23-hold-cel... routed       phu_slice    -6.0       -6          968         0     16,897
 r22-r23-hold-cel... routed       phu_endpoint -7.4       -9          247         0     6,122
 r22-r23-hold-cel... routed       eyre_phu     +6.0       0           3,445       0     12,731
-r24-r29-unit-re... routed       phu_slice    -9.2       -36         715         0     16,869
-r24-r29-unit-re... routed       eyre_phu     +8.3       0                       0     13,592
-r24-r29-unit-re... routed       eyre_phu     +7.5       0           3,421       0     13,663
-r24-r29-unit-re... routed       eyre_phu     +14.3      0           3,421       0     13,663
+r24-r29-unit-ref... routed       phu_slice    -9.2       -36         715         0     16,869
+r24-r29-unit-ref... routed       eyre_phu     +8.3       0                       0     13,592
+r24-r29-unit-ref... routed       eyre_phu     +7.5       0           3,421       0     13,663
+r24-r29-unit-ref... routed       eyre_phu     +14.3      0           3,421       0     13,663
+r33-port-repairs    routed       phu_endpoint -19.5      -2,081      113         0     7,099
+r33-port-repairs    routed       eyre_phu     +13.5      0           2,125       0     13,318
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,

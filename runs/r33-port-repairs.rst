@@ -18,7 +18,7 @@ RTL of the endpoint and the top. The slice's RTL is unchanged.
 * Commits on several commit ports for the same slices. A commit port keeps its lane commits in
   one two-entry queue, and the commit decoder's round robin for a slice granted a port's head only
   while the slice held a commit credit. A head for a busy slice held back the port's commits for
-  the other slices, and with commits on random ports the unit settled at 1.60 to 1.71 handoffs a
+  the other slices, and with commits on random ports the unit settled at 1.59 to 1.71 handoffs a
   cycle. The decoder now has a commit buffer of eight places for each slice behind its round
   robin (commit fd56857).
 * A register read whose reply waited for a record credit closed its commit port, so the commits
@@ -93,3 +93,62 @@ slices' resume outputs into the resume queues and resume port registers, and 6,7
 suspend inputs into the suspend port registers. After the tap ECO the top's registers lay 12.6 ps
 after the unit's mean at FF, and the die inputs' hold was counted 14.0 ps early (r32's route stage:
 7.7 ps).
+
+Flat and clock checks on the sign-off extractions (slice and endpoint ``--only parasitics``, top
+``--only parasitics,slack,electrical``):
+
+::
+
+    flat timing   func setup SS +8.6 ps, hold SS +21.9 ps, FF +3.8 ps; shift setup SS +103.4 ps,
+                  hold SS +21.9 ps, FF +3.8 ps: FLAT TIMING PASS in all four runs
+    clock targets taps 219.0 to 227.8 ps at SS (8.8 ps apart), 161.1 to 163.1 ps at FF (2.0 ps);
+                  skew 64.6 / 54.2 ps; insertion 624.5 / 429.7 ps: CLOCK TARGETS PASS
+    clock slew    worst 88.5 ps at u_endpoint/clone_4_u_commit_decoder_g_slice_1__u_buffer_
+                  g_entry_5__u_entry_gate_u_icg/CLK (SS); CLOCK SLEW PASS at every corner and mode
+    crossing budgets  80 of 444 items fail (21 / 22 / 25 / 12 in func FF, func SS, shift FF,
+                  shift SS), as on run r32
+
+Whole sign-off with ``--record``:
+
+::
+
+    phu_slice     SIGNOFF PASS phu_slice: 28 passed (setup +9.3 ps, hold +5.0 ps)
+    phu_endpoint  SIGNOFF OPEN phu_endpoint (not signed off): 26 passed; open: goals
+                  fail die_area_um2: 10088 (at most 8900)
+                  (setup +8.4 ps, hold +6.3 ps, power 28.5 mW)
+
+Testbench
+---------
+
+Five tests were added to the top testbench, each seen to fail on the RTL before the repair and to
+pass after it (a run may now name several tests, so the sign-off list stays at twelve runs):
+
+================ ========================================================= ==================================
+test             checks                                                    before the repair
+================ ========================================================= ==================================
+workload         the rate with commits on their own ports and on random    1.642 on random ports
+                 ports; the figure is the worse
+commit_rate      seven commit-port arrangements, 64 credits, buffers freed 1.59 to 1.71
+                 once the commit is taken
+commit_slices    a stalled slice's commits do not hold back a port's       port 2 took 2 of its 10 commits
+                 commits for other slices until its buffer is full
+read_reply       on every commit port: commits and writes taken while a    the port hung
+                 reply waits, the reply's value, a held second read
+reset_window     no suspend or commit taken from the third edge of a reset 18 suspends and 12 commits taken
+disabled_slices  held lanes of a port whose slices are disabled get a      2 to 4 lanes without a record
+                 record
+================ ========================================================= ==================================
+
+Mutants: the slice's run catches 30 of 30 (20 of 20 in the control share), the endpoint's 30 of 30
+(19 of 20) and the top's 29 of 30 (17 of 20). Three endpoint survivors of the first run, on commit
+ports 1 and 2 and record port 2, were killed by running read_reply on every port. The two new
+survivors of the top's run change nothing at the ports (``signoff/pending``, mutant_survivor).
+
+Not done
+--------
+
+* The endpoint's area goal is missed (10,088 against 8,900 um2); no smaller buffer met the rate.
+* The top's hold buffers grew to 13.45%; nothing was tried against it in this run.
+* The flow's timer still reads the endpoint's routed setup as -19.5 ps, which sign-off passes.
+* The views for hand-off were not written again (``make handoff``), and the integration notes'
+  clock and IR figures were not brought to r33.
