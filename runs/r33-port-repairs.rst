@@ -116,6 +116,15 @@ Whole sign-off with ``--record``:
     phu_endpoint  SIGNOFF OPEN phu_endpoint (not signed off): 26 passed; open: goals
                   fail die_area_um2: 10088 (at most 8900)
                   (setup +8.4 ps, hold +6.3 ps, power 28.5 mW)
+    eyre_phu      SIGNOFF OPEN eyre_phu (not signed off): 27 passed; open: ir, levels
+                  fail drop/VDD: 25.039 % (at most 2), 175 mV at u_endpoint (379.294, 307.26)
+                  fail drop/VSS: 12.156 % (at most 2), 85.1 mV at u_endpoint (379.294, 307.26)
+                  fail phu_endpoint: build/signoff/phu_endpoint/report.json says OPEN
+                  PASS drc 3 of 3 items (496 windows, about 100 minutes)
+                  (setup +9.9 ps, hold +14.8 ps, power 522.3 mW)
+
+The top's IR drop rose from r32's 20.3% on VDD: the endpoint, where the drop is worst, draws 28.5
+mW against 22.7 mW before the commit buffers, through the same grid.
 
 Testbench
 ---------

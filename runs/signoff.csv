@@ -1,19 +1,19 @@
 name,figure,value
-eyre_phu,bench_commit_to_resume_cycles,12
+eyre_phu,bench_commit_to_resume_cycles,13
 eyre_phu,bench_handoffs_per_cycle,2
-eyre_phu,bench_suspend_to_record_cycles,6
-eyre_phu,cell_area_um2,11533.6
-eyre_phu,core_area_um2,227941
-eyre_phu,die_area_um2,237333
-eyre_phu,excepted_endpoints,0
-eyre_phu,exceptions,1
-eyre_phu,hold_slack_ns,-0.011425
+eyre_phu,bench_suspend_to_record_cycles,8
+eyre_phu,cell_area_um2,13139
+eyre_phu,core_area_um2,241846
+eyre_phu,die_area_um2,241846
+eyre_phu,excepted_endpoints,44
+eyre_phu,exceptions,3
+eyre_phu,hold_slack_ns,0.014782
 eyre_phu,period_ns,0.714
-eyre_phu,power_mw,481.835
-eyre_phu,setup_slack_ns,-0.098655
-eyre_phu,synth_cells,36360
-eyre_phu,timed_endpoints,118211
-eyre_phu,wire_length_um,1.90756e+06
+eyre_phu,power_mw,522.295
+eyre_phu,setup_slack_ns,0.009888
+eyre_phu,synth_cells,36382
+eyre_phu,timed_endpoints,118304
+eyre_phu,wire_length_um,1.95267e+06
 phu_endpoint,bench_commit_to_resume_cycles,13
 phu_endpoint,bench_handoffs_per_cycle,2
 phu_endpoint,bench_suspend_to_record_cycles,8
