@@ -1,6 +1,8 @@
 // Commit buffer: lane commits granted to one slice while the slice holds no commit credit.
 // It keeps them in grant order and gives the oldest to the slice as credits return.
-module phu_commit_buffer (
+module phu_commit_buffer #(
+  parameter PLACES = 32
+) (
   input  wire        clk,
   input  wire        reset_n,
   input  wire        scan_en,
@@ -12,33 +14,36 @@ module phu_commit_buffer (
   output wire [48:0] head_data
 );
 
-  reg  [2:0]   write_pointer;
-  reg  [2:0]   read_pointer;
-  reg  [3:0]   count;
-  wire [391:0] entries;
+  // the pointers wrap, so PLACES is a power of two
+  localparam POINTER_BITS = $clog2(PLACES);
 
-  assign empty = count == 4'd0;
-  assign full = count == 4'd8;
+  reg  [POINTER_BITS-1:0] write_pointer;
+  reg  [POINTER_BITS-1:0] read_pointer;
+  reg  [POINTER_BITS:0]   count;
+  wire [49*PLACES-1:0]    entries;
+
+  assign empty = count == 0;
+  assign full = count == PLACES;
   assign head_data = entries[49*read_pointer +: 49];
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 4'd0;
+      write_pointer <= 0;
+      read_pointer <= 0;
+      count <= 0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 1'b1;
       if (pop)
-        read_pointer <= read_pointer + 3'd1;
-      count <= count + {3'd0, push} - {3'd0, pop};
+        read_pointer <= read_pointer + 1'b1;
+      count <= count + push - pop;
     end
   end
 
   // entries
   genvar k;
   generate
-    for (k = 0; k < 8; k = k + 1) begin : g_entry
+    for (k = 0; k < PLACES; k = k + 1) begin : g_entry
       wire        entry_clk;
       reg  [48:0] data;
 
