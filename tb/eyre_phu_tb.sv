@@ -158,6 +158,9 @@ module eyre_phu_tb;
   int           last_commit_port;
   int           commit_delay_least;
   int           commit_delay_most;
+  longint       hold_first_edge;
+  longint       hold_last_edge;
+  int           hold_latency;
   int           release_count [4];
   bit           free_on_commit;
   int           credit_returns [4];
@@ -398,7 +401,10 @@ module eyre_phu_tb;
 
   function automatic void delay_commit(int record_port, logic [63:0] packet);
     delayed_commit_t commit;
-    commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
+    if (edge_count >= hold_first_edge && edge_count <= hold_last_edge)
+      commit.due_edge = edge_count + hold_latency;
+    else
+      commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
     commit.record_port = record_port;
     commit.packet = packet;
     delayed_commits.push_back(commit);
@@ -995,6 +1001,14 @@ module eyre_phu_tb;
     rate = real'(all_resumes() - first_resumes) / real'(window);
   endtask
 
+  // The shader answers the records that leave in the next cycles only after the given latency
+  task automatic hold_answers(int cycles, int latency);
+    hold_first_edge = edge_count + 1;
+    hold_last_edge = edge_count + cycles;
+    hold_latency = latency;
+    wait_edges(cycles);
+  endtask
+
   // One directed lane: suspend, wait for its record, send the commit, wait for the resume
   task automatic directed_lane(int suspend_port, logic [447:0] state, int commit_port,
                                logic [31:0] distance, logic [7:0] hit_kind, bit no_hit,
@@ -1098,26 +1112,31 @@ module eyre_phu_tb;
     end
   endtask
 
-  // Sustained workload, with every commit on its own port and then on a random port
-  task automatic test_workload();
-    real own_rate;
-    real random_rate;
+  // One window of the workload, checked against the bar
+  task automatic workload_rate(string name, int window, inout real worst);
     real rate;
+    measure_rate(window, rate);
+    $display("rate with %s %0.3f, %0d lanes recorded and not resumed", name, rate, all_records() - all_resumes());
+    if (rate < 1.99)
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle with %s, two expected", rate, name));
+    if (rate < worst)
+      worst = rate;
+  endtask
+
+  // Sustained workload, with the commits on their own ports, on random ports, on random ports after
+  // two stretches of held answers and on random ports at random latency. Its figure is the worst.
+  task automatic test_workload();
+    real worst;
+    // above anything that four resume ports can reach
+    worst = 4.0;
     start_unit(5, 32);
     set_traffic(1, 1, 100);
     wait_edges(300);
-    measure_rate(1600, own_rate);
-    $display("rate with commits on their own ports %0.3f", own_rate);
+    workload_rate("commits on their own ports", 1600, worst);
     commit_port_rule = COMMITS_RANDOM;
     wait_edges(300);
-    measure_rate(1600, random_rate);
-    $display("rate with commits on random ports %0.3f", random_rate);
+    workload_rate("commits on random ports", 1600, worst);
     commit_port_rule = COMMITS_OWN;
-    rate = (random_rate < own_rate) ? random_rate : own_rate;
-    $display("FIGURE handoffs_per_cycle %0.3f", rate);
-    if (rate < 1.99)
-      check_fail($sformatf("sustained rate %0.3f handoffs a cycle (own ports %0.3f, random ports %0.3f), two expected",
-                           rate, own_rate, random_rate));
 
     // Configuration packets in traffic
     config_read(0, REG_SLICE_ENABLE);
@@ -1135,6 +1154,33 @@ module eyre_phu_tb;
     wait_edges(100);
     config_read(0, REG_SLICE_ENABLE);
     drain(2000);
+
+    // Held answers
+    start_unit(5, 64);
+    set_traffic(1, 1, 100);
+    commit_port_rule = COMMITS_RANDOM;
+    commit_delay_least = 1;
+    commit_delay_most = 2;
+    wait_edges(2400);
+    hold_answers(100, 101);
+    wait_edges(2000);
+    hold_answers(100, 101);
+    wait_edges(2000);
+    workload_rate("answers held twice for 100 cycles, on random ports", 6000, worst);
+    drain(5000);
+
+    // Random latency
+    start_unit(5, 64);
+    set_traffic(1, 1, 100);
+    commit_port_rule = COMMITS_RANDOM;
+    commit_delay_least = 0;
+    commit_delay_most = 50;
+    wait_edges(2000);
+    workload_rate("commits on random ports 0 to 50 cycles late", 6000, worst);
+    $display("FIGURE handoffs_per_cycle %0.3f", worst);
+    commit_port_rule = COMMITS_OWN;
+    commit_delay_most = 0;
+    drain(3000);
   endtask
 
   // Uncontended latency and the miss bypass
@@ -2794,6 +2840,9 @@ module eyre_phu_tb;
     last_commit_port = 3;
     commit_delay_least = 0;
     commit_delay_most = 0;
+    hold_first_edge = 0;
+    hold_last_edge = -1;
+    hold_latency = 0;
     free_on_commit = 1'b0;
     measure_latency = 1'b0;
     max_record_latency = 0;
