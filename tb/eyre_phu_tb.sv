@@ -6,6 +6,7 @@ module eyre_phu_tb;
 
   localparam longint FP_INFINITY = 64'h7F800000;
   localparam int     INTERVAL_CLASSES = 13;
+  localparam int     COMMIT_BUFFER_PLACES = 32;
 
   // Shader's choice of commit port
   localparam int COMMITS_OWN     = 0;
@@ -1278,22 +1279,35 @@ module eyre_phu_tb;
   endtask
 
   // A commit for a slice that cannot take it yet must not hold back the same port's commits for
-  // other slices while few commits wait for that slice. Resume port 0 stalls, so 55 lanes fill
-  // slice 0's resume queue, port register and window, and its later commits wait in the unit.
-  // Once more wait than the unit has places for, a port with one of them at its head stops.
+  // other slices while fewer commits wait for that slice than the unit has places for. Resume port 0
+  // stalls, so 55 lanes fill slice 0's resume queue, port register and window, and its later commits
+  // wait in the slice's commit queue (landing register and three entries) and the endpoint's commit
+  // buffer. Once more wait than that, a port with one of them at its head stops, after taking it and
+  // one more into its two-entry queue.
   task automatic test_commit_slices();
+    int     resume_places;
+    int     waiting_places;
+    int     port_entries;
+    int     lanes;
+    int     first_commits;
+    longint first;
     longint taken;
     longint stale_before;
     int     waited;
+    resume_places = 55;
+    waiting_places = 4 + COMMIT_BUFFER_PLACES;
+    port_entries = 2;
+    first_commits = resume_places + waiting_places - 4;
+    lanes = resume_places + waiting_places + 20;
     start_unit(5, 64);
     auto_commit = 1'b0;
     resume_mode[0] = 0;
 
-    // 96 lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two
-    // into each other slice
+    // Lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two into
+    // each other slice
     for (int p = 0; p < 4; p++)
       suspend_mode[p] = 3;
-    for (int i = 0; i < 96; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       suspend_queue[0].push_back(make_lane());
       wait_edges(2);
     end
@@ -1303,17 +1317,26 @@ module eyre_phu_tb;
     end
     wait_records(1000);
     for (int p = 0; p < 4; p++) begin
-      if (held_records[p].size() != ((p == 0) ? 96 : 2))
-        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? 96 : 2));
+      if (held_records[p].size() != ((p == 0) ? lanes : 2))
+        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? lanes : 2));
     end
 
-    // 59 commits for slice 0 on commit port 0, four of them past the full window
-    for (int i = 0; i < 59; i++)
+    // Commits for slice 0 on commit port 0 until four places are left past the full window
+    first = commits_taken[0];
+    for (int i = 0; i < first_commits; i++)
       commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
-    wait_commits_taken(300);
+    waited = 0;
+    while (commit_queue[0].size() > 0 && waited <= 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (commit_queue[0].size() > 0)
+      check_fail($sformatf("commit port 0 stopped after %0d of its %0d commits for the stalled slice 0, with %0d places past its full window",
+                           commits_taken[0] - first, first_commits, waiting_places));
     wait_edges(40);
 
-    // Three more for slice 0 on port 2, four old-epoch ones for slice 0, then one for each other slice
+    // Three more for slice 0 on port 2, leaving one place, four old-epoch ones for slice 0, then one
+    // for each other slice
     taken = commits_taken[2];
     stale_before = stale_results;
     for (int i = 0; i < 3; i++)
@@ -1327,8 +1350,8 @@ module eyre_phu_tb;
       @(negedge clk);
       waited++;
       if (waited > 100) begin
-        check_fail($sformatf("commit port 2 took %0d of its 10 commits with seven commits waiting for the stalled slice 0; its commits for slices 1 to 3 are held back",
-                             commits_taken[2] - taken));
+        check_fail($sformatf("commit port 2 took %0d of its 10 commits after %0d commits for the stalled slice 0 were sent past its full window, which has %0d places behind it; its commits for slices 1 to 3 are held back",
+                             commits_taken[2] - taken, waiting_places - 1, waiting_places));
         break;
       end
     end
@@ -1336,11 +1359,16 @@ module eyre_phu_tb;
       check_fail($sformatf("%0d of the four old-epoch commits behind the waiting ones were taken", stale_results - stale_before));
     config_read(1, REG_STALE_COMMITS);
 
-    // Commits for slice 0 on port 0 until it stops, then port 2 must stop behind one of them
+    // Commits for slice 0 on port 0 until it stops, which takes the last place and fills the port's
+    // queue. Port 2 must then stop behind one of them.
     for (int i = 0; i < 20; i++)
       commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
     wait_commit_port_stopped(0, 40, 1000);
-    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0]);
+    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0] - first);
+    if (commits_taken[0] - first != resume_places + waiting_places + port_entries - 3)
+      check_fail($sformatf("commit port 0 stopped after taking %0d commits for the stalled slice 0, %0d expected from %0d lanes in the window and resume queues, %0d places behind them and %0d in the port, less the three on port 2",
+                           commits_taken[0] - first, resume_places + waiting_places + port_entries - 3, resume_places,
+                           waiting_places, port_entries));
     taken = commits_taken[2];
     commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
     commit_queue[2].push_back(answer_record(held_records[2].pop_front()));
