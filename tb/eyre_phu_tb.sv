@@ -6,7 +6,14 @@ module eyre_phu_tb;
 
   localparam longint FP_INFINITY = 64'h7F800000;
   localparam int     INTERVAL_CLASSES = 13;
-  localparam int     COMMIT_BUFFER_PLACES = 32;
+
+  // Places for one slice's commits: lanes held behind its stalled resume port (window, resume queue
+  // and port register), its commit queue with the landing register, the endpoint's commit buffer
+  // and each commit port's queue
+  localparam int RESUME_PLACES        = 55;
+  localparam int SLICE_COMMIT_PLACES  = 4;
+  localparam int COMMIT_BUFFER_PLACES = 32;
+  localparam int COMMIT_PORT_PLACES   = 2;
 
   // Shader's choice of commit port
   localparam int COMMITS_OWN     = 0;
@@ -1294,9 +1301,9 @@ module eyre_phu_tb;
     longint taken;
     longint stale_before;
     int     waited;
-    resume_places = 55;
-    waiting_places = 4 + COMMIT_BUFFER_PLACES;
-    port_entries = 2;
+    resume_places = RESUME_PLACES;
+    waiting_places = SLICE_COMMIT_PLACES + COMMIT_BUFFER_PLACES;
+    port_entries = COMMIT_PORT_PLACES;
     first_commits = resume_places + waiting_places - 4;
     lanes = resume_places + waiting_places + 20;
     start_unit(5, 64);
@@ -2115,7 +2122,11 @@ module eyre_phu_tb;
       end
     end
     wait_resumes(2000);
-    wait_edges(30);
+    // The ports have taken every commit, but one may still wait in each place on the way to slice
+    // 3's interval port (the ports' queues, the endpoint's output register, the commit buffer and the
+    // slice's commit queue). The slice takes at most one every other cycle, its turn when suspends
+    // compete, and the drop flag, the count and the endpoint's copy of it are registered.
+    wait_edges(2 * (4 * COMMIT_PORT_PLACES + 1 + COMMIT_BUFFER_PLACES + SLICE_COMMIT_PLACES) + 3);
     read_counters();
 
     // Every address of the register block through every commit port. A read decoded at the wrong
@@ -2142,9 +2153,14 @@ module eyre_phu_tb;
     int     waited;
     int     blocked;
     int     taken;
+    int     lanes;
     longint stale_before;
     longint open_edge;
     int     depth [4];
+
+    // Each port gets a quarter of the places behind the ports, rounded up because the round robin
+    // may give it one more, then fills its own queue and keeps two commits to offer through the reset
+    lanes = 4 * ((RESUME_PLACES + SLICE_COMMIT_PLACES + COMMIT_BUFFER_PLACES + 3) / 4 + COMMIT_PORT_PLACES + 2);
 
     // Lanes into the slice, their records held
     drain(3000);
@@ -2152,7 +2168,7 @@ module eyre_phu_tb;
     commit_port_rule = COMMITS_OWN;
     resume_mode[slice] = 0;
     // paced as in M6, so that every lane stays on its home slice
-    for (int i = 0; i < 96; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       suspend_queue[slice].push_back(make_lane());
       wait_edges(2);
     end
