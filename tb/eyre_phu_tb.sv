@@ -7,6 +7,14 @@ module eyre_phu_tb;
   localparam longint FP_INFINITY = 64'h7F800000;
   localparam int     INTERVAL_CLASSES = 13;
 
+  // Places for one slice's commits: lanes held behind its stalled resume port (window, resume queue
+  // and port register), its commit queue with the landing register, the endpoint's commit buffer
+  // and each commit port's queue
+  localparam int RESUME_PLACES        = 55;
+  localparam int SLICE_COMMIT_PLACES  = 4;
+  localparam int COMMIT_BUFFER_PLACES = 32;
+  localparam int COMMIT_PORT_PLACES   = 2;
+
   // Shader's choice of commit port
   localparam int COMMITS_OWN     = 0;
   localparam int COMMITS_RANDOM  = 1;
@@ -158,6 +166,9 @@ module eyre_phu_tb;
   int           last_commit_port;
   int           commit_delay_least;
   int           commit_delay_most;
+  longint       hold_first_edge;
+  longint       hold_last_edge;
+  int           hold_latency;
   int           release_count [4];
   bit           free_on_commit;
   int           credit_returns [4];
@@ -398,7 +409,10 @@ module eyre_phu_tb;
 
   function automatic void delay_commit(int record_port, logic [63:0] packet);
     delayed_commit_t commit;
-    commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
+    if (edge_count >= hold_first_edge && edge_count <= hold_last_edge)
+      commit.due_edge = edge_count + hold_latency;
+    else
+      commit.due_edge = edge_count + commit_delay_least + random.below(commit_delay_most - commit_delay_least + 1);
     commit.record_port = record_port;
     commit.packet = packet;
     delayed_commits.push_back(commit);
@@ -995,6 +1009,14 @@ module eyre_phu_tb;
     rate = real'(all_resumes() - first_resumes) / real'(window);
   endtask
 
+  // The shader answers the records that leave in the next cycles only after the given latency
+  task automatic hold_answers(int cycles, int latency);
+    hold_first_edge = edge_count + 1;
+    hold_last_edge = edge_count + cycles;
+    hold_latency = latency;
+    wait_edges(cycles);
+  endtask
+
   // One directed lane: suspend, wait for its record, send the commit, wait for the resume
   task automatic directed_lane(int suspend_port, logic [447:0] state, int commit_port,
                                logic [31:0] distance, logic [7:0] hit_kind, bit no_hit,
@@ -1098,26 +1120,31 @@ module eyre_phu_tb;
     end
   endtask
 
-  // Sustained workload, with every commit on its own port and then on a random port
-  task automatic test_workload();
-    real own_rate;
-    real random_rate;
+  // One window of the workload, checked against the bar
+  task automatic workload_rate(string name, int window, inout real worst);
     real rate;
+    measure_rate(window, rate);
+    $display("rate with %s %0.3f, %0d lanes recorded and not resumed", name, rate, all_records() - all_resumes());
+    if (rate < 1.99)
+      check_fail($sformatf("sustained rate %0.3f handoffs a cycle with %s, two expected", rate, name));
+    if (rate < worst)
+      worst = rate;
+  endtask
+
+  // Sustained workload, with the commits on their own ports, on random ports, on random ports after
+  // two stretches of held answers and on random ports at random latency. Its figure is the worst.
+  task automatic test_workload();
+    real worst;
+    // above anything that four resume ports can reach
+    worst = 4.0;
     start_unit(5, 32);
     set_traffic(1, 1, 100);
     wait_edges(300);
-    measure_rate(1600, own_rate);
-    $display("rate with commits on their own ports %0.3f", own_rate);
+    workload_rate("commits on their own ports", 1600, worst);
     commit_port_rule = COMMITS_RANDOM;
     wait_edges(300);
-    measure_rate(1600, random_rate);
-    $display("rate with commits on random ports %0.3f", random_rate);
+    workload_rate("commits on random ports", 1600, worst);
     commit_port_rule = COMMITS_OWN;
-    rate = (random_rate < own_rate) ? random_rate : own_rate;
-    $display("FIGURE handoffs_per_cycle %0.3f", rate);
-    if (rate < 1.99)
-      check_fail($sformatf("sustained rate %0.3f handoffs a cycle (own ports %0.3f, random ports %0.3f), two expected",
-                           rate, own_rate, random_rate));
 
     // Configuration packets in traffic
     config_read(0, REG_SLICE_ENABLE);
@@ -1135,6 +1162,33 @@ module eyre_phu_tb;
     wait_edges(100);
     config_read(0, REG_SLICE_ENABLE);
     drain(2000);
+
+    // Held answers
+    start_unit(5, 64);
+    set_traffic(1, 1, 100);
+    commit_port_rule = COMMITS_RANDOM;
+    commit_delay_least = 1;
+    commit_delay_most = 2;
+    wait_edges(2400);
+    hold_answers(100, 101);
+    wait_edges(2000);
+    hold_answers(100, 101);
+    wait_edges(2000);
+    workload_rate("answers held twice for 100 cycles, on random ports", 6000, worst);
+    drain(5000);
+
+    // Random latency
+    start_unit(5, 64);
+    set_traffic(1, 1, 100);
+    commit_port_rule = COMMITS_RANDOM;
+    commit_delay_least = 0;
+    commit_delay_most = 50;
+    wait_edges(2000);
+    workload_rate("commits on random ports 0 to 50 cycles late", 6000, worst);
+    $display("FIGURE handoffs_per_cycle %0.3f", worst);
+    commit_port_rule = COMMITS_OWN;
+    commit_delay_most = 0;
+    drain(3000);
   endtask
 
   // Uncontended latency and the miss bypass
@@ -1232,22 +1286,35 @@ module eyre_phu_tb;
   endtask
 
   // A commit for a slice that cannot take it yet must not hold back the same port's commits for
-  // other slices while few commits wait for that slice. Resume port 0 stalls, so 55 lanes fill
-  // slice 0's resume queue, port register and window, and its later commits wait in the unit.
-  // Once more wait than the unit has places for, a port with one of them at its head stops.
+  // other slices while fewer commits wait for that slice than the unit has places for. Resume port 0
+  // stalls, so 55 lanes fill slice 0's resume queue, port register and window, and its later commits
+  // wait in the slice's commit queue (landing register and three entries) and the endpoint's commit
+  // buffer. Once more wait than that, a port with one of them at its head stops, after taking it and
+  // one more into its two-entry queue.
   task automatic test_commit_slices();
+    int     resume_places;
+    int     waiting_places;
+    int     port_entries;
+    int     lanes;
+    int     first_commits;
+    longint first;
     longint taken;
     longint stale_before;
     int     waited;
+    resume_places = RESUME_PLACES;
+    waiting_places = SLICE_COMMIT_PLACES + COMMIT_BUFFER_PLACES;
+    port_entries = COMMIT_PORT_PLACES;
+    first_commits = resume_places + waiting_places - 4;
+    lanes = resume_places + waiting_places + 20;
     start_unit(5, 64);
     auto_commit = 1'b0;
     resume_mode[0] = 0;
 
-    // 96 lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two
-    // into each other slice
+    // Lanes into slice 0, paced as in M6 so that every lane stays on its home slice, and two into
+    // each other slice
     for (int p = 0; p < 4; p++)
       suspend_mode[p] = 3;
-    for (int i = 0; i < 96; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       suspend_queue[0].push_back(make_lane());
       wait_edges(2);
     end
@@ -1257,17 +1324,26 @@ module eyre_phu_tb;
     end
     wait_records(1000);
     for (int p = 0; p < 4; p++) begin
-      if (held_records[p].size() != ((p == 0) ? 96 : 2))
-        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? 96 : 2));
+      if (held_records[p].size() != ((p == 0) ? lanes : 2))
+        check_fail($sformatf("record port %0d sent %0d records, %0d expected", p, held_records[p].size(), (p == 0) ? lanes : 2));
     end
 
-    // 59 commits for slice 0 on commit port 0, four of them past the full window
-    for (int i = 0; i < 59; i++)
+    // Commits for slice 0 on commit port 0 until four places are left past the full window
+    first = commits_taken[0];
+    for (int i = 0; i < first_commits; i++)
       commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
-    wait_commits_taken(300);
+    waited = 0;
+    while (commit_queue[0].size() > 0 && waited <= 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (commit_queue[0].size() > 0)
+      check_fail($sformatf("commit port 0 stopped after %0d of its %0d commits for the stalled slice 0, with %0d places past its full window",
+                           commits_taken[0] - first, first_commits, waiting_places));
     wait_edges(40);
 
-    // Three more for slice 0 on port 2, four old-epoch ones for slice 0, then one for each other slice
+    // Three more for slice 0 on port 2, leaving one place, four old-epoch ones for slice 0, then one
+    // for each other slice
     taken = commits_taken[2];
     stale_before = stale_results;
     for (int i = 0; i < 3; i++)
@@ -1281,8 +1357,8 @@ module eyre_phu_tb;
       @(negedge clk);
       waited++;
       if (waited > 100) begin
-        check_fail($sformatf("commit port 2 took %0d of its 10 commits with seven commits waiting for the stalled slice 0; its commits for slices 1 to 3 are held back",
-                             commits_taken[2] - taken));
+        check_fail($sformatf("commit port 2 took %0d of its 10 commits after %0d commits for the stalled slice 0 were sent past its full window, which has %0d places behind it; its commits for slices 1 to 3 are held back",
+                             commits_taken[2] - taken, waiting_places - 1, waiting_places));
         break;
       end
     end
@@ -1290,11 +1366,16 @@ module eyre_phu_tb;
       check_fail($sformatf("%0d of the four old-epoch commits behind the waiting ones were taken", stale_results - stale_before));
     config_read(1, REG_STALE_COMMITS);
 
-    // Commits for slice 0 on port 0 until it stops, then port 2 must stop behind one of them
+    // Commits for slice 0 on port 0 until it stops, which takes the last place and fills the port's
+    // queue. Port 2 must then stop behind one of them.
     for (int i = 0; i < 20; i++)
       commit_queue[0].push_back(answer_record(held_records[0].pop_front()));
     wait_commit_port_stopped(0, 40, 1000);
-    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0]);
+    $display("commit port 0 stopped after taking %0d commits for the stalled slice 0", commits_taken[0] - first);
+    if (commits_taken[0] - first != resume_places + waiting_places + port_entries - 3)
+      check_fail($sformatf("commit port 0 stopped after taking %0d commits for the stalled slice 0, %0d expected from %0d lanes in the window and resume queues, %0d places behind them and %0d in the port, less the three on port 2",
+                           commits_taken[0] - first, resume_places + waiting_places + port_entries - 3, resume_places,
+                           waiting_places, port_entries));
     taken = commits_taken[2];
     commit_queue[2].push_back(answer_record(held_records[0].pop_front()));
     commit_queue[2].push_back(answer_record(held_records[2].pop_front()));
@@ -2041,7 +2122,11 @@ module eyre_phu_tb;
       end
     end
     wait_resumes(2000);
-    wait_edges(30);
+    // The ports have taken every commit, but one may still wait in each place on the way to slice
+    // 3's interval port (the ports' queues, the endpoint's output register, the commit buffer and the
+    // slice's commit queue). The slice takes at most one every other cycle, its turn when suspends
+    // compete, and the drop flag, the count and the endpoint's copy of it are registered.
+    wait_edges(2 * (4 * COMMIT_PORT_PLACES + 1 + COMMIT_BUFFER_PLACES + SLICE_COMMIT_PLACES) + 3);
     read_counters();
 
     // Every address of the register block through every commit port. A read decoded at the wrong
@@ -2068,9 +2153,14 @@ module eyre_phu_tb;
     int     waited;
     int     blocked;
     int     taken;
+    int     lanes;
     longint stale_before;
     longint open_edge;
     int     depth [4];
+
+    // Each port gets a quarter of the places behind the ports, rounded up because the round robin
+    // may give it one more, then fills its own queue and keeps two commits to offer through the reset
+    lanes = 4 * ((RESUME_PLACES + SLICE_COMMIT_PLACES + COMMIT_BUFFER_PLACES + 3) / 4 + COMMIT_PORT_PLACES + 2);
 
     // Lanes into the slice, their records held
     drain(3000);
@@ -2078,7 +2168,7 @@ module eyre_phu_tb;
     commit_port_rule = COMMITS_OWN;
     resume_mode[slice] = 0;
     // paced as in M6, so that every lane stays on its home slice
-    for (int i = 0; i < 96; i++) begin
+    for (int i = 0; i < lanes; i++) begin
       suspend_queue[slice].push_back(make_lane());
       wait_edges(2);
     end
@@ -2794,6 +2884,9 @@ module eyre_phu_tb;
     last_commit_port = 3;
     commit_delay_least = 0;
     commit_delay_most = 0;
+    hold_first_edge = 0;
+    hold_last_edge = -1;
+    hold_latency = 0;
     free_on_commit = 1'b0;
     measure_latency = 1'b0;
     max_record_latency = 0;
