@@ -44,9 +44,11 @@ proc repair_design_with_case_ports {args} {
 
 # Repair of setup, hold, slew and load on the routed layout: each round
 # extracts with the given rules, repairs, routes what changed and extracts
-# again, and a round that makes things worse is undone
-proc repair_routed_layout {rules hold_margin route_args} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+# again, and a round that makes things worse is undone. A setup margin
+# (ps) other than 0 asks for that much setup slack.
+proc repair_routed_layout {rules hold_margin route_args {setup_margin 0}} {
+  set margin_args [expr {$setup_margin != 0 ? [list -setup_margin $setup_margin] : {}}]
+  repair_routed_timing -hold_margin $hold_margin {*}$margin_args -extract_args [list -ext_model_file $rules] \
     -route_args $route_args
 }
 
