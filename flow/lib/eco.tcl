@@ -11,9 +11,9 @@ set eco_route_args [list \
   -output_drc $results/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] end]]
-# A level that keeps cells for hold repair alone repairs hold in a pass of
-# its own, and may ask for setup slack beyond 0 (setup_margin, ps) and for
-# slew inside the limits (slew_margin, percent)
+# A level may ask for setup slack beyond 0 (setup_margin, ps). A level that
+# keeps cells for hold repair alone repairs hold in a pass of its own, and
+# may ask for slew inside the limits (slew_margin, percent)
 foreach {name value} {setup_margin 0 slew_margin 0} {
   if {![info exists $name]} {
     set $name $value
@@ -23,7 +23,7 @@ if {[llength [info procs hold_cells_on]]} {
   repair_routed_layout_hold_apart $platform/rcx_patterns.rules $hold_margin $eco_route_args \
     hold_cells_on hold_cells_off $setup_margin $slew_margin
 } else {
-  repair_routed_layout $platform/rcx_patterns.rules $hold_margin $eco_route_args
+  repair_routed_layout $platform/rcx_patterns.rules $hold_margin $eco_route_args $setup_margin
 }
 puts [format "figure %s routed ECO in %.1f minutes, wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps, %s" \
   $level [expr {([clock seconds] - $eco_start) / 60.0}] [sta::worst_slack -max] [sta::total_negative_slack -max] \
