@@ -80,6 +80,13 @@ set slice_height [expr {1.08 + [snap_up [expr {$low - 1.08}] 2.16]}]
 # The partitions' widths snap down, so that each outline stays within its
 # area at the utilization rather than a grid step over it
 set slice_width [snap_down [expr {$core(phu_slice) / $slice_height}] 0.432]
+# A slice that gives its outline keeps it, and the die's aspect follows
+if {[info exists slice_outline]} {
+  lassign $slice_outline slice_width slice_height
+  if {($slice_width + 0.432) * $slice_height < $core(phu_slice)} {
+    error "outline: the slice's outline $slice_outline is more than a grid step under its [format %.1f $core(phu_slice)] um2"
+  }
+}
 # The north row snaps down to the row-pair grid, so the channel between the
 # rows stays within slice_channel.
 set slice_north_y [expr {2.16 * floor(($slice_height + $slice_channel) / 2.16 + 1e-6)}]
