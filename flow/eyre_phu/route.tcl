@@ -40,8 +40,13 @@ repair_beyond_estimate
 # sign-off's slack passed, +15.7 / +1.9 ps, and every flat check), at the
 # cost of 10,300 more cells than r24, and hold buffers of 10.5% of the
 # top's cell area. Runs r26 and r27 tried narrower means, and they were
-# taken back (runs/r24-r29-unit-reference.rst).
-set hold_margin 15
+# taken back (runs/r24-r29-unit-reference.rst). Since run r32 the
+# partitions' views give the lead from their pin to their root buffer, and
+# on run r33 flat hold at FF left every one of the top's own endpoints
+# 10 ps or more (5,715 of them 15 to 20 ps) and sign-off held the top at
+# +14.8 ps, while the hold buffers had grown to 13.45% of the top's cell
+# area. Hold is therefore repaired to 8 ps again.
+set hold_margin 8
 set setup_margin 20
 
 # Slew on the routed top is held 10% inside the kit's 320 ps, as the clock
