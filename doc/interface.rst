@@ -184,7 +184,7 @@ case                                             outcome
 ================================================ ===========================================================================================
 suspends on ports p and p xor 1 for one slice    the home port wins; with the home slice disabled they alternate
 commits from several ports for one slice         one a cycle, round robin over the ports; order between ports is free
-commit for a slice that cannot take it yet       waits in the slice's 8-place commit buffer; the port's later commits for other slices go on
+commit for a slice that cannot take it yet       waits in the slice's 32-place commit buffer; the port's later commits for other slices go on
 commit for a slice whose commit buffer is full   waits at its port's head, and the port's later commits wait behind it
 suspend and commit at one interval bank          one a cycle; they alternate while both wait
 resumes of two slices for one port               they alternate while both wait; order between slices is free

@@ -51,7 +51,8 @@ The commit for a record may arrive on any commit port. The endpoint decodes its 
 it to slice s. Each commit port keeps its lane commits in one queue, so a commit that its slice
 cannot take yet would hold back that port's commits for the other slices. The commit decoder
 therefore grants a port's head whenever its slice holds a commit credit or has room in its commit
-buffer of eight places, and the slice takes its commits from that buffer first. At the slice's interval port the commit reads the interval back, and the distance is
+buffer of 32 places, and the slice takes its commits from that buffer first. At the slice's
+interval port the commit reads the interval back, and the distance is
 compared with it while the slot bank is read. The state is corrected, the new ``t_max`` and hit kind
 are merged in when the commit is accepted, and the lane enters the resume window. The window
 resumes the oldest ready lane for each port, and the top returns it on the port where it arrived.
@@ -75,9 +76,17 @@ port has no stall.
 At two handoffs a cycle every interval bank is busy in every cycle, so a slice's commit must be
 waiting whenever its turn comes, wherever the shader sent it. Commits on random ports and with
 random latency reach a slice unevenly, and the commit buffers in the endpoint take up the surplus
-without holding back the commit ports. In a simulation of the RTL with the shader freeing each
-record buffer only once its commit was taken, eight places per slice kept 1.99 to 2.0 handoffs a
-cycle at commit latencies of 0 to 50 cycles, where six gave 1.91 to 1.97.
+without holding back the commit ports.
+
+A backlog of commits does not drain at full load. While every suspend port is kept busy, the
+interval port grants a waiting commit every other cycle, which is exactly the rate at which new
+commits arrive. When the shader holds its answers back for a while and then sends them, the lanes
+out rise by that backlog and stay there, and the answers wait in the commit buffers and at the
+commit ports. A commit whose slice's buffer is full holds back its port's later commits for the
+other slices, so a buffer that fills costs the other slices their commits' turns, and each turn
+that a suspend takes instead adds a lane out. The buffers therefore have 32 places: with commits on
+random ports, after two holds of 100 cycles or with answers 0 to 50 cycles late, a slice is never
+left without a commit while commits for it wait at the ports.
 
 A slice has 256 slots (four banks of 64). A slot is held from the suspend's interval grant until
 the commit's slot bank read data is registered. At half a suspend a cycle, a slice runs out of
@@ -210,7 +219,7 @@ slice      slot store              ECC encoding, the four slot banks, ECC decodi
                                    error injection
 slice      resume window           ``RESUME_WINDOW`` entries of 466 bits, age matrix, oldest ready pick
 endpoint   record packer           a 6-entry queue for each slice, record format, shader credits
-endpoint   commit decoder          slot decode, arbitration for each slice, an 8-place commit buffer
+endpoint   commit decoder          slot decode, arbitration for each slice, a 32-place commit buffer
                                    for each slice, configuration packets, epoch check
 endpoint   configuration           registers written and read by in-band packets, sent to the slices
                                    and the top as ordinary timed signals
