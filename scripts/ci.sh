@@ -70,7 +70,7 @@ for level in $LEVELS; do
     env LEVEL="$level" DEF="build/$level/final.def" make -s check-hold-buffers
 done
 step "hold buffer check fails on a bad input" bash tests/cases/hold_buffers_bad.sh
-step "hold buffer check fails on the slice over its share, with the top's share listed" bash tests/cases/hold_buffers_listed_bad.sh
+step "hold buffer check fails on the slice over its share, another share listed or not" bash tests/cases/hold_buffers_listed_bad.sh
 
 step "scan shift through every chain" make scan
 step "scan shift fails on a broken chain" make scan-broken

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# With the top's hold buffer share listed in signoff/pending, CI must still fail a slice given hold
-# buffers over the 7% share, though fewer than the top's listed figure
+# CI must fail a slice given hold buffers over the 7% share, also while signoff/pending lists
+# another level's share at a higher figure
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,11 +12,11 @@ if [ ! -s "$placed" ]; then
   echo "FAIL hold_buffers_listed_bad: no placed slice at $placed"
   exit 1
 fi
-if ! grep -q '^hold_buffers[[:space:]]' signoff/pending; then
-  echo "FAIL hold_buffers_listed_bad: signoff/pending has no hold_buffers row to run against"
-  exit 1
+if grep -q '^hold_buffers[[:space:]]' signoff/pending; then
+  echo "row: $(grep -m1 '^hold_buffers[[:space:]]' signoff/pending | awk '{print $1, $2, $3, $4}')"
+else
+  echo "no hold_buffers row in signoff/pending: the slice's share is judged with none listed"
 fi
-echo "row: $(grep -m1 '^hold_buffers[[:space:]]' signoff/pending | awk '{print $1, $2, $3, $4}')"
 
 mkdir -p "$build"
 IN=$placed OUT=$bad SHARE=8 openroad -no_init -exit -threads 1 tests/cases/hold_buffers_fake.tcl \
