@@ -115,7 +115,7 @@ cmt<p>_data        in    64      commit or configuration packet
 its data stay unchanged until the transfer is taken. ``rec<p>_valid`` is high for exactly one
 cycle for each record.
 
-Scan chains 10s to 10s+9 run through slice s, chains 40 to 43 through the endpoint and 44 to 49
+Scan chains 10s to 10s+9 run through slice s, chains 40 to 44 through the endpoint and 45 to 49
 through the top's own logic. In mode func ``scan_en`` is 0 and ``scan_in`` is not read.
 
 Lane flow

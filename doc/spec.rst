@@ -635,15 +635,18 @@ level        chains   flops                                            longest c
 ============ ======== ================================================ =================================
 slice        10 each  17,237 to 46,835 (synthesis, 24 to 80 entries)   3,059 at 50 entries, 4,462 at 76,
                                                                        4,517 at 77, 4,684 at 80
-endpoint     4        13,539 (synthesis)                               3,385
-top          6        about 22,300 (estimate)                          about 3,720
+endpoint     5        18,267 (synthesis)                               3,654
+top          5        20,649 (synthesis)                               4,130
 all          50
 ============ ======== ================================================ =================================
 
-The endpoint's count is mostly its record queues (4 x 6 x 380 = 9,120, five entries and a landing register each) and its port registers. The
-top's is mostly its resume queues (8 x 4 x 465 = 14,880) and its port registers on both sides. The
-slice's counts are synthesized (section Resume window), and the stitching splits a level's flops
-evenly over its chains, so the longest slice chain holds a tenth of the slice's flops, rounded up.
+The endpoint's count is mostly its record queues (4 x 6 x 380 = 9,120, five entries and a landing
+register each), its commit buffers (4 x 32 x 49 = 6,272) and its port registers. The plan gave the
+endpoint four chains and the top six; with the commit buffers four chains would hold 4,567 flops
+each, so the endpoint and the top have five each, on the same 50 pins. The top's count is mostly its
+resume queues (8 x 4 x 465 = 14,880) and its port registers on both sides. The slice's counts are
+synthesized (section Resume window), and the stitching splits a level's flops evenly over its
+chains, so the longest slice chain holds a tenth of the slice's flops, rounded up.
 
 Clock gates are ``ICGx`` cells behind ``phu_clock_gate``, with their scan enable tied to
 ``scan_en``. There is one gate for each window entry, each queue entry and each pipeline stage.
@@ -829,16 +832,17 @@ wide. With the outlines from the placed area (run r11) the die is 386.208 by 614
 taller than wide.
 
 The repairs at the commit ports after the freeze (section Lane flow) added the commit buffers,
-1,568 flops, and the endpoint's synthesized area grew from 4,459 to 5,114 um2. At its 66% the
-endpoint's outline is now 16.416 um wide, 10,088 um2, over its area goal of 8,900 um2, which rested
-on the frozen RTL. The slices' outline is unchanged, and the die is 2.16 um wider. The outlines of
-run r33 are:
+32 places for each slice and 6,272 flops, and the endpoint's synthesized area grew from 4,459 to
+6,853 um2. At its 66% the endpoint's outline is now 22.032 um wide, 13,539 um2, over its area goal
+of 10,100 um2. The slices keep the outline on which they were signed off, so the endpoint's growth
+widens the die: 245,298 um2 against the top's goal of 242,500 um2, and 1.54 times taller than wide.
+The outlines of run r34 are:
 
 ============= ==================== ============
 level         outline (um)         area (um2)
 ============= ==================== ============
-die           393.552 x 614.520    241,848
+die           399.168 x 614.520    245,298
 phu_slice     153.792 x 301.320     46,341
-phu_endpoint  16.416 x 614.520      10,088
+phu_endpoint  22.032 x 614.520      13,539
 west region   39.312 x 614.520      24,158
 ============= ==================== ============

@@ -14,7 +14,9 @@ source [file join [file dirname [info script]] check_items.tcl]
 # Targets by level
 array set utilization_target {phu_slice 62.0 phu_endpoint 66.0}
 set utilization_tolerance 3.0
-array set chain_target {phu_slice 10 phu_endpoint 4 eyre_phu 6}
+# The plan gave the endpoint four chains and the top six; with its commit
+# buffers the endpoint holds 18,267 flops, so the two levels have five each
+array set chain_target {phu_slice 10 phu_endpoint 5 eyre_phu 5}
 set chain_limit 4500
 array set top_layer {phu_slice M5 phu_endpoint M5 eyre_phu M7}
 set bank_channel_least 20.0

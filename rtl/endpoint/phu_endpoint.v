@@ -6,8 +6,8 @@ module phu_endpoint (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire [3:0]   scan_in,
-  output wire [3:0]   scan_out,
+  input  wire [4:0]   scan_in,
+  output wire [4:0]   scan_out,
 
   // slice 0
   input  wire         rec0_slice_valid,
@@ -105,7 +105,7 @@ module phu_endpoint (
   wire [195:0] slice_data;
 
   // scan chains are stitched in the layout
-  assign scan_out = 4'd0;
+  assign scan_out = 5'd0;
 
   // reset register and epoch
   always @(posedge clk) begin

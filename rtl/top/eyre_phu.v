@@ -125,7 +125,7 @@ module eyre_phu (
   endgenerate
 
   // the top's own chains are stitched in the layout
-  assign scan_out[49:44] = 6'd0;
+  assign scan_out[49:45] = 5'd0;
 
   // slice 0
   phu_slice u_slice0 (
@@ -260,8 +260,8 @@ module eyre_phu (
     .clk                     (clk),
     .rst_n                   (reset_top),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[43:40]),
-    .scan_out                (scan_out[43:40]),
+    .scan_in                 (scan_in[44:40]),
+    .scan_out                (scan_out[44:40]),
     .rec0_slice_valid       (slice_rec_valid[0]),
     .rec0_slice_data        (slice_rec_data[379:0]),
     .rec0_slice_credit      (slice_rec_credit[0]),
