@@ -14,10 +14,21 @@ set eco_route_args [list \
 # A level may ask for setup slack beyond 0 (setup_margin, ps). A level that
 # keeps cells for hold repair alone repairs hold in a pass of its own, and
 # may ask for slew inside the limits (slew_margin, percent)
-foreach {name value} {setup_margin 0 slew_margin 0} {
+foreach {name value} {setup_margin 0 slew_margin 0 eco_reference_on_extraction 0} {
   if {![info exists $name]} {
     set $name $value
   }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, and the routed report
+# picks it on the extraction. A level may have the repair read them again
+# on an extraction too (eco_reference_on_extraction), so that both time the
+# ports from the same register.
+if {$eco_reference_on_extraction} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 if {[llength [info procs hold_cells_on]]} {
   repair_routed_layout_hold_apart $platform/rcx_patterns.rules $hold_margin $eco_route_args \
