@@ -12,15 +12,6 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
-# Sign-off draws each partition's current at its centre row, and most of
-# the top's drop lay in the partitions' M5 between that row and the
-# nearest M8 strap of the rail: on run r33 3.9 um from the north slices'
-# row to their VSS strap (11.1%, over run r32's 10.9%). A second VSS strap
-# in each pitch, 1.86 um below that row, shortens it. Moving the pairs
-# instead (run r34d, VSS at 3.26 um past the pitch) put their via stacks
-# on the H-tree's arm at the die's centre row, and the arm's detour cost
-# the top 484 ps of setup at global route.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 16.0 -offset 14.0 -nets VSS
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
