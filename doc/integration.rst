@@ -51,8 +51,8 @@ Each west port keeps the traversal unit's lane order, so a bus of the neighbour 
 in. Since run r14 the endpoint stands 6.048 um inside the die's east edge, and each record and
 commit port on that edge is an M4 pin at the height of the endpoint's pin of the same net, driven
 by or driving a buffer within about 1 um inside the edge; until run r11 the endpoint's own pins lay
-on the edge, wired straight to the top's ports. Since run r33 the die is 393.552 x 614.520 um
-(241,848 um2), the endpoint 16.416 um wide, and the east ports lie 2.16 um further east than in
+on the edge, wired straight to the top's ports. Since run r34 the die is 399.168 x 614.520 um
+(245,298 um2), the endpoint 22.032 um wide, and the east ports lie 7.776 um further east than in
 run r14's die of 391.392 um. The block routes its
 signals on M1 to M7 and its grid on M8 and M9, so it leaves no layer free for chip wires over it.
 
@@ -185,14 +185,14 @@ Scan
 ----
 
 Every flop is a mux-scan flop, stitched into 50 chains that stay inside one level. Chains 10s to
-10s + 9 run through slice s, 40 to 43 through the endpoint and 44 to 49 through the top.
+10s + 9 run through slice s, 40 to 44 through the endpoint and 45 to 49 through the top.
 
 ============ ======== ============================ ==========
-level        chains   flops a chain (run r33)      flops
+level        chains   flops a chain (run r34)      flops
 ============ ======== ============================ ==========
 each slice   10       3,058 to 3,059               30,589
-endpoint     4        3,384 to 3,385               13,539
-top          6        3,441 to 3,442               20,649
+endpoint     5        3,653 to 3,654               18,267
+top          5        4,129 to 4,130               20,649
 ============ ======== ============================ ==========
 
 Placement stitches each chain by location. Once the clock tree stands, the clock stage orders the
