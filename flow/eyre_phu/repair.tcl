@@ -124,3 +124,17 @@ repair_beyond_estimate
 repair_setup_in_place
 unset_path_exceptions -to $suspend_pins
 detailed_placement
+
+# Scan paths across the top. The partitions' scan outputs are held at 0 in
+# mode func, so slew repair took the nets from them to the die's scan
+# outputs for constants: on run r34 a 163 um net of slice 1's chain came
+# to 376 ps at sign-off against 320. Slew and load are repaired once more
+# with them and scan_en free.
+set scan_outputs [get_pins {u_slice*/scan_out* u_endpoint/scan_out*}]
+unset_case_analysis $scan_outputs
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $scan_outputs
+detailed_placement
