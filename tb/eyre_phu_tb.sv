@@ -2642,8 +2642,48 @@ module eyre_phu_tb;
       check_fail($sformatf("slice %0d holds %0d lanes when full, 256 expected", slice, awaiting_in_slice(slice)));
   endfunction
 
-  // Every slot of every slice in use, then each slice's lanes committed in a scrambled order from
-  // all four ports while suspends wait at the same slice
+  // Frees each slot of a full slice in turn, so that a waiting suspend must find it as the only free
+  // slot. The full slice otherwise puts one slot position of the allocator's pick under test.
+  task automatic sweep_free_slot(int slice);
+    for (int entry = 0; entry < 256; entry++) begin
+      logic [383:0] freed;
+      longint       first;
+      int           found;
+      int           waited;
+      found = -1;
+      foreach (held_records[slice][i])
+        if (held_records[slice][i][7:0] == 8'(entry))
+          found = i;
+      if (found < 0) begin
+        check_fail($sformatf("full slice %0d holds no record for slot entry %h", slice, 8'(entry)));
+        finish_bench();
+      end
+      freed = held_records[slice][found];
+      held_records[slice].delete(found);
+
+      first = total_records[slice];
+      commit_queue[entry % 4].push_back(answer_record(freed));
+      waited = 0;
+      while (total_records[slice] == first) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 300) begin
+          check_fail($sformatf("no suspend took slot %h, the only free slot of slice %0d", freed[9:0], slice));
+          finish_bench();
+        end
+      end
+      if (last_record[slice][9:0] != freed[9:0])
+        check_fail($sformatf("full slice %0d gave slot %h to a waiting suspend, the only free slot is %h", slice,
+                             last_record[slice][9:0], freed[9:0]));
+      check_slice_full(slice);
+      wait_resumes(300);
+    end
+    wait_records_quiet(30, 1000);
+    check_slice_full(slice);
+  endtask
+
+  // Every slot of every slice in use, then every slot in turn the only free one, then each slice's
+  // lanes committed in a scrambled order from all four ports while suspends wait at the same slice
   task automatic test_fill();
     start_unit(5, 16);
     auto_commit = 1'b0;
@@ -2677,6 +2717,10 @@ module eyre_phu_tb;
       wait_records_quiet(30, 1000);
       check_slice_full(s);
     end
+
+    // Single free slot at every position of every slice
+    for (int s = 0; s < 4; s++)
+      sweep_free_slot(s);
 
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++) begin
