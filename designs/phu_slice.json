@@ -11,7 +11,8 @@
     "inc": [],
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=errors", "+test=reset",
-                 "+test=steering", "+test=interval", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=steering", "+test=interval", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=fill,window", "+test=ecc"]
   },
   "spec": "doc/spec.rst",
   "model": "model/phu_ref_model.sv",
