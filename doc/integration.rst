@@ -128,24 +128,24 @@ partition.
 ============== ====== ================ ================ =====
 level          share  drop on VDD      drop on VSS      run
 ============== ====== ================ ================ =====
-top            2%     16.8% (118 mV)   10.5% (73.6 mV)  r11
-slice          1%     0.93% (6.5 mV)   0.97% (6.8 mV)   r11
-endpoint       1%     0.25% (1.7 mV)   0.27% (1.9 mV)   r11
+top            2%     13.5% (94.7 mV)  11.3% (78.9 mV)  r34
+slice          1%     0.74% (5.2 mV)   0.77% (5.4 mV)   r34
+endpoint       1%     0.30% (2.1 mV)   0.35% (2.5 mV)   r34
 ============== ====== ================ ================ =====
 
-The figures are the sign-off command's static analysis at its 0.70 V supply. The partitions meet
-their shares, the slice with little to spare at its SRAM clock buffers. The top's worst drop lies
-at the endpoint's centre (379.1, 307.3 um), where the endpoint's current leaves its three narrow
-M5 straps for the nearest via stacks to M8, and is far outside its share (see the open items).
+The figures are the sign-off command's static analysis at its 0.70 V supply, on run r34. The
+partitions meet their shares, the slice with little to spare at its SRAM clock buffers. The top's
+worst drop lies at the north slices' centre (80.6, 453.0 um), where sign-off draws a slice's current
+and the nearest VSS strap on M8 is 3.9 um away, and is far outside its share (see the open items).
+The endpoint's four M5 straps a rail are 0.312 um wide, so that its current reaches the top's via
+stacks with 8.8% of drop on VDD and 4.2% on VSS.
 
-The top's figures come from its second whole sign-off of run r11, which counted each slice at the
-103.1 mW of its own run. The first, which began before the slice's run had ended, counted the
-slices at 0 mW and gave 8.9% on VSS. The worst VSS drop now lies at slice 1's centre (246.4,
-453.0 um), where the slice's current likewise leaves its M5 straps. Most of the drop at the
-endpoint's centre lies in the endpoint's own straps (about 85 of the 118 mV on VDD).
+The top's figures come from its ir check on run r34, which counts each partition at the power of
+its own whole run. The worst VSS drop of run r11 lay at a north slice's centre as now, and its worst VDD
+drop at the endpoint's centre, in the endpoint's own straps, which were then 0.12 um wide.
 
-The levels' own runs give 103.1 mW for each slice, of which 61.7 mW is in its SRAMs, 18.6 mW for
-the endpoint and 51.0 mW for the top's own cells, about 482 mW for the unit on the workload test
+The levels' own runs give 110.6 mW for each slice, of which 61.7 mW is in its SRAMs, 33.0 mW for
+the endpoint and 61.1 mW for the top's own cells, about 537 mW for the unit on the workload test
 at TT. Since the SRAMs' views are typical-only, these figures are estimates. The specification's
 grid sizing counted 3 mW for each 64x256 SRAM and 2 mW for each 256x64 one.
 

@@ -27,6 +27,8 @@ repeaters, r31, the build of commit 2be46ab, and r32, the build of commit 0e95da
 r25's and whose endpoints are r20's byte for byte; r25's top row has no overflow, since later runs in the same folder overwrote its log.
 The r33 rows (file ``r33-port-repairs.rst``) are the build of commit 22e8d2c in a new folder, whose
 slice is r25's byte for byte; their overflow is the route stage's congestion report's.
+The r34 rows (file ``r34-rate-after-holds.rst``) are the build of commit 2500326 in a copy of r33's
+folder, its endpoint from build r34f and its top from r34i; the slice is r25's byte for byte.
 The top's WNS in these rows is after its tap ECO,
 its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
@@ -119,6 +121,8 @@ r24-r29-unit-ref... routed       eyre_phu     +7.5       0           3,421      
 r24-r29-unit-ref... routed       eyre_phu     +14.3      0           3,421       0     13,663
 r33-port-repairs    routed       phu_endpoint -19.5      -2,081      113         0     7,099
 r33-port-repairs    routed       eyre_phu     +13.5      0           2,125       0     13,318
+r34-rate-after-h... routed       phu_endpoint +0.3       0           52          0     9,381
+r34-rate-after-h... routed       eyre_phu     +22.5      0           2,174       0     12,241
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,

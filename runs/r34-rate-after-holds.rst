@@ -1,11 +1,11 @@
 r34: the rate with answers held back, the top's hold margin and the endpoint's straps
 =====================================================================================
 
-Run r34 is the build of commit 575515b on eight threads, in a build folder copied from run r33's,
+Run r34 is the build of commit 2500326 on eight threads, in a build folder copied from run r33's,
 so every stage whose inputs changed ran again. The slice came out as run r25's byte for byte
-(final DEF and GDS); the endpoint and the top are new layouts. Builds r34a to r34g of the same
+(final DEF and GDS); the endpoint and the top are new layouts. Builds r34a to r34i of the same
 folder led there, each rerunning what its commit changed; their figures are below, and the
-layouts of r34 are r34f's endpoint and r34g's top.
+layouts of r34 are r34f's endpoint and r34i's top.
 
 The fault
 ---------
@@ -78,7 +78,17 @@ r34f   the endpoint's ECO works past its area estimate; the M8      +0.3 / +0.2 
        pairs back at 4.0 um and a second VSS strap at 14.0 um
 r34g   the top's grid as on run r33                                 (r34f's)                +7.9 / +6.8 ps,
                                                                                             hold buffers 6.85%
+r34h   the grid script back to run r33's text; the top came out     (r34f's)                (r34g's)
+       as r34g's byte for byte
+r34i   the top's slew repair after placement with the partitions'   (r34f's)                +22.5 / +11.2 ps,
+       scan outputs free                                                                    hold buffers 4.58%
 ====== ============================================================ ======================= ===================
+
+Sign-off's electrical check of r34g's top (``--only parasitics,slack,electrical``) failed at every
+corner in both modes on one pin, a 163 um net of slice 1's scan chain crossing the top at 376 ps
+against 320 (slack passed, +1.8 / +3.9 ps). The partitions' scan outputs are held at 0 in mode
+func, so the top's slew repair had taken the nets from them to the die's scan outputs for
+constants; it now runs once more with them free (commit 2500326, r34i).
 
 At the die's aspect of 1.62 the outline solve made every slice 2.16 um taller and 1.3 um narrower
 (r34a: 152.496 x 303.480 um), a new slice layout whose record outputs the flow's timer put at -27.2
@@ -124,11 +134,66 @@ Figures
                goal 242,500)
     phu_endpoint  r34f: global route -38.1 ps, repaired -7.0 ps; routed ECO +0.2 / +0.5 ps;
                   routed (flow extraction) +0.3 / +0.2 ps; 0 router violations; congestion 52
-    eyre_phu      r34g: clock tree 489.0 ps mean insertion, 3,286 hold cells; global route
-                  -157.2 ps, repaired -143.0 ps; routed ECO +7.3 / +10.6 ps; tap ECO: taps 6.8 ps
-                  apart at SS, 8.3 ps at FF, no pad; routed +7.9 / +6.8 ps; 0 router violations;
-                  congestion 1,577
-    own        hold buffers 0.82% / 2.20% / 6.85% (top 11,027 cells); SLVT 23.19% / 12.47% /
-               11.54%; every floorplan check passes (chains 10 / 5 / 5)
+    eyre_phu      r34i: clock tree 476.8 ps mean insertion, 2,388 hold cells; global route
+                  -119.3 ps, repaired +1.1 ps; tap ECO: taps 9.0 ps apart at SS, 10.2 ps at FF,
+                  no pad; routed +22.5 / +11.2 ps; 0 router violations; congestion 2,174
+    own        hold buffers 0.82% / 2.20% / 4.58% (top 7,716 cells); SLVT 23.19% / 12.47% /
+               19.49%, unit 21.44%; every floorplan check passes (chains 10 / 5 / 5)
 
-.. FIGURES
+Sign-off
+--------
+
+Whole sign-off with ``--record``:
+
+::
+
+    phu_slice     SIGNOFF PASS phu_slice: 28 passed (setup +9.3 ps, hold +5.0 ps, power 110.6 mW,
+                  ir 0.74% VDD, 0.77% VSS)
+                  mutants 29 of 30 (survivor: an inverted pair index in bank 3's lowest-set-bit
+                  tree of the slot allocator), control 20 of 20
+    phu_endpoint  SIGNOFF OPEN phu_endpoint (not signed off): 26 passed; open: goals
+                  fail die_area_um2: 13539 (at most 10100)
+                  (setup +0.7 ps, hold +9.3 ps, power 33.0 mW, ir 0.30% VDD, 0.35% VSS)
+    eyre_phu      stopped 52 minutes in by the machine's memory (the kernel killed it while the
+                  slice's second whole run and CI ran beside it); 19 checks had passed: lock,
+                  size, structure, design, equiv, crossings, placement, bench (15 of 15), grid,
+                  coverage, rtl, power, lvs, gatesim (24 of 24), parasitics, electrical (13 of
+                  13), slack (36 of 36: setup +14.9 ps at SS, hold +4.0 ps at FF), corners and
+                  macros; its ir step had written VDD's drop, 13.53% (94.7 mV) at u_slice0,
+                  8.8% at u_endpoint, and not VSS's. routing, drc, clocks, sdc, constrained,
+                  exceptions, mutants, levels and goals did not end
+
+The slice's bench list had no test that fills a slice, so its whole run left the allocator's
+mutant alive; the fill, window and ECC tests joined the list (commit de990d5), and CI's function
+run of the slice on that commit catches every mutant of its draw (30 of 30, control 20 of 20),
+that one by the fill test. The slice's whole run above predates the list.
+
+The top's ir check, run again alone (``--only ir``) on the same layout: open, drop/VDD 13.532%
+(94.7 mV) and drop/VSS 11.274% (78.9 mV), both at u_slice0. The endpoint's own drop at the top is
+61.6 mV on VDD (8.8%) and 29.7 mV on VSS (4.2%) at 33.0 mW, where r33 had 25.0% and 12.2% at 28.5
+mW; the north slices' VSS drop is 0.4 points over run r32's 10.9%, with their centre row 3.9 um
+from the nearest VSS strap, as on r32 and r33.
+
+Flat and clock checks on the sign-off extractions (the partitions' whole runs, the top's whole run
+as far as its parasitics):
+
+::
+
+    flat timing   func setup SS +0.5 ps, hold SS +21.9 ps, FF +3.3 ps; shift setup SS +64.6 ps,
+                  hold SS +4.6 ps, FF -7.2 ps (1 end: scan_en to scan_out[48] through the top's
+                  chain-end gate): FLAT TIMING FAIL in mode shift at FF
+    clock targets taps 207.8 to 216.1 ps at SS (8.2 ps apart), 149.9 to 159.3 ps at FF (9.4 ps);
+                  skew 66.9 / 56.4 ps; insertion 621.2 / 426.7 ps: CLOCK TARGETS PASS
+    clock slew    worst 84.8 ps at htree_tap_west/A (SS); CLOCK SLEW PASS at every corner and mode
+    crossing budgets  89 of 444 items fail (r33: 80)
+
+CI on a clean clone of commit de990d5 with an empty HOME: 42 of 42 steps in 59 minutes, its
+routed DEFs run r34's byte for byte.
+
+What failed or was not run
+--------------------------
+
+The top's whole sign-off did not end; its DRC, routing, clocks, sdc and mutants checks on r34 come
+only from CI's function run (mutants) and the flow's router (no violation). The north slices' VSS
+drop at the top stays over run r32's figure (listed as eyre_phu:ir). The flat hold miss in mode shift at FF is listed
+(hold_fast_corner). The hand-off views were not written again.

@@ -17,18 +17,18 @@ eyre_phu,wire_length_um,1.95267e+06
 phu_endpoint,bench_commit_to_resume_cycles,13
 phu_endpoint,bench_handoffs_per_cycle,2
 phu_endpoint,bench_suspend_to_record_cycles,8
-phu_endpoint,cell_area_um2,6965.73
-phu_endpoint,core_area_um2,10088
-phu_endpoint,die_area_um2,10088
+phu_endpoint,cell_area_um2,9380.76
+phu_endpoint,core_area_um2,13539.1
+phu_endpoint,die_area_um2,13539.1
 phu_endpoint,excepted_endpoints,0
 phu_endpoint,exceptions,1
-phu_endpoint,hold_slack_ns,0.006301
+phu_endpoint,hold_slack_ns,0.009326
 phu_endpoint,period_ns,0.714
-phu_endpoint,power_mw,28.4772
-phu_endpoint,setup_slack_ns,0.008446
-phu_endpoint,synth_cells,25718
-phu_endpoint,timed_endpoints,73439
-phu_endpoint,wire_length_um,280106
+phu_endpoint,power_mw,32.9658
+phu_endpoint,setup_slack_ns,0.000749
+phu_endpoint,synth_cells,32827
+phu_endpoint,timed_endpoints,98402
+phu_endpoint,wire_length_um,334047
 phu_slice,bench_commit_to_resume_cycles,13
 phu_slice,bench_handoffs_per_cycle,2
 phu_slice,bench_suspend_to_record_cycles,8
@@ -39,7 +39,7 @@ phu_slice,excepted_endpoints,0
 phu_slice,exceptions,1
 phu_slice,hold_slack_ns,0.004955
 phu_slice,period_ns,0.714
-phu_slice,power_mw,109.051
+phu_slice,power_mw,110.618
 phu_slice,setup_slack_ns,0.009269
 phu_slice,synth_cells,59371
 phu_slice,timed_endpoints,160230
