@@ -89,7 +89,8 @@ max = 14
 # outline: the partitions' outlines at their utilization with the west
 # region, the channels between regions and an east channel of at most 12 um
 # between the endpoint and the die's edge for the top's port buffers, about
-# 1.6 times taller than wide
+# 1.6 times taller than wide; the endpoint with the commit buffers of 32
+# places is 7.776 um wider than at the RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 242500
+max = 247300

@@ -22,7 +22,7 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
 
-# outline of the RTL as repaired after the freeze (commit buffers): placed cells at 66% utilization
+# outline of the RTL with the commit buffers of 32 places: placed cells at 66% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 10100
+max = 13600
