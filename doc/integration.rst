@@ -206,7 +206,7 @@ with the same 2000 ps input delay as the other ports, but in run r11 the paths f
 up to 2,068.0 ps flat (to the scan outputs, and up to 1,603.2 ps to the slices' flops). Until this
 is closed, ``scan_en`` should settle for one whole shift cycle before the first edge that must see
 it, which covers the miss with 2.9 ns to spare. That has not been timed as a multicycle path. One
-load of the longest chain takes 3,442 edges, 17.2 us. Each flop passes the chain on from its
+load of the longest chain takes 4,130 edges, 20.7 us at 200 MHz. Each flop passes the chain on from its
 inverting output, so a bit leaves a chain of L flops inverted L times. While ``scan_en`` is 0 the
 unit gates ``scan_in`` off and holds every ``scan_out`` at 0. The shift simulation of every chain
 passes on each level's netlist and chain report from the clock stage (run r11's build).
