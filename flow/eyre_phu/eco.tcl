@@ -434,9 +434,19 @@ if {![within $measured]} {
 file delete -force $results/eco_round.def $results/eco_taps.spef
 
 # The pads move the early branches' registers later after the route
-# stage's last hold repair, so hold is repaired once more at both corners
+# stage's last hold repair, so hold is repaired once more at both corners.
+# The top's registers hang on the west branch, so the die ports' budgets
+# are counted again from the unit's mean arrival on an extraction of the
+# layout as the rounds left it (run r36: the rounds put the top's
+# registers 25.4 ps after that mean at SS, where the repair still counted
+# 7.8 ps from the route stage's extraction, and the die inputs then
+# missed hold by 6.9 ps).
 if {$round} {
   remove_fillers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  level_port_reference 1
   source $flow/lib/eco.tcl
   filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect
@@ -446,6 +456,11 @@ puts [format "figure %s tap ECO pads west %s, east %s after %d rounds" $level \
   [expr {[llength $chain(west)] ? [join [lmap name $chain(west) {[[$block findInst $name] getMaster] getName}] " "] : "none"}] \
   [expr {[llength $chain(east)] ? [join [lmap name $chain(east) {[[$block findInst $name] getMaster] getName}] " "] : "none"}] \
   $round]
+
+# Straps over the north slices' centre rows, then the paths of mode shift
+# from scan_en and into the scan outputs
+source $flow/$level/grid_eco.tcl
+source $flow/$level/scan_eco.tcl
 
 # Outputs as the route stage writes them. The extractor drops the router's
 # patches, so the layout is written first.
