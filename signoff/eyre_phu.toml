@@ -2,6 +2,11 @@
 include = "signoff/eyre_phu.limits.toml"
 design = "design.json"
 
+# The constraint audits (clocks, sdc, constrained, exceptions) took 69 minutes on
+# the endpoint of run r34 and ran past their 60-minute time-out on run r35 with
+# CI beside them; every tool's time-out is five times the default
+patience = 5
+
 [files]
 synth = "build/eyre_phu/synth.v"
 def = "build/eyre_phu/final.def"
