@@ -128,21 +128,21 @@ partition.
 ============== ====== ================ ================ =====
 level          share  drop on VDD      drop on VSS      run
 ============== ====== ================ ================ =====
-top            2%     13.5% (94.7 mV)  11.3% (78.9 mV)  r34
-slice          1%     0.74% (5.2 mV)   0.77% (5.4 mV)   r34
-endpoint       1%     0.30% (2.1 mV)   0.35% (2.5 mV)   r34
+top            2%     8.80% (61.6 mV)  9.40% (65.8 mV)  r37
+slice          1%     0.74% (5.2 mV)   0.77% (5.4 mV)   r35
+endpoint       1%     0.30% (2.1 mV)   0.35% (2.5 mV)   r35
 ============== ====== ================ ================ =====
 
-The figures are the sign-off command's static analysis at its 0.70 V supply, on run r34. The
-partitions meet their shares, the slice with little to spare at its SRAM clock buffers. The top's
-worst drop lies at the north slices' centre (80.6, 453.0 um), where sign-off draws a slice's current
-and the nearest VSS strap on M8 is 3.9 um away, and is far outside its share (see the open items).
-The endpoint's four M5 straps a rail are 0.312 um wide, so that its current reaches the top's via
-stacks with 8.8% of drop on VDD and 4.2% on VSS.
-
-The top's figures come from its ir check on run r34, which counts each partition at the power of
-its own whole run. The worst VSS drop of run r11 lay at a north slice's centre as now, and its worst VDD
-drop at the endpoint's centre, in the endpoint's own straps, which were then 0.12 um wide.
+The figures are the sign-off command's static analysis at its 0.70 V supply: the partitions' in
+their whole runs of run r35 (their layouts of run r34), the top's in its ir check on run r37
+(``--only ir``), which counts each partition at the power of its own whole run. The partitions meet their shares, the
+slice with little to spare at its SRAM clock buffers. Sign-off draws each partition's current at
+its centre row on its M5 straps, so the top's drop lies mostly in those straps between the row and
+the top's nearest M8 strap of the rail. An M8 strap of each rail runs over the north slices'
+centre rows (VSS on the row, VDD 2.6 um below it), joined to the slices' M5 straps by the grid's
+via stacks; the south slices' rows lie on a VDD strap and 2.66 um from a VSS strap, and the
+endpoint's four M5 straps a rail are 0.312 um wide. The top is still outside its share (see the
+open items).
 
 The levels' own runs give 110.6 mW for each slice, of which 61.7 mW is in its SRAMs, 33.0 mW for
 the endpoint and 61.1 mW for the top's own cells, about 537 mW for the unit on the workload test
@@ -202,14 +202,14 @@ length and their ends, but the order of flops inside them follows the tree and c
 one build to the next, so test patterns must be made from the chain report of the same build.
 
 Shift runs at 200 MHz (5 ns) with ``scan_en`` at 1. ``scan_en`` is timed as data in mode shift,
-with the same 2000 ps input delay as the other ports, but in run r11 the paths from it miss that by
-up to 2,068.0 ps flat (to the scan outputs, and up to 1,603.2 ps to the slices' flops). Until this
-is closed, ``scan_en`` should settle for one whole shift cycle before the first edge that must see
-it, which covers the miss with 2.9 ns to spare. That has not been timed as a multicycle path. One
+with the same 2000 ps input delay as the other ports, and flat timing in mode shift passes on run
+r37 (setup +53.4 ps at SS, hold +21.9 ps at SS and +1.1 ps at FF): the top's routed ECO repairs
+that mode's paths from ``scan_en`` and into the scan outputs, which the func-mode repair does not
+see. One
 load of the longest chain takes 4,130 edges, 20.7 us at 200 MHz. Each flop passes the chain on from its
 inverting output, so a bit leaves a chain of L flops inverted L times. While ``scan_en`` is 0 the
 unit gates ``scan_in`` off and holds every ``scan_out`` at 0. The shift simulation of every chain
-passes on each level's netlist and chain report from the clock stage (run r11's build).
+passes on each level's netlist and chain report from the clock stage (CI on commit 08eb5d0).
 
 Open items
 ----------
@@ -219,30 +219,21 @@ The sign-off's own pending list holds each miss with its figure. Those that matt
 ========================================== ================================ ========== ======
 item                                       figure                           target     run
 ========================================== ================================ ========== ======
-setup, flat across the levels, SS          -95.0 ps, slice 0's records      0          r11
-                                           into the endpoint
-hold, flat, FF                             -22.5 ps, inside the slices      0          r11
-setup, flat, mode shift                    -2,068.0 ps on ``scan_en``       0          r11
-top's own sign-off, setup and hold         -98.7 ps at SS, -11.4 ps at FF   0          r11
-partition budgets, flat                    15 of 20 sides miss setup, 9     0          r11
-                                           miss hold at FF
-tap arrivals                               24.1 ps apart                    15         r11
-IR drop in the top's grid                  16.8% on VDD, without the        2%         r11
-                                           slices' current
-scan outputs in the top's timing views     44 unconstrained                 none       r11
-ports without a buffer of the top          1,812 (east ports and the        none       r11
-                                           endpoint's ``scan_out``)
-partitions' own sign-off                   slice fails, endpoint open       pass       r11
+IR drop in the top's grid                  8.8% on VDD, 9.4% on VSS, at the   2%         r37
+                                           partitions' centre rows
+partition budgets, flat                    84 of 444 items fail (12 of      0          r37
+                                           them passed on run r33)
+global-route overflow                      740 / 52 / 2,174 tracks          0          r34
+slice's routed setup in the flow's timer   -9.2 ps (its sign-off passes,    0          r25
+                                           +9.3 ps)
+H-tree corridors                           not kept clear of signals        clear      r34
+surviving mutants                          five, none reachable by a legal  none       r34
+                                           stimulus
 ========================================== ================================ ========== ======
 
-Flat hold meets at SS (+2.0 ps), and skew and insertion meet their targets. The top's setup miss
-is on the same record bits as the flat one, whose nets cross slice 1 or 3 on M6 and M7 from the
-slice's output inverter while the slice's constraints load each output with 5 fF. The slices'
-clock pins miss their minimum period at the top by 57.7 ps, which is the slice's own setup miss as
-its views give it. The slice's whole run failed its routing check for lack of memory, and that
-check passes when run alone. Its setup, hold and slew misses keep it open, as they do the
-endpoint's. From run r14 on the partitions' timing views are written with ``scan_en`` free, so they
-carry the scan paths (clock to ``scan_out``, ``scan_en`` to ``scan_out``, and the checks on
-``scan_en`` and ``scan_in``), and the top holds the partitions' ``scan_out`` pins at 0 in mode func
-by case analysis. Run r14's figures for the open items are in ``runs/r14-hold-and-taps.rst``; the
-tables above are still run r11's.
+Flat timing passes at every corner and mode on run r37 (func setup +2.7 ps at SS, hold +21.9 ps at
+SS and +1.1 ps at FF), as do the clock targets (taps 7.9 and 8.9 ps apart at SS and FF, skew 64.9
+and 54.9 ps, insertion 617.2 and 423.3 ps) and the clock-tree transition (84.8 ps). The
+partitions' timing views are written with ``scan_en`` free, so they carry the scan paths (clock to
+``scan_out``, ``scan_en`` to ``scan_out``, and the checks on ``scan_en`` and ``scan_in``), and the
+top holds the partitions' ``scan_out`` pins at 0 in mode func by case analysis.

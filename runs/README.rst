@@ -29,6 +29,10 @@ The r33 rows (file ``r33-port-repairs.rst``) are the build of commit 22e8d2c in 
 slice is r25's byte for byte; their overflow is the route stage's congestion report's.
 The r34 rows (file ``r34-rate-after-holds.rst``) are the build of commit 2500326 in a copy of r33's
 folder, its endpoint from build r34f and its top from r34i; the slice is r25's byte for byte.
+The r37 row (file ``r37-scan-and-grid-ecos.rst``) is the build of commit 64cc12f in a copy of r34's
+folder: its slice and endpoint are r34's byte for byte, and its top is r34's route stage followed
+by the tap ECO stage with the grid ECO and the scan ECO; scratch run r36, the straps laid in the
+top's floorplan, has no row.
 The top's WNS in these rows is after its tap ECO,
 its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
@@ -123,6 +127,7 @@ r33-port-repairs    routed       phu_endpoint -19.5      -2,081      113        
 r33-port-repairs    routed       eyre_phu     +13.5      0           2,125       0     13,318
 r34-rate-after-h... routed       phu_endpoint +0.3       0           52          0     9,381
 r34-rate-after-h... routed       eyre_phu     +22.5      0           2,174       0     12,241
+r37-scan-and-gri... routed       eyre_phu     +22.5      0           2,174       0     12,241
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,
