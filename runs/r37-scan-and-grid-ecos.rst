@@ -134,15 +134,12 @@ Whole runs with ``--record``:
                   hold +9.3 ps, power 33.0 mW, ir 0.30% VDD, 0.35% VSS, die area 13,539 um2 of
                   13,600); mutants 30 of 30, control 19 of 20 (the reset of commit port 3's count);
                   the constraint audits took 79 minutes
-    eyre_phu      run r37: had not ended when the session's commits landed. 22 checks had
-                  passed: lock, size, structure, design, placement, equiv, crossings, bench (15
-                  of 15), rtl, coverage, parasitics, electrical (13 of 13), slack (36 of 36:
-                  setup +15.1 ps at SS, hold +1.7 ps at FF; mode shift +116.5 / +1.7 ps),
-                  corners, power, gatesim (24 of 24), lvs, grid, exceptions, clocks,
-                  constrained and sdc; ir open at 7.93% VDD (u_slice0) and 9.40% VSS
-                  (u_slice2), with the endpoint at no power, since its own run was being made
-                  again when the top's power check read it; DRC had done 128 of its 496 windows
-                  after 48 minutes, with routing, mutants, macros, levels and goals still to come
+    eyre_phu      run r37: SIGNOFF FAIL eyre_phu (not signed off): 27 passed; failed: levels;
+                  open: ir (setup +15.1 ps at SS, hold +1.7 ps at FF; mode shift +116.5 /
+                  +1.7 ps; power 503.6 mW without the endpoint; DRC 3 of 3 on 496 windows in
+                  two hours; mutants with four survivors, as listed)
+                  fail levels/phu_endpoint: no run of its own has judged this GDS
+                  open drop/VDD 7.93% at u_slice0, drop/VSS 9.40% at u_slice2
 
 The endpoint's first whole run of r35 failed its goals check on the area row that the commit
 before had left in the pending list, and its four constraint audits ran past their 60-minute
@@ -160,8 +157,11 @@ DEFs run r37's byte for byte.
 What failed or was not run
 --------------------------
 
-The top's whole sign-off did not end within the session (above); its DRC, routing, mutants,
-macros, levels and goals checks on r37 were not seen. Twelve crossing items that passed on run r33
+The top's whole run started at 02:39, while the endpoint's second run (01:49 to about 03:10) was
+being made, and that run empties its folder first: the top's power check (02:55) found no report
+of the endpoint and counted it at no power, and its levels check found no run of the endpoint on
+its GDS. The endpoint's run then passed on the same GDS (sha256 c9a1e5c8...), and ``--only
+levels`` on the top passes (2 of 2); the whole run was not made again within the session. Twelve crossing items that passed on run r33
 fail (above; listed as partition_budgets). The top's static drop is 8.8% / 9.4% against 2%
 (eyre_phu:ir). The hand-off views were not written again.
 
