@@ -262,7 +262,8 @@ run_merge = $(MERGE) $(2) $(3) > $(1) 2>&1 || $(call show_tail,$(1))
 
 # The top's route ends in an ECO, which reads the router's layout as
 # route.odb, route.def and route.spef and writes the final files
-ECO_eyre_phu := flow/eyre_phu/eco.tcl flow/eyre_phu/tap_arrivals.tcl flow/eyre_phu/grid_eco.tcl flow/eyre_phu/scan_eco.tcl
+ECO_eyre_phu := flow/eyre_phu/eco.tcl flow/eyre_phu/tap_arrivals.tcl flow/eyre_phu/grid_eco.tcl flow/eyre_phu/budget_eco.tcl \
+                flow/eyre_phu/scan_eco.tcl tools/hooks/eco.tcl
 
 define finish_rules
 .PHONY: cts-$(1) route-$(1) gds-$(1) netlist-$(1)

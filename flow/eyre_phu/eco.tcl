@@ -457,9 +457,11 @@ puts [format "figure %s tap ECO pads west %s, east %s after %d rounds" $level \
   [expr {[llength $chain(east)] ? [join [lmap name $chain(east) {[[$block findInst $name] getMaster] getName}] " "] : "none"}] \
   $round]
 
-# Straps over the north slices' centre rows, then the paths of mode shift
-# from scan_en and into the scan outputs
+# Straps over the north slices' centre rows, then the func crossings that
+# the partitions' budgets ask more of than the views do, then the paths of
+# mode shift from scan_en and into the scan outputs
 source $flow/$level/grid_eco.tcl
+source $flow/$level/budget_eco.tcl
 source $flow/$level/scan_eco.tcl
 
 # Outputs as the route stage writes them. The extractor drops the router's

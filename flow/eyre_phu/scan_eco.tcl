@@ -38,74 +38,11 @@ if {$scan_sdc eq $::env(SDC_FILE) || ![file isfile $scan_sdc]} {
   error "scan ECO: no constraints of mode shift beside $::env(SDC_FILE)"
 }
 
-# Port budgets of a partition's constraints of mode shift: {port kind ps},
-# where kind is the delay's -min or -max of an input or output delay. The
-# file is sourced in an interpreter of its own, in which get_ports returns
-# its patterns and every other tool command does nothing.
-proc scan_budgets {file} {
-  set reader [interp create]
-  $reader eval {
-    set budgets {}
-    rename source source_file
-    proc unknown {args} { return "" }
-    proc source {args} {}
-    proc get_ports {args} { return [list ports [lindex $args end]] }
-    proc record {side args} {
-      global budgets
-      set ports [lindex $args end]
-      if {[lindex $ports 0] ne "ports"} {
-        error "set_${side}_delay names no ports: $args"
-      }
-      set extremes {}
-      set value ""
-      foreach word [lrange $args 0 end-1] {
-        if {$word in {-min -max}} {
-          lappend extremes [string range $word 1 end]
-        } elseif {[string is double -strict $word]} {
-          set value $word
-        }
-      }
-      if {$value eq ""} {
-        error "set_${side}_delay on [lindex $ports 1] has no delay"
-      }
-      foreach extreme [expr {[llength $extremes] ? $extremes : {min max}}] {
-        foreach pattern [lindex $ports 1] {
-          lappend budgets [list $pattern ${side}_$extreme $value]
-        }
-      }
-    }
-    proc set_input_delay {args} { record input {*}$args }
-    proc set_output_delay {args} { record output {*}$args }
-  }
-  $reader eval [list set period 5000]
-  $reader eval [list source_file $file]
-  set budgets [$reader eval {set budgets}]
-  interp delete $reader
-  return $budgets
-}
-# The last budget of a kind that a port's pattern matches
-proc scan_budget {budgets port kind} {
-  set found ""
-  foreach entry $budgets {
-    lassign $entry pattern entry_kind value
-    if {$entry_kind eq $kind && [string match $pattern $port]} {
-      set found $value
-    }
-  }
-  if {$found eq ""} {
-    error "scan ECO: no $kind budget for $port"
-  }
-  return $found
-}
-
-# Mean clock arrival behind the pin of each partition and corner, from its
-# views
-set scan_view_mean {}
-foreach partition $partitions {
-  foreach corner {slow fast} {
-    source [file dirname $results]/$partition/${partition}_${corner}_clock.tcl
-    dict set scan_view_mean $partition $corner $view_clock(mean)
-  }
+# The partitions' budgets and their views' mean clock arrival come from
+# the budget ECO (level_budgets, level_budget, budget_view_mean), which
+# runs first
+proc scan_budget {partition port kind} {
+  level_budget [level_budgets constraints/$partition.shift.sdc 5000] $port $kind
 }
 
 # Endpoints of a pass: hold (or setup) checks to any other pin are cut,
@@ -160,10 +97,15 @@ proc scan_clock_late {pin corner} {
 }
 
 set scan_results [list]
+# A side that a pass cuts has no timed end, whose slack the timer gives as
+# a huge number: it is written as none
+proc scan_slack_text {slack} {
+  expr {abs($slack) > 1e30 ? "none" : [format "%.1f ps" $slack]}
+}
 proc scan_pass_report {name} {
   global level
-  puts [format "figure %s scan ECO %s: wns %.1f ps, hold wns %.1f ps, %s" $level $name \
-    [sta::worst_slack -max] [sta::worst_slack -min] [area_figures]]
+  puts [format "figure %s scan ECO %s: wns %s, hold wns %s, %s" $level $name \
+    [scan_slack_text [sta::worst_slack -max]] [scan_slack_text [sta::worst_slack -min]] [area_figures]]
 }
 
 set block [ord::get_db_block]
@@ -192,8 +134,7 @@ hold_cells_on
 scan_mode
 scan_only_endpoints hold [lmap port [get_ports scan_out*] {get_full_name $port}]
 scan_only_endpoints setup {}
-repair_routed_timing -hold_margin $scan_hold_margin -skip_design \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $eco_route_args
+repair_routed_hold $platform/rcx_patterns.rules $scan_hold_margin $eco_route_args
 scan_pass_report "hold at the die's scan outputs to $scan_hold_margin ps"
 scan_restore
 
@@ -206,12 +147,12 @@ foreach {instance partition} $scan_partitions {
 scan_only_endpoints hold $keep
 scan_only_endpoints setup {}
 foreach {instance partition} $scan_partitions {
-  set budget [scan_budget [scan_budgets constraints/$partition.shift.sdc] scan_en input_min]
+  set budget [scan_budget $partition scan_en input_min]
   foreach corner {slow fast} {
     set pin [get_pins $instance/scan_en]
     set end [lindex [find_timing_paths -through $pin -path_delay min -scene $corner] 0]
     set view [expr {[$end margin] * 1e12}]
-    set asked [expr {0.95 * [dict get $scan_view_mean $partition $corner] + $budget - $scan_hold_uncertainty}]
+    set asked [expr {0.95 * [dict get $budget_view_mean $partition $corner] + $budget - $scan_hold_uncertainty}]
     puts [format "figure %s scan ECO %s/scan_en at %s: view's hold %.1f ps, budget %.0f ps asks %.1f ps" \
       $level $instance $corner $view $budget $asked]
     if {$asked > $view} {
@@ -223,8 +164,7 @@ foreach {instance partition} $scan_partitions {
 # pin is let go for this repair, so that it may take hold cells
 set scan_leaf_nets [lsort -unique [lmap {instance partition} $scan_partitions {get_full_name [get_nets -of_objects [get_pins $instance/scan_en]]}]]
 unset_dont_touch [get_nets $scan_leaf_nets]
-repair_routed_timing -hold_margin $scan_budget_margin -skip_design \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $eco_route_args
+repair_routed_hold $platform/rcx_patterns.rules $scan_budget_margin $eco_route_args
 set_dont_touch [get_nets $scan_leaf_nets]
 scan_pass_report "hold at the partitions' scan_en pins to their budgets"
 scan_restore
@@ -241,8 +181,8 @@ set port_check [lindex [find_timing_paths -to [get_ports scan_out*] -path_delay 
 set port_latency [expr {[$port_check target_clk_delay] * 1e12}]
 set scan_paths {}
 foreach {instance partition} $scan_partitions {
-  set budget [scan_budget [scan_budgets constraints/$partition.shift.sdc] scan_out0 output_max]
-  set start [expr {[scan_clock_late [get_pins $instance/clk] slow] + 0.95 * [dict get $scan_view_mean $partition slow]}]
+  set budget [scan_budget $partition scan_out0 output_max]
+  set start [expr {[scan_clock_late [get_pins $instance/clk] slow] + 0.95 * [dict get $budget_view_mean $partition slow]}]
   foreach pin [get_pins $instance/scan_out*] {
     set_max_delay [expr {$budget + $scan_setup_uncertainty - $start + $port_latency}] -from $pin
     lappend scan_paths $pin
@@ -250,11 +190,13 @@ foreach {instance partition} $scan_partitions {
   puts [format "figure %s scan ECO %s scan outputs: budget %.0f ps from its reference at %.1f ps, the die's at %.1f ps" \
     $level $instance $budget $start $port_latency]
 }
-repair_routed_timing -setup_margin $scan_budget_margin -skip_hold -skip_design \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $eco_route_args
+repair_routed_setup $platform/rcx_patterns.rules $scan_budget_margin $eco_route_args
 scan_pass_report "setup of the partitions' scan outputs to their budgets"
 unset_path_exceptions -setup -from $scan_paths
 scan_restore
+# The checks given the budgets' values are taken back, so that the stage's
+# report times the views' own checks
+sta::remove_delay_slew_annotations
 
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect

@@ -1,0 +1,409 @@
+# eyre_phu budget ECO on the routed top, sourced by the tap ECO stage after
+# the grid ECO and before the scan ECO, in mode func.
+#
+# The route stage's repair times each partition by its views, whose checks
+# and arcs are the partition's own: it meets flat timing, but it doesn't
+# hold the top's part of a crossing to the share that the partitions'
+# budgets leave it. On the crossings below it left that part over the
+# budget in flat timing (make crossing-budgets on run r37) where run r33's
+# layout kept it within; this pass gives the partition pins of those
+# crossings the checks that the budgets ask, and repairs to them:
+#  - setup at SS at the endpoint's commit credit inputs from slices 0 and
+#    2 and its record inputs from slice 2;
+#  - hold at SS of slice 1's record and commit credit outputs, which the
+#    endpoint's record inputs from slice 1 share;
+#  - hold at FF of the endpoint's commit outputs to slice 2.
+# The partition budget document, section Budgets, gives the budgets; the
+# partitions' constraints hold them.
+#
+# A budget counts from the partition's reference register, whose clock
+# lies behind the partition's clock pin by its views' mean arrival,
+# derated: 1.05 times that for the late edge, 0.95 times for the early.
+#  - An input's setup: the latest arrival at the pin may come the budget's
+#    -max after the reference's late clock. The pin's setup check is given
+#    that value where it is stricter than the view's own.
+#  - An output's hold: the outside must hold the output at least the
+#    budget's -min past the reference's late clock, so the earliest time at
+#    which the receiver needs the pin to change (its arrival less the hold
+#    slack of the paths through it) may lie at most that far behind it. The
+#    receiver's hold check is raised by the path's slack and what is
+#    missing, so that the repair adds the missing delay behind the pin.
+# Compared pin by pin with flat timing on run r37, these figures read
+# setup at inputs 6 to 34 ps worse and hold at outputs 0 to 16 ps worse
+# than flat timing does at the pins above, so the pass over-repairs rather
+# than under-repairs them. Hold at an input reads 6 to 17 ps better in the
+# top's timer than flat, which is why the endpoint's record inputs from
+# slice 1 are repaired through slice 1's output budget.
+
+set budget_margin 3
+# The constraints' clock uncertainty (clock and variation constraints)
+set budget_setup_uncertainty 21.0
+set budget_hold_uncertainty 8.0
+set budget_late_derate 1.05
+set budget_early_derate 0.95
+
+# Crossings of this pass: instance, its pins, side, kind and corner
+set budget_crossings {
+  u_endpoint {cmt0_slice_credit cmt2_slice_credit rec2_slice_valid rec2_slice_data*} input setup slow
+  u_slice1   {rec_valid rec_data* cmt_credit} output hold slow
+  u_endpoint {cmt2_slice_valid cmt2_slice_data*} output hold fast
+}
+
+source [file join [file dirname $::env(LAYOUT_HOOKS)] eco.tcl]
+
+set budget_route_args [list \
+  -output_drc $results/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] end]]
+
+# Port budgets of a partition's constraints: {pattern kind ps}, where kind
+# is the delay's -min or -max of an input or output delay. The file is
+# sourced in an interpreter of its own, in which get_ports returns its
+# patterns and every other tool command does nothing.
+proc level_budgets {file period} {
+  set reader [interp create]
+  $reader eval {
+    set budgets {}
+    rename source source_file
+    proc unknown {args} { return "" }
+    proc source {args} {}
+    proc get_ports {args} { return [list ports [lindex $args end]] }
+    proc record {side args} {
+      global budgets
+      set ports [lindex $args end]
+      if {[lindex $ports 0] ne "ports"} {
+        error "set_${side}_delay names no ports: $args"
+      }
+      set extremes {}
+      set value ""
+      foreach word [lrange $args 0 end-1] {
+        if {$word in {-min -max}} {
+          lappend extremes [string range $word 1 end]
+        } elseif {[string is double -strict $word]} {
+          set value $word
+        }
+      }
+      if {$value eq ""} {
+        error "set_${side}_delay on [lindex $ports 1] has no delay"
+      }
+      foreach extreme [expr {[llength $extremes] ? $extremes : {min max}}] {
+        foreach pattern [lindex $ports 1] {
+          lappend budgets [list $pattern ${side}_$extreme $value]
+        }
+      }
+    }
+    proc set_input_delay {args} { record input {*}$args }
+    proc set_output_delay {args} { record output {*}$args }
+  }
+  $reader eval [list set period $period]
+  $reader eval [list source_file $file]
+  set budgets [$reader eval {set budgets}]
+  interp delete $reader
+  return $budgets
+}
+# The last budget of a kind that a port's pattern matches
+proc level_budget {budgets port kind} {
+  set found ""
+  foreach entry $budgets {
+    lassign $entry pattern entry_kind value
+    if {$entry_kind eq $kind && [string match $pattern $port]} {
+      set found $value
+    }
+  }
+  if {$found eq ""} {
+    error "budget ECO: no $kind budget for $port"
+  }
+  return $found
+}
+
+# Mean clock arrival behind the pin of each partition and corner, from its
+# views
+set budget_view_mean {}
+foreach partition $partitions {
+  foreach corner {slow fast} {
+    source [file dirname $results]/$partition/${partition}_${corner}_clock.tcl
+    dict set budget_view_mean $partition $corner $view_clock(mean)
+  }
+}
+
+# Early and late arrival of the rising clock at a pin, at one corner
+proc budget_clock_edges {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "budget ECO: no rising clock edge at $pin"
+  }
+  list $early $late
+}
+
+# Partition instances and their masters
+set budget_partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set budget_partitions [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# What each pin of a crossing asks, as {pin figure budget check_pin value}:
+# figure and budget in ps after the partition's reference, and the check
+# that repairs it, with its value, where the figure misses the budget
+proc budget_asks {instance patterns side kind corner} {
+  global budget_partitions budget_view_mean budget_late_derate budget_early_derate
+  global budget_setup_uncertainty budget_hold_uncertainty budget_added
+  set partition [dict get $budget_partitions $instance]
+  set budgets [level_budgets constraints/$partition.func.sdc 714]
+  set mean [dict get $budget_view_mean $partition $corner]
+  lassign [budget_clock_edges [get_pins $instance/clk] $corner] early late
+  set period [expr {[get_property [get_clocks clk] period]}]
+  set asks {}
+  foreach pattern $patterns {
+    foreach pin [get_pins $instance/$pattern] {
+      set name [get_full_name $pin]
+      set port [string range $name [string length $instance/] end]
+      switch $side,$kind {
+        input,setup {
+          set budget [level_budget $budgets $port input_max]
+          set end [lindex [find_timing_paths -to $pin -path_delay max -scene $corner] 0]
+          if {$end eq ""} {
+            error "budget ECO: no timed path to $name"
+          }
+          set figure [expr {[$end data_arrival_time] * 1e12 - $early - $budget_late_derate * $mean}]
+          set value [expr {$period - $budget_setup_uncertainty - $budget_late_derate * $mean - $budget}]
+          set view [expr {[$end margin] * 1e12}]
+          lappend asks [list $name $figure $budget $name [expr {$value > $view ? [list $value [expr {$value - $view}]] : ""}]]
+        }
+        output,hold {
+          set budget [level_budget $budgets $port output_min]
+          set end [lindex [find_timing_paths -through $pin -path_delay min -scene $corner] 0]
+          if {$end eq ""} {
+            error "budget ECO: no timed path through $name"
+          }
+          set arrival ""
+          foreach point [$end points] {
+            if {[get_full_name [$point pin]] eq $name} {
+              set arrival [expr {[$point arrival] * 1e12}]
+            }
+          }
+          if {$arrival eq ""} {
+            error "budget ECO: the worst path through $name has no point there"
+          }
+          # A receiver's check that this pass raised counts at its own
+          # value here
+          set receiver [get_full_name [$end pin]]
+          set added [expr {[dict exists $budget_added "$corner $receiver"] ? [dict get $budget_added "$corner $receiver"] : 0.0}]
+          set needed [expr {$arrival - [$end slack] * 1e12 - $added}]
+          set figure [expr {$early + $budget_late_derate * $mean + $budget_hold_uncertainty - $needed}]
+          set value ""
+          # The repair holds the receiver's slack to the margin: the check
+          # is raised by the slack that the path has now and what the
+          # figure misses
+          if {$figure < $budget} {
+            set raise [expr {[$end slack] * 1e12 + $added + $budget - $figure}]
+            set value [list [expr {[$end margin] * 1e12 - $added + $raise}] $raise]
+          }
+          lappend asks [list $name $figure $budget $receiver $value]
+        }
+        default {
+          error "budget ECO: no rule for the $kind of an $side"
+        }
+      }
+    }
+  }
+  return $asks
+}
+
+# Worst figure of a crossing against its budget: {margin pin}
+proc budget_worst {asks kind} {
+  set worst ""
+  foreach ask $asks {
+    lassign $ask pin figure budget
+    set margin [expr {$kind eq "setup" ? $budget - $figure : $figure - $budget}]
+    if {$worst eq "" || $margin < [lindex $worst 0]} {
+      set worst [list $margin $pin]
+    }
+  }
+  return $worst
+}
+
+proc budget_report {when} {
+  global budget_crossings level
+  foreach {instance patterns side kind corner} $budget_crossings {
+    lassign [budget_worst [budget_asks $instance $patterns $side $kind $corner] $kind] margin pin
+    puts [format "figure %s budget ECO %s %s %s %s at %s: margin %.1f ps at %s" \
+      $level $when $instance [join $patterns ,] $kind $corner $margin $pin]
+  }
+}
+
+# The receiver's clock pin of a check: a partition's clk, or a register's
+# clock pin
+proc budget_check_clock {pin} {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  if {[[ord::get_db_block] findInst [get_full_name $cell]] ne ""
+      && [[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+    return [get_pins [get_full_name $cell]/clk]
+  }
+  set clocks [get_pins -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clocks] != 1} {
+    error "budget ECO: $pin has [llength $clocks] clock pins"
+  }
+  return $clocks
+}
+
+# Edges at the endpoint's shader inputs. The endpoint's constraints drive
+# each of its inputs from a BUFx4, some 15 ps of edge at the pin at SS, and
+# its own layout is closed against that edge; its share of a shader input
+# grows with a slower one. The top drives them from its port buffers, some
+# of which its hold repair made hold cells: HB1xp67 gave 52 ps at
+# cmt3_data[53], where flat timing found the endpoint's share 7.6 ps over
+# its budget (run r37), and a BUFx4 there took the view's setup check 15 ps
+# earlier in the top's timer (scratch run r38a). A driver whose edge at
+# such a pin is slower than budget_edge_limit becomes a BUFx4 of its own
+# threshold voltage; the hold repair below restores the die inputs' hold
+# where that shortened it.
+set budget_edge_limit 25.0
+set budget_edge_pins {u_endpoint/rec?_credit u_endpoint/cmt?_valid u_endpoint/cmt?_data*}
+
+proc budget_sharpen_edges {} {
+  global budget_edge_limit budget_edge_pins level results signal_layers
+  set block [ord::get_db_block]
+  set swaps {}
+  foreach pattern $budget_edge_pins {
+    foreach pin [get_pins $pattern] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $budget_edge_limit} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(HB[0-9]xp67|BUFx2|BUFx3)_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+          continue
+        }
+        dict set swaps [$inst getName] [list BUFx4_ASAP7_75t_$vt [get_full_name $pin] $slew $master]
+      }
+    }
+  }
+  puts "figure $level budget ECO [dict size $swaps] drivers of the endpoint's shader inputs with edges over $budget_edge_limit ps"
+  if {![dict size $swaps]} {
+    return
+  }
+  global_route -start_incremental
+  set touched {}
+  dict for {name swap} $swaps {
+    lassign $swap to pin slew from
+    set inst [$block findInst $name]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster [[ord::get_db] findMaster $to]]} {
+      error "budget ECO: $name cannot take $to"
+    }
+    $inst setDoNotTouch $touch
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched $net
+      }
+    }
+    puts [format "budget ECO edge %s %s to %s, %.1f ps at %s" $name $from $to $slew $pin]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $swaps [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  # The router's result depends on the thread count, so the count is
+  # pinned; nets that a violation names are routed once more
+  set_thread_count 8
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    detailed_route -output_drc $results/route_drc.rpt \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] end]
+    set violations 0
+    set named {}
+    if {[file exists $results/route_drc.rpt]} {
+      set report [open $results/route_drc.rpt]
+      foreach line [split [read $report] "\n"] {
+        if {[string match violation* $line]} {
+          incr violations
+        }
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend named $name
+        }
+      }
+      close $report
+    }
+    puts "figure $level budget ECO edges routed with $violations violations"
+    if {!$violations} {
+      break
+    }
+    foreach name [lsort -unique $named] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$violations} {
+    error "budget ECO: $violations router violations after the edges' swaps"
+  }
+}
+
+remove_fillers
+budget_sharpen_edges
+set budget_added {}
+budget_report before
+set budget_checks 0
+foreach kind {hold setup} {
+  set repair 0
+  foreach {instance patterns side crossing_kind corner} $budget_crossings {
+    if {$crossing_kind ne $kind} {
+      continue
+    }
+    # A receiver with several asks takes the strictest
+    set values {}
+    foreach ask [budget_asks $instance $patterns $side $kind $corner] {
+      lassign $ask pin figure budget check value
+      if {$value ne "" && (![dict exists $values $check] || [lindex $value 0] > [lindex [dict get $values $check] 0])} {
+        dict set values $check $value
+      }
+    }
+    dict for {check value} $values {
+      set_assigned_check -$kind -scene $corner -from [budget_check_clock $check] -to [get_pins $check] [lindex $value 0]
+      dict set budget_added "$corner $check" [lindex $value 1]
+      incr budget_checks
+      set repair 1
+    }
+  }
+  if {!$repair} {
+    continue
+  }
+  if {$kind eq "hold"} {
+    hold_cells_on
+    repair_routed_hold $platform/rcx_patterns.rules $budget_margin $budget_route_args
+    hold_cells_off
+  } else {
+    repair_routed_setup $platform/rcx_patterns.rules $budget_margin $budget_route_args
+  }
+}
+puts "figure $level budget ECO $budget_checks checks given the budgets' values"
+budget_report after
+# The checks are taken back, so that the scan ECO and the stage's report
+# time the views' own checks
+sta::remove_delay_slew_annotations
+set budget_added {}
+puts [format "figure %s budget ECO: wns %.1f ps, hold wns %.1f ps, %s" $level \
+  [sta::worst_slack -max] [sta::worst_slack -min] [area_figures]]
