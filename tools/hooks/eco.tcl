@@ -16,3 +16,10 @@ proc repair_routed_setup {rules setup_margin route_args} {
   repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_design \
     -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
+
+# Hold repair alone as above, which pads the ends that miss the margin to
+# the margin and keeps nothing more in hand
+proc repair_routed_hold_exactly {rules hold_margin route_args} {
+  repair_routed_timing -hold_margin $hold_margin -skip_design -hold_args {-hold_beyond 0 -hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
