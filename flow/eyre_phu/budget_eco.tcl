@@ -6,13 +6,16 @@
 # hold the top's part of a crossing to the share that the partitions'
 # budgets leave it. On the crossings below it left that part over the
 # budget in flat timing (make crossing-budgets on run r37) where run r33's
-# layout kept it within; this pass gives the partition pins of those
-# crossings the checks that the budgets ask, and repairs to them:
+# layout kept it within, and this pass mends them:
 #  - setup at SS at the endpoint's commit credit inputs from slices 0 and
-#    2 and its record inputs from slice 2;
+#    2 and its record inputs from slice 2: the pins get the setup checks
+#    that the budgets ask, and the routed repair meets them;
 #  - hold at SS of slice 1's record and commit credit outputs, which the
-#    endpoint's record inputs from slice 1 share;
-#  - hold at FF of the endpoint's commit outputs to slice 2.
+#    endpoint's record inputs from slice 1 share, and hold at FF of the
+#    endpoint's commit outputs to slice 2: a pad ahead of each receiver
+#    whose figure misses the budget (Hold pads, below);
+#  - the endpoint's own share of its shader inputs, which grows with the
+#    edge that the top gives it (Edges, below).
 # The partition budget document, section Budgets, gives the budgets; the
 # partitions' constraints hold them.
 #
@@ -25,15 +28,13 @@
 #  - An output's hold: the outside must hold the output at least the
 #    budget's -min past the reference's late clock, so the earliest time at
 #    which the receiver needs the pin to change (its arrival less the hold
-#    slack of the paths through it) may lie at most that far behind it. The
-#    receiver's hold check is raised by the path's slack and what is
-#    missing, so that the repair adds the missing delay behind the pin.
+#    slack of the paths through it) may lie at most that far behind it.
 # Compared pin by pin with flat timing on run r37, these figures read
 # setup at inputs 6 to 34 ps worse and hold at outputs 0 to 16 ps worse
 # than flat timing does at the pins above, so the pass over-repairs rather
 # than under-repairs them. Hold at an input reads 6 to 17 ps better in the
 # top's timer than flat, which is why the endpoint's record inputs from
-# slice 1 are repaired through slice 1's output budget.
+# slice 1 are padded through slice 1's output budget.
 
 set budget_margin 3
 # The constraints' clock uncertainty (clock and variation constraints)
@@ -169,38 +170,47 @@ proc budget_asks {instance patterns side kind corner} {
           set figure [expr {[$end data_arrival_time] * 1e12 - $early - $budget_late_derate * $mean}]
           set value [expr {$period - $budget_setup_uncertainty - $budget_late_derate * $mean - $budget}]
           set view [expr {[$end margin] * 1e12}]
-          lappend asks [list $name $figure $budget $name [expr {$value > $view ? [list $value [expr {$value - $view}]] : ""}]]
+          lappend asks [list $name $figure $budget $name [expr {$value > $view ? [list $value [expr {$value - $view}]] : ""}] both]
         }
         output,hold {
           set budget [level_budget $budgets $port output_min]
-          set end [lindex [find_timing_paths -through $pin -path_delay min -scene $corner] 0]
-          if {$end eq ""} {
+          set worst [lindex [find_timing_paths -through $pin -path_delay min -scene $corner] 0]
+          if {$worst eq ""} {
             error "budget ECO: no timed path through $name"
           }
-          set arrival ""
-          foreach point [$end points] {
-            if {[get_full_name [$point pin]] eq $name} {
-              set arrival [expr {[$point arrival] * 1e12}]
+          # Each edge at the receiver has a check of its own in the view,
+          # so each is raised by what its own paths miss
+          set receiver [get_full_name [$worst pin]]
+          foreach edge {rise fall} {
+            set end [lindex [find_timing_paths -through $pin -${edge}_to [get_pins $receiver] -path_delay min -scene $corner] 0]
+            if {$end eq ""} {
+              continue
             }
+            set arrival ""
+            foreach point [$end points] {
+              if {[get_full_name [$point pin]] eq $name} {
+                set arrival [expr {[$point arrival] * 1e12}]
+              }
+            }
+            if {$arrival eq ""} {
+              error "budget ECO: the worst path through $name has no point there"
+            }
+            # A receiver's check that this pass raised counts at its own
+            # value here
+            set key "$corner $receiver $edge"
+            set added [expr {[dict exists $budget_added $key] ? [dict get $budget_added $key] : 0.0}]
+            set needed [expr {$arrival - [$end slack] * 1e12 - $added}]
+            set figure [expr {$early + $budget_late_derate * $mean + $budget_hold_uncertainty - $needed}]
+            set value ""
+            # The repair holds the receiver's slack to the margin: the
+            # check is raised by the slack that the path has now and what
+            # the figure misses
+            if {$figure < $budget} {
+              set raise [expr {[$end slack] * 1e12 + $added + $budget - $figure}]
+              set value [list [expr {[$end margin] * 1e12 - $added + $raise}] $raise]
+            }
+            lappend asks [list $name $figure $budget $receiver $value $edge]
           }
-          if {$arrival eq ""} {
-            error "budget ECO: the worst path through $name has no point there"
-          }
-          # A receiver's check that this pass raised counts at its own
-          # value here
-          set receiver [get_full_name [$end pin]]
-          set added [expr {[dict exists $budget_added "$corner $receiver"] ? [dict get $budget_added "$corner $receiver"] : 0.0}]
-          set needed [expr {$arrival - [$end slack] * 1e12 - $added}]
-          set figure [expr {$early + $budget_late_derate * $mean + $budget_hold_uncertainty - $needed}]
-          set value ""
-          # The repair holds the receiver's slack to the margin: the check
-          # is raised by the slack that the path has now and what the
-          # figure misses
-          if {$figure < $budget} {
-            set raise [expr {[$end slack] * 1e12 + $added + $budget - $figure}]
-            set value [list [expr {[$end margin] * 1e12 - $added + $raise}] $raise]
-          }
-          lappend asks [list $name $figure $budget $receiver $value]
         }
         default {
           error "budget ECO: no rule for the $kind of an $side"
@@ -257,8 +267,8 @@ proc budget_check_clock {pin} {
 # its budget (run r37), and a BUFx4 there took the view's setup check 15 ps
 # earlier in the top's timer (scratch run r38a). A driver whose edge at
 # such a pin is slower than budget_edge_limit becomes a BUFx4 of its own
-# threshold voltage; the hold repair below restores the die inputs' hold
-# where that shortened it.
+# threshold voltage, held as it is; the hold repair below restores the die
+# inputs' hold ahead of it where the swap shortened it.
 set budget_edge_limit 25.0
 set budget_edge_pins {u_endpoint/rec?_credit u_endpoint/cmt?_valid u_endpoint/cmt?_data*}
 
@@ -289,17 +299,20 @@ proc budget_sharpen_edges {} {
   if {![dict size $swaps]} {
     return
   }
-  global_route -start_incremental
   set touched {}
+  set moved {}
   dict for {name swap} $swaps {
     lassign $swap to pin slew from
     set inst [$block findInst $name]
-    set touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     if {![$inst swapMaster [[ord::get_db] findMaster $to]]} {
       error "budget ECO: $name cannot take $to"
     }
-    $inst setDoNotTouch $touch
+    # Held from here on, so that no later repair makes it a hold cell
+    # again: the hold repair adds its cells ahead of it instead (run r38:
+    # it took 79 of 150 back to HB1xp67 or HB2xp67)
+    $inst setDoNotTouch 1
+    lappend moved $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -308,9 +321,78 @@ proc budget_sharpen_edges {} {
     }
     puts [format "budget ECO edge %s %s to %s, %.1f ps at %s" $name $from $to $slew $pin]
   }
+  budget_route_changes $moved $touched edges
+}
+
+# Hold pads. The partitions' budgets ask more hold of some crossings than
+# the views do, and the routed repair, given the budgets' values as checks,
+# padded them two to five times over: an SS need of 18 ps took 103 ps at
+# slice 1's commit credit, which the same crossing's setup then lacked
+# (scratch run r38b), and at FF a hold cell at the driver's end of a long
+# wire gave 207 ps of edge at slice 2's commit inputs (run r38). Each
+# receiver whose figure misses the budget therefore gets pads of its own,
+# BUFx2 cells of LVT at the receiver's pin, whose short stub keeps the
+# edge: 34 to 44 ps at SS and 24 ps at FF each (scratch run r38b).
+set budget_pad_cell BUFx2_ASAP7_75t_L
+proc budget_pad_receivers {round} {
+  global budget_crossings budget_pad_cell budget_margin level
+  set block [ord::get_db_block]
+  set needs {}
+  foreach {instance patterns side kind corner} $budget_crossings {
+    if {$kind ne "hold"} {
+      continue
+    }
+    foreach ask [budget_asks $instance $patterns $side $kind $corner] {
+      lassign $ask pin figure budget receiver value edge
+      set need [expr {$budget - $figure + $budget_margin}]
+      if {$need > 0 && (![dict exists $needs $receiver] || $need > [lindex [dict get $needs $receiver] 0])} {
+        dict set needs $receiver [list $need $pin $corner]
+      }
+    }
+  }
+  puts "figure $level budget ECO pad round $round: [dict size $needs] receivers padded with $budget_pad_cell"
+  if {![dict size $needs]} {
+    return 0
+  }
+  set moved {}
+  set touched {}
+  dict for {receiver need} $needs {
+    lassign $need ps pin corner
+    set iterm [$block findITerm $receiver]
+    if {$iterm eq "NULL"} {
+      error "budget ECO: no pin $receiver to pad"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "budget ECO: $receiver has no shape"
+    }
+    lappend touched [$iterm getNet]
+    set inst [insert_buffer -buffer_cell $budget_pad_cell -load_pins [get_pins $receiver] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold -net_name budget_pad]
+    lappend moved $inst
+    lappend touched [[$inst findITerm Y] getNet]
+    puts [format "budget ECO pad %s before %s, %.1f ps asked at %s for %s" [$inst getName] $receiver $ps $corner $pin]
+  }
+  budget_route_changes $moved $touched "pads of round $round"
+  return 1
+}
+
+# Legalizes the given cells with every other cell held where it stands,
+# and routes the given nets again
+proc budget_route_changes {moved touched what} {
+  global level results signal_layers
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  # A new cell stands where it was put, held there by the insertion: it is
+  # legalized with the rest
+  set names {}
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+    dict set names [$inst getName] 1
+  }
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $swaps [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -346,7 +428,7 @@ proc budget_sharpen_edges {} {
       }
       close $report
     }
-    puts "figure $level budget ECO edges routed with $violations violations"
+    puts "figure $level budget ECO $what routed with $violations violations"
     if {!$violations} {
       break
     }
@@ -358,52 +440,49 @@ proc budget_sharpen_edges {} {
     }
   }
   if {$violations} {
-    error "budget ECO: $violations router violations after the edges' swaps"
+    error "budget ECO: $violations router violations after the $what"
   }
 }
 
 remove_fillers
-budget_sharpen_edges
 set budget_added {}
 budget_report before
-set budget_checks 0
-foreach kind {hold setup} {
-  set repair 0
-  foreach {instance patterns side crossing_kind corner} $budget_crossings {
-    if {$crossing_kind ne $kind} {
-      continue
-    }
-    # A receiver with several asks takes the strictest
-    set values {}
-    foreach ask [budget_asks $instance $patterns $side $kind $corner] {
-      lassign $ask pin figure budget check value
-      if {$value ne "" && (![dict exists $values $check] || [lindex $value 0] > [lindex [dict get $values $check] 0])} {
-        dict set values $check $value
-      }
-    }
-    dict for {check value} $values {
-      set_assigned_check -$kind -scene $corner -from [budget_check_clock $check] -to [get_pins $check] [lindex $value 0]
-      dict set budget_added "$corner $check" [lindex $value 1]
-      incr budget_checks
-      set repair 1
-    }
-  }
-  if {!$repair} {
-    continue
-  }
-  if {$kind eq "hold"} {
-    hold_cells_on
-    repair_routed_hold $platform/rcx_patterns.rules $budget_margin $budget_route_args
-    hold_cells_off
-  } else {
-    repair_routed_setup $platform/rcx_patterns.rules $budget_margin $budget_route_args
+budget_sharpen_edges
+# A pad's delay depends on the wire ahead of it and on the view's check
+# behind it, whose hold time grows with the sharper edge: receivers that
+# still miss get a further pad, for up to budget_pad_rounds rounds
+set budget_pad_rounds 3
+for {set round 1} {$round <= $budget_pad_rounds} {incr round} {
+  if {![budget_pad_receivers $round]} {
+    break
   }
 }
-puts "figure $level budget ECO $budget_checks checks given the budgets' values"
+# Hold once more at both corners, where the swaps shortened the die inputs'
+# paths, aiming at the margin and no further
+hold_cells_on
+repair_routed_hold_exactly $platform/rcx_patterns.rules $budget_margin $budget_route_args
+hold_cells_off
+# Setup to the budgets' values
+set budget_checks 0
+foreach {instance patterns side kind corner} $budget_crossings {
+  if {$kind ne "setup"} {
+    continue
+  }
+  foreach ask [budget_asks $instance $patterns $side $kind $corner] {
+    lassign $ask pin figure budget check value edge
+    if {$value ne ""} {
+      set_assigned_check -setup -scene $corner -from [budget_check_clock $check] -to [get_pins $check] [lindex $value 0]
+      incr budget_checks
+    }
+  }
+}
+puts "figure $level budget ECO $budget_checks setup checks given the budgets' values"
+if {$budget_checks} {
+  repair_routed_setup $platform/rcx_patterns.rules $budget_margin $budget_route_args
+}
 budget_report after
 # The checks are taken back, so that the scan ECO and the stage's report
 # time the views' own checks
 sta::remove_delay_slew_annotations
-set budget_added {}
 puts [format "figure %s budget ECO: wns %.1f ps, hold wns %.1f ps, %s" $level \
   [sta::worst_slack -max] [sta::worst_slack -min] [area_figures]]
