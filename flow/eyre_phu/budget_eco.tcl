@@ -10,12 +10,13 @@
 #  - setup at SS at the endpoint's commit credit inputs from slices 0 and
 #    2 and its record inputs from slice 2: the pins get the setup checks
 #    that the budgets ask, and the routed repair meets them;
-#  - hold at SS of slice 1's record and commit credit outputs, which the
-#    endpoint's record inputs from slice 1 share, and hold at FF of the
-#    endpoint's commit outputs to slice 2: a pad ahead of each receiver
-#    whose figure misses the budget (Hold pads, below);
+#  - hold at SS of slice 1's record and commit credit outputs and of the
+#    endpoint's record inputs from slice 1, which share their nets, and
+#    hold at FF of the endpoint's commit outputs to slice 2: a pad ahead of
+#    each receiver whose figure misses the budget (Hold pads, below);
 #  - the endpoint's own share of its shader inputs, which grows with the
-#    edge that the top gives it (Edges, below).
+#    edge that the top gives it (Edges, below), and the die's inputs into
+#    them, which the views read as faster than flat timing does.
 # The partition budget document, section Budgets, gives the budgets; the
 # partitions' constraints hold them.
 #
@@ -32,9 +33,13 @@
 # Compared pin by pin with flat timing on run r37, these figures read
 # setup at inputs 6 to 34 ps worse and hold at outputs 0 to 16 ps worse
 # than flat timing does at the pins above, so the pass over-repairs rather
-# than under-repairs them. Hold at an input reads 6 to 17 ps better in the
-# top's timer than flat, which is why the endpoint's record inputs from
-# slice 1 are padded through slice 1's output budget.
+# than under-repairs them.
+#  - An input's hold: the earliest arrival at the pin may come no sooner
+#    than the budget's -min after the reference's early clock. With the
+#    credit for the clock path common to both registers, as the view's
+#    check takes it, this reads 2 to 17 ps better than flat timing at the
+#    endpoint's inputs (run r37); without it, from 2.6 ps better to 6.5 ps
+#    worse, and the pass reads it so.
 
 set budget_margin 3
 # The constraints' clock uncertainty (clock and variation constraints)
@@ -47,6 +52,7 @@ set budget_early_derate 0.95
 set budget_crossings {
   u_endpoint {cmt0_slice_credit cmt2_slice_credit rec2_slice_valid rec2_slice_data*} input setup slow
   u_slice1   {rec_valid rec_data* cmt_credit} output hold slow
+  u_endpoint {rec1_slice_valid rec1_slice_data*} input hold slow
   u_endpoint {cmt2_slice_valid cmt2_slice_data*} output hold fast
 }
 
@@ -171,6 +177,21 @@ proc budget_asks {instance patterns side kind corner} {
           set value [expr {$period - $budget_setup_uncertainty - $budget_late_derate * $mean - $budget}]
           set view [expr {[$end margin] * 1e12}]
           lappend asks [list $name $figure $budget $name [expr {$value > $view ? [list $value [expr {$value - $view}]] : ""}] both]
+        }
+        input,hold {
+          # The earliest arrival at the pin may come no sooner than the
+          # budget's -min after the reference's early clock. The figure
+          # takes no credit for the clock path that the launching and
+          # capturing registers share, as the view's check does
+          set budget [level_budget $budgets $port input_min]
+          foreach edge {rise fall} {
+            set end [lindex [find_timing_paths -${edge}_to $pin -path_delay min -scene $corner] 0]
+            if {$end eq ""} {
+              continue
+            }
+            set figure [expr {[$end data_arrival_time] * 1e12 - $late - $budget_early_derate * $mean}]
+            lappend asks [list $name $figure $budget $name "" $edge]
+          }
         }
         output,hold {
           set budget [level_budget $budgets $port output_min]
@@ -477,9 +498,38 @@ foreach {instance patterns side kind corner} $budget_crossings {
   }
 }
 puts "figure $level budget ECO $budget_checks setup checks given the budgets' values"
-if {$budget_checks} {
-  repair_routed_setup $platform/rcx_patterns.rules $budget_margin $budget_route_args
+# The die's inputs into the endpoint's shader inputs. The view's setup
+# check at these pins reads 16 to 18 ps more slack than flat timing does on
+# the same paths (runs r37 and r39: +21.7 and +16.6 ps in the top's timer
+# at cmt3_data[35], +5.5 and -1.1 ps flat), where the partition's own
+# clock tree and hold cells stand behind the pin; the paths are repaired
+# with their checks raised by budget_shader_setup_allowance.
+set budget_shader_setup_allowance 20.0
+set budget_shader_checks 0
+set budget_shader_worst ""
+foreach pin [get_pins $budget_edge_pins] {
+  set end [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0]
+  if {$end eq ""} {
+    continue
+  }
+  set_assigned_check -setup -scene slow -from [get_pins u_endpoint/clk] -to $pin \
+    [expr {[$end margin] * 1e12 + $budget_shader_setup_allowance}]
+  incr budget_shader_checks
 }
+proc budget_shader_worst {} {
+  global budget_edge_pins
+  set worst ""
+  foreach pin [get_pins $budget_edge_pins] {
+    set end [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0]
+    if {$end ne "" && ($worst eq "" || [$end slack] < [lindex $worst 0])} {
+      set worst [list [$end slack] [get_full_name $pin]]
+    }
+  }
+  format "%.1f ps at %s" [expr {[lindex $worst 0] * 1e12}] [lindex $worst 1]
+}
+puts "figure $level budget ECO $budget_shader_checks shader input checks raised by $budget_shader_setup_allowance ps, worst [budget_shader_worst]"
+repair_routed_setup $platform/rcx_patterns.rules $budget_margin $budget_route_args
+puts "figure $level budget ECO shader input checks after the repair: worst [budget_shader_worst]"
 budget_report after
 # The checks are taken back, so that the scan ECO and the stage's report
 # time the views' own checks
