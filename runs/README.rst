@@ -33,6 +33,9 @@ The r37 row (file ``r37-scan-and-grid-ecos.rst``) is the build of commit 64cc12f
 folder: its slice and endpoint are r34's byte for byte, and its top is r34's route stage followed
 by the tap ECO stage with the grid ECO and the scan ECO; scratch run r36, the straps laid in the
 top's floorplan, has no row.
+The r38 to r40 rows (file ``r38-r40-budget-eco.rst``) are the builds of commits a5f2a93, 27308e0
+and 96a389c, each in a copy of the folder before it (r38 of r37's): only the top's tap ECO stage
+ran again, with the budget ECO between the grid ECO and the scan ECO.
 The top's WNS in these rows is after its tap ECO,
 its cell area that of the route stage's ECO. Nor has scratch
 run r14s (the scan order by clock subtree on r14's placements), whose clock-stage, global-route
@@ -128,6 +131,9 @@ r33-port-repairs    routed       eyre_phu     +13.5      0           2,125      
 r34-rate-after-h... routed       phu_endpoint +0.3       0           52          0     9,381
 r34-rate-after-h... routed       eyre_phu     +22.5      0           2,174       0     12,241
 r37-scan-and-gri... routed       eyre_phu     +22.5      0           2,174       0     12,241
+r38-r40-budget-eco  routed       eyre_phu     +18.7      0           2,174       0     12,241
+r38-r40-budget-eco  routed       eyre_phu     +19.1      0           2,174       0     12,241
+r38-r40-budget-eco  routed       eyre_phu     +20.2      0           2,174       0     12,241
 =================== ============ ============ ========== =========== =========== ===== =============
 
 The r03 and r04 figures were made at commit ae51e00; the slice's layout is that of commit 4b5234f,

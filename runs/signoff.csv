@@ -2,18 +2,18 @@ name,figure,value
 eyre_phu,bench_commit_to_resume_cycles,13
 eyre_phu,bench_handoffs_per_cycle,2
 eyre_phu,bench_suspend_to_record_cycles,8
-eyre_phu,cell_area_um2,12240.6
+eyre_phu,cell_area_um2,12267.4
 eyre_phu,core_area_um2,245297
 eyre_phu,die_area_um2,245297
 eyre_phu,excepted_endpoints,45
 eyre_phu,exceptions,3
-eyre_phu,hold_slack_ns,0.001732
+eyre_phu,hold_slack_ns,0.002145
 eyre_phu,period_ns,0.714
-eyre_phu,power_mw,503.612
-eyre_phu,setup_slack_ns,0.015057
+eyre_phu,power_mw,536.778
+eyre_phu,setup_slack_ns,0.014267
 eyre_phu,synth_cells,36373
 eyre_phu,timed_endpoints,118306
-eyre_phu,wire_length_um,1.95218e+06
+eyre_phu,wire_length_um,1.95273e+06
 phu_endpoint,bench_commit_to_resume_cycles,13
 phu_endpoint,bench_handoffs_per_cycle,2
 phu_endpoint,bench_suspend_to_record_cycles,8
