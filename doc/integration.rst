@@ -128,14 +128,14 @@ partition.
 ============== ====== ================ ================ =====
 level          share  drop on VDD      drop on VSS      run
 ============== ====== ================ ================ =====
-top            2%     8.80% (61.6 mV)  9.40% (65.8 mV)  r37
+top            2%     8.80% (61.6 mV)  9.40% (65.8 mV)  r40
 slice          1%     0.74% (5.2 mV)   0.77% (5.4 mV)   r35
 endpoint       1%     0.30% (2.1 mV)   0.35% (2.5 mV)   r35
 ============== ====== ================ ================ =====
 
 The figures are the sign-off command's static analysis at its 0.70 V supply: the partitions' in
-their whole runs of run r35 (their layouts of run r34), the top's in its ir check on run r37
-(``--only ir``), which counts each partition at the power of its own whole run. The partitions meet their shares, the
+their whole runs of run r35 (their layouts of run r34), the top's in its whole run on run r40,
+which counts each partition at the power of its own whole run. The partitions meet their shares, the
 slice with little to spare at its SRAM clock buffers. Sign-off draws each partition's current at
 its centre row on its M5 straps, so the top's drop lies mostly in those straps between the row and
 the top's nearest M8 strap of the rail. An M8 strap of each rail runs over the north slices'
@@ -203,7 +203,7 @@ one build to the next, so test patterns must be made from the chain report of th
 
 Shift runs at 200 MHz (5 ns) with ``scan_en`` at 1. ``scan_en`` is timed as data in mode shift,
 with the same 2000 ps input delay as the other ports, and flat timing in mode shift passes on run
-r37 (setup +53.4 ps at SS, hold +21.9 ps at SS and +1.1 ps at FF): the top's routed ECO repairs
+r40 (setup +45.3 ps at SS, hold +21.9 ps at SS and +1.5 ps at FF): the top's routed ECO repairs
 that mode's paths from ``scan_en`` and into the scan outputs, which the func-mode repair does not
 see. One
 load of the longest chain takes 4,130 edges, 20.7 us at 200 MHz. Each flop passes the chain on from its
@@ -219,10 +219,10 @@ The sign-off's own pending list holds each miss with its figure. Those that matt
 ========================================== ================================ ========== ======
 item                                       figure                           target     run
 ========================================== ================================ ========== ======
-IR drop in the top's grid                  8.8% on VDD, 9.4% on VSS, at the   2%         r37
+IR drop in the top's grid                  8.8% on VDD, 9.4% on VSS, at the   2%         r40
                                            partitions' centre rows
-partition budgets, flat                    84 of 444 items fail (12 of      0          r37
-                                           them passed on run r33)
+partition budgets, flat                    68 of 444 items fail, each of    0          r40
+                                           them on run r33 as well
 global-route overflow                      740 / 52 / 2,174 tracks          0          r34
 slice's routed setup in the flow's timer   -9.2 ps (its sign-off passes,    0          r25
                                            +9.3 ps)
@@ -231,9 +231,13 @@ surviving mutants                          five, none reachable by a legal  none
                                            stimulus
 ========================================== ================================ ========== ======
 
-Flat timing passes at every corner and mode on run r37 (func setup +2.7 ps at SS, hold +21.9 ps at
-SS and +1.1 ps at FF), as do the clock targets (taps 7.9 and 8.9 ps apart at SS and FF, skew 64.9
-and 54.9 ps, insertion 617.2 and 423.3 ps) and the clock-tree transition (84.8 ps). The
+Flat timing passes at every corner and mode on run r40 (func setup +1.6 ps at SS, hold +21.9 ps at
+SS and +1.5 ps at FF), as do the clock targets (taps 9.0 and 10.1 ps apart at SS and FF, skew 64.3
+and 54.2 ps, insertion 617.9 and 423.5 ps) and the clock-tree transition (85.7 ps). The top's
+routed ECO also holds the top's part of some func crossings to the partitions' budgets, which the
+views alone don't ask of it (pads ahead of the receivers, setup checks at the endpoint's commit
+credit and record inputs, and BUFx4 drivers at the endpoint's shader inputs, whose share the
+endpoint counts with a BUFx4 edge). The
 partitions' timing views are written with ``scan_en`` free, so they carry the scan paths (clock to
 ``scan_out``, ``scan_en`` to ``scan_out``, and the checks on ``scan_en`` and ``scan_in``), and the
 top holds the partitions' ``scan_out`` pins at 0 in mode func by case analysis.
