@@ -150,12 +150,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# What each pin of a crossing asks, as {pin figure budget check_pin value}:
-# figure and budget in ps after the partition's reference, and the check
-# that repairs it, with its value, where the figure misses the budget
+# What each pin of a crossing asks, as {pin figure budget receiver value
+# edge}: figure and budget in ps after the partition's reference; the
+# receiver, the pin whose check or pad repairs it; for setup, the check's
+# value and how much stricter it is than the view's, where the view's is
+# the looser; and the edge at the receiver, or both
 proc budget_asks {instance patterns side kind corner} {
   global budget_partitions budget_view_mean budget_late_derate budget_early_derate
-  global budget_setup_uncertainty budget_hold_uncertainty budget_added
+  global budget_setup_uncertainty budget_hold_uncertainty
   set partition [dict get $budget_partitions $instance]
   set budgets [level_budgets constraints/$partition.func.sdc 714]
   set mean [dict get $budget_view_mean $partition $corner]
@@ -200,7 +202,7 @@ proc budget_asks {instance patterns side kind corner} {
             error "budget ECO: no timed path through $name"
           }
           # Each edge at the receiver has a check of its own in the view,
-          # so each is raised by what its own paths miss
+          # so each edge is read on its own paths
           set receiver [get_full_name [$worst pin]]
           foreach edge {rise fall} {
             set end [lindex [find_timing_paths -through $pin -${edge}_to [get_pins $receiver] -path_delay min -scene $corner] 0]
@@ -216,21 +218,9 @@ proc budget_asks {instance patterns side kind corner} {
             if {$arrival eq ""} {
               error "budget ECO: the worst path through $name has no point there"
             }
-            # A receiver's check that this pass raised counts at its own
-            # value here
-            set key "$corner $receiver $edge"
-            set added [expr {[dict exists $budget_added $key] ? [dict get $budget_added $key] : 0.0}]
-            set needed [expr {$arrival - [$end slack] * 1e12 - $added}]
+            set needed [expr {$arrival - [$end slack] * 1e12}]
             set figure [expr {$early + $budget_late_derate * $mean + $budget_hold_uncertainty - $needed}]
-            set value ""
-            # The repair holds the receiver's slack to the margin: the
-            # check is raised by the slack that the path has now and what
-            # the figure misses
-            if {$figure < $budget} {
-              set raise [expr {[$end slack] * 1e12 + $added + $budget - $figure}]
-              set value [list [expr {[$end margin] * 1e12 - $added + $raise}] $raise]
-            }
-            lappend asks [list $name $figure $budget $receiver $value $edge]
+            lappend asks [list $name $figure $budget $receiver "" $edge]
           }
         }
         default {
@@ -466,7 +456,6 @@ proc budget_route_changes {moved touched what} {
 }
 
 remove_fillers
-set budget_added {}
 budget_report before
 budget_sharpen_edges
 # A pad's delay depends on the wire ahead of it and on the view's check
