@@ -505,3 +505,10 @@ reads them from there, by sourcing each file with the tool's commands stubbed. T
 configuration of each partition holds the constraints to the same figures under
 ``[[timing.port]]`` (at most each ``-min``, at least each ``-max``), and must follow every change
 here.
+
+The top's layout is held to some of them by its routed ECO (``flow/eyre_phu/budget_eco.tcl``):
+the crossings that its route stage's repair, which reads the partitions by their views, left over
+their budgets where run r33's layout kept them within. It gives those pins the setup checks that
+the budgets ask, or pads ahead of the receivers for hold, and it reads every other crossing by the
+views alone. On run r40, 68 of the check's 444 items fail, each of them failing on run r33 as
+well.

@@ -17,8 +17,8 @@
 #  - the endpoint's own share of its shader inputs, which grows with the
 #    edge that the top gives it (Edges, below), and the die's inputs into
 #    them, which the views read as faster than flat timing does.
-# The partition budget document, section Budgets, gives the budgets; the
-# partitions' constraints hold them.
+# The partition budget document, section Measured budgets, gives the
+# budgets; the partitions' constraints hold them.
 #
 # A budget counts from the partition's reference register, whose clock
 # lies behind the partition's clock pin by its views' mean arrival,
