@@ -171,7 +171,9 @@ beside the partitions' whole runs of run r35, whose layouts r40 builds byte for 
                levels 2 of 2, goals 4 of 4
 
 CI on a clean clone of commit 27308e0 (run r39's code) with an empty HOME: 42 of 42 steps in 70
-minutes, its routed DEFs run r39's byte for byte. Commit 96a389c changes only the budget ECO. Run
+minutes, its routed DEFs run r39's byte for byte. CI on a clean clone of commit a56490b (run r40's code and
+documents) with an empty HOME: 42 of 42 steps in 71 minutes, its routed DEFs run r40's byte for
+byte. Commit 96a389c changes only the budget ECO. Run
 r41, the build of commit bb84c27 (the budget ECO without the raised hold checks' leftovers) in a
 copy of r40's folder, gave r40's top DEF byte for byte.
 
